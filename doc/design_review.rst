@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had taken no part in
+it. They worked concrete cases through the plan and reported the faults below,
+each with its failing case. A second reading of the plan against the
+requirements added the cases S1 to S5. The specification carries every fix, and
+each row names the testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the accesses of a crossing ordered readout read, merge read, merge
+       write, the merge read data are registered one edge late and reach the
+       macro on the next crossing's readout edge. Under full load a
+       single-port bank collides in every crossing with a flagged slot.
+     - high
+     - A free-running three-cycle frame on ``clk_core``: merge read, readout
+       read, merge write.
+     - ``full_load`` (two-strip clusters, records against the model)
+   * - R2
+     - A crossing tick taken from a synchronized toggle is seen after two or
+       four core cycles, so a two-cycle crossing has no room for three
+       accesses and a merge or readout is lost.
+     - high
+     - The 12-bit crossing counter reaches the core as a Gray code. Readout
+       follows the count and passes up to two empty slots per frame.
+     - ``clock_ratio`` (core clock off three times the bunch clock, phase
+       swept)
+   * - R3
+     - Lateness judged before the merge queue: at latency 16 a pair for
+       crossing 985, queued while 984 is read, merges after 985 was read and
+       reappears 512 crossings later, uncounted.
+     - high
+     - Lateness is judged when the merge read issues, against the frame's
+       readout slot. The tag is checked at readout, and a mismatch is dropped
+       and counted.
+     - ``late`` (latency 16, pairs at the readout point)
+   * - R4
+     - A datapath clear that reaches the two sides of a FIFO at different
+       times replays old entries, so the derandomizer sees itself full or
+       sends stale records.
+     - high
+     - Two-domain clear with request and acknowledge. Both sides hold their
+       state cleared until each has seen the other.
+     - ``resets`` (clear in mid-traffic at swept phases, access in the first
+       cycle after)
+   * - R5
+     - With ``B_BIST_CLK`` of the derandomizer on ``clk_core`` and ``B_CLK``
+       on ``clk_bunch``, the BIST read of port B is untimed and carries bunch
+       data into core flops.
+     - medium
+     - Port B's BIST clock shares ``B_CLK``'s net, and its collar runs on
+       ``clk_bunch`` with its flags synchronized back.
+     - ``bist`` (both derandomizer ports); ``bist`` mode timing at sign-off
+   * - R6
+     - A TAP reset left the start level and every BIST enable at 1, and the
+       test patterns left in the macros and flags gave ghost records.
+     - medium
+     - ``MBIST_CTRL`` is cleared by Test-Logic-Reset and the chip reset.
+       Leaving BIST by any route runs a datapath clear.
+     - ``bist`` (TAP reset in mid-test, then traffic against the model)
+   * - R7
+     - 17-bit times wrap every 4,096 crossings. A pair at crossings 4095 and 0
+       gave a hit time near crossing 2048.
+     - medium
+     - ``d = (tA - tB) mod 2^17`` as a signed number for the window and the
+       position, hit time ``tB + d/2 mod 2^17``.
+     - ``wrap`` (pairs across the wrap in both orders)
+   * - R8
+     - SPI reads went through a core round trip of 125 to 150 ns, after the
+       master sampled the first data bit, and MISO changed on the falling
+       edge, too late for the next rising edge.
+     - medium
+     - Settings and counter snapshots are held in the bunch domain. MISO
+       changes after the sampled rising edge. Settings can be written only
+       while the run bit is 0.
+     - ``spi`` (highest SCK, phase swept, refused write while running)
+   * - R9
+     - Two two-strip clusters in one bank and crossing filled both records
+       with the first cluster's hits, and the second cluster's record got an
+       invented time.
+     - medium
+     - A hit replaces its own run's record when earlier, else takes a free
+       record. A cluster with no stored hit gets a reserved position code.
+     - ``clusters`` (every arrival order)
+   * - R10
+     - A 2.3 mm die leaves 1,660 um between the corners, too little for the
+       21 north pads, and limits the core to about 64 % utilization.
+     - high
+     - The die is derived from the core, about 2.56 mm for a 1.8 mm core.
+     - floorplan report and the CI floorplan check
+   * - R11
+     - TDO locked as a 45 ns output delay against the rising edge arrives
+       about 4 ns late when it changes on the falling edge.
+     - high
+     - TDO has 45 ns from the falling edge, which is an output delay of 5 ns
+       against the rising edge.
+     - sign-off timing of ``tdo``, ``tms`` and ``tdi`` in every mode
+   * - R12
+     - A ceiling of 62,000 cells lets synthesis hold three times the planned
+       size.
+     - medium
+     - No change. The ceiling is twice the estimate because synthesis
+       settings alone move the count by half. The size is set by
+       ``CLUSTERS_PER_CROSSING`` at the first synthesis.
+     - cell count of each synthesis in the run table
+   * - R13
+     - With gates only at the leaves, the clock tree toggles every cycle in
+       idle, about 16 % of full-load power at best.
+     - high
+     - Unit gates near the root close in idle frames (two gating levels).
+     - ``idle``, ``quarter_load`` and ``full_load`` power on the final
+       netlist
+   * - R14
+     - The macros' data, mask and address inputs need up to 0.96 ns of hold
+       at the slow corner, and about a thousand pins lacked hold-delay cells
+       and room at the pin edges.
+     - medium
+     - The macros are clocked up to 0.4 ns ahead of their flops, with about
+       1,500 delay cells budgeted and room kept at each pin edge.
+     - hold at both corners in every mode at sign-off; cell count after hold
+       repair
+   * - S1
+     - An unmatched noise hit stays valid in the pending table, so a hit on
+       the other end of the strip 4,096 crossings later pairs with it.
+     - medium
+     - The pending tables age every 1,024 crossings: entries marked old are
+       freed and the rest are marked.
+     - ``wrap`` (partner hit 4,096 crossings after a stored noise hit)
+   * - S2
+     - After a run is stopped with latency 500 and restarted with latency 16,
+       ring flags of crossings that were never read corrupt new crossings in
+       the same slots.
+     - medium
+     - Every set of the run bit runs a datapath clear, and no hit is taken
+       until it ends.
+     - ``restart``
+   * - S3
+     - Nothing aligns the chip's crossing counter with the TDCs' crossing
+       numbers, so after a reset of this chip alone hits are extended into
+       the wrong 256-crossing window and dropped as late.
+     - medium
+     - ``XING_LOAD`` and a load command set the counter while the run bit is
+       0, and ``TDC_SKEW`` shows each port's offset.
+     - ``spi`` (TDCs running ahead of the chip's counter)
+   * - S4
+     - By the written merge rule a two-strip cluster takes both hit records,
+       so the next cluster of the bank and crossing gets no time.
+     - medium
+     - A hit looks for its own run's record first and keeps the earlier of
+       the two. It takes a free record only when its run has none, and a hit
+       that joins two runs frees one record.
+     - ``clusters`` (strips 3, 4, 10, 11 in that order)
+   * - S5
+     - The always-driving output pad on TDO fights other TAPs on a shared TDO
+       line outside the shift states, as IEEE 1149.1 forbids.
+     - medium
+     - TDO uses ``sg13g2_IOPadTriOut16mA``, enabled from the falling edge of
+       TCK in Shift-IR and Shift-DR only.
+     - ``bist`` (TDO released outside the shift states)
