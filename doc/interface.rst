@@ -187,7 +187,8 @@ in turn, one at a time, and each accepted hit is counted in ``HITS``.
 
 Every 1,024 crossings (when the crossing counter seen by the core passes a
 multiple of 1,024) the pending tables age: entries already marked old are freed
-without a count, and every other valid entry is marked old. An entry therefore
+without a count, and every other valid entry is marked old. A marked entry can
+still pair until it is freed. An entry therefore
 lives between 1,024 and 2,048 crossings unless it pairs first, and can never
 pair with a hit 4,096 crossings later.
 
@@ -224,7 +225,8 @@ hit records. A merge sets the strip's occupancy bit. It then finds the run of
 adjacent occupied strips in the bank that holds the new strip:
 
 - If a record of that run exists, the earliest of it and the new hit is kept
-  (earliest by fine time, ties to the lower strip).
+  (earliest by fine time, ties to the lower strip, and the stored record on a
+  tie of both).
 - If the new strip joined two runs that each had a record, the earliest of the
   two records and the new hit is kept and the other record is freed.
 - If the run has no record, the new hit takes a free record. With none free,
@@ -292,7 +294,8 @@ The SPI slave samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` with
 samples MISO on the rising edge of SCK. SCK runs at a quarter of ``clk_bunch``
 at most, with its high and low times each at least two ``clk_bunch`` periods.
 ``spi_cs_n`` falls at least two ``clk_bunch`` periods before the first rising
-edge of SCK and rises at least two after the last.
+edge of SCK, rises at least two after the last, and stays high for at least two
+between frames.
 
 A frame is 32 bits, most significant first:
 
@@ -310,8 +313,12 @@ A frame is 32 bits, most significant first:
    * - 15:0
      - write data; for a read, the register's value on MISO
 
-The slave changes MISO a few ``clk_bunch`` cycles after each rising edge of SCK
-that it samples, so the master has a whole SCK period to sample each bit. During
+The slave changes MISO two to three ``clk_bunch`` cycles after each rising
+edge of SCK reaches its pad, so the master has a whole SCK period to sample each
+bit. With the board's 13 ns input delay and the 12 ns output time, the new bit
+can reach the master up to 99.9 ns after its SCK edge, which leaves no setup
+time at SCK = ``clk_bunch`` / 4. A master that needs setup time on MISO must
+run SCK at ``clk_bunch`` / 5 or slower for reads. During
 a read, MISO carries data bit 15 from the 16th rising edge of SCK on, and bit
 ``k`` after the edge that completes bit ``k + 1``. At all other times MISO is
 0. A register is read when the 16th rising edge of SCK has been sampled, and a
