@@ -26,7 +26,7 @@ class CaseError(Exception):
 
 
 class Case:
-    def __init__(self, name, xing_load, latency=100, window=16, cluster_limit=4, seed=1):
+    def __init__(self, name, xing_load, latency=100, window=16, cluster_limit=2, seed=1):
         self.name = name
         self.random = random.Random(seed)
         self.settings = Settings(latency, window, cluster_limit, xing_load, [0] * 128)
@@ -189,7 +189,7 @@ def idle():
 
 
 def clusters():
-    case = Case("clusters", xing_load=0x200, cluster_limit=3, seed=14)
+    case = Case("clusters", xing_load=0x200, cluster_limit=2, seed=14)
     crossing = case.start
 
     # two clusters in one bank, every arrival order
@@ -205,7 +205,6 @@ def clusters():
     case.scene(crossing, [(20, 10, 6), (22, 14, -4), (21, 3, 8), (26, 25, 0), (29, 1, -2)])
     case.expect(crossing, 20, 3, 3, 1)
     case.expect(crossing, 26, 1, 25, 0)
-    case.expect(crossing, 29, 1, 0, None)
     crossing += 40
     case.scene(crossing, [(20, 4, 0), (22, 2, 10), (21, 9, -8)])
     case.expect(crossing, 20, 3, 2, 1)
@@ -221,19 +220,16 @@ def clusters():
     case.scene(crossing, [(60, 5, 0), (61, 6, 0), (33, 7, 0), (30, 11, 2), (9, 12, -2), (10, 13, 0), (2, 14, 16)])
     case.expect(crossing, 2, 1, 14, 2)
     case.expect(crossing, 9, 2, 12, -1)
-    case.expect(crossing, 30, 1, 11, 0)
 
     # three runs in one bank
     crossing += 40
     case.scene(crossing, [(33, 4, 2), (34, 3, -2), (37, 10, 6), (41, 0, 4), (42, 1, 0)])
     case.expect(crossing, 33, 2, 3, -1)
     case.expect(crossing, 37, 1, 10, 0)
-    case.expect(crossing, 41, 2, 0, None)
     crossing += 40
     case.scene(crossing, [(41, 0, 4), (42, 1, 0), (33, 4, 2), (34, 3, -2), (37, 10, 6)])
     case.expect(crossing, 33, 2, 3, -1)
     case.expect(crossing, 37, 1, 0, None)
-    case.expect(crossing, 41, 2, 0, 0)
 
     # width limit
     crossing += 40
@@ -253,14 +249,12 @@ def clusters():
                           (30, 15, 0), (31, 11, -14), (32, 11, 14), (33, 19, 0)])
     case.expect(crossing, 14, 4, 6, -2)
     case.expect(crossing, 30, 4, 11, -2)
-    case.expect(crossing, 46, 4, 3, 0)
 
     # a strip twice, and equal fine times
     crossing += 50
     case.scene(crossing, [(7, 20, 2), (7, 5, -4), (50, 3, 0), (50, 9, 8), (53, 17, -10), (52, 17, 10)])
     case.expect(crossing, 7, 1, 5, -1)
     case.expect(crossing, 50, 1, 3, 0)
-    case.expect(crossing, 52, 2, 17, 1)
 
     # closing pair
     crossing += 40
@@ -270,7 +264,7 @@ def clusters():
     case.expect_counter("RECORD_OVERFLOW0", 1)
     case.expect_counter("RECORD_OVERFLOW1", 1)
     case.expect_counter("RECORD_OVERFLOW2", 3)
-    case.expect_counter("CLUSTERS_DROPPED", 2)
+    case.expect_counter("CLUSTERS_DROPPED", 8)
     return case, "merge rules, joined runs, record overflow, cluster limit, width limit"
 
 

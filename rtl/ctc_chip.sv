@@ -1,6 +1,8 @@
 // Lazurite-CTC chip with its pad ring
 
-module ctc_chip (
+module ctc_chip #(
+  parameter int CLUSTERS_PER_CROSSING = 2
+) (
   input  logic [5:0]  tdc0_d,
   input  logic        tdc0_frame,
   input  logic [5:0]  tdc1_d,
@@ -140,7 +142,9 @@ module ctc_chip (
   (* keep *) sg13g2_Corner u_corner_sw ();
 
 
-  ctc_core u_core (
+  ctc_core #(
+    .CLUSTERS_PER_CROSSING (CLUSTERS_PER_CROSSING)
+  ) u_core (
     .clk_core   (core_clk_core),
     .clk_bunch  (core_clk_bunch),
     .rst_n      (core_rst_n),

@@ -1,7 +1,7 @@
 // Lazurite-CTC core
 
 module ctc_core #(
-  parameter int CLUSTERS_PER_CROSSING = 4
+  parameter int CLUSTERS_PER_CROSSING = 2
 ) (
   input  logic        clk_core,
   input  logic        clk_bunch,
