@@ -72,10 +72,12 @@ module jtag_tap (
     end
   end
 
-  // The instruction and the BIST control register clear on the edge that enters Test-Logic-Reset.
+  // The instruction and the BIST control register clear on the edge that
+  // enters Test-Logic-Reset. The decode is written out flat, because the 45 ns
+  // input delay of tms leaves little of the TCK period for the state mux.
   logic tap_reset;
 
-  assign tap_reset = (state_next == TEST_LOGIC_RESET);
+  assign tap_reset = tms && ((state == SELECT_IR) || (state == TEST_LOGIC_RESET));
 
   // capture, shift and update the instruction
   logic [3:0] ir_shift;

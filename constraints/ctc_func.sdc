@@ -1,0 +1,18 @@
+# Functional mode
+
+set ctc_core_period 8.3167
+set ctc_bunch_period 24.950
+set ctc_core_setup_margin 0.25
+set ctc_bunch_setup_margin 0.75
+
+set ctc_here [file dirname [info script]]
+source $ctc_here/ctc_query.tcl
+source $ctc_here/ctc_clocks.sdc
+
+# Hold the test pins at 0, as they must be held in operation.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $ctc_here/ctc_pads.sdc
+source $ctc_here/ctc_interfaces.sdc
+source $ctc_here/ctc_crossings.sdc
