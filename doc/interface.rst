@@ -143,17 +143,21 @@ TDC 3 give strip = 32 + channel.
 Crossing extension
 ~~~~~~~~~~~~~~~~~~
 
-The chip keeps a 12-bit crossing counter ``n`` that steps once per crossing.
-When the third beat of a hit is sampled, the eight-bit crossing ``c8`` of the
-hit is extended to twelve bits as the most recent crossing at or before ``n``
-whose low byte is ``c8``::
+The chip keeps a 12-bit crossing counter ``n`` that steps on every rising edge
+of ``clk_bunch``. When the third beat of a hit has been sampled, the eight-bit
+crossing ``c8`` of the hit is extended to twelve bits as the most recent
+crossing at or before ``n`` whose low byte is ``c8``, where ``n`` is the
+counter's value in the ``clk_bunch`` cycle that follows the edge sampling the
+third beat::
 
     c12 = {n[11:8], c8}         if c8 <= n[7:0]
     c12 = {n[11:8] - 1, c8}     otherwise (modulo 4096)
 
 The signed eight-bit difference ``c8 - n[7:0]`` of the last complete hit of each
 port is readable in ``TDC_SKEW``, so that the counter can be aligned with the
-TDCs by ``XING_LOAD`` and the load command. A hit's time is
+TDCs by ``XING_LOAD`` and the load command. ``TDC_SKEW`` and ``TDC_FRAMING``
+follow the port while the run bit is 0 too, so that the counter can be aligned
+before a run, but not during a datapath clear. A hit's time is
 ``t = {c12, fine}``, 17 bits, and all time arithmetic is modulo 2^17.
 
 Hits are taken only while the run bit is 1 and no datapath clear is in
@@ -502,8 +506,9 @@ Commands
    * - 0x03
      - counter reset: every counter is set to 0
    * - 0x04
-     - crossing-counter load: ``n`` takes the value of ``XING_LOAD``. Refused
-       while the run bit is 1.
+     - crossing-counter load: ``n`` takes the value of ``XING_LOAD`` on the
+       ``clk_bunch`` edge after the command takes effect and counts on from
+       there. Refused while the run bit is 1, which sets ``STATUS.refused``.
 
 Other codes are ignored.
 
@@ -539,7 +544,9 @@ The macro select bits are, from bit 1 up: ring banks 0 to 3, pairing memories 0
 and 1, derandomizer. The fail flags are, from bit 2 up: ring banks 0 to 3,
 pairing memory 0 port A, port B, pairing memory 1 port A, port B, derandomizer
 port A, port B. ``MBIST_CTRL`` captures its present value and takes the new one
-in Update-DR. Test-Logic-Reset and the chip reset clear it.
+on the falling edge of TCK in Update-DR, as the instruction does in Update-IR.
+Test-Logic-Reset clears both on the falling edge of TCK, and the chip reset
+clears them at once.
 
 Setting start runs a March C- test on both ports of every selected macro. While
 it runs, the datapath is held in clear. ``done`` rises when every selected port

@@ -72,33 +72,36 @@ module jtag_tap (
     end
   end
 
-  // The instruction and the BIST control register clear on the edge that
-  // enters Test-Logic-Reset. The decode is written out flat, because the 45 ns
-  // input delay of tms leaves little of the TCK period for the state mux.
+  // The instruction and the BIST control register change on the falling edge
+  // of TCK, as IEEE 1149.1 updates them, and clear in Test-Logic-Reset. They
+  // decode only the registered state, so tms, which arrives 45 ns after the
+  // falling edge, reaches the state register alone.
   logic tap_reset;
 
-  assign tap_reset = tms && ((state == SELECT_IR) || (state == TEST_LOGIC_RESET));
+  assign tap_reset = (state == TEST_LOGIC_RESET);
 
-  // capture, shift and update the instruction
+  // capture and shift the instruction
   logic [3:0] ir_shift;
   logic [3:0] instruction;
 
   always_ff @(posedge tck or negedge rst_tck_n) begin
     if (!rst_tck_n) begin
       ir_shift <= IR_CAPTURE;
-      instruction <= IR_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        ir_shift <= IR_CAPTURE;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[3:1]};
-      end
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
 
-      if (tap_reset) begin
-        instruction <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= ir_shift;
-      end
+  // update the instruction
+  always_ff @(negedge tck or negedge rst_tck_n) begin
+    if (!rst_tck_n) begin
+      instruction <= IR_IDCODE;
+    end else if (tap_reset) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -155,7 +158,7 @@ module jtag_tap (
   end
 
   // update the BIST control register
-  always_ff @(posedge tck or negedge rst_tck_n) begin
+  always_ff @(negedge tck or negedge rst_tck_n) begin
     if (!rst_tck_n) begin
       mbist_ctrl <= '0;
     end else if (tap_reset) begin
