@@ -52,13 +52,33 @@
   "bench": {
     "top": "ctc_tb",
     "files": [
+      "tb/ctc_tb_pkg.sv",
+      "tb/ctc_tb_tdc_driver.sv",
+      "tb/ctc_tb_record_monitor.sv",
+      "tb/ctc_tb_checker.sv",
+      "tb/ctc_tb_spi_master.sv",
+      "tb/ctc_tb_jtag_driver.sv",
       "tb/ctc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=full_load"
+      "+test=full_load",
+      "+test=quarter_load",
+      "+test=idle",
+      "+test=wrap",
+      "+test=late",
+      "+test=clusters",
+      "+test=resets",
+      "+test=spi",
+      "+test=bist",
+      "+test=clock_ratio",
+      "+test=restart",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

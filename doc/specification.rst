@@ -259,7 +259,7 @@ The chip reset, the datapath clear and the TAP reset are described in
      - ``rst_n`` low for 200 ns (two ``tck`` periods), with ``clk_core`` and
        ``clk_bunch`` running
      - SPI frames whose ``spi_cs_n`` falls at least three ``clk_bunch`` cycles
-       after ``rst_n`` rises; TAP from the second rising edge of ``tck``;
+       after ``rst_n`` rises; TAP from the third rising edge of ``tck``;
        hits once the run bit has been set and its clear has ended
    * - datapath clear
      - self-timed: 6 to 8 ``clk_bunch`` cycles on the bunch side, and 8 to 13

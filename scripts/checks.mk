@@ -1,0 +1,1 @@
+# Own checks of what the sign-off command does not measure
