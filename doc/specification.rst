@@ -372,12 +372,15 @@ macros take 943,600 um2:
      - 1
      - 150,650
 
-With about 0.7 mm2 of standard cells including scan flops, the core is
-(0.944 + 0.70) / 0.52 = 3.16 mm2, about 1.78 mm square. Each side adds the core
-ring and its spacing (about 60 um), the pad row (180 um) and the bond pad and
-seal ring (140 um), which gives a die of about 2.54 mm, rounded up to 2.56 mm.
-That leaves 2,200 um of pad row between the 180 um corner cells of each side,
-room for 27 pads of 80 um, against 21 on the north side.
+The plan assumed about 0.7 mm2 of standard cells including scan flops, which
+gives a core of (0.944 + 0.70) / 0.52 = 3.16 mm2, about 1.78 mm square, and a
+die of about 2.56 mm once each side adds the core ring and its spacing (about
+60 um), the pad row (180 um) and the bond pad and seal ring (140 um). The
+floorplan script derives the core from the synthesized netlist instead. With
+``CLUSTERS_PER_CROSSING`` at 2 the cells take 1.007 mm2 with scan flops, so the
+core is (0.944 + 1.007) / 0.52 = 3.75 mm2, 1,937 um square, and the die is
+2,698 um square. That leaves 2,338 um of pad row between the 180 um corner
+cells of each side, room for 29 pads of 80 um, against 21 on the north side.
 
 Two ring banks side by side need 2 x 784.48 = 1,569 um plus a channel of at
 least 40 um, so the core must be at least 1,610 um wide. The floorplan script

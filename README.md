@@ -1,0 +1,103 @@
+# Lazurite-CTC
+
+The Lazurite-CTC is the RPC cluster and timing concentrator of a muon-chamber
+front-end board, built in IHP SG13G2. Four TDC chips read a 64-strip RPC panel
+at both strip ends. The chip pairs the two ends of each strip into a hit time
+and an along-strip position, holds the pairs in a ring of crossings until the
+trigger latency has passed, joins adjacent strips into clusters, and sends one
+crossing-tagged 32-bit record per cluster to the trigger FPGA. It is one flat
+level: 74 pads around a core of standard cells and seven SRAM macros, with a
+120.24 MHz core clock, a 40.08 MHz bunch clock and a 10 MHz TAP.
+
+![Placed chip](doc/layout.png)
+
+The picture shows the placed chip (2,698 um square): the derandomizer at the
+top, the two rows of ring banks with the cluster finder in the channel between
+them, the pairing memories at the bottom, and the pad ring.
+
+## Status
+
+The RTL, the reference model, the testbench and the flow through placement are
+complete at full size. The chip is **not signed off**: clock tree, routing and
+the GDS are in progress, and every open item of the sign-off command stands in
+`signoff/pending` with its reason. The figures below come from commit
+`ff800d8` and the runs named in the table (see `runs/`).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Standard cells | about 31,000 (ceiling 62,000) | 44,932 at synthesis | `runs/synth_first.rst`, `CLUSTERS_PER_CROSSING` = 2 |
+| Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (47,752 cells at 4, 50,129 at 6) | synthesis at each value |
+| TDC hit rate | at most 9 core cycles per hit | 9.00 | bench `+test=full_load` |
+| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | bench `+test=full_load` (`READOUT_MAX`) |
+| Setup at placement, `clk_core`, slow corner | WNS no worse than -0.42 ns | -0.237 ns | `make place`, ideal clocks |
+| Setup at placement, `tck`, slow corner | within 5 % of 100 ns | -0.537 ns | `make place`, ideal clocks |
+| Setup at placement, `clk_bunch`, slow corner | met | +4.66 ns | `make place` |
+| Utilization | 52 % at the floorplan | 52 % at the floorplan, 54 % placed | `make place` |
+| Die | square, core at least 1,610 um wide | 2,698 um, core 1,937 um | `make floorplan` |
+| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight, 1,346 to 1,403 flops each | `make place` |
+| Bench runs | all pass | 12 of 12 in 36 s | `signoff run --only design,bench` |
+| Mutants | 85 % of 30, 70 % of 20 in control | 60 % and 70 % | `signoff run --only mutants` (open) |
+| Clock insertion, skew | 3.5 ns, 0.6 ns | not measured yet | needs the clock tree |
+| Idle and quarter-load power | 15 %, 45 % of full load | not measured yet | needs the final netlist |
+| Static IR drop | 1.6 % at full load | not measured yet | needs the final layout |
+| DRC, LVS | no marker | not run yet | needs the GDS |
+
+The `tck` figure comes from TMS and TDI, which the tester launches 45 ns after
+the falling edge of TCK. With ideal clocks about 2 ns remain for the pad and
+the TAP logic. The TCK tree's insertion delay adds to that margin once the
+tree is built. Placement timing rests on the kit's Liberty views of the SRAMs.
+
+## Building and testing
+
+The test command is `make ci`. It checks the reference model and its cases,
+runs the sign-off command's function checks (lock, design, bench, mutants),
+runs the flow through placement with its floorplan and constraint checks, and
+runs the early sign-off on the placed database. It takes about 25 minutes.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the continuous-integration checks above |
+| `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages, each with a database in `build/ctc/` |
+| `signoff run signoff/ctc.toml` | the whole sign-off run |
+| `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
+
+Each stage is redone only when the content of its inputs changes. Set
+`THREADS` to change the thread count (4 by default).
+
+The project needs these tools: the `signoff` command (the project's sign-off,
+which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
+`$PDK_ROOT`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog RTL, one module per file; `ctc_chip` is the top |
+| `model/` | Python reference model and the case generator |
+| `tb/` | chip testbench, twelve runs |
+| `tests/cases/` | generated stimulus and expected results |
+| `constraints/` | SDC of the modes `func`, `bist`, `shift` and `capture` |
+| `flow/scripts/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table and run records |
+
+## Known weaknesses
+
+- The chip holds 44,932 cells against the planned 31,000. The register file
+  alone holds 2,600 flops for offsets, counters, their snapshot shadow and the
+  bunch-domain holding registers, and the smallest cluster finder cannot make
+  up the difference.
+- The `FUTURE` counters cannot count from the pads: an extended crossing is
+  never later than the crossing counter, and an offset moves a time by at most
+  four crossings, so a pair is never 512 crossings ahead of the readout slot.
+- At SCK = `clk_bunch` / 4 the SPI master has no setup time on MISO
+  (interface, SPI).
+- The `late` case is judged by the model at the hit's arrival, while the chip
+  judges lateness at the merge read a few crossings later, so the bench checks
+  that records and `LATE` counts add up rather than comparing them exactly.
+- With two clusters per crossing the record queue drains faster than it fills,
+  and no pairing unit fills a merge queue, so the drop logic of both queues is
+  not reached by any test.
