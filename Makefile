@@ -26,7 +26,7 @@ LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 SETTINGS := flow/scripts/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route final gds picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
 all: place
 
 # Flow stages
@@ -35,6 +35,11 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/place.png
 
 # Write a content stamp of a stage's inputs, and touch it only when that content changes.
@@ -97,6 +102,49 @@ $(BUILD_DIR)/place.odb: $(STAMPS)/place.sha
 	@grep -E '^stitch: chain' $(LOGS)/place.log
 	$(call run_stage,place_report,$(OPENROAD) flow/scripts/report.tcl)
 	@grep -E '^(place:|Design area)' $(LOGS)/place_report.log
+
+# Stages after placement report timing in a fresh session of their own
+LAYOUT_SCRIPTS := flow/scripts/netlist.tcl flow/scripts/timing.tcl flow/scripts/clocks.tcl flow/scripts/layout_report.tcl
+
+$(STAMPS)/cts.sha: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/cts.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth floorplan cts))
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,cts,$(OPENROAD) flow/scripts/cts.tcl)
+	@grep '^cts:' $(LOGS)/cts.log
+	$(call run_stage,cts_report,REPORT_STAGE=cts $(OPENROAD) flow/scripts/layout_report.tcl)
+	@grep '^cts:' $(LOGS)/cts_report.log
+
+$(STAMPS)/grt.sha: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/grt.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth route global_route))
+
+$(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
+	$(call run_stage,grt,$(OPENROAD) flow/scripts/grt.tcl)
+	@grep '^grt:' $(LOGS)/grt.log
+
+$(STAMPS)/route.sha: $(BUILD_DIR)/grt.odb FORCE
+	$(call stamp,$@,$< flow/scripts/drt.tcl,$(TOOLS) $(call settings,route global_route detail_route))
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
+	$(call run_stage,route,$(OPENROAD) flow/scripts/drt.tcl)
+	@grep '^route:' $(LOGS)/route.log
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/finish.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,finish))
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/final.sha
+	$(call run_stage,final,$(OPENROAD) flow/scripts/finish.tcl)
+	@grep '^final:' $(LOGS)/final.log
+	$(call run_stage,final_report,REPORT_STAGE=final $(OPENROAD) flow/scripts/layout_report.tcl)
+	@grep '^final:' $(LOGS)/final_report.log
+
+# Stream the GDS with the kit's cell, pad and SRAM layouts, and add the seal ring and fill
+$(STAMPS)/gds.sha: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$@,$< $(BUILD_DIR)/final.def flow/scripts/gds.py,$(shell $(KLAYOUT) -v) $(call settings,gds))
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha
+	$(call run_stage,gds,$(KLAYOUT) -n sg13g2 -zz -rd build=$(BUILD_DIR) -r flow/scripts/gds.py)
+	@grep '^gds:' $(LOGS)/gds.log
 
 # Picture of the placed chip for the README
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb scripts/layout_picture.py

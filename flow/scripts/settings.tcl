@@ -1,0 +1,220 @@
+# Flow settings
+
+# Design
+set design(top) ctc_chip
+set design(clusters_per_crossing) 4
+if {[info exists ::env(CLUSTERS_PER_CROSSING)]} {
+  set design(clusters_per_crossing) $::env(CLUSTERS_PER_CROSSING)
+}
+set design(build) build/ctc
+if {[info exists ::env(BUILD_DIR)]} {
+  set design(build) $::env(BUILD_DIR)
+}
+set design(threads) 4
+if {[info exists ::env(FLOW_THREADS)]} {
+  set design(threads) $::env(FLOW_THREADS)
+}
+
+# Kit
+set kit(ref) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit(platform) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit(macros) {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set kit(tech_lef) $kit(ref)/sg13g2_stdcell/lef/sg13g2_tech.lef
+set kit(lefs) [list \
+  $kit(ref)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit(ref)/sg13g2_io/lef/sg13g2_io.lef \
+  $kit(platform)/lef/bondpad_70x70.lef]
+foreach macro $kit(macros) {
+  lappend kit(lefs) $kit(ref)/sg13g2_sram/lef/$macro.lef
+}
+
+# Liberty by corner: cells, pads, macros
+set kit(corners) {slow fast}
+set kit(lib,slow) [list \
+  $kit(ref)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit(ref)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set kit(lib,fast) [list \
+  $kit(ref)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit(ref)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach macro $kit(macros) {
+  lappend kit(lib,slow) $kit(ref)/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  lappend kit(lib,fast) $kit(ref)/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+set kit(cell_lib) [lindex $kit(lib,slow) 0]
+set kit(io_verilog) $kit(ref)/sg13g2_io/verilog/sg13g2_io.v
+set kit(site) CoreSite
+set kit(io_site) sg13g2_ioSite
+set kit(corner_site) sg13g2_cornerSite
+
+# Synthesis
+set synth(period_ps) 8316.7
+set synth(driver) sg13g2_buf_4
+set synth(load_ff) 6.0
+set synth(dont_use) {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+}
+set synth(tie_hi) {sg13g2_tiehi L_HI}
+set synth(tie_lo) {sg13g2_tielo L_LO}
+
+# Map for delay on a choice network, since the kit's default ABC script gives slow logic.
+set synth(abc_script) {strash; dch; map -B 0.9; topo; stime -c; upsize -c; dnsize -c}
+
+# Floorplan
+set floorplan(utilization) 0.52
+set floorplan(utilization_tolerance) 0.03
+set floorplan(min_core_um) 1610.0
+set floorplan(ring_space_um) 60.0
+set floorplan(pad_height_um) 180.0
+set floorplan(seal_um) 140.0
+set floorplan(bond_pad) bondpad_70x70
+set floorplan(bond_offset) {5.0 -70.0}
+set floorplan(io_fillers) {
+  sg13g2_Filler10000
+  sg13g2_Filler4000
+  sg13g2_Filler2000
+  sg13g2_Filler1000
+  sg13g2_Filler400
+  sg13g2_Filler200
+}
+set floorplan(corner) sg13g2_Corner
+
+# Pads of each side, west and east from south to north, north and south from west to east.
+# The core supply pair sits in the middle and the I/O supplies between signal groups.
+set floorplan(pads,west) {
+  tdc0_d[0] tdc0_d[1] tdc0_d[2] tdc0_d[3] iovdd_w tdc0_d[4] tdc0_d[5] tdc0_frame
+  vdd_w vss_w
+  tdc1_d[0] tdc1_d[1] tdc1_d[2] iovss_w tdc1_d[3] tdc1_d[4] tdc1_d[5] tdc1_frame
+}
+set floorplan(pads,east) {
+  tdc2_d[0] tdc2_d[1] tdc2_d[2] tdc2_d[3] iovdd_e tdc2_d[4] tdc2_d[5] tdc2_frame
+  vdd_e vss_e
+  tdc3_d[0] tdc3_d[1] tdc3_d[2] iovss_e tdc3_d[3] tdc3_d[4] tdc3_d[5] tdc3_frame
+}
+set floorplan(pads,north) {
+  rec_frame rec_d[15] rec_d[14] rec_d[13] rec_d[12] iovdd_n rec_d[11] rec_d[10] rec_d[9] rec_d[8]
+  vdd_n vss_n
+  rec_d[7] rec_d[6] rec_d[5] rec_d[4] iovss_n rec_d[3] rec_d[2] rec_d[1] rec_d[0]
+}
+set floorplan(pads,south) {
+  spi_miso spi_mosi spi_cs_n spi_sck iovdd_s rst_n clk_bunch
+  vdd_s vss_s
+  clk_core test_mode scan_en iovss_s tck tms tdi tdo
+}
+
+# Macros by unit, with place and orientation. Every macro's pins lie on its bottom edge in R0.
+set floorplan(macros) {
+  u_derand top_centre   R0
+  u_ring1  upper_west   R0
+  u_ring2  upper_east   R0
+  u_ring0  lower_west   MX
+  u_ring3  lower_east   MX
+  u_pair0  bottom_west  MX
+  u_pair1  bottom_east  MX
+}
+
+# Height left free by the macros, shared out from the south edge up:
+# south band, pairing band, central channel, record band.
+set floorplan(bands) {0.19 0.28 0.34 0.19}
+
+# Keep-outs around macros: a hard halo on every edge, and a band in front of the pin
+# edge at reduced density that holds the read-data flops and the hold-delay cells.
+set floorplan(halo_um) 8.0
+set floorplan(pin_band_um) 40.0
+set floorplan(pin_band_density) 0.5
+
+# Scan
+set scan(chains,clk_core) 6
+set scan(chains,clk_bunch) 2
+set scan(exclude) {*u_tap.*}
+set scan(first_stage) {*.meta*}
+set scan(in) {
+  tdc0_d[0] tdc0_d[1] tdc1_d[0] tdc1_d[1] tdc2_d[0] tdc2_d[1] tdc3_d[0] tdc3_d[1]
+}
+set scan(out) {rec_d[0] rec_d[1] rec_d[2] rec_d[3] rec_d[4] rec_d[5] rec_d[6] rec_d[7]}
+set scan(enable) scan_en
+set scan(mode) test_mode
+set scan(mux) sg13g2_mux2_1
+
+# Power grid
+# The grid is sized for 1.6 % (19 mV) of static drop at 100 mW, the upper full-load estimate,
+# as the power grid run record derives. The ring's spacing stays above the 5 um of TM2.bR.
+set pdn(ring_width_um) 20.0
+set pdn(ring_spacing_um) 6.0
+set pdn(ring_offset_um) 5.0
+set pdn(rail_width_um) 0.44
+set pdn(tm1_width_um) 3.0
+set pdn(tm1_pitch_um) 60.0
+set pdn(tm2_width_um) 3.0
+set pdn(tm2_pitch_um) 60.0
+set pdn(strap_offset_um) 15.0
+set pdn(m5_width_um) 2.0
+set pdn(m5_pitch_um) 20.0
+set pdn(m5_offset_um) 5.0
+
+# Placement
+set place(density) 0.60
+set place(derate) 0.05
+set place(timing_driven) 1
+set place(repair_setup) 1
+set place(repair_passes) 10
+
+# Routing
+set route(signal_layers) {Metal2 Metal5}
+set route(track_pitch_x) 0.48
+set route(track_pitch_y) 0.42
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks.
+# Clock wires are estimated on Metal4, where global routing puts them.
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_8
+set cts(cluster_size) 8
+set cts(cluster_diameter_um) 100
+set cts(buffer_distance_um) 400
+set cts(wire_layer) Metal4
+set cts(pad_buffer) sg13g2_buf_16
+set cts(gate_buffer) sg13g2_buf_8
+set cts(gate_buffer_distance_um) 40
+
+# Early branches are delayed until the registers of each main clock arrive within this
+# window of the latest one.
+set cts(balanced_clocks) {clk_core clk_bunch}
+set cts(skew_window_ns) 0.45
+set cts(skew_buffer) sg13g2_buf_4
+set cts(skew_delay_cell) sg13g2_dlygate4sd1_1
+
+# Each macro clock pin is hung on its gate ahead of the tree below it, and then delayed
+# until it leads the mean register arrival of its clock by this much.
+set cts(macro_lead_ns) 0.35
+set cts(macro_delay_cell) sg13g2_buf_4
+set cts(macro_delay_max) 6
+
+# Repair after the tree
+set cts(setup_margin_ns) 0.0
+set cts(hold_margin_ns) 0.05
+set cts(hold_buffer_percent) 5
+set cts(repair_passes) 10
+
+# Global route
+# Metal2 and Metal3 carry most of the pin access, so they are kept freer than the upper layers.
+set global_route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route(clock_layers) {Metal4 Metal5}
+set global_route(diode) sg13g2_antennanp
+set global_route(antenna_iterations) 5
+set global_route(antenna_margin_pct) 10
+
+# Detailed route
+set detail_route(end_iteration) 64
+set detail_route(via_in_pin_bottom) Metal1
+set detail_route(via_in_pin_top) Metal1
+
+# Fill and final views
+set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
