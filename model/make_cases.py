@@ -450,7 +450,102 @@ def windows():
     return case, "window 200: window edges, coarse position limits, candidate choice, replacement"
 
 
-CASES = (full_load, quarter_load, idle, wrap, late, clusters, offsets, windows)
+def pair_expectation(case, strip, time_a, time_b):
+    difference = time_a - time_b
+    time = time_b + (difference >> 1)
+    case.expect(time >> 5, strip, 1, time & 0x1F, max(-15, min(15, difference >> 3)))
+
+
+def pending():
+    case = Case("pending", xing_load=0x2B0, seed=19)
+    window = case.settings.window
+    send = case.start
+
+    # every slot of every strip end: four stores in a permuted order, then four partners from the
+    # oldest entry up, at the window edge on alternate sides
+    orders = list(itertools.permutations(range(4)))
+    for round_index in range(32):
+        for unit in (0, 1):
+            for group, store_end in enumerate((END_A, END_B)):
+                strip = 32 * unit + (round_index + 16 * group) % 32
+                base = 32 * (send - 11 - 8 * group) + 10
+                times = [base + 64 * rank for rank in range(4)]
+                order = orders[(round_index + 7 * group + 11 * unit) % len(orders)]
+                for slot, rank in enumerate(order):
+                    case.hit(strip, store_end, times[rank], send + 3 * slot)
+                for rank, time in enumerate(times):
+                    partner = time + (window if (round_index + rank) % 2 == 0 else -window)
+                    case.hit(strip, 1 - store_end, partner, send + 12 + 3 * rank)
+                    if store_end == END_A:
+                        pair_expectation(case, strip, time, partner)
+                    else:
+                        pair_expectation(case, strip, partner, time)
+        send += 24
+
+    # slot k freed by a pair and refilled, then two stores replace the first stored entries; a store
+    # on another strip of the unit comes between the refill and the next store
+    replaced = 0
+    for strip, store_end, freed, noise in ((4, END_A, 0, 25), (9, END_B, 1, 26), (12, END_A, 2, 27),
+                                           (20, END_B, None, 28)):
+        other = 1 - store_end
+        base = 32 * (send - 8) + 8
+        initial = [base + 64 * (slot + (freed is not None and slot < freed)) for slot in range(4)]
+        if freed is not None:
+            initial[freed] = base
+        refills = [32 * (send + 2 * step) + 8 for step in (1, 2, 3)]
+        stores = [time for slot, time in enumerate(initial) if slot != freed] + refills
+        for unit in (0, 1):
+            unit_strip = strip + 32 * unit
+            for slot, time in enumerate(initial):
+                case.hit(unit_strip, store_end, time, send + 3 * slot)
+            if freed is not None:
+                case.hit(unit_strip, other, base, send + 12)
+                pair_expectation(case, unit_strip, base, base)
+            for time, offset in zip(refills, (15, 21, 24)):
+                case.hit(unit_strip, store_end, time, send + offset)
+            case.hit(noise + 32 * unit, other, 32 * (send + 10) + 5, send + 17)
+            for step, time in enumerate(sorted(stores)):
+                case.hit(unit_strip, other, time, send + 27 + 3 * step)
+                if time in stores[-4:]:
+                    pair_expectation(case, unit_strip, time, time)
+        replaced += len(stores) - 4
+        send += 48
+
+    # Ageing steps while the units are busy: around each step both ports of a unit send a hit every
+    # three crossings, and each hit reads zero to three older entries of the other end, which it
+    # frees. An entry stored before one step is gone after the next, so four more stores of its end
+    # need no replacement.
+    busy = ((0, 1, 3, 5, 6, 7, 8, 10, 11), (13, 14, 15, 16, 17, 18, 19, 21, 22))
+    probes = (2, 23, 24, 29)
+    ticks = [2048 + 1024 * index for index in range(5)]
+    for index, tick in enumerate(ticks):
+        for unit in (0, 1):
+            preload = {END_A: tick - 70, END_B: tick - 70}
+            for end in (END_A, END_B):
+                for step, strip in enumerate(busy[end]):
+                    strip += 32 * unit
+                    crossing = tick - 15 + 3 * step
+                    for entry in range((step + (2 * index if end else index)) % 4):
+                        case.hit(strip, 1 - end, 32 * (preload[1 - end] - 5) + entry, preload[1 - end])
+                        preload[1 - end] += 3
+                    case.hit(strip, end, 32 * (crossing - 6) + step, crossing)
+            if index < len(probes):
+                case.hit(probes[index] + 32 * unit, unit, 32 * (tick - 106) + 3, tick - 100)
+            if index > 0:
+                for step in range(4):
+                    case.hit(probes[index - 1] + 32 * unit, unit, 32 * (tick + 14 + 3 * step) + 9,
+                             tick + 24 + 3 * step)
+
+    # closing pair
+    closing = ticks[-1] + 60
+    case.scene(closing, [(62, 6, 0), (63, 2, 0)], delay=8)
+    case.expect(closing, 62, 2, 2, 0)
+    for unit in (0, 1):
+        case.expect_counter(f"PENDING_REPLACED{unit}", replaced)
+    return case, "every pending slot, window edges, expiry, replacement order, ageing while busy"
+
+
+CASES = (full_load, quarter_load, idle, wrap, late, clusters, offsets, windows, pending)
 
 
 # checks and output

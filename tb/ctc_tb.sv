@@ -1144,10 +1144,12 @@ module ctc_tb;
     logic [31:0] access;
     logic [15:0] unused;
     logic [11:0] edge32;
+    int cuts;
     note("resets: datapath clear swept over a record crossing into clk_bunch");
     quick_start(16);
     measure_record_delay();
-    for (int step = -5; step <= 1; step++) begin
+    cuts = u_monitor.cut_records;
+    for (int step = -5; step <= 7; step++) begin
       u_checker.start(u_checker.SUBSEQUENCE);
       fork
         u_spi.transfer(OP_COMMAND, CMD_CLEAR, 16'h0000, unused);
@@ -1174,6 +1176,11 @@ module ctc_tb;
       wait_crossings(5);
     end
     u_checker.start(u_checker.NONE_ALLOWED);
+    cuts = u_monitor.cut_records - cuts;
+    if (cuts == 0)
+      fail("clear over a record: no record was on the pads when a clear started");
+    else
+      note($sformatf("resets: %0d records cut by the clear sweep", cuts));
   endtask
 
   task automatic test_resets();
@@ -1380,6 +1387,12 @@ module ctc_tb;
       fail($sformatf("WINDOW written and read with extra SCK edges reads %h", value));
     shadow_window = 16'h0010;
 
+    // cut a read of XING_LOAD after its 20th edge, while bits 11:0 are still to be sent; MISO stays 0
+    // through the next frames until their own read data
+    u_spi.transfer(OP_READ, REG_XING_LOAD, 16'h0000, unused, 20);
+    write_and_expect(REG_WINDOW, 16'h0011, 16'h0011, "WINDOW after a read cut at 20 edges");
+    reg_write(REG_WINDOW, 16'h0010);
+
     // offsets at the ends of each table, -128 at end A and +127 at end B, junk in the unused high byte,
     // then pairs on those strips
     note("spi: offsets");
@@ -1463,34 +1476,38 @@ module ctc_tb;
     wait_records(20 + 100);
     expect_all_records("pairs with a snapshot");
 
-    // framing errors, then totals, then the counter reset
+    // framing errors on the second and third beat of each port, then totals, then the counter reset
     note("spi: framing errors, totals and the counter reset");
-    n_send = crossing_now() + 12'd8;
-    drive_hit(1, n_send, hit_word(40, n_send - 12'd10, 5'd3), 1);
-    queue_pair(40, n_send + 12'd1, pair_back, 5'd6, 2, pair_value);
-    drive_hit(1, n_send + 12'd20, hit_word(44, n_send + 12'd10, 5'd3), 2);
-    queue_pair(44, n_send + 12'd22, pair_back, 5'd6, -2, pair_value);
-    pairs_unit[1] += 2;
-    wait_drivers(200);
+    for (int port = 0; port < 4; port++) begin
+      int strip;
+      strip = 32 * (port % 2) + 3 + 6 * port;
+      n_send = crossing_now() + 12'd8;
+      drive_hit(port, n_send, hit_word(strip, n_send - 12'd10, 5'd3), 1);
+      queue_pair(strip, n_send + 12'd1, pair_back, 5'd6, 2, pair_value);
+      drive_hit(port, n_send + 12'd20, hit_word(strip + 4, n_send + 12'd10, 5'd3), 2);
+      queue_pair(strip + 4, n_send + 12'd22, pair_back, 5'd6, -2, pair_value);
+      pairs_unit[port % 2] += 2;
+      wait_drivers(200);
+    end
     wait_records(20 + 100);
     expect_all_records("pairs after framing errors");
     snapshot();
-    for (int index = 0; index < 9; index++) begin
+    for (int index = 0; index < 12; index++) begin
       int expected;
       int address;
-      logic [7:0] totals[9] = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h19, 8'h1C, 8'h1D, 8'h37, 8'h38};
+      logic [7:0] totals[12] = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h37, 8'h38};
       address = int'(totals[index]);
       reg_read(totals[index], value);
       counters[address - COUNTER_FIRST] = int'(value);
       expected = 0;
       if (address >= REG_HITS && address < REG_HITS + 4)
-        expected = driver_sent(address - REG_HITS) - ((address == REG_HITS + 1) ? 2 : 0);
-      if (address == REG_TDC_FRAMING + 1)
+        expected = driver_sent(address - REG_HITS) - 2;
+      if (address >= REG_TDC_FRAMING && address < REG_TDC_FRAMING + 4)
         expected = 2;
       if (address == REG_PAIRS || address == REG_PAIRS + 1)
         expected = pairs_unit[address - REG_PAIRS];
       if (address == REG_RECORDS)
-        expected = 62;
+        expected = 68;
       if (address == REG_READOUT_MAX)
         expected = (value >= 1 && value <= 10) ? int'(value) : -1;
       if (int'(value) != expected)
@@ -1498,8 +1515,8 @@ module ctc_tb;
     end
     reg_command(CMD_COUNTER_RESET);
     snapshot();
-    for (int index = 0; index < 9; index++) begin
-      logic [7:0] totals[9] = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h19, 8'h1C, 8'h1D, 8'h37, 8'h38};
+    for (int index = 0; index < 12; index++) begin
+      logic [7:0] totals[12] = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h37, 8'h38};
       expect_register(totals[index], 16'h0000, "after the counter reset");
     end
 
@@ -1581,6 +1598,15 @@ module ctc_tb;
     u_spi.half_cycles = 2;
     reg_write(REG_WINDOW, 16'd16);
     shadow_window = 16'd16;
+
+    // every offset register with its own value, junk in the high byte, then all read back
+    note("spi: all 128 offsets written with distinct values and read back");
+    for (int index = 0; index < 128; index++) begin
+      reg_write(offset_address(index), {8'hC3, 8'(index * 37 + 11)});
+      shadow_offset[index] = 8'(index * 37 + 11);
+    end
+    for (int index = 0; index < 128; index++)
+      expect_register(offset_address(index), {8'h00, shadow_offset[index]}, $sformatf("offset %0d of 128", index));
   endtask
   // ------------------------------------------------------------------
   // TAP and memory BIST
@@ -1638,6 +1664,52 @@ module ctc_tb;
     end while ((value[STATUS_BIST] || value[STATUS_CLEARING]) && polls < 5);
     if (value[STATUS_BIST] || value[STATUS_CLEARING])
       fail($sformatf("%s: STATUS %h after leaving the memory test", what, value));
+  endtask
+
+  // shortest March C- of one macro: ten operations per word, port A and then port B, each on its clock
+  function automatic real march_ns(input int macro);
+    if (macro < 4)
+      return 10.0 * 512.0 * core_period;
+    if (macro < 6)
+      return 2.0 * 10.0 * 256.0 * core_period;
+    return 10.0 * 512.0 * (core_period + bunch_period);
+  endfunction
+
+  // one macro alone: done must not rise before its March C- can have ended
+  task automatic run_mbist_alone(input int macro);
+    string what;
+    logic [7:0] previous;
+    logic [11:0] status;
+    real started;
+    real shortest;
+    int polls;
+    what = $sformatf("macro %0d alone", macro);
+    shortest = march_ns(macro);
+    started = $realtime;
+    mbist_control({7'(1 << macro), 1'b1}, previous);
+    mbist_status(status);
+
+    // capture MBIST_STATUS about 1 us before the shortest test could end
+    #(started + shortest - 1000.0 - $realtime);
+    mbist_status(status);
+    if (status[0] || !status[1])
+      fail($sformatf("%s: MBIST_STATUS %b %0.1f us after the start, before its March C- of %0.1f us can end",
+                     what, status, ($realtime - started) / 1000.0, shortest / 1000.0));
+    polls = 0;
+    do begin
+      #(2000.0);
+      mbist_status(status);
+      polls = polls + 1;
+    end while (!status[0] && polls < 40);
+    if (!status[0])
+      fail($sformatf("%s: not done %0.1f us after the start", what, ($realtime - started) / 1000.0));
+    else if (status[11:1] !== 11'b0)
+      fail($sformatf("%s: MBIST_STATUS %b at done", what, status));
+    else
+      note($sformatf("bist: %s done within %0.1f us, its March C- takes %0.1f us", what,
+                     ($realtime - started) / 1000.0, shortest / 1000.0));
+    mbist_control(8'h00, previous);
+    wait_bist_left(what);
   endtask
 
   task automatic test_bist();
@@ -1754,6 +1826,13 @@ module ctc_tb;
     note($sformatf("bist: %0d of %0d records of the stream arrived around the memory test", u_checker.received,
                    u_checker.expected.size()));
     u_checker.start(u_checker.NONE_ALLOWED);
+
+    // each macro alone, so that a port that ends its test early shows
+    note("bist: each macro alone against the length of its March C-");
+    for (int macro = 0; macro < 7; macro++)
+      run_mbist_alone(macro);
+    pair_check("after the memory tests of single macros", 44);
+
     if (u_jtag.released_count == 0 || u_jtag.driven_count == 0)
       fail("TDO release check did not run");
     note($sformatf("bist: TDO checked on %0d rising edges (%0d driven, %0d released)", u_jtag.checks,
@@ -1888,6 +1967,40 @@ module ctc_tb;
       sum += counter(address + 8'(index));
     return sum;
   endfunction
+
+  // Two pairs, one per pairing unit, are taken while clk_core runs at 8 us. The run bit is then cleared
+  // and n is loaded 1,100 crossings behind their crossing, and clk_core is back at full speed before the
+  // pairs leave the merge queue, so the banks judge them too far ahead. Within the specified clocks no
+  // pair can come 512 crossings ahead of the readout slot.
+  task automatic future_after_load(input int strip_low, input int strip_high);
+    logic [31:0] value;
+    logic [11:0] n_send;
+    int banks[2];
+    restart_at(100);
+    reg_command(CMD_COUNTER_RESET);
+    n_send = crossing_now() + 12'd8;
+    queue_pair(strip_low, n_send, 8, 5'd4, 2, value, 0);
+    queue_pair(strip_high, n_send, 8, 5'd9, -2, value, 0);
+    banks = '{strip_low / 16, strip_high / 16};
+
+    // slow clk_core as the third beats arrive, then stop the run and load the counter
+    wait_before_crossing(n_send + 12'd2, 0.0);
+    core_period = 8000.0;
+    #(5.0 * core_period);
+    load_crossing(n_send - 12'd8 - 12'd1100);
+    core_period = bunch_period / 3.0;
+    wait_crossings(20);
+
+    // every pair formed was dropped as too far ahead
+    snapshot();
+    for (int unit = 0; unit < 2; unit++)
+      expect_register(REG_PAIRS + 8'(unit), 16'd1, "pairs formed before a counter load");
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(REG_FUTURE + 8'(bank), (bank == banks[0] || bank == banks[1]) ? 16'd1 : 16'd0,
+                      "pairs judged after a counter load");
+      expect_register(REG_LATE + 8'(bank), 16'd0, "pairs judged after a counter load");
+    end
+  endtask
 
   task automatic test_overflow();
     int strips[8] = '{1, 17, 33, 49, 9, 25, 41, 57};
@@ -2032,6 +2145,10 @@ module ctc_tb;
     if (counter_sum(REG_MERGE_DROPPED, 4) == 0)
       note("overflow: no merge queue filled, because no pairing unit makes pairs faster than one per frame");
     u_checker.start(u_checker.NONE_ALLOWED);
+
+    note("overflow: pairs too far ahead after a counter load with clk_core slowed");
+    future_after_load(5, 37);
+    future_after_load(21, 53);
   endtask
 
   // ------------------------------------------------------------------
@@ -2101,6 +2218,8 @@ module ctc_tb;
     if (test_name == "quarter_load" || test_name == "idle" || test_name == "wrap" || test_name == "late" ||
         test_name == "clusters") begin
       run_case(test_name);
+      if (test_name == "clusters")
+        run_case("pending");
       -> tests_finished;
     end
   end

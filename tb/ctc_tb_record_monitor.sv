@@ -42,9 +42,10 @@ module ctc_tb_record_monitor (
       second_beat = 0;
     end else if (second_beat) begin
       second_beat = 0;
-      if (rec_frame && !cut_allowed)
+      // A reset that cuts a record drops rec_frame with rec_d, so the frame bit is never high twice in a row.
+      if (rec_frame)
         fail($sformatf("rec_frame high on the second beat after %h", high_half));
-      if (rec_d == 16'h0000 && cut_allowed) begin
+      if (rec_d == 16'h0000 && !rec_frame && cut_allowed) begin
         cut_records = cut_records + 1;
         $display("%9.3f us record monitor: record %h.... cut by a reset", $realtime / 1000.0, high_half);
       end else if (!rec_frame) begin

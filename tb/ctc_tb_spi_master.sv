@@ -25,6 +25,7 @@ module ctc_tb_spi_master (
   longint predicted_edge32 = 0;
   int idle_high = 0;
   bit idle_check = 0;
+  logic [1:0] frame_op = OP_IGNORED;
 
   // frames wait here and are sent one at a time
   logic [31:0] request_frame[$];
@@ -100,6 +101,7 @@ module ctc_tb_spi_master (
       next_edge();
       predicted_edge32 = longint'(bunch_count) + setup_cycles + 62 * half_cycles;
       rising_edges = 0;
+      frame_op = frame[31:30];
       cs_n = 1'b0;
       mosi = frame[31];
       repeat (setup_cycles) begin
@@ -139,14 +141,20 @@ module ctc_tb_spi_master (
     end
   end
 
-  // MISO returns to 0 once CS_N is high
+  // check MISO in every bunch cycle: it is 0 outside the data of a read, and returns to 0 within
+  // three cycles of CS_N rising
   always @(negedge clk_bunch) begin
     if (cs_n === 1'b1)
       idle_high = idle_high + 1;
     else
       idle_high = 0;
-    if (idle_check && idle_high == 8 && miso !== 1'b0)
-      fail($sformatf("MISO is %b while CS_N is high", miso));
+    if (idle_check && miso !== 1'b0) begin
+      if (cs_n === 1'b1 && idle_high >= 5)
+        fail($sformatf("MISO is %b while CS_N is high", miso));
+      else if (cs_n === 1'b0 && (frame_op != OP_READ || rising_edges < 16))
+        fail($sformatf("MISO is %b after rising edge %0d of a frame with operation %b", miso, rising_edges,
+                       frame_op));
+    end
   end
 
 endmodule
