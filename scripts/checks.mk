@@ -1,1 +1,97 @@
 # Own checks of what the sign-off command does not measure
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 2
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+
+INSERTION_DB ?= $(BUILD_DIR)/final.odb
+TM2_GDS ?= $(BUILD_DIR)/final.gds
+POWER_DB ?= $(BUILD_DIR)/final.odb
+XPROP_NETLIST ?= $(BUILD_DIR)/final.v
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+BIST_NETLIST ?= $(BUILD_DIR)/final.v
+
+.PHONY: checks check-insertion check-tm2 check-power check-xprop check-scan check-bist
+
+checks: check-insertion check-tm2 check-power check-xprop check-scan check-bist
+
+# Stop with a clear line when a check's input is missing.
+# Arguments: check name, input file.
+define need_input
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@if [ ! -f $(2) ]; then echo "$(1): FAIL $(2) does not exist"; exit 1; fi
+endef
+
+# Give a simulation its netlist: a .v as it is, or the one written from a .odb.
+# Arguments: check name, input file.
+define netlist_of
+	@if [[ $(2) == *.odb ]]; then \
+	  echo "$(1): writing the netlist of $(2)"; \
+	  CHECK_DB=$(2) CHECK_NETLIST=$(CHECKS_DIR)/$(1)/netlist.v $(CHECK_OPENROAD) scripts/write_netlist.tcl \
+	    > $(CHECKS_DIR)/$(1)/netlist.log 2>&1 || { cat $(CHECKS_DIR)/$(1)/netlist.log; echo "$(1): FAIL cannot write the netlist"; exit 1; }; \
+	else cp $(2) $(CHECKS_DIR)/$(1)/netlist.v; fi
+	@$(PYTHON) scripts/sim_models.py $(CHECKS_DIR)/$(1)/models.v
+endef
+
+# Run a compiled Icarus simulation and judge its last line.
+# Arguments: check name, plusargs.
+define icarus_run
+	@echo "$(1): simulating, log in $(CHECKS_DIR)/$(1)/run.log"
+	@vvp -n $(CHECKS_DIR)/$(1)/sim.vvp $(2) > $(CHECKS_DIR)/$(1)/run.log 2>&1 || true
+	@grep -v ': cycle ' $(CHECKS_DIR)/$(1)/run.log | grep -E '^(xprop|scan_shift|bist):' | tail -n 40
+	@grep -E '^(xprop|scan_shift|bist): PASS' $(CHECKS_DIR)/$(1)/run.log > /dev/null || { echo "$(1): FAIL"; exit 1; }
+	@echo "$(1): PASS"
+endef
+
+# Clock insertion delay, skew and clock slew, one session per corner
+check-insertion:
+	$(call need_input,check-insertion,$(INSERTION_DB))
+	@status=0; \
+	for corner in slow typ fast; do \
+	  CHECK_DB=$(INSERTION_DB) CHECK_CORNER=$$corner $(CHECK_OPENROAD) scripts/check_insertion.tcl \
+	    > $(CHECKS_DIR)/check-insertion/$$corner.log 2>&1 || status=1; \
+	  grep '^check_insertion:' $(CHECKS_DIR)/check-insertion/$$corner.log || status=1; \
+	  grep -q '^check_insertion: PASS' $(CHECKS_DIR)/check-insertion/$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-insertion: FAIL on $(INSERTION_DB)"; exit 1; fi; \
+	echo "check-insertion: PASS at slow, typ and fast on $(INSERTION_DB)"
+
+# TopMetal2 spacing beside wide lines (TM2.bR)
+check-tm2:
+	$(call need_input,check-tm2,$(TM2_GDS))
+	@$(PYTHON) scripts/check_tm2.py $(TM2_GDS) --report $(CHECKS_DIR)/check-tm2/violations.txt || { echo "check-tm2: FAIL"; exit 1; }
+	@echo "check-tm2: PASS"
+
+# Power of the idle, quarter-load and full-load runs, gating and idle macro enables
+check-power:
+	$(call need_input,check-power,$(POWER_DB))
+	@$(PYTHON) scripts/check_power.py $(POWER_DB) --out $(CHECKS_DIR)/check-power --jobs $(CHECK_THREADS) \
+	  || { echo "check-power: FAIL"; exit 1; }
+	@echo "check-power: PASS"
+
+# Four-state reset of the netlist from all-X
+check-xprop:
+	$(call need_input,check-xprop,$(XPROP_NETLIST))
+	$(call netlist_of,check-xprop,$(XPROP_NETLIST))
+	@iverilog -g2012 -s xprop_tb -o $(CHECKS_DIR)/check-xprop/sim.vvp tests/xprop_tb.sv \
+	  $(CHECKS_DIR)/check-xprop/netlist.v $(CHECKS_DIR)/check-xprop/models.v || { echo "check-xprop: FAIL cannot compile"; exit 1; }
+	$(call icarus_run,check-xprop,)
+
+# Scan shift through the eight chains
+check-scan:
+	$(call need_input,check-scan,$(SCAN_NETLIST))
+	$(call netlist_of,check-scan,$(SCAN_NETLIST))
+	@$(PYTHON) scripts/scan_chains.py $(CHECKS_DIR)/check-scan/netlist.v --plusargs $(CHECKS_DIR)/check-scan/chains.args \
+	  || { echo "check-scan: FAIL"; exit 1; }
+	@iverilog -g2012 -s scan_shift_tb -o $(CHECKS_DIR)/check-scan/sim.vvp tests/scan_shift_tb.sv \
+	  $(CHECKS_DIR)/check-scan/netlist.v $(CHECKS_DIR)/check-scan/models.v || { echo "check-scan: FAIL cannot compile"; exit 1; }
+	$(call icarus_run,check-scan,$$(cat $(CHECKS_DIR)/check-scan/chains.args))
+
+# Memory BIST of every macro port through the TAP
+check-bist:
+	$(call need_input,check-bist,$(BIST_NETLIST))
+	$(call netlist_of,check-bist,$(BIST_NETLIST))
+	@iverilog -g2012 -s bist_gate_tb -o $(CHECKS_DIR)/check-bist/sim.vvp tests/bist_gate_tb.sv \
+	  $(CHECKS_DIR)/check-bist/netlist.v $(CHECKS_DIR)/check-bist/models.v || { echo "check-bist: FAIL cannot compile"; exit 1; }
+	$(call icarus_run,check-bist,)

@@ -1,0 +1,244 @@
+# Clock insertion delay and skew at one corner
+
+set database $::env(CHECK_DB)
+set corner $::env(CHECK_CORNER)
+set sdc_file constraints/ctc_func.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
+set insertion_limit 3.5
+set skew_limit 0.6
+set clocks {clk_core clk_bunch}
+set failed 0
+
+proc fail {message} {
+  global failed
+  incr failed
+  puts "check_insertion: FAIL $message"
+}
+
+# Liberty of the corner: cells, pads, pad corner, macros
+set ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+switch $corner {
+  slow {
+    set cells slow_1p08V_125C
+    set pads slow_1p08V_3p0V_125C
+    set macros slow_1p08V_125C
+  }
+  typ {
+    set cells typ_1p20V_25C
+    set pads typ_1p2V_3p3V_25C
+    set macros typ_1p20V_25C
+  }
+  fast {
+    set cells fast_1p32V_m40C
+    set pads fast_1p32V_3p6V_m40C
+    set macros fast_1p32V_m55C
+  }
+  default {
+    puts "check_insertion: FAIL unknown corner $corner"
+    exit 1
+  }
+}
+if {![file exists $database]} {
+  puts "check_insertion: FAIL $database does not exist"
+  exit 1
+}
+puts "check_insertion: corner $corner, reading $database"
+read_db $database
+read_liberty $ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+# The dummy library holds only the pad corner cell. The real pad library is
+# read again after it, so that every pad takes the corner's own view.
+read_liberty $ref/sg13g2_io/lib/sg13g2_io_$pads.lib
+read_liberty $ref/sg13g2_io/lib/sg13g2_io_dummy.lib
+read_liberty $ref/sg13g2_io/lib/sg13g2_io_$pads.lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_liberty $ref/sg13g2_sram/lib/${macro}_$macros.lib
+}
+
+# Read the functional constraints with the clocks propagated
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Extract parasitics from a routed database, else estimate them from placement
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+source $platform/setRC.tcl
+if {$routed} {
+  puts "check_insertion: extracting parasitics from the routed wires"
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+} else {
+  puts "check_insertion: estimating parasitics from placement (no routed wires)"
+  estimate_parasitics -placement
+}
+
+# Walk each clock from its pad through buffers, inverters, delay cells and clock gates, and
+# collect the tree's pins and the sinks at flops and macros
+proc is_tree_cell {master} {
+  set name [$master getName]
+  return [expr {[string match sg13g2_buf* $name] || [string match sg13g2_inv* $name] || [string match sg13g2_dly* $name] ||
+    [string match sg13g2_*lgcp* $name]}]
+}
+
+foreach clock $clocks {
+  set tree_pins($clock) {}
+  set sinks($clock) {}
+  set buffers($clock) 0
+  set pad_net [[[$block findBTerm $clock] getNet] getName]
+  foreach iterm [[$block findNet $pad_net] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set start [[[$iterm getInst] findITerm p2c] getNet]
+    }
+  }
+  set queue [list $start]
+  set seen($clock,[$start getName]) 1
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[is_tree_cell $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+        lappend tree_pins($clock) $pin
+        if {![string match *lgcp* [$master getName]]} {
+          incr buffers($clock)
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set next [$output getNet]
+            lappend tree_pins($clock) "[$inst getName]/[[$output getMTerm] getName]"
+            if {![info exists seen($clock,[$next getName])]} {
+              set seen($clock,[$next getName]) 1
+              lappend queue $next
+            }
+          }
+        }
+      } elseif {[$master isBlock] || [$inst findITerm Q] ne "NULL"} {
+        lappend sinks($clock) $pin
+        lappend tree_pins($clock) $pin
+      }
+    }
+  }
+  set flop_count 0
+  set macro_count 0
+  foreach pin $sinks($clock) {
+    if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} {
+      incr macro_count
+    } else {
+      incr flop_count
+    }
+  }
+  puts [format "check_insertion: %s reaches %d flop and %d macro clock pins through %d buffers and inverters" \
+    $clock $flop_count $macro_count $buffers($clock)]
+}
+
+# Refuse a database without a clock tree
+foreach clock $clocks {
+  if {$buffers($clock) == 0} {
+    fail "$clock has no clock tree (no buffer or inverter between its pad and its sinks)"
+  }
+}
+if {$failed} {
+  puts "check_insertion: FAIL corner $corner, no clock tree in $database"
+  exit 1
+}
+
+# Clock slew limit, if the constraints set one on clock paths
+set slew_limit ""
+foreach file [glob -nocomplain [file dirname $sdc_file]/*.sdc] {
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
+      if {![regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> slew_limit]} {
+        fail "cannot read the limit in $file: $line"
+      }
+    }
+  }
+  close $handle
+}
+if {$slew_limit eq ""} {
+  puts "check_insertion: the constraints set no clock-path transition limit, so clock slew is reported only"
+} else {
+  puts "check_insertion: clock-path transition limit $slew_limit ns"
+}
+
+# Arrival of the rising edge at every sink, and the slew at every tree pin
+foreach clock $clocks {
+  set latest -1.0
+  set earliest 1e9
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  set over($clock) 0
+  set over_slew 0
+  foreach pin $sinks($clock) {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} {
+      fail "$clock has no arrival at $pin"
+      continue
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $pin
+    }
+    if {$arrival > $insertion_limit} {
+      incr over($clock)
+      if {$over($clock) <= 10} {
+        puts [format "check_insertion: %s insertion %.3f ns at %s" $clock $arrival $pin]
+      }
+    }
+  }
+  foreach pin $tree_pins($clock) {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $pin
+    }
+    if {$slew_limit ne "" && $slew > $slew_limit} {
+      incr over_slew
+      if {$over_slew <= 10} {
+        puts [format "check_insertion: %s slew %.3f ns at %s" $clock $slew $pin]
+      }
+    }
+  }
+  if {$latest < 0} {
+    fail "$clock reaches no sink"
+    continue
+  }
+  set skew [expr {$latest - $earliest}]
+  puts [format "check_insertion: %s corner %s insertion %.3f ns (limit %.1f) at %s" $clock $corner $latest $insertion_limit $latest_pin]
+  puts [format "check_insertion: %s corner %s earliest %.3f ns at %s" $clock $corner $earliest $earliest_pin]
+  puts [format "check_insertion: %s corner %s skew %.3f ns (limit %.1f)" $clock $corner $skew $skew_limit]
+  puts [format "check_insertion: %s corner %s worst slew %.3f ns at %s over %d tree pins" $clock $corner \
+    $worst_slew $worst_slew_pin [llength $tree_pins($clock)]]
+  if {$latest > $insertion_limit} {
+    fail [format "%s insertion %.3f ns over %.1f ns at %d sinks" $clock $latest $insertion_limit $over($clock)]
+  }
+  if {$skew > $skew_limit} {
+    fail [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_limit]
+  }
+  if {$over_slew} {
+    fail [format "%s slew over %s ns at %d tree pins" $clock $slew_limit $over_slew]
+  }
+}
+
+if {$failed} {
+  puts "check_insertion: FAIL corner $corner, $failed problems"
+  exit 1
+}
+puts "check_insertion: PASS corner $corner"
