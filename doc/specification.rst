@@ -428,6 +428,13 @@ supply pins, and Metal1 rails feed the rows. TopMetal2 lines wider than 5 um
 keep 5 um apart where they run side by side for over 50 um (rule TM2.bR of the
 kit). Signals use Metal1 to Metal5.
 
+Power is judged at the typical corner with the testbench's activity. In idle
+the standard cells may draw at most 15 % of their full-load power, and at a
+quarter of the peak hit rate the cells and macros together at most 45 % of
+theirs. At least 90 % of the flops sit behind a clock gate, and no macro is
+enabled in an idle crossing. The SRAM views are typical-only, so macro power
+figures are estimates.
+
 The static drop may be 2 % of 1.2 V per rail at 1.25 times full-load power,
 which is 2 % / 1.25 = 1.6 % (19.2 mV) at the full-load workload that sign-off
 simulates.
