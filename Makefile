@@ -107,7 +107,7 @@ $(BUILD_DIR)/place.odb: $(STAMPS)/place.sha
 LAYOUT_SCRIPTS := flow/scripts/netlist.tcl flow/scripts/timing.tcl flow/scripts/clocks.tcl flow/scripts/layout_report.tcl
 
 $(STAMPS)/cts.sha: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/cts.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth floorplan cts))
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/cts.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth floorplan scan cts))
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(OPENROAD) flow/scripts/cts.tcl)
@@ -116,7 +116,7 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
 	@grep '^cts:' $(LOGS)/cts_report.log
 
 $(STAMPS)/grt.sha: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/grt.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth route global_route))
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/grt.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth cts route global_route))
 
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
 	$(call run_stage,grt,$(OPENROAD) flow/scripts/grt.tcl)
@@ -138,13 +138,19 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/final.sha
 	$(call run_stage,final_report,REPORT_STAGE=final $(OPENROAD) flow/scripts/layout_report.tcl)
 	@grep '^final:' $(LOGS)/final_report.log
 
-# Stream the GDS with the kit's cell, pad and SRAM layouts, and add the seal ring and fill
+# Stream the GDS with the kit's cell, pad and SRAM layouts, add the seal ring and Activ fill,
+# then fill the metals with the kit's own script
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_KIT := KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(KLAYOUT) -n sg13g2 -zz
+
 $(STAMPS)/gds.sha: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$@,$< $(BUILD_DIR)/final.def flow/scripts/gds.py,$(shell $(KLAYOUT) -v) $(call settings,gds))
+	$(call stamp,$@,$< $(BUILD_DIR)/final.def flow/scripts/gds.py,$(shell $(KLAYOUT) -v))
 
 $(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha
-	$(call run_stage,gds,$(KLAYOUT) -n sg13g2 -zz -rd build=$(BUILD_DIR) -r flow/scripts/gds.py)
+	$(call run_stage,gds,$(KLAYOUT_KIT) -rd build=$(BUILD_DIR) -r flow/scripts/gds.py)
 	@grep '^gds:' $(LOGS)/gds.log
+	$(call run_stage,fill,$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $(BUILD_DIR)/final_unfilled.gds)
+	@grep -E '^(Start|Filling)' $(LOGS)/fill.log
 
 # Picture of the placed chip for the README
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb scripts/layout_picture.py

@@ -3,10 +3,13 @@ Runs
 
 Every run of the flow that decided something is listed here, with the record that explains
 it. Figures are from the flow's own reports: setup at the slow corner, hold at the fast
-corner, both with ideal clocks, 5 % derates and the functional constraints. Area is that of
-cells and macros, as ``report_design_area`` gives it. Overflow and DRC counts need global and
-detailed routing, which these runs did not reach. Macro timing rests on the kit's Liberty
-views of the SRAMs.
+corner, both with 5 % derates and the functional constraints. Up to run 9 the clocks are
+ideal. From run 10 on they are propagated through the built tree, with parasitics
+estimated from placement after the tree, from the global routes at global route, and
+extracted with the kit's typical rules after detailed routing. Overflow is that of global
+routing and DRC the count of the detailed router's own markers. Area is that of cells and
+macros, as ``report_design_area`` gives it. Macro timing rests on the kit's Liberty views of
+the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +114,66 @@ views of the SRAMs.
      -
      - 2.008 (53 %)
      - `ci_checks.rst`_
+   * - 10
+     - 45,325
+     - clock tree (stopped in the tree builder, ``CTS-0118``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `cts_tree.rst`_
+   * - 11
+     - 45,325
+     - clock tree, balancing window 0.45 ns
+     - -0.26
+     - -0.3
+     - 0.040
+     -
+     -
+     -
+     - `cts_tree.rst`_
+   * - 12
+     - 45,325
+     - global route of run 11, without repair
+     - -5.67
+     - -675
+     - -0.131
+     - 0
+     -
+     - 2.129 (57 %)
+     - `route_first.rst`_
+   * - 13
+     - 45,325
+     - clock tree (``make cts``), balancing window 0.30 ns
+     - -0.25
+     - -0.5
+     - 0.033
+     -
+     -
+     - 2.133 (57 %)
+     - `cts_tree.rst`_
+   * - 14
+     - 45,325
+     - global route with repair
+     - -0.33
+     - -1.5
+     - 0.047
+     - 0
+     -
+     - 2.140 (57 %)
+     - `route_first.rst`_
+   * - 14
+     - 45,325
+     - detailed route, fill (final database)
+     - -1.88
+     - -231
+     - -0.076
+     - 0
+     - 0
+     - 2.140 (57 %)
+     - `route_first.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -128,8 +191,19 @@ endpoints and loops. The test now requires an empty ``check_setup`` report, and 
 stop there because ``rst_n`` has no input delay (see `ci_checks.rst`_). The power grid is
 sized in `pdn_grid.rst`_.
 
+Runs 10 to 14 were built with ``make`` in a build folder of their own, from the same
+scripts as run 9 and a new synthesis of the same RTL (45,325 cells). ``make cts`` took about
+5 minutes on eight threads and ``make grt`` about 15. Run 14's detailed route took 16
+minutes, with one more antenna round run by hand, and fill, streaming and metal fill about 5
+minutes more (see `route_first.rst`_). Sign-off of run 14's final database
+(placement, macros, grid, routing, antenna, slack, clocks and electrical) failed on setup
+(-2.69 ns at slow), hold (-0.058 ns at fast), clock-pin slew, data slew and capacitance, and
+on the port nets that reach TopMetal2 at the bond pads.
+
 .. _synth_first.rst: synth_first.rst
 .. _floorplan_first.rst: floorplan_first.rst
 .. _pdn_grid.rst: pdn_grid.rst
 .. _place_timing.rst: place_timing.rst
 .. _ci_checks.rst: ci_checks.rst
+.. _cts_tree.rst: cts_tree.rst
+.. _route_first.rst: route_first.rst

@@ -174,6 +174,7 @@ set route(track_pitch_y) 0.42
 # Clock tree
 # The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks.
 # Clock wires are estimated on Metal4, where global routing puts them.
+set cts(clocks) {clk_core clk_bunch tck}
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_8
 set cts(cluster_size) 8
@@ -187,15 +188,15 @@ set cts(gate_buffer_distance_um) 40
 # Early branches are delayed until the registers of each main clock arrive within this
 # window of the latest one.
 set cts(balanced_clocks) {clk_core clk_bunch}
-set cts(skew_window_ns) 0.45
+set cts(skew_window_ns) 0.3
 set cts(skew_buffer) sg13g2_buf_4
 set cts(skew_delay_cell) sg13g2_dlygate4sd1_1
 
 # Each macro clock pin is hung on its gate ahead of the tree below it, and then delayed
 # until it leads the mean register arrival of its clock by this much.
-set cts(macro_lead_ns) 0.35
+set cts(macro_lead_ns) 0.3
 set cts(macro_delay_cell) sg13g2_buf_4
-set cts(macro_delay_max) 6
+set cts(macro_delay_max) 10
 
 # Repair after the tree
 set cts(setup_margin_ns) 0.0
@@ -213,6 +214,7 @@ set global_route(antenna_margin_pct) 10
 
 # Detailed route
 set detail_route(end_iteration) 64
+set detail_route(antenna_rounds) 3
 set detail_route(via_in_pin_bottom) Metal1
 set detail_route(via_in_pin_top) Metal1
 

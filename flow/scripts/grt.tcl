@@ -1,0 +1,71 @@
+# Global route
+
+source flow/scripts/settings.tcl
+source flow/scripts/timing.tcl
+source flow/scripts/netlist.tcl
+set build $design(build)
+set_thread_count $design(threads)
+
+read_db $build/cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set reports $build/reports
+
+# Route signals on Metal2 to Metal5, and keep capacity free on the crowded lower layers
+set_routing_layers -signal [join $route(signal_layers) -] -clock [join $global_route(clock_layers) -]
+foreach {layer adjustment} $global_route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route without congestion; an overflow stops the stage with the congestion report
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/grt_congestion.rpt
+
+# Repair on the global routes. The routes detour around the macros, so long nets that
+# placement estimated well now miss slew and setup. Moved and new cells are legalized and
+# their nets routed again.
+foreach cell $synth(dont_use) {
+  set_dont_use [get_lib_cells */$cell]
+}
+estimate_parasitics -global_routing
+set cells_before [llength [$block getInsts]]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -max_passes $cts(repair_passes)
+repair_timing -hold -hold_margin $cts(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
+puts "grt: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# Repair antennas with diodes, which reroutes the nets that it changes
+set cells_before [llength [$block getInsts]]
+repair_antennas $global_route(diode) -iterations $global_route(antenna_iterations) \
+  -ratio_margin $global_route(antenna_margin_pct)
+puts "grt: antenna repair added [expr {[llength [$block getInsts]] - $cells_before}] diodes"
+check_placement -verbose
+global_connect
+set open [unconnected_supply_pins]
+if {$open > 0} {
+  error "$open supply pins are unconnected"
+}
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  -digits 3 > $reports/grt_hold_fast.rpt
+report_checks -path_delay max -scenes slow -format slack_only
+report_design_area
+set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]
+puts [format "grt: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" \
+  [expr {1e9 * [sta::worst_slack_scene slow max]}] $tns \
+  [expr {1e9 * [sta::worst_slack_scene slow min]}] [expr {1e9 * [sta::worst_slack_scene fast min]}]]
+
+write_db $build/grt.odb

@@ -1,0 +1,199 @@
+Clock tree
+==========
+
+The clock tree stage (``flow/scripts/cts.tcl``) starts from the placed chip (run 9's
+scripts, rebuilt with ``make place``, setup WNS -0.54 ns and hold WNS -0.57 ns with ideal
+clocks). The requirement is an insertion delay of at most 3.5 ns from the clock pad to every
+flop and macro clock pin at the slow corner, and a skew of at most 0.6 ns on ``clk_core`` and
+``clk_bunch``. Below the pads there are two gating levels, a unit gate and register-group
+gates, all ``sg13g2_slgcp_1``: 649 gates for 10,897 flops, of which 88 sit on the
+``clk_core`` pad net and 228 on the ``clk_bunch`` pad net.
+
+All figures in this record are at the slow corner with the late derate of 5 %, from
+placement parasitics with clock wires estimated on Metal4, and count from the rising edge
+at the clock port.
+
+First tree
+----------
+
+The first call (run 10) stopped inside the tree builder::
+
+    [WARNING CTS-0132] -balance_levels is obsolete.
+    [ERROR CTS-0118] No phyiscal master cell found for dummy cell sg13g2_inv_4.
+
+The builder adds dummy loads to balance branches and finds no layout for the inverter that it
+picks. The flow now passes ``-dont_use_dummy_load`` and drops ``-balance_levels``. With a
+buffer distance of 100 um the tree then reached the flops at 2.32 to 4.67 ns on
+``clk_core`` and 2.16 to 3.24 ns on ``clk_bunch``.
+
+Tracing the latest ``clk_core`` flop showed where the time goes (arrival at each driver's
+output)::
+
+    u_pad_clk_core                         sg13g2_IOPadIn   0.438
+    clkbuf_0_core_clk_core                 sg13g2_buf_8     1.177
+    clkbuf_leaf_6_core_clk_core            sg13g2_buf_8     1.923
+    u_core.u_ring0.u_unit_gate.u_cell      sg13g2_slgcp_1   2.517
+    clkbuf_0_u_core.u_ring0...u_gate.clk   sg13g2_buf_8     2.850
+    clkbuf_leaf_9_u_core.u_ring0...        sg13g2_buf_8     3.484
+    u_core.u_ring0.u_data_gate.u_cell      sg13g2_slgcp_1   3.746
+    clkbuf_4_11__f_u_core.u_ring0...       sg13g2_buf_8     4.240
+
+Three causes stand out. The pad drives 1.3 mm of wire to the root buffer at the centre of the
+core (0.74 ns). Each size-1 gate drives the root of its own branch, which the builder places
+at the centre of that branch, often 200 um or more away (0.3 to 0.6 ns a gate). And the
+builder does not balance the branches: the 323 ungated ``clk_core`` flops and those behind
+one gate arrive up to 2.3 ns before those behind two.
+
+Changes
+-------
+
+Each change was measured in a session that built the tree alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``clk_core`` (ns)
+     - ``clk_core`` skew (ns)
+     - ``clk_bunch`` (ns)
+     - ``clk_bunch`` skew (ns)
+   * - buffer distance 100 um
+     - 2.32 to 4.67
+     - 2.35
+     - 2.16 to 3.24
+     - 1.08
+   * - buffer distance 250 um
+     - 1.97 to 4.24
+     - 2.28
+     - 1.84 to 2.78
+     - 0.94
+   * - buffer distance 400 um, clusters of 100 um
+     - 1.90 to 4.17
+     - 2.28
+     - 1.80 to 2.65
+     - 0.85
+   * - and a ``sg13g2_buf_16`` at the core edge beside each clock pad
+     - 1.51 to 3.92
+     - 2.41
+     - 1.48 to 2.40
+     - 0.92
+   * - and a ``sg13g2_buf_8`` at the output of each gate whose loads lie over 40 um away
+     - 1.51 to 3.24
+     - 1.73
+     - 1.48 to 2.30
+     - 0.82
+   * - and the early branches delayed (142 cells)
+     - 2.69 to 3.24
+     - 0.55
+     - 1.77 to 2.30
+     - 0.53
+
+Estimating clock wires on Metal4 instead of the platform's clock value changed the latest
+arrival by less than 10 ps, so the tree is limited by the drivers and not by wire
+resistance. Global routing puts the clock nets on Metal4 and Metal5.
+
+A first try buffered the gate outputs before the tree was built. The builder then treated
+each such buffer as a sink and built no tree behind it, and one buffer drove 138 flops
+directly. The buffers are therefore added after the tree, where a gate's branch starts far
+from the gate (568 of 649 gates).
+
+The builder's own latency balancing reported ``CTS-0036 inserted 0 delay buffers`` on every
+clock. The flow balances the tree itself (``balance_tree`` in ``flow/scripts/clocks.tcl``):
+from the pad down, a branch whose earliest flop arrives more than 0.45 ns before the latest
+flop of its clock is moved behind a buffer and a chain of ``sg13g2_dlygate4sd1_1`` cells, as
+high up in the tree as its own latest flop allows, and early flops on a net that also feeds
+late branches get a buffer of their own.
+
+Macro clock pins
+----------------
+
+The twenty macro clock pins are detached before the tree is built, so that the builder
+balances the registers alone, and are hung on the output of their gate afterwards, behind
+a ``sg13g2_buf_4`` beside the macro's pin edge. More buffers are added until each pin leads
+the mean register arrival of its clock by about 0.35 ns.
+
+Two faults in this step were met and worked around. Reconnecting the pins through the
+database left the parasitics estimate stale, and the next ``insert_buffer`` stopped with
+``[ERROR EST-0104] inconsistent parasitics state``, so the flow estimates again after
+reconnecting. ``insert_buffer -load_pins`` on the macro pins without a buffer name crashed
+(``Signal 11`` in ``odb::dbBlock::makeNewInstName``), so every inserted buffer is named.
+
+Macro lead against skew
+-----------------------
+
+The project's insertion check counts the macro clock pins among the sinks of each clock, so
+a macro that leads its registers by 0.35 ns widens the skew. With a balancing window of
+0.45 ns the ``clk_core`` registers spread over 0.58 ns and the macros reached as early as
+2.41 ns, 0.90 ns before the latest register. The window was narrowed to 0.30 ns and the
+macros' lead to 0.30 ns, with up to ten buffers in front of a macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``clk_core`` registers (ns)
+     - Earliest macro pin (ns)
+     - Spread with macros (ns)
+     - Delay cells
+     - Hold buffers
+   * - run 11: window 0.45 ns, lead 0.35 ns
+     - 2.73 to 3.31
+     - 2.41
+     - 0.90
+     - 561
+     - 448
+   * - run 13: window 0.30 ns, lead 0.30 ns
+     - 2.85 to 3.34
+     - 2.71
+     - 0.64
+     - 850
+     - 710
+
+The second setting is the flow's. Every ``clk_core`` macro then leads the mean register
+arrival by 0.24 to 0.35 ns, but the spread with the macros is still 0.04 ns over the
+0.6 ns limit at this stage. The derandomizer's port B is clocked 0.1 ns after the mean
+``clk_bunch`` register, since its gate sits late in the ``clk_bunch`` tree and the flow can
+only delay a macro, not advance it.
+
+Stage result
+------------
+
+``make cts`` (run 13) took 304 s for the stage and 25 s for its report, on 8 threads. From
+the stage's own report, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After placement
+     - After the clock tree
+   * - setup WNS at slow (ns)
+     - -0.54
+     - -0.25
+   * - setup TNS at slow (ns)
+     - -4.9
+     - -0.5
+   * - hold WNS at slow / fast (ns)
+     - -0.57 / -0.23 (ideal clocks)
+     - 0.058 / 0.033
+   * - ``clk_core`` insertion and skew of registers (ns)
+     -
+     - 3.34, 0.49
+   * - ``clk_bunch`` insertion and skew of registers (ns)
+     -
+     - 2.33, 0.50
+   * - ``tck`` insertion and skew (ns)
+     -
+     - 1.74, 0.45
+   * - area of cells and macros (mm2)
+     - 2.006 (54 %)
+     - 2.133 (57 %)
+
+Hold repair at both corners with a margin of 0.05 ns added 710 buffers, half of the
+planned budget of 1,500, and the balancing added 850 delay cells. The remaining setup miss
+is a clock-gating check: the enable of ``u_core.u_cluster.u_unit_gate`` comes from a ring
+bank's ``flag_address`` register through 25 gates, and the gate is clocked 1.5 ns earlier
+than the registers behind it. The scan enable and ``test_mode`` nets, which placement had
+left unbuffered (11,530 slew violations at the ``SCE`` pins), are buffered by this stage
+(2,070 buffers); the 19 slew and 19 capacitance violations left are the output pads and
+their 10 pF board load.
