@@ -174,6 +174,16 @@ the SRAMs.
      - 0
      - 2.140 (57 %)
      - `route_first.rst`_
+   * - 15
+     - 45,325
+     - placement (``make place``), TAP updated on the falling edge of TCK
+     - -0.54
+     - -4.9
+     - -0.24
+     -
+     -
+     - 2.006 (54 %)
+     - `place_timing.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -207,3 +217,11 @@ on the port nets that reach TopMetal2 at the bond pads.
 .. _ci_checks.rst: ci_checks.rst
 .. _cts_tree.rst: cts_tree.rst
 .. _route_first.rst: route_first.rst
+
+Run 15 placed the RTL after the TAP's instruction and ``MBIST_CTRL`` were moved to the
+falling edge of TCK and the collar compare was cut to groups of four bits. Its worst
+``clk_core`` path is -0.24 ns, from a ring bank's flag row across the channel into the
+readout pointer of the cluster finder. Its worst ``tck`` path is -0.54 ns, from ``tdi``
+through the pad into the data register shift: with ideal clocks the 45 ns input delay and
+3 ns of uncertainty leave 2 ns, and the insertion delay of the TCK tree is added to that
+margin once the tree is built.
