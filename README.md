@@ -28,8 +28,8 @@ the table (`runs/README.rst` numbers them).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Standard cells | about 31,000 (ceiling 62,000) | 44,932 at synthesis | `runs/synth_first.rst`, `CLUSTERS_PER_CROSSING` = 2 |
-| Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (47,752 cells at 4, 50,129 at 6) | synthesis at each value |
+| Standard cells | about 31,000 (ceiling 62,000) | 45,325 at synthesis | `make synth`, `CLUSTERS_PER_CROSSING` = 2 |
+| Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `e04aa60` at each value |
 | TDC hit rate | at most 9 core cycles per hit | 9.00 | bench `+test=full_load` |
 | Readout, flag check to derandomizer write | at most 10 core cycles | 6 | bench `+test=full_load` (`READOUT_MAX`) |
 | Setup at placement, `clk_core`, slow corner | WNS no worse than -0.42 ns | -0.24 ns | run 15, ideal clocks |
@@ -61,7 +61,7 @@ runs that include their set-up time, and with typical-only SRAM views.
 The test command is `make ci`. It checks the reference model and its cases,
 runs the sign-off command's function checks (lock, design, bench, mutants),
 runs the flow through placement with its floorplan and constraint checks, and
-runs the early sign-off on the placed database. It took 22 minutes from a clean
+runs the early sign-off on the placed database. It took 18 minutes from a clean
 clone on this machine.
 
 | Command | What it does |
@@ -98,7 +98,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- The chip holds 44,932 cells against the planned 31,000. The register file
+- The chip holds 45,325 cells against the planned 31,000. The register file
   alone holds 2,600 flops for offsets, counters, their snapshot shadow and the
   bunch-domain holding registers, and the smallest cluster finder cannot make
   up the difference.
