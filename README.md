@@ -29,7 +29,7 @@ the table (`runs/README.rst` numbers them).
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Standard cells | about 31,000 (ceiling 62,000) | 45,325 at synthesis | `make synth`, `CLUSTERS_PER_CROSSING` = 2 |
-| Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `e04aa60` at each value |
+| Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
 | TDC hit rate | at most 9 core cycles per hit | 9.00 | bench `+test=full_load` |
 | Readout, flag check to derandomizer write | at most 10 core cycles | 6 | bench `+test=full_load` (`READOUT_MAX`) |
 | Setup at placement, `clk_core`, slow corner | WNS no worse than -0.42 ns | -0.24 ns | run 15, ideal clocks |
