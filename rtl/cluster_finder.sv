@@ -219,17 +219,22 @@ module cluster_finder #(
   assign read_xing = pointer;
 
   // crossings in flight
-  logic read_sent;
-  logic words_due;
-  logic words_in;
-  logic stage_a_valid;
-  logic stage_b_valid;
-  logic pipeline_busy;
+  logic       read_sent;
+  logic       words_due;
+  logic       words_in;
+  logic       stage_a_valid;
+  logic       stage_b_valid;
+  logic       pipeline_busy;
+  logic       unit_enable;
+  logic       unit_clock;
+  logic [3:0] queue_count;
+  logic [2:0] drops_pending;
+  logic       measuring;
 
   assign read_sent = (read_request_q != 4'd0);
   assign words_in = (read_valid != 4'd0);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       words_due <= 1'b0;
       stage_a_valid <= 1'b0;
@@ -247,11 +252,10 @@ module cluster_finder #(
 
   assign pipeline_busy = read_sent | words_due | words_in | stage_a_valid | stage_b_valid;
 
-  // unit clock gate
-  logic unit_enable;
-  logic unit_clock;
-
-  assign unit_enable = issue | words_in | stage_a_valid | stage_b_valid;
+  // Unit clock gate. The pipeline, record queue and measurement flops run on it
+  // too, because none of them changes while every term here is 0.
+  assign unit_enable = issue | words_in | stage_a_valid | stage_b_valid | read_sent | words_due | clear_core
+                     | (queue_count != 4'd0) | (drops_pending != 3'd0) | measuring;
 
   ctc_clock_gate u_unit_gate (
     .clk         (clk_core),
@@ -497,14 +501,12 @@ module cluster_finder #(
   assign clusters_dropped_add = stage_b_valid ? b_dropped : 6'd0;
 
   // record queue
-  logic [3:0]  queue_count;
   logic [2:0]  queue_write_index;
   logic [2:0]  queue_read_index;
   logic [3:0]  queue_room;
   logic [2:0]  offered;
   logic [2:0]  entering;
   logic [2:0]  refused;
-  logic [2:0]  drops_pending;
   logic [31:0] queue_entry [8];
 
   assign derand_write = (queue_count != 4'd0);
@@ -550,7 +552,7 @@ module cluster_finder #(
     assign queue_entry[entry] = entry_value;
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       queue_count <= '0;
       queue_write_index <= '0;
@@ -572,7 +574,7 @@ module cluster_finder #(
   // Refused records are reported one per cycle. At most CLUSTERS - 3 are
   // refused per crossing and crossings come at least three cycles apart, so
   // the backlog stays below four.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       drops_pending <= '0;
     end else begin
@@ -583,11 +585,10 @@ module cluster_finder #(
   assign record_queue_dropped = (drops_pending != 3'd0);
 
   // readout latency of crossings with nothing ahead of them
-  logic       measuring;
   logic       measure_armed;
   logic [3:0] measure_cycles;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       measuring <= 1'b0;
       measure_armed <= 1'b0;

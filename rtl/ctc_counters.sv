@@ -99,6 +99,20 @@ module ctc_counters (
   assign zero = first && count_reset;
   assign copy = count_reset ? second : first;
 
+  // Open the counter clock only for an event, a reset or a copy, so that the
+  // 66 counter and shadow gates see no clock edge while nothing is counted.
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = (|pulses_q) || (|clusters_q) || readout_valid_q || zero || copy;
+
+  ctc_clock_gate u_count_gate (
+    .clk         (clk_core),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
   // count events
   logic [32:0][15:0] counts;
 
@@ -107,7 +121,7 @@ module ctc_counters (
       ctc_event_counter #(
         .STEP_BITS (6)
       ) u_counter (
-        .clk     (clk_core),
+        .clk     (count_clk),
         .rst_n   (rst_core_n),
         .scan_en (scan_en),
         .step    (clusters_q),
@@ -118,7 +132,7 @@ module ctc_counters (
       ctc_event_counter #(
         .STEP_BITS (1)
       ) u_counter (
-        .clk     (clk_core),
+        .clk     (count_clk),
         .rst_n   (rst_core_n),
         .scan_en (scan_en),
         .step    (pulses_q[i]),
@@ -136,7 +150,7 @@ module ctc_counters (
   assign readout_enable = (readout_valid_q && (readout_cycles_q > readout_max)) || zero;
 
   ctc_clock_gate u_readout_gate (
-    .clk         (clk_core),
+    .clk         (count_clk),
     .enable      (readout_enable),
     .test_enable (scan_en),
     .gclk        (readout_clk)
@@ -160,7 +174,7 @@ module ctc_counters (
     logic [15:0] value;
 
     ctc_clock_gate u_gate (
-      .clk         (clk_core),
+      .clk         (count_clk),
       .enable      (copy),
       .test_enable (scan_en),
       .gclk        (gclk)

@@ -129,6 +129,17 @@ module ctc_regs #(
     end
   end
 
+  // Open the settings clock only for a settings write, so that the 132
+  // setting and offset gates see no clock edge between writes.
+  logic settings_clk;
+
+  ctc_clock_gate u_settings_gate (
+    .clk         (clk_bunch),
+    .enable      (setting_write),
+    .test_enable (scan_en),
+    .gclk        (settings_clk)
+  );
+
   // hold the settings, each behind its own write gate
   logic [11:0] xing_load;
   logic [3:0]  setting_enable;
@@ -138,7 +149,7 @@ module ctc_regs #(
     assign setting_enable[i] = setting_write && (address == ADDR_LATENCY + 8'(i));
 
     ctc_clock_gate u_gate (
-      .clk         (clk_bunch),
+      .clk         (settings_clk),
       .enable      (setting_enable[i]),
       .test_enable (scan_en),
       .gclk        (setting_clk[i])
@@ -187,7 +198,7 @@ module ctc_regs #(
       assign enable = setting_write && (address == 8'(64 * (u + 1) + k));
 
       ctc_clock_gate u_gate (
-        .clk         (clk_bunch),
+        .clk         (settings_clk),
         .enable      (enable),
         .test_enable (scan_en),
         .gclk        (gclk)
@@ -332,12 +343,22 @@ module ctc_regs #(
 
   assign hold_load = count_request && count_acknowledge_bunch;
 
+  // open the holding clock only for a load
+  logic held_clk;
+
+  ctc_clock_gate u_held_gate (
+    .clk         (clk_bunch),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
   for (genvar i = 0; i < 33; i++) begin : g_held
     logic        gclk;
     logic [15:0] value;
 
     ctc_clock_gate u_gate (
-      .clk         (clk_bunch),
+      .clk         (held_clk),
       .enable      (hold_load),
       .test_enable (scan_en),
       .gclk        (gclk)

@@ -51,7 +51,7 @@ module pair_unit #(
     return $signed(second - first) >= 10'sd0;
   endfunction
 
-  // Control flops run on the free clock because they decide the unit gate.
+  // control state
   logic                 take_valid;
   logic                 take_last_b;
   logic [1:0]           context_busy;
@@ -107,14 +107,15 @@ module pair_unit #(
   logic                 eval_go;
   logic                 age_go;
 
-  // open the unit clock only while there is work
+  // Open the unit clock only while there is work. Every control flop but the
+  // take state runs on it too, because none of them changes while every term here is 0.
   logic unit_enable;
   logic unit_clk;
 
   assign unit_enable = bist_en | clear_core | age_tick | age_pending
                      | (run_core & (a_valid | b_valid))
                      | take_valid | (|context_busy) | (|read_valid)
-                     | eval_valid | store_enable | found_valid;
+                     | eval_valid | store_enable | found_valid | pair_valid;
 
   ctc_clock_gate u_unit_gate (
     .clk         (clk_core),
@@ -216,7 +217,7 @@ module pair_unit #(
     issue_left_next[issue_slot] = 1'b0;
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       issue_left <= '0;
       issue_context <= 1'b0;
@@ -339,7 +340,7 @@ module pair_unit #(
       assign arrive[j] = read_valid[2] & (read_context[2] == 1'(c)) & (read_slot[2] == 2'(j));
     end
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    always_ff @(posedge unit_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         context_busy[c] <= 1'b0;
         context_pending[c] <= '0;
@@ -409,7 +410,7 @@ module pair_unit #(
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       head <= 1'b0;
       tail <= 1'b0;
@@ -515,7 +516,7 @@ module pair_unit #(
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       eval_valid <= 1'b0;
     end else if (clear_core) begin
@@ -601,7 +602,7 @@ module pair_unit #(
   // age every strip when no commit is pending
   assign age_go = age_pending & ~eval_valid & ~clear_core;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       age_pending <= 1'b0;
     end else if (clear_core) begin
@@ -652,7 +653,7 @@ module pair_unit #(
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       store_enable <= 1'b0;
       pending_replaced <= 1'b0;

@@ -56,11 +56,12 @@ module ring_bank #(
   assign readout_phase = (phase == 2'd1);
   assign merge_write_phase = (phase == 2'd2);
 
-  // control state, kept on the free-running clock
+  // control state
   logic [2:0]  queue_count;
   logic [1:0]  queue_write_index;
   logic [1:0]  queue_read_index;
   logic        head_checked;
+  logic        head_present;
   logic        head_need_read;
   logic        stage_valid;
   logic        stage_need_read;
@@ -99,7 +100,8 @@ module ring_bank #(
   assign push = pair_valid & ~clear_core & ((queue_count != 3'd4) | pop);
   assign merge_write = merge_write_phase & stage_valid & stage_in_window;
 
-  // unit clock gate
+  // Unit clock gate. The control flops run on it too, because none of them
+  // changes while every term here is 0.
   assign unit_enable = bist_en
                      | clear_core
                      | pair_valid
@@ -107,7 +109,19 @@ module ring_bank #(
                      | stage_valid
                      | read_request
                      | readout_issued
-                     | (merge_read_phase & flag_bit);
+                     | (merge_read_phase & flag_bit)
+                     | (queue_count != 3'd0)
+                     | head_present
+                     | head_checked
+                     | stage_need_read
+                     | stage_in_window
+                     | stage_slot_read
+                     | read_valid_q
+                     | late_q
+                     | future_q
+                     | merge_dropped_q
+                     | record_overflow_q
+                     | tag_mismatch_q;
 
   ctc_clock_gate u_unit_gate (
     .clk         (clk_core),
@@ -143,7 +157,7 @@ module ring_bank #(
   end
 
   // merge queue pointers
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       queue_count <= '0;
       queue_write_index <= '0;
@@ -170,7 +184,6 @@ module ring_bank #(
   logic [8:0]  flag_address;
   logic        address_enable;
   logic        address_clock;
-  logic        head_present;
   logic [31:0] first_column;
   logic [4:0]  next_row;
   logic [3:0]  next_column;
@@ -199,7 +212,7 @@ module ring_bank #(
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       head_present <= 1'b0;
     end else begin
@@ -226,7 +239,7 @@ module ring_bank #(
   assign head_set_ahead = stage_valid & stage_in_window & (stage.crossing[8:0] == flag_address);
   assign head_cleared_ahead = read_request & (read_xing[8:0] == flag_address);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       head_checked <= 1'b0;
       head_need_read <= 1'b0;
@@ -268,7 +281,7 @@ module ring_bank #(
   assign late_now = (delta == 12'd0) | delta[11];
   assign future_now = ~delta[11] & (delta[10:9] != 2'd0);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       stage_valid <= 1'b0;
       stage_need_read <= 1'b0;
@@ -303,7 +316,12 @@ module ring_bank #(
                     & ((merge_read_phase & stage_valid & stage_need_read)
                      | (readout_phase & read_request)
                      | merge_write);
-  assign ram_addr = readout_phase ? read_xing[8:0] : stage.crossing[8:0];
+  // Switch the address, the flag row and the flag bus to the readout slot only
+  // for a readout read, so that they stay still in frames with nothing to read.
+  logic readout_access;
+
+  assign readout_access = readout_phase & read_request;
+  assign ram_addr = readout_access ? read_xing[8:0] : stage.crossing[8:0];
 
   ctc_sram_sp512x64 u_ram (
     .clk        (unit_clock),
@@ -435,12 +453,12 @@ module ring_bank #(
 
   assign flag_clear = readout_phase & read_request & ~clear_core;
   assign flag_write = flag_clear | (merge_write & ~clear_core);
-  assign flag_write_row = readout_phase ? read_xing[8:4] : stage.crossing[8:4];
+  assign flag_write_row = readout_access ? read_xing[8:4] : stage.crossing[8:4];
 
   always_comb begin
     if (clear_core) begin
       flag_bus = '0;
-    end else if (readout_phase) begin
+    end else if (readout_access) begin
       flag_bus = readout_row & ~(16'd1 << read_xing[3:0]);
     end else begin
       flag_bus = flag_row | (16'd1 << stage.crossing[3:0]);
@@ -522,7 +540,7 @@ module ring_bank #(
   // Readout sequence and event pulses. A readout of the merge slot between the
   // merge read and the merge write has taken the old word, so the merge then
   // writes a fresh word and counts no mismatch.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge unit_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       readout_issued <= 1'b0;
       stage_slot_read <= 1'b0;

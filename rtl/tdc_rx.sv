@@ -47,7 +47,21 @@ module tdc_rx (
   assign beat_third = ~pad_frame & (beat == 2'd2) & ~clear_bunch;
   assign framing_error = beat_first & (beat != 2'd0);
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  // Open the receive clock only from a frame bit to the end of its hit, or for a
+  // clear or a counter reset, so that the gates below see no clock edge on an idle port.
+  logic receive_enable;
+  logic receive_clk;
+
+  assign receive_enable = pad_frame | (beat != 2'd0) | clear_bunch | count_reset_bunch;
+
+  ctc_clock_gate u_receive_gate (
+    .clk         (clk_bunch),
+    .enable      (receive_enable),
+    .test_enable (scan_en),
+    .gclk        (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       beat <= 2'd0;
     end else if (clear_bunch) begin
@@ -66,7 +80,7 @@ module tdc_rx (
   logic [5:0] first_d;
 
   ctc_clock_gate u_first_gate (
-    .clk         (clk_bunch),
+    .clk         (receive_clk),
     .enable      (beat_first),
     .test_enable (scan_en),
     .gclk        (first_clk)
@@ -85,7 +99,7 @@ module tdc_rx (
   logic [5:0] second_d;
 
   ctc_clock_gate u_second_gate (
-    .clk         (clk_bunch),
+    .clk         (receive_clk),
     .enable      (beat_second),
     .test_enable (scan_en),
     .gclk        (second_clk)
@@ -116,7 +130,7 @@ module tdc_rx (
   logic skew_clk;
 
   ctc_clock_gate u_skew_gate (
-    .clk         (clk_bunch),
+    .clk         (receive_clk),
     .enable      (beat_third),
     .test_enable (scan_en),
     .gclk        (skew_clk)
@@ -156,7 +170,7 @@ module tdc_rx (
   assign write_bin_next = write_bin + 4'd1;
 
   ctc_clock_gate u_write_ptr_gate (
-    .clk         (clk_bunch),
+    .clk         (receive_clk),
     .enable      (write | clear_bunch),
     .test_enable (scan_en),
     .gclk        (write_ptr_clk)
@@ -183,7 +197,7 @@ module tdc_rx (
     logic [21:0] word;
 
     ctc_clock_gate u_entry_gate (
-      .clk         (clk_bunch),
+      .clk         (receive_clk),
       .enable      (write & (write_bin[2:0] == 3'(i))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
@@ -204,7 +218,7 @@ module tdc_rx (
   logic overflow_clk;
 
   ctc_clock_gate u_overflow_gate (
-    .clk         (clk_bunch),
+    .clk         (receive_clk),
     .enable      (count_reset_bunch | (overflow & ~&overflow_count)),
     .test_enable (scan_en),
     .gclk        (overflow_clk)
@@ -224,7 +238,7 @@ module tdc_rx (
   logic framing_clk;
 
   ctc_clock_gate u_framing_gate (
-    .clk         (clk_bunch),
+    .clk         (receive_clk),
     .enable      (count_reset_bunch | (framing_error & ~&framing_count)),
     .test_enable (scan_en),
     .gclk        (framing_clk)

@@ -3,10 +3,14 @@
 include = "signoff/ctc.limits.toml"
 design = "design.json"
 
+# build folder of the flow; signoff run ... -D build=build/other reads another run
+[vars]
+build = "build/ctc"
+
 [files]
-synth = "build/ctc/synth.v"
-odb = "build/ctc/final.odb"
-gds = "build/ctc/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # modes, functional first
 [[mode]]
@@ -242,3 +246,8 @@ scheme = "synchroniser"
 from = ["spi_sck", "spi_cs_n", "spi_mosi"]
 to = ["u_core.u_spi.u_sync.meta*"]
 reason = "the SPI master's clock is not the bunch clock, so its pins are sampled through two-flop synchronizers"
+
+# Power over the steady part of the full-load run, after the set-up and before the drain
+[power]
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"

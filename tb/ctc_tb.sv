@@ -564,10 +564,16 @@ module ctc_tb;
     restart_driver_counts();
     for (int index = 0; index < case_hit_count; index++)
       dispatch.push_back(case_hits[index]);
+    if (name inside {"quarter_load", "full_load"})
+      $display("FIGURE %s_from_ns %0d", name, $rtoi($realtime + real'(margin + case_cfg[0][11:0] + 12'd1) * bunch_period));
 
     // a case without hits still runs for 800 crossings, for its power
+    if (name == "idle")
+      $display("FIGURE idle_from_ns %0d", $time);
     if (case_hit_count == 0)
       wait_crossings(800);
+    if (name == "idle")
+      $display("FIGURE idle_to_ns %0d", $time);
   endtask
 
   task automatic finish_case(input string name, input bit all_counters);
@@ -577,6 +583,8 @@ module ctc_tb;
     int received;
     tolerant = (name == "late");
     wait_drivers(MAX_HITS * 4 + 5000);
+    if (name inside {"quarter_load", "full_load"})
+      $display("FIGURE %s_to_ns %0d", name, $time);
     wait_records(int'(shadow_latency) + 300);
     wait_crossings(100);
     if (!tolerant)
@@ -1183,6 +1191,107 @@ module ctc_tb;
       note($sformatf("resets: %0d records cut by the clear sweep", cuts));
   endtask
 
+  // A memory test of pairing memory 0 started at each phase of a datapath clear command: the clear
+  // is held while the test runs, the test ends with its flags clear, and no record leaves
+  task automatic bist_over_clear(input int first_step, input int last_step);
+    logic [7:0] previous;
+    logic [11:0] status;
+    logic [15:0] value;
+    logic [15:0] unused;
+    int polls;
+    note("resets: memory test started at each phase of a datapath clear");
+    quick_start(16);
+    u_checker.start(u_checker.NONE_ALLOWED);
+    u_jtag.step(1'b0);
+    if (current_ir != IR_MBIST_CTRL)
+      tap_instruction(IR_MBIST_CTRL);
+    for (int step = first_step; step <= last_step; step++) begin
+
+      // Start the clear frame step bunch cycles after a falling TCK edge, and update MBIST_CTRL on
+      // the falling edge 34 TCK periods after it. The start reaches the bunch domain about eight
+      // bunch cycles after the clear begins at step 2 and about three at step 7, so the steps cover
+      // the clear from its request to just past its end.
+      @(negedge tck);
+      fork
+        begin
+          repeat (step)
+            @(posedge clk_bunch);
+          u_spi.transfer(OP_COMMAND, CMD_CLEAR, 16'h0000, unused);
+        end
+        begin
+          repeat (21)
+            @(negedge tck);
+          mbist_control(8'h21, previous);
+        end
+      join
+      if (previous !== 8'h00)
+        fail($sformatf("clear step %0d: MBIST_CTRL captured %h before the start", step, previous));
+      reg_read(REG_STATUS, value);
+      if (!value[STATUS_BIST] || !value[STATUS_CLEARING])
+        fail($sformatf("clear step %0d: STATUS %h while the memory test runs", step, value));
+
+      // pairing memory 0 takes two March C- of 256 words
+      #(march_ns(4) - 4000.0);
+      polls = 0;
+      do begin
+        #(1000.0);
+        mbist_status(status);
+        polls = polls + 1;
+      end while (!status[0] && polls < 20);
+      if (status !== 12'h001)
+        fail($sformatf("clear step %0d: MBIST_STATUS %b, expected done alone", step, status));
+      mbist_control(8'h00, previous);
+      wait_bist_left($sformatf("clear step %0d", step));
+    end
+    pair_check("after memory tests started during a clear", 37);
+  endtask
+
+  // In test mode rst_n drives every reset pin without its synchronizer, so the TAP leaves
+  // Test-Logic-Reset on the first rising TCK edge after rst_n rises
+  task automatic test_mode_reset();
+    note("resets: chip reset in test mode");
+    flush_drivers();
+    u_monitor.enabled = 0;
+    u_jtag.park();
+    u_jtag.reset_hold_edges = 0;
+    test_mode = 1'b1;
+
+    // hold rst_n low for two TCK periods and check the outputs
+    @(negedge tck);
+    rst_n = 1'b0;
+    @(negedge tck);
+    #(1.0);
+    if (rec_d !== 16'h0000 || rec_frame !== 1'b0 || spi_miso !== 1'b0)
+      fail($sformatf("test mode: outputs rec_d %h, rec_frame %b, spi_miso %b while rst_n is low", rec_d, rec_frame,
+                     spi_miso));
+
+    // release rst_n 20 ns after a falling TCK edge, with TMS already low for the next rising edge
+    fork
+      u_jtag.step(1'b0);
+      begin
+        @(negedge tck);
+        #(20.0);
+        rst_n = 1'b1;
+      end
+    join
+    shadow_reset();
+    tap_idcode("test mode, TAP access from the first TCK edge after the reset");
+    tap_instruction(IR_BYPASS);
+    begin
+      logic [63:0] data;
+      u_jtag.shift_dr(16, 64'h3C5A, data);
+      if (data[15:0] !== 16'h78B4)
+        fail($sformatf("test mode: BYPASS shifts out %h", data[15:0]));
+    end
+
+    // back to operation through a chip reset
+    u_jtag.reset_hold_edges = 2;
+    test_mode = 1'b0;
+    chip_reset_aligned();
+    wait_crossings(4);
+    u_monitor.enabled = 1;
+  endtask
+
   task automatic test_resets();
     logic [15:0] unused;
     logic [63:0] data;
@@ -1292,6 +1401,9 @@ module ctc_tb;
     u_jtag.step(1'b0);
     current_ir = IR_IDCODE;
     tap_idcode("TAP reset from a random state");
+
+    test_mode_reset();
+    bist_over_clear(2, 7);
 
     // transfers between clocks
     chip_reset_aligned();
@@ -1840,6 +1952,68 @@ module ctc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // runs of one ring bank joined by a strip
+
+  // pair on strip whose hit time after the offsets is hit_time and whose position is delta; returns
+  // the record of the strip alone
+  task automatic queue_pair_at(input int strip, input logic [11:0] n_send, input logic [16:0] hit_time,
+                               input int delta, output logic [31:0] strip_record);
+    logic signed [7:0] offset_a;
+    logic signed [7:0] offset_b;
+    logic [16:0] time_a;
+    logic [16:0] time_b;
+    offset_a = signed'(shadow_offset[offset_index(strip, 0)]);
+    offset_b = signed'(shadow_offset[offset_index(strip, 1)]);
+    time_b = hit_time - 17'(delta >>> 1) + 17'(offset_b);
+    time_a = time_b - 17'(offset_b) + 17'(offset_a) + 17'(delta);
+    drive_hit(port_of(strip, 0), n_send, hit_word(strip, time_a[16:5], time_a[4:0]));
+    drive_hit(port_of(strip, 1), n_send, hit_word(strip, time_b[16:5], time_b[4:0]));
+    strip_record = pair_record(strip, time_a, time_b, offset_a, offset_b);
+  endtask
+
+  // Strips 18 and 20 of ring bank 1 each start a run with a record, then strip 19 joins them. The
+  // earliest of the two records and the new hit must stay, and the record freed by the join must
+  // take strip 24, which follows in the same crossing.
+  task automatic test_joined_runs();
+    int strips[3] = '{18, 20, 19};
+    int fines[3][3] = '{'{20, 5, 25}, '{5, 20, 25}, '{20, 12, 3}};
+    int deltas[3] = '{8, -16, 16};
+    logic [31:0] single[3];
+    logic [31:0] value;
+    logic [11:0] n_send;
+    logic [11:0] crossing;
+    int earliest;
+    note("clusters: a strip that joins two runs of one ring bank, each with a record");
+    quick_start(40);
+    reg_command(CMD_COUNTER_RESET);
+    u_checker.start(u_checker.EXACT);
+    n_send = crossing_now() + 12'd8;
+    for (int trial = 0; trial < 3; trial++) begin
+      crossing = n_send - 12'd6;
+      earliest = 0;
+      for (int index = 0; index < 3; index++) begin
+        queue_pair_at(strips[index], n_send, {crossing, 5'(fines[trial][index])}, deltas[index], single[index]);
+        if (fines[trial][index] < fines[trial][earliest])
+          earliest = index;
+        n_send = n_send + 12'd3;
+      end
+      u_checker.expect_record({single[earliest][31:20], 6'd18, 4'd3, single[earliest][9:0]});
+      queue_pair_at(24, n_send, {crossing, 5'd30}, 0, value);
+      u_checker.expect_record(value);
+      n_send = n_send + 12'd6;
+    end
+    wait_drivers(200);
+    wait_records(40 + 60);
+    expect_all_records("runs joined by a strip");
+    wait_crossings(10);
+    u_checker.start(u_checker.NONE_ALLOWED);
+    snapshot();
+    expect_register(REG_PAIRS, 16'd12, "runs joined by a strip");
+    expect_register(REG_RECORD_OVERFLOW + 8'd1, 16'd0, "runs joined by a strip");
+    expect_register(REG_RECORDS, 16'd6, "runs joined by a strip");
+  endtask
+
+  // ------------------------------------------------------------------
   // clock ratio and phase
 
   // move clk_bunch edges to offset ns after a clk_core edge
@@ -2218,8 +2392,10 @@ module ctc_tb;
     if (test_name == "quarter_load" || test_name == "idle" || test_name == "wrap" || test_name == "late" ||
         test_name == "clusters") begin
       run_case(test_name);
-      if (test_name == "clusters")
+      if (test_name == "clusters") begin
         run_case("pending");
+        test_joined_runs();
+      end
       -> tests_finished;
     end
   end
