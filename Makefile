@@ -26,7 +26,7 @@ LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 SETTINGS := flow/scripts/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final gds picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
 all: place
 
 # Flow stages
@@ -38,6 +38,7 @@ place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/place.png
@@ -123,13 +124,20 @@ $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
 	@grep '^grt:' $(LOGS)/grt.log
 
 $(STAMPS)/route.sha: $(BUILD_DIR)/grt.odb FORCE
-	$(call stamp,$@,$< flow/scripts/drt.tcl,$(TOOLS) $(call settings,route global_route detail_route))
+	$(call stamp,$@,$< flow/scripts/drt.tcl flow/scripts/timing.tcl,$(TOOLS) $(call settings,route global_route detail_route))
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 	$(call run_stage,route,$(OPENROAD) flow/scripts/drt.tcl)
 	@grep '^route:' $(LOGS)/route.log
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/route.odb FORCE
+$(STAMPS)/eco.sha: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/eco.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route detail_route eco))
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
+	@grep '^eco:' $(LOGS)/eco.log
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/finish.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,finish))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.sha
@@ -158,6 +166,27 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb scripts/layout_picture.py
 	  -r scripts/layout_picture.py > $(LOGS)/picture.log 2>&1 || { cat $(LOGS)/picture.log; exit 1; }
 	@tail -n 1 $(LOGS)/picture.log
 
+# Picture of the routed chip
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$@ -rd routed=1 \
+	  -r scripts/layout_picture.py > $(LOGS)/final_picture.log 2>&1 || { cat $(LOGS)/final_picture.log; exit 1; }
+	@tail -n 1 $(LOGS)/final_picture.log
+
+# Sign-off: the flow from the checkout to GDS, the whole sign-off run on it and the own
+# checks. Both halves run before the target fails, so that one report shows every miss.
+SIGNOFF_OUT ?= build/signoff/ctc
+
+.PHONY: signoff signoff-run
+signoff: gds $(BUILD_DIR)/final.png
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make: signoff found misses, see $(SIGNOFF_OUT)/report.json and $(CHECKS_DIR)"; exit 1; fi; \
+	echo "make: signoff passed"
+
+signoff-run:
+	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
 # Continuous integration: the model and cases, the function checks, the flow
 # through placement with its floorplan checks, and the early sign-off run
 SIGNOFF ?= signoff
@@ -173,7 +202,7 @@ ci-function:
 	$(SIGNOFF) run signoff/ctc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 ci-early: ci-place
-	$(SIGNOFF) run signoff/ctc.toml --early $(BUILD_DIR)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 ci-place: place check-floorplan
 	@echo "make: checking the constraints in $(LOGS)/place_report.log"

@@ -18,9 +18,11 @@ set_output_delay -clock clk_bunch -min 0.0 $ctc_record_outputs
 
 # Scan inputs share tdc0_d[1:0] to tdc3_d[1:0]. With scan_en at 0 the chain
 # heads take their functional data, so their scan data checks guard nothing and
-# would only time the TDC pads against the core clock at the heads of its
-# chains. Disable those checks at the heads, which exist once the chains are
-# stitched.
+# would only time the TDC pads against the heads of the chains. Disable those
+# checks at the heads, which exist once the chains are stitched. The sign-off
+# equivalence check proves that SCD is unused here: with scan_en held at 0,
+# every register of the routed netlist has the next state of the synthesized
+# netlist, which has no scan.
 set ctc_scan_inputs [get_ports {tdc*_d[0] tdc*_d[1]}]
 set ctc_heads [ctc_chain_heads $ctc_scan_inputs]
 if {[llength $ctc_heads]} {

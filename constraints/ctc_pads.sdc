@@ -13,3 +13,8 @@ set_input_delay -clock tck -clock_fall -min 0.0 [get_ports {tms tdi}]
 # TDO, sampled 5 ns before the rising edge of TCK
 set_output_delay -clock tck -max 5.0 [get_ports tdo]
 set_output_delay -clock tck -min 0.0 [get_ports tdo]
+
+# Output pads into the board load. The pads' own slew limit of 1.2 ns lies below what any
+# pad reaches at 10 pF, so the limit at these pins is the board's: an edge within a fifth of
+# the bunch period.
+set_max_transition 5.0 [get_ports {rec_* spi_miso tdo}]

@@ -30,10 +30,12 @@ view.set_config("grid-visible", "false")
 view.set_config("ghost-cells-visible", "true")
 view.set_config("cell-frame", "false")
 
-# Show the outlines of cells, macros and pads only
+# Show the outlines of cells, macros and pads, and on a routed chip the signal wires too
+show_wires = "routed" in globals() and routed == "1"
 for layer in view.each_layer():
     name = layer.source
-    layer.visible = name.startswith("OUTLINE")
+    wire = show_wires and name.startswith("Metal") and not name.startswith("Metal1")
+    layer.visible = name.startswith("OUTLINE") or wire
     layer.transparent = True
 
 view.zoom_fit()

@@ -211,3 +211,49 @@ proc split_clock_fanout {limit buffer} {
   }
   return $count
 }
+
+# Move each clock buffer that drives only sinks to the centre of its sinks, when it lies
+# further away than the given distance. The tree builder places some leaf buffers on a
+# macro, and legalization then pushes them hundreds of microns from their registers.
+proc center_clock_leaves {distance_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+        set sinks 0
+        break
+      }
+      set box [$iterm getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+      incr sinks
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    set x [expr {int($sum_x / $sinks)}]
+    set y [expr {int($sum_y / $sinks)}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > $distance_um * $dbu} {
+      $inst setLocation $x $y
+      incr count
+    }
+  }
+  return $count
+}

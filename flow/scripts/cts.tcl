@@ -79,6 +79,7 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -distance_between_buffers $cts(buffer_distance_um) \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 puts "cts: tree added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+puts "cts: moved [center_clock_leaves $cts(leaf_distance_um)] leaf buffers to their registers"
 
 # Time the built tree: the constraints propagate the clocks once the tree exists
 set ::clock_tree_built 1
@@ -179,6 +180,7 @@ foreach {key iterms} $groups {
 }
 
 # Legalize the tree and the macro buffers
+puts "cts: moved [center_clock_leaves $cts(leaf_distance_um)] leaf buffers to their registers"
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals placed
@@ -188,7 +190,7 @@ report_worst_slack -min
 # Repair slew, capacitance and fanout on the data nets. The test pins are freed first:
 # under their case analysis the repair passes over scan_en, which toggles in shift mode.
 unset_case_analysis [get_ports [list $scan(enable) $scan(mode)]]
-repair_design
+repair_nets
 read_constraints
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement

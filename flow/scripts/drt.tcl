@@ -2,6 +2,7 @@
 
 source flow/scripts/settings.tcl
 source flow/scripts/netlist.tcl
+source flow/scripts/timing.tcl
 set build $design(build)
 set_thread_count $design(threads)
 
@@ -36,3 +37,6 @@ if {[file exists $reports/route_drc.rpt]} {
 puts "route: $markers router violations, $violations nets with antenna violations"
 
 write_db $build/route.odb
+
+# Extract the routes for the ECO, after the database is written
+extract_routes $build/route.spef

@@ -23,7 +23,9 @@ foreach {layer adjustment} $global_route(layer_adjustments) {
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
 
-# Repair on the global routes. The routes detour around the macros, so long nets that
+# Repair on the global routes, without the margins of the earlier stages: each repaired net
+# is routed again at once, and the margins made the repair take over half an hour.
+# The routes detour around the macros, so long nets that
 # placement estimated well now miss slew and setup. Moved and new cells are legalized and
 # their nets routed again.
 foreach cell $synth(dont_use) {

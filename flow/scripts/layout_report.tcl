@@ -19,12 +19,8 @@ if {$stage eq "cts"} {
   set_wire_rc -clock -layer $cts(wire_layer)
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-  write_spef $build/$stage.spef
-  foreach corner $kit(corners) {
-    read_spef -corner $corner $build/$stage.spef
-  }
+  extract_routes $build/$stage.spef
+  read_routes $build/$stage.spef
 }
 
 # Report setup at the slow corner and hold at both corners

@@ -32,7 +32,7 @@ read_constraints
 # Repair slew, capacitance and fanout, and spread the tie cells.
 # Ports are not buffered: each one meets its pad directly.
 estimate_parasitics -placement
-repair_design
+repair_nets
 repair_tie_fanout [lindex $synth(tie_hi) 0]/[lindex $synth(tie_hi) 1]
 repair_tie_fanout [lindex $synth(tie_lo) 0]/[lindex $synth(tie_lo) 1]
 

@@ -45,6 +45,10 @@ foreach macro $kit(macros) {
   lappend kit(lib,fast) $kit(ref)/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 set kit(cell_lib) [lindex $kit(lib,slow) 0]
+# Extraction rules are nominal; sign-off scales their capacitance at the corners by these
+set kit(cap_scale,slow) 1.12
+set kit(cap_scale,fast) 0.88
+set kit(rcx_rules) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set kit(io_verilog) $kit(ref)/sg13g2_io/verilog/sg13g2_io.v
 set kit(site) CoreSite
 set kit(io_site) sg13g2_ioSite
@@ -166,6 +170,16 @@ set place(timing_driven) 1
 set place(repair_setup) 1
 set place(repair_passes) 10
 
+# Nets longer than this are buffered by every repair. Routes detour around the macros, and a
+# size-1 gate on a millimetre of Metal2 reached 3 ns of slew at the slow corner.
+set place(max_wire_um) 400
+set place(slew_margin_pct) 20
+
+# Data slew that placement and the tree's repair allow, well below the cells' own 2.5 ns.
+# Gates that drive a tenth of a picofarad at 1.5 ns of slew cost a core path over a nanosecond.
+set place(max_slew_ns) 1.2
+set place(cap_margin_pct) 20
+
 # Routing
 set route(signal_layers) {Metal2 Metal5}
 set route(track_pitch_x) 0.48
@@ -184,6 +198,9 @@ set cts(wire_layer) Metal4
 set cts(pad_buffer) sg13g2_buf_16
 set cts(gate_buffer) sg13g2_buf_8
 set cts(gate_buffer_distance_um) 40
+
+# Leaf buffers further than this from the centre of their registers are moved there
+set cts(leaf_distance_um) 30
 
 # Early branches are delayed until the registers of each main clock arrive within this
 # window of the latest one.
@@ -217,6 +234,15 @@ set detail_route(end_iteration) 64
 set detail_route(antenna_rounds) 3
 set detail_route(via_in_pin_bottom) Metal1
 set detail_route(via_in_pin_top) Metal1
+
+# ECO on the routed chip
+# The routed repair works on extracted wires, so its margins only cover the difference
+# between one typical extraction for both corners and sign-off's extraction per corner.
+set eco(setup_margin_ns) 0.05
+set eco(hold_margin_ns) 0.05
+set eco(repair_passes) 30
+set eco(slew_buffer) sg13g2_buf_8
+set eco(macro_buffer) sg13g2_buf_4
 
 # Fill and final views
 set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

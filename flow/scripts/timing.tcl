@@ -26,6 +26,73 @@ proc read_constraints {} {
   set_timing_derate -late -cell_delay $late
   set_timing_derate -late -net_delay $late
 
-  # Estimate wires with the platform's layer values
+  # Estimate wires with the platform's layer values, but with the technology LEF's via
+  # resistance per cut. The platform gives 2 ohms where the LEF gives 20, and set_layer_rc
+  # also writes its value into the database, where extraction then reads it.
   source $kit(platform)/setRC.tcl
+  foreach {layer ohms} [lef_via_resistance $kit(tech_lef)] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# Return the resistance per cut of each via layer in a technology LEF
+proc lef_via_resistance {lef} {
+  set file [open $lef]
+  set layer ""
+  set cut 0
+  set result {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^END } $line]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+      set cut 1
+    } elseif {$cut && $layer ne "Cont" && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+      lappend result $layer $ohms
+    }
+  }
+  close $file
+  if {[llength $result] == 0} {
+    error "no via resistance in $lef"
+  }
+  return $result
+}
+
+proc repair_nets {} {
+  global place
+  set_max_transition $place(max_slew_ns) [current_design]
+  repair_design -max_wire_length $place(max_wire_um) -slew_margin $place(slew_margin_pct) \
+    -cap_margin $place(cap_margin_pct)
+}
+
+# Extract the routed wires with the kit's rules, and write a copy for each corner with the
+# capacitance scaled. Extraction drops the router's patches from the wires, so a session
+# that routes again reads the copies of an earlier session.
+proc extract_routes {spef} {
+  global kit
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit(rcx_rules)
+  write_spef $spef
+
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach corner $kit(corners) {
+    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $kit(cap_scale,$corner) PF\n" corner_text]} {
+      error "no capacitance unit in $spef"
+    }
+    set file [open [file rootname $spef]_$corner.spef w]
+    puts -nonewline $file $corner_text
+    close $file
+  }
+}
+
+# Annotate every corner with its copy of the extracted wires
+proc read_routes {spef} {
+  global kit
+  foreach corner $kit(corners) {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
 }
