@@ -199,7 +199,7 @@ ci-model:
 	python3 model/make_cases.py --check
 
 ci-function:
-	$(SIGNOFF) run signoff/ctc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/ctc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 ci-early: ci-place
 	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early

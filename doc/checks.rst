@@ -4,20 +4,28 @@ Design checks
 The sign-off command checks timing, layout, DRC, LVS and the testbench on the
 netlists. The chip has further targets that it does not measure, and the
 scripts described here measure them: clock insertion delay and skew, the
-TopMetal2 spacing rule TM2.bR, idle and quarter-load power, clock gating and
-idle macro enables, and three simulations of the final netlist (reset from an
-unknown state, scan shift and memory BIST). Each check prints its progress,
-ends with a ``PASS`` or ``FAIL`` line and exits with a non-zero status when it
-fails. A check whose input is missing, or whose tool cannot run, fails.
+TopMetal2 spacing rule TM2.bR, utilization, idle and quarter-load power, clock
+gating and idle macro enables, and three simulations of the final netlist
+(reset from an unknown state, scan shift and memory BIST). Each check prints
+its progress, ends with a ``PASS`` or ``FAIL`` line and exits with a non-zero
+status when it fails. A check whose input is missing or cannot be read, or
+whose tool cannot run, fails.
 
 Running the checks
 ------------------
 
-``make checks`` runs all six, and ``make -k checks`` goes on past a failed one.
-Each check is also a target of its own, and
-reads the final layout by default. You can point a check at another file with
-its variable, for example ``make check-insertion INSERTION_DB=build/ctc/cts.odb``.
-Output goes to ``build/checks/<target>/``.
+``make checks`` runs all seven, and ``make -k checks`` goes on past a failed
+one. Each check is also a target of its own and reads the final layout of
+``BUILD_DIR`` by default. You can point a check at another file with its
+variable, and move its output with ``CHECKS_DIR`` (default ``build/checks``).
+Each target writes into ``CHECKS_DIR/<target>/``. For example, to check a
+routed chip in ``build/pnr`` without touching its folder::
+
+    make -k check-insertion check-tm2 check-xprop check-scan check-bist check-utilization \
+      INSERTION_DB=build/pnr/final.odb TM2_GDS=build/pnr/final.gds \
+      XPROP_NETLIST=build/pnr/final.v SCAN_NETLIST=build/pnr/final.v \
+      BIST_NETLIST=build/pnr/final.v UTILIZATION_DB=build/pnr/final.odb \
+      CHECKS_DIR=build/checks-pnr
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +37,15 @@ Output goes to ``build/checks/<target>/``.
    * - ``check-insertion``
      - ``INSERTION_DB``
      - ``build/ctc/final.odb``
-     - OpenROAD (OpenSTA), one session per corner
+     - OpenROAD (OpenRCX, OpenSTA), one session per corner
    * - ``check-tm2``
      - ``TM2_GDS``
      - ``build/ctc/final.gds``
      - KLayout Python module
+   * - ``check-utilization``
+     - ``UTILIZATION_DB``
+     - ``build/ctc/final.odb``
+     - OpenROAD
    * - ``check-power``
      - ``POWER_DB``
      - ``build/ctc/final.odb``
@@ -51,18 +63,20 @@ Output goes to ``build/checks/<target>/``.
      - ``build/ctc/final.v``
      - Icarus Verilog
 
-The simulation checks take a Verilog netlist or a database. From a database
-they first write its netlist with ``scripts/write_netlist.tcl``, which leaves
-out fill, decap and antenna cells. ``CHECK_THREADS`` (default 2) sets the
-compile jobs of the power bench and how many of its runs go side by side. Every
-OpenROAD session runs on one thread.
+The simulation checks take a Verilog netlist or a database. The flow's
+``final.v`` holds the clock tree, the hold delay cells and the antenna diodes,
+and leaves out only the fill. From a database the checks first write its
+netlist with ``scripts/write_netlist.tcl``, which leaves out fill, decap and
+antenna cells. ``CHECK_THREADS`` (default 2) sets the compile jobs of the power
+bench and how many of its runs go side by side. Every OpenROAD session runs on
+one thread.
 
 The Icarus simulations use the kit's cell, pad and SRAM Verilog models as
-``scripts/sim_models.py`` prepares them under ``build/checks/``: the
-``specify`` blocks, which Icarus cannot read, are removed, and every flop and
-latch output gets 0.1 ns of delay. The clock tree has no delay in these
-simulations, so without that delay a flop behind more clock buffers or a clock
-gate than its neighbour would capture the neighbour's new value.
+``scripts/sim_models.py`` prepares them under ``CHECKS_DIR``: the ``specify``
+blocks, which Icarus cannot read, are removed, and every flop and latch output
+gets 0.1 ns of delay. The clock tree has no delay in these simulations, so
+without that delay a flop behind more clock buffers or a clock gate than its
+neighbour would capture the neighbour's new value.
 
 Limits
 ------
@@ -88,21 +102,25 @@ Limits
        run side by side for more than 50 um (TM2.bR)
      - at least 5 um
      - Lazurite-CTC specification, Power
+   * - Utilization of standard cells without fill, and macros, over the core
+     - 49 % to 60 %, all seven macros, every cell placed
+     - Lazurite-CTC specification, Floorplan (see below)
    * - Idle standard-cell power against full-load standard-cell power, typical
        corner
      - at most 15 %
-     - the chip's power targets (see below)
+     - Lazurite-CTC specification, Power
    * - Quarter-load power of cells and macros against full load
      - at most 45 %
-     - the chip's power targets (see below)
+     - Lazurite-CTC specification, Power
    * - Flops behind a clock gate
      - at least 90 %
-     - Lazurite-CTC specification, Clock gating
+     - Lazurite-CTC specification, Power
    * - Macro enables (``MEN``, ``BIST_MEN`` of every port) in the idle run
        after it has settled
      - never 1
-     - Lazurite-CTC specification, Units, Ring bank
-   * - Control outputs after the chip reset, from an all-X start
+     - Lazurite-CTC specification, Power
+   * - Outputs and macro port enables after the chip reset, from an all-X
+       start
      - never unknown
      - Lazurite-CTC specification, Resets
    * - Scan chains
@@ -112,9 +130,6 @@ Limits
      - ``done`` with no fail flag, every macro port tested
      - :doc:`interface`, Test access port
 
-The idle and quarter-load limits are the chip's power targets. The
-specification's Power section does not state them yet.
-
 Clock insertion
 ---------------
 
@@ -122,29 +137,68 @@ Clock insertion
 the standard cells, the pad library (read before and after
 ``sg13g2_io_dummy.lib``, which alone holds the corner cell) and the SRAM
 libraries, whose fast corner is ``fast_1p32V_m55C``. It reads
-``constraints/ctc_func.sdc`` with the clocks propagated. Parasitics are
-extracted with the flow's RC rules when the database has routed wires, and
-estimated from placement otherwise. Both use nominal RC at every corner, so the
-slow corner's figures are slightly optimistic against a maximum-RC extraction. The script walks each clock from the core
-side of its pad through buffers, inverters, delay cells and clock gates, and
-takes the arrival of the rising edge at every flop and macro clock pin that it
-reaches. Insertion delay is the latest arrival, and skew is the latest minus the
-earliest. The slew is read at every pin of the walk.
+``constraints/ctc_func.sdc`` with the clocks propagated.
 
-A database without a buffer between a clock pad and its sinks has no clock
-tree, and the check stops there. Today the constraints set no clock-path
-transition limit, so the slew is reported only.
+The script walks each clock from the core side of its pad through buffers,
+inverters, delay cells and clock gates, and collects every flop and macro clock
+pin that it reaches. A database without a buffer between a clock pad and its
+sinks has no clock tree, and the check stops there.
+
+On a routed database the wires are extracted at each corner with the flow's
+extraction rules, and the parasitics are written to
+``CHECKS_DIR/check-insertion/<corner>.spef`` and read back into the timer. The
+kit's rules are nominal only, so the capacitance is scaled by 1.12 at the slow
+corner (maximum RC) and by 0.88 at the fast corner (minimum RC), as the
+sign-off timing does. The rules carry no via resistance and the flow's
+database holds its own estimate, so every cut layer first takes the resistance
+of the kit's technology LEF (20 ohm for ``Via1`` to ``Via4``). The check fails
+if any net of either tree has no parasitics after the read. A database without
+routed wires gets parasitics estimated from placement instead, and the log
+says so.
+
+Insertion delay is the latest arrival of the rising edge at a sink, and skew is
+the latest minus the earliest. The slew is read at every pin of the walk.
+Today the constraints set no clock-path transition limit, so the slew is
+reported only.
 
 TopMetal2 spacing
 -----------------
 
 ``scripts/check_tm2.py`` merges drawn TopMetal2 (GDS layer 134/0) over the
-whole hierarchy. Metal fill (134/22) is left out, as in the kit's own deck. The parts wider than 5 um are what survives shrinking by 2.5 um and
-growing back. It then measures the space between wide parts, and from wide
-parts to the rest of TopMetal2, and keeps the pairs of facing edges that are
-closer than 5 um and project onto each other over more than 50 um. Every
-violation is printed with its box in um and written to
-``build/checks/check-tm2/violations.txt``.
+whole hierarchy, so the core ring, the straps and the pad ring are all in it.
+Metal fill (134/22) is left out, as in the kit's own deck. The parts wider than
+5 um are what survives shrinking by 2.5 um and growing back. The script then
+measures the space between wide parts, and from wide parts to the rest of
+TopMetal2, and keeps the pairs of facing edges that are closer than 5 um and
+project onto each other over more than 50 um. Every violation is printed with
+its box in um and written to ``CHECKS_DIR/check-tm2/violations.txt``.
+
+``scripts/tm2_example.py`` draws two TopMetal2 lines, 6 um wide and 60 um
+long, at a given space, alone or added to a copy of a layout (``--onto``,
+``--at``). You can use it to see the check fail.
+
+Utilization
+-----------
+
+``scripts/check_utilization.tcl`` reads the database and sums the area of the
+placed standard cells, fill and decap cells left out, and of the macros, over
+the core area. It fails when the database cannot be read, when it does not
+hold exactly seven macros, when a cell or macro is not placed, or when the
+figure is outside 49 % to 60 %.
+
+The specification sizes the core for 52 % utilization of the synthesized
+cells with their scan flops (1.007 mm2) and the macros (0.944 mm2), and the
+floorplan allows 3 points either way. The bound follows from that:
+
+- The lower bound is 49 %, the floorplan's own lowest figure. Cells are only
+  added after the floorplan, so a lower figure means a core that was enlarged
+  or cells that were lost.
+- The upper bound is 60 %. The clock tree, the hold delay cells (about 1,500 in
+  the plan), the repair buffers and the antenna diodes are added after the
+  floorplan. The 8 points above 52 % let the synthesized cell area grow by
+  30 %, about one and a half times what a clock tree and timing repair
+  typically add in this kit. Growth beyond that means that the flow was
+  repairing a missed target with buffers, and the core should be sized again.
 
 Power
 -----
@@ -163,9 +217,8 @@ the typical corner and each SAIF file, requires activity from the file on at
 least 90 % of the cell outputs (``Q``, ``X``, ``Y``), and sums the power of the
 standard cells, the macros and the pads. The figures are averages over the
 whole run. With ``--analysis-only`` the script reuses the activity of an
-earlier run in its output folder. The SRAM
-Liberty exists at the typical corner only as the kit ships it, so the macro
-figures are printed as estimates.
+earlier run in its output folder. The SRAM Liberty exists at the typical corner
+only as the kit ships it, so the macro figures are printed as estimates.
 
 The clock gating share is counted from the netlist: a flop is gated when its
 clock pin is driven by an ``sg13g2_slgcp_1`` output, directly or through
@@ -179,13 +232,17 @@ Reset from an unknown state
 
 ``tests/xprop_tb.sv`` starts the netlist with every flop, latch and memory
 unknown, runs all three clocks and holds ``rst_n`` low for 300 ns. Eight
-``clk_bunch`` cycles after the release it samples ``rec_d``, ``rec_frame`` and
-``spi_miso`` in the middle of every ``clk_bunch`` cycle, and the enable of the
-``tdo`` pad with ``tdo`` itself whenever the enable is 1. It also resets the
-TAP, checks that ``tdo`` is released in Run-Test/Idle, and shifts ``IDCODE``
-out, which must read with no unknown bit. Unknown bits are found by reduction
-XOR, because Icarus 13 has been seen to give ``$isunknown`` of a concatenation
-of nets as true while every bit was known.
+``clk_bunch`` cycles after the release it samples, in the middle of every
+``clk_bunch`` cycle, ``rec_d``, ``rec_frame``, ``spi_miso``, the enable of the
+``tdo`` pad (with ``tdo`` itself whenever the enable is 1), and the seven
+enables (``MEN``, ``WEN``, ``REN``, ``BIST_EN``, ``BIST_MEN``, ``BIST_WEN``,
+``BIST_REN``) of each of the ten macro ports. An unknown macro enable would
+write or read the memory at random, and often reaches the outputs only much
+later. The testbench also resets the TAP, checks that ``tdo`` is released in
+Run-Test/Idle, and shifts ``IDCODE`` out, which must read with no unknown bit.
+Unknown bits are found by reduction XOR, because Icarus 13 has been seen to
+give ``$isunknown`` of a concatenation of nets as true while every bit was
+known.
 
 Scan shift
 ----------
@@ -193,11 +250,11 @@ Scan shift
 ``scripts/scan_chains.py`` traces each chain in the netlist from its input pad
 through the scan inputs (``SCD``), and through any buffers and inverters, to the
 scan-out multiplexer in front of its output pad. It prints every chain's length
-and polarity. ``tests/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` at
-1 and ``rst_n`` at 1, runs both main clocks at 20 MHz and drives a
-pseudo-random bit into every chain in each cycle. Each output must then give
-the bit that went in exactly the chain's length earlier, for 64 cycles beyond
-the longest chain.
+and polarity, and fails on a chain that it cannot follow to its output.
+``tests/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1 and
+``rst_n`` at 1, runs both main clocks at 20 MHz and drives a pseudo-random bit
+into every chain in each cycle. Each output must then give the bit that went in
+exactly the chain's length earlier, for 64 cycles beyond the longest chain.
 
 Memory BIST
 -----------
@@ -211,10 +268,69 @@ port: each of the four ring banks, both ports of the two pairing memories and
 both ports of the derandomizer must see at least five writes and five reads per
 word, as March C- needs. It then clears start.
 
+Results on the routed chip
+--------------------------
+
+The checks were run on the routed chip of the last pass (``build/pnr``:
+``final.odb``, ``final.gds``, ``final.v``) with the command under `Running the
+checks`_, each on one thread. Times are wall-clock on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+     - Time
+   * - ``check-insertion``
+     - ``clk_core``: insertion 3.833 ns, skew 1.220 ns (slow), 2.464 ns and
+       0.820 ns (typical), 1.666 ns and 0.583 ns (fast). ``clk_bunch``:
+       2.425 ns and 0.587 ns (slow), 1.532 ns and 0.363 ns (typical),
+       1.000 ns and 0.224 ns (fast)
+     - FAIL at slow and typical (``clk_core``), pass at fast
+     - 156 s
+   * - ``check-tm2``
+     - 165 TopMetal2 parts wider than 5 um, no violation
+     - PASS
+     - 3 s
+   * - ``check-utilization``
+     - 57.1 % (cells 1.196 mm2, macros 0.944 mm2, core 3.749 mm2)
+     - PASS
+     - 2 s
+   * - ``check-xprop``
+     - 213 samples of the outputs and macro enables, none unknown,
+       ``IDCODE`` 0x1C7C0001
+     - PASS
+     - 8 s
+   * - ``check-scan``
+     - eight chains of 1,346 to 1,403 flops, none inverted, no wrong bit
+     - PASS
+     - 93 s
+   * - ``check-bist``
+     - ``done`` 176.5 us after start, no fail flag, every port tested
+     - PASS
+     - 77 s
+
+On ``clk_core`` the latest sinks are flops of the pairing units, and the
+earliest are the pairing memories' clock pins (2.613 ns at the slow corner),
+which the tree clocks early on purpose. The figures include the macro pins,
+as the specification's limit does. The worst clock slew is 0.557 ns at the
+slow corner, at a buffer that feeds the macro clocks.
+
+An earlier version of the insertion check extracted the wires but never read
+the result into the timer, so it timed the tree without wire parasitics. On the
+same database it gave 2.492 ns and 0.715 ns for ``clk_core`` at the slow
+corner, against 3.833 ns and 1.220 ns with the extracted, corner-scaled
+parasitics. The sign-off timing of the same database reports a clock skew of
+1.03 ns over the registers alone.
+
+``check-power`` was not run on this database.
+
 Seen failing
 ------------
 
-Each check was run once on an input made bad on purpose.
+Each check was run once on an input made bad on purpose, built from the routed
+chip's files under ``build/checks-bad/``.
 
 .. list-table::
    :header-rows: 1
@@ -223,35 +339,49 @@ Each check was run once on an input made bad on purpose.
      - Bad input
      - Result
    * - ``check-insertion``
-     - ``INSERTION_DB=build/ctc/place.odb``, which has no clock tree
-     - ``FAIL clk_core has no clock tree`` at each corner
+     - ``final.odb`` with the two buffers above the clock pin of
+       ``u_core.cluster_limit[1]`` (a ``clk_bunch`` register) swapped for
+       ``sg13g2_dlygate4sd3_1`` and their nets routed again
+     - ``clk_bunch corner slow insertion 2.899 ns ... at
+       u_core.cluster_limit[1]``, ``FAIL clk_bunch skew 1.044 ns over 0.6 ns``,
+       and ``FAIL clk_bunch skew 0.651 ns over 0.6 ns`` at the typical corner
+   * - ``check-insertion``
+     - the same swap of one buffer, with its two nets left as they were
+       routed for the old cell
+     - ``clk_bunch net driven by clkbuf_1_1__f_...gclk/X has no parasitics``,
+       ``FAIL 2 clock nets without parasitics``
+   * - ``check-insertion``
+     - ``final.odb`` as it is
+     - ``FAIL clk_core insertion 3.833 ns over 3.5 ns at 607 sinks`` and
+       ``FAIL clk_core skew 1.220 ns over 0.6 ns`` at the slow corner
    * - ``check-tm2``
-     - two TopMetal2 lines, 6 um wide and 4 um apart over 60 um, written by
-       ``scripts/tm2_example.py build/checks/tm2/bad.gds``
-     - ``violation at 6.000 0.000 10.000 60.000 space 4.000 um``, ``FAIL``
+     - ``final.gds`` with two TopMetal2 lines 6 um wide and 4 um apart over
+       60 um added at (300, 2320) um (``scripts/tm2_example.py --onto``)
+     - ``violation at 306.000 2320.000 310.000 2380.000 space 4.000 um``,
+       ``FAIL 1 TM2.bR violations``. The same pair alone at 5 um passes.
+   * - ``check-utilization``
+     - the first 20 MB of ``final.odb``
+     - ``FAIL cannot read ... ORD-0054``
+   * - ``check-utilization``
+     - ``final.odb`` with 4,000 placed ``sg13g2_buf_16`` added
+     - ``utilization 61.9 %``, ``FAIL utilization 61.9 % outside 49 % to
+       60 %``
    * - ``check-xprop``
-     - the netlist of ``place.odb`` with every ``RESET_B`` pin tied to 1
-       (``sed "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/"``)
-     - ``rec_d`` and ``rec_frame`` unknown, ``IDCODE`` unknown, ``FAIL``
+     - ``final.v`` with ``RESET_B`` of the run bit
+       (``u_core.u_regs.run``) tied to 1
+     - from 502 ns ``macro port enables unknown, ports 0100001111``, from
+       602 ns ``rec_d`` and ``rec_frame`` unknown, ``422 unknown``, ``FAIL``
    * - ``check-scan``
-     - the netlist of ``place.odb`` with the ``SCE`` pin of one flop of chain
-       7 tied to 0
-     - ``chain 7: 64 bits checked, 36 wrong``, ``FAIL 1 chains``
-   * - ``check-insertion``
-     - a tree built by plain ``clock_tree_synthesis`` on ``place.odb`` in a
-       scratch run, without the flow's balancing
-     - slow corner: ``clk_core`` insertion 4.139 ns, skew 2.367 ns,
-       ``clk_bunch`` skew 1.264 ns, ``FAIL`` at every corner
-   * - ``check-insertion``
-     - the same tree, with ``set_max_transition 0.5 -clock_path [all_clocks]``
-       added to a copy of the constraints (``CHECK_SDC``)
-     - fast corner: ``clk_core slew over 0.5 ns at 2 tree pins``, and the
-       same on ``clk_bunch``
+     - ``final.v`` with ``SCD`` of the 700th flop of chain 3 tied to 0
+     - ``FAIL chain 3 after 699 flops: net u_core.u_pair1.take_time[13] leads
+       to nothing``, ``FAIL 1 chains could not be traced``
+   * - ``check-scan``
+     - ``final.v`` with ``CLK`` of the 500th flop of chain 5 tied to 0
+     - ``chain 5: 121 bits checked, 121 wrong``, ``FAIL 1 chains``
    * - ``check-bist``
-     - the netlist of ``place.odb`` with ``A_BIST_WEN`` of ring bank 2 tied
-       to 0
-     - fail flag of ring bank 2 unknown, ``ring bank 2: 0 BIST writes``,
-       ``FAIL 2 checks``
+     - ``final.v`` with ``B_BIST_REN`` of the derandomizer macro tied to 0
+     - ``fail flags x000000000``, ``derandomizer port B: 2560 BIST writes and
+       0 reads``, ``FAIL 2 checks``
    * - ``check-power``
      - activity of an earlier build without ``--trace-underscore``, which
        misses most combinational cells, read with ``--analysis-only``
@@ -261,90 +391,5 @@ Each check was run once on an input made bad on purpose.
        ``--analysis-only``
      - every macro port ``enabled ... in the idle run``, ``FAIL``
 
-Runs so far
------------
-
-The clock tree, routing and GDS were not built when these scripts were
-written, so each check was developed on what existed then.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Input
-     - Result
-   * - ``check-insertion``
-     - ``build/ctc/place.odb``
-     - fails as it must, with no clock tree. Waits for ``cts.odb`` or
-       ``final.odb``.
-   * - ``check-tm2``
-     - GDS streamed from ``build/ctc/place.def`` with the kit's LEF files
-     - PASS, 148 TopMetal2 parts wider than 5 um. Waits for
-       ``final.gds``.
-   * - ``check-xprop``
-     - netlist of ``build/ctc/place.odb``, and ``build/ctc/synth.v``
-     - PASS on both, 213 samples, ``IDCODE`` 0x1C7C0001
-   * - ``check-scan``
-     - netlist of ``build/ctc/place.odb`` (stitched)
-     - PASS, chains of 1,337 to 1,401 flops
-   * - ``check-bist``
-     - netlist of ``build/ctc/place.odb``
-     - PASS, done 176.5 us after start, every port tested
-   * - ``check-power``
-     - netlist of ``build/ctc/place.odb``, placement parasitics, no clock
-       tree
-     - FAIL, see below
-
-The power figures on ``place.odb`` are below. They have no clock tree, so
-they show the method rather than the chip. Each run took about 12 minutes on
-one thread, and all three passed the testbench on the netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Workload
-     - Cells (mW)
-     - Macros (mW, estimate)
-     - Pads (mW)
-   * - ``idle``
-     - 4.100
-     - 0.011
-     - 0.388
-   * - ``quarter_load``
-     - 4.299
-     - 0.016
-     - 1.206
-   * - ``full_load``
-     - 5.014
-     - 0.033
-     - 3.181
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Measured
-     - Limit
-     - Result
-   * - idle cells against full-load cells
-     - 81.8 %
-     - at most 15 %
-     - FAIL
-   * - quarter load against full load, cells and macros
-     - 85.5 %
-     - at most 45 %
-     - FAIL
-   * - flops behind a clock gate
-     - 95.0 % (10,354 of 10,897)
-     - at least 90 %
-     - pass
-   * - macro enables in the idle run after 20 us
-     - none
-     - none
-     - pass
-
-In the idle run, sequential internal power is 2.63 mW of the 4.50 mW total,
-against 2.94 mW at full load. A gated flop whose gate stays closed costs only
-its leakage, so this power comes from the roughly 630 flops whose clock runs
-above 10 MHz in idle (543 flops are behind no gate). The full-load run adds
-little activity on top of that, so the ratio stays high.
+The two ``check-power`` rows were run on the placed database, before the clock
+tree existed.

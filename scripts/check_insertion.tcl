@@ -2,6 +2,7 @@
 
 set database $::env(CHECK_DB)
 set corner $::env(CHECK_CORNER)
+set out_dir $::env(CHECK_OUT)
 set sdc_file constraints/ctc_func.sdc
 if {[info exists ::env(CHECK_SDC)]} {
   set sdc_file $::env(CHECK_SDC)
@@ -10,6 +11,11 @@ set insertion_limit 3.5
 set skew_limit 0.6
 set clocks {clk_core clk_bunch}
 set failed 0
+set started [clock seconds]
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::started}] s"
+}
 
 proc fail {message} {
   global failed
@@ -22,16 +28,19 @@ set ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 switch $corner {
   slow {
+    set capacitance_scale 1.12
     set cells slow_1p08V_125C
     set pads slow_1p08V_3p0V_125C
     set macros slow_1p08V_125C
   }
   typ {
+    set capacitance_scale 1.0
     set cells typ_1p20V_25C
     set pads typ_1p2V_3p3V_25C
     set macros typ_1p20V_25C
   }
   fast {
+    set capacitance_scale 0.88
     set cells fast_1p32V_m40C
     set pads fast_1p32V_3p6V_m40C
     set macros fast_1p32V_m55C
@@ -61,24 +70,7 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-
-# Extract parasitics from a routed database, else estimate them from placement
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-source $platform/setRC.tcl
-if {$routed} {
-  puts "check_insertion: extracting parasitics from the routed wires"
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-} else {
-  puts "check_insertion: estimating parasitics from placement (no routed wires)"
-  estimate_parasitics -placement
-}
 
 # Walk each clock from its pad through buffers, inverters, delay cells and clock gates, and
 # collect the tree's pins and the sinks at flops and macros
@@ -92,13 +84,19 @@ foreach clock $clocks {
   set tree_pins($clock) {}
   set sinks($clock) {}
   set buffers($clock) 0
-  set pad_net [[[$block findBTerm $clock] getNet] getName]
-  foreach iterm [[$block findNet $pad_net] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} {
-      set start [[[$iterm getInst] findITerm p2c] getNet]
+  set pad NULL
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getInst] findITerm p2c] ne "NULL"} {
+      set pad [$iterm getInst]
     }
   }
+  if {$pad eq "NULL"} {
+    puts "check_insertion: FAIL no input pad on $clock"
+    exit 1
+  }
+  set start [[$pad findITerm p2c] getNet]
   set queue [list $start]
+  set drivers($clock) [list "[$pad getName]/p2c"]
   set seen($clock,[$start getName]) 1
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -119,6 +117,7 @@ foreach clock $clocks {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             set next [$output getNet]
             lappend tree_pins($clock) "[$inst getName]/[[$output getMTerm] getName]"
+            lappend drivers($clock) "[$inst getName]/[[$output getMTerm] getName]"
             if {![info exists seen($clock,[$next getName])]} {
               set seen($clock,[$next getName]) 1
               lappend queue $next
@@ -155,6 +154,82 @@ if {$failed} {
   exit 1
 }
 
+# Extract the routed wires and read them back at the corner's RC
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  # The extraction rules hold no via resistance and the flow's database carries its own
+  # estimate, so every cut takes the kit's technology LEF value, as sign-off does.
+  set handle [open $ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
+  set layer ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^LAYER\s+(\w+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\M} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      puts "check_insertion: $layer $ohms ohm a cut"
+    }
+  }
+  close $handle
+
+  puts "check_insertion: extracting parasitics from the routed wires at [elapsed]"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  set nominal $out_dir/$corner.nominal.spef
+  write_spef $nominal
+
+  # Scale every capacitance for the corner, since the kit's rules are nominal only
+  set spef $out_dir/$corner.spef
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $capacitance_scale PF\n" text]} {
+    puts "check_insertion: FAIL no *C_UNIT line in $nominal"
+    exit 1
+  }
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
+  unset text
+  file delete $nominal
+  read_spef $spef
+  puts "check_insertion: read $spef, capacitance times $capacitance_scale, at [elapsed]"
+
+  # Require parasitics on every net of both trees
+  sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  foreach name [lrange [split $report "\n"] 1 end] {
+    set unannotated([string map {\\ {}} [string trim $name]]) 1
+  }
+  set missing 0
+  foreach clock $clocks {
+    foreach pin $drivers($clock) {
+      if {[info exists unannotated([string map {\\ {}} $pin])]} {
+        incr missing
+        puts "check_insertion: $clock net driven by $pin has no parasitics"
+      }
+    }
+  }
+  if {$missing} {
+    puts "check_insertion: FAIL $missing clock nets without parasitics in $spef"
+    exit 1
+  }
+  puts "check_insertion: parasitics on every net of both clock trees at [elapsed]"
+} else {
+  source $platform/setRC.tcl
+  puts "check_insertion: estimating parasitics from placement (no routed wires)"
+  estimate_parasitics -placement
+}
+
 # Clock slew limit, if the constraints set one on clock paths
 set slew_limit ""
 foreach file [glob -nocomplain [file dirname $sdc_file]/*.sdc] {
@@ -175,6 +250,7 @@ if {$slew_limit eq ""} {
 }
 
 # Arrival of the rising edge at every sink, and the slew at every tree pin
+puts "check_insertion: timing the clock trees at [elapsed]"
 foreach clock $clocks {
   set latest -1.0
   set earliest 1e9
@@ -241,4 +317,4 @@ if {$failed} {
   puts "check_insertion: FAIL corner $corner, $failed problems"
   exit 1
 }
-puts "check_insertion: PASS corner $corner"
+puts "check_insertion: PASS corner $corner after [elapsed]"

@@ -11,10 +11,11 @@ POWER_DB ?= $(BUILD_DIR)/final.odb
 XPROP_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 BIST_NETLIST ?= $(BUILD_DIR)/final.v
+UTILIZATION_DB ?= $(BUILD_DIR)/final.odb
 
-.PHONY: checks check-insertion check-tm2 check-power check-xprop check-scan check-bist
+.PHONY: checks check-insertion check-tm2 check-power check-xprop check-scan check-bist check-utilization
 
-checks: check-insertion check-tm2 check-power check-xprop check-scan check-bist
+checks: check-insertion check-tm2 check-power check-xprop check-scan check-bist check-utilization
 
 # Stop with a clear line when a check's input is missing.
 # Arguments: check name, input file.
@@ -49,7 +50,7 @@ check-insertion:
 	$(call need_input,check-insertion,$(INSERTION_DB))
 	@status=0; \
 	for corner in slow typ fast; do \
-	  CHECK_DB=$(INSERTION_DB) CHECK_CORNER=$$corner $(CHECK_OPENROAD) scripts/check_insertion.tcl \
+	  CHECK_DB=$(INSERTION_DB) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/check-insertion $(CHECK_OPENROAD) scripts/check_insertion.tcl \
 	    > $(CHECKS_DIR)/check-insertion/$$corner.log 2>&1 || status=1; \
 	  grep '^check_insertion:' $(CHECKS_DIR)/check-insertion/$$corner.log || status=1; \
 	  grep -q '^check_insertion: PASS' $(CHECKS_DIR)/check-insertion/$$corner.log || status=1; \
@@ -95,3 +96,14 @@ check-bist:
 	@iverilog -g2012 -s bist_gate_tb -o $(CHECKS_DIR)/check-bist/sim.vvp tests/bist_gate_tb.sv \
 	  $(CHECKS_DIR)/check-bist/netlist.v $(CHECKS_DIR)/check-bist/models.v || { echo "check-bist: FAIL cannot compile"; exit 1; }
 	$(call icarus_run,check-bist,)
+
+# Utilization of cells and macros over the core
+check-utilization:
+	$(call need_input,check-utilization,$(UTILIZATION_DB))
+	@status=0; \
+	CHECK_DB=$(UTILIZATION_DB) $(CHECK_OPENROAD) scripts/check_utilization.tcl \
+	  > $(CHECKS_DIR)/check-utilization/run.log 2>&1 || status=$$?; \
+	grep '^check_utilization:' $(CHECKS_DIR)/check-utilization/run.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^check_utilization: PASS' $(CHECKS_DIR)/check-utilization/run.log; then \
+	  echo "check-utilization: FAIL on $(UTILIZATION_DB) (exit status $$status)"; exit 1; fi
+	@echo "check-utilization: PASS"

@@ -2,6 +2,21 @@
 
 `timescale 1ns/1ps
 
+// Enables of one macro port, which must be known once the chip is out of reset
+module macro_port_watch (
+  input wire men,
+  input wire wen,
+  input wire ren,
+  input wire bist_en,
+  input wire bist_men,
+  input wire bist_wen,
+  input wire bist_ren
+);
+
+  wire unknown = (^{men, wen, ren, bist_en, bist_men, bist_wen, bist_ren}) === 1'bx;
+
+endmodule
+
 module xprop_tb;
 
   localparam real CORE_PERIOD = 8.3167;
@@ -49,6 +64,100 @@ module xprop_tb;
     forever #(TCK_PERIOD / 2) tck = ~tck;
   end
 
+  // Enables of every macro port
+  macro_port_watch ring0 (
+    .men(dut.\u_core.u_ring0.u_ram.u_macro .A_MEN),
+    .wen(dut.\u_core.u_ring0.u_ram.u_macro .A_WEN),
+    .ren(dut.\u_core.u_ring0.u_ram.u_macro .A_REN),
+    .bist_en(dut.\u_core.u_ring0.u_ram.u_macro .A_BIST_EN),
+    .bist_men(dut.\u_core.u_ring0.u_ram.u_macro .A_BIST_MEN),
+    .bist_wen(dut.\u_core.u_ring0.u_ram.u_macro .A_BIST_WEN),
+    .bist_ren(dut.\u_core.u_ring0.u_ram.u_macro .A_BIST_REN));
+
+  macro_port_watch ring1 (
+    .men(dut.\u_core.u_ring1.u_ram.u_macro .A_MEN),
+    .wen(dut.\u_core.u_ring1.u_ram.u_macro .A_WEN),
+    .ren(dut.\u_core.u_ring1.u_ram.u_macro .A_REN),
+    .bist_en(dut.\u_core.u_ring1.u_ram.u_macro .A_BIST_EN),
+    .bist_men(dut.\u_core.u_ring1.u_ram.u_macro .A_BIST_MEN),
+    .bist_wen(dut.\u_core.u_ring1.u_ram.u_macro .A_BIST_WEN),
+    .bist_ren(dut.\u_core.u_ring1.u_ram.u_macro .A_BIST_REN));
+
+  macro_port_watch ring2 (
+    .men(dut.\u_core.u_ring2.u_ram.u_macro .A_MEN),
+    .wen(dut.\u_core.u_ring2.u_ram.u_macro .A_WEN),
+    .ren(dut.\u_core.u_ring2.u_ram.u_macro .A_REN),
+    .bist_en(dut.\u_core.u_ring2.u_ram.u_macro .A_BIST_EN),
+    .bist_men(dut.\u_core.u_ring2.u_ram.u_macro .A_BIST_MEN),
+    .bist_wen(dut.\u_core.u_ring2.u_ram.u_macro .A_BIST_WEN),
+    .bist_ren(dut.\u_core.u_ring2.u_ram.u_macro .A_BIST_REN));
+
+  macro_port_watch ring3 (
+    .men(dut.\u_core.u_ring3.u_ram.u_macro .A_MEN),
+    .wen(dut.\u_core.u_ring3.u_ram.u_macro .A_WEN),
+    .ren(dut.\u_core.u_ring3.u_ram.u_macro .A_REN),
+    .bist_en(dut.\u_core.u_ring3.u_ram.u_macro .A_BIST_EN),
+    .bist_men(dut.\u_core.u_ring3.u_ram.u_macro .A_BIST_MEN),
+    .bist_wen(dut.\u_core.u_ring3.u_ram.u_macro .A_BIST_WEN),
+    .bist_ren(dut.\u_core.u_ring3.u_ram.u_macro .A_BIST_REN));
+
+  macro_port_watch pair0_a (
+    .men(dut.\u_core.u_pair0.u_ram.u_macro .A_MEN),
+    .wen(dut.\u_core.u_pair0.u_ram.u_macro .A_WEN),
+    .ren(dut.\u_core.u_pair0.u_ram.u_macro .A_REN),
+    .bist_en(dut.\u_core.u_pair0.u_ram.u_macro .A_BIST_EN),
+    .bist_men(dut.\u_core.u_pair0.u_ram.u_macro .A_BIST_MEN),
+    .bist_wen(dut.\u_core.u_pair0.u_ram.u_macro .A_BIST_WEN),
+    .bist_ren(dut.\u_core.u_pair0.u_ram.u_macro .A_BIST_REN));
+
+  macro_port_watch pair0_b (
+    .men(dut.\u_core.u_pair0.u_ram.u_macro .B_MEN),
+    .wen(dut.\u_core.u_pair0.u_ram.u_macro .B_WEN),
+    .ren(dut.\u_core.u_pair0.u_ram.u_macro .B_REN),
+    .bist_en(dut.\u_core.u_pair0.u_ram.u_macro .B_BIST_EN),
+    .bist_men(dut.\u_core.u_pair0.u_ram.u_macro .B_BIST_MEN),
+    .bist_wen(dut.\u_core.u_pair0.u_ram.u_macro .B_BIST_WEN),
+    .bist_ren(dut.\u_core.u_pair0.u_ram.u_macro .B_BIST_REN));
+
+  macro_port_watch pair1_a (
+    .men(dut.\u_core.u_pair1.u_ram.u_macro .A_MEN),
+    .wen(dut.\u_core.u_pair1.u_ram.u_macro .A_WEN),
+    .ren(dut.\u_core.u_pair1.u_ram.u_macro .A_REN),
+    .bist_en(dut.\u_core.u_pair1.u_ram.u_macro .A_BIST_EN),
+    .bist_men(dut.\u_core.u_pair1.u_ram.u_macro .A_BIST_MEN),
+    .bist_wen(dut.\u_core.u_pair1.u_ram.u_macro .A_BIST_WEN),
+    .bist_ren(dut.\u_core.u_pair1.u_ram.u_macro .A_BIST_REN));
+
+  macro_port_watch pair1_b (
+    .men(dut.\u_core.u_pair1.u_ram.u_macro .B_MEN),
+    .wen(dut.\u_core.u_pair1.u_ram.u_macro .B_WEN),
+    .ren(dut.\u_core.u_pair1.u_ram.u_macro .B_REN),
+    .bist_en(dut.\u_core.u_pair1.u_ram.u_macro .B_BIST_EN),
+    .bist_men(dut.\u_core.u_pair1.u_ram.u_macro .B_BIST_MEN),
+    .bist_wen(dut.\u_core.u_pair1.u_ram.u_macro .B_BIST_WEN),
+    .bist_ren(dut.\u_core.u_pair1.u_ram.u_macro .B_BIST_REN));
+
+  macro_port_watch derand_a (
+    .men(dut.\u_core.u_derand.u_ram.u_macro .A_MEN),
+    .wen(dut.\u_core.u_derand.u_ram.u_macro .A_WEN),
+    .ren(dut.\u_core.u_derand.u_ram.u_macro .A_REN),
+    .bist_en(dut.\u_core.u_derand.u_ram.u_macro .A_BIST_EN),
+    .bist_men(dut.\u_core.u_derand.u_ram.u_macro .A_BIST_MEN),
+    .bist_wen(dut.\u_core.u_derand.u_ram.u_macro .A_BIST_WEN),
+    .bist_ren(dut.\u_core.u_derand.u_ram.u_macro .A_BIST_REN));
+
+  macro_port_watch derand_b (
+    .men(dut.\u_core.u_derand.u_ram.u_macro .B_MEN),
+    .wen(dut.\u_core.u_derand.u_ram.u_macro .B_WEN),
+    .ren(dut.\u_core.u_derand.u_ram.u_macro .B_REN),
+    .bist_en(dut.\u_core.u_derand.u_ram.u_macro .B_BIST_EN),
+    .bist_men(dut.\u_core.u_derand.u_ram.u_macro .B_BIST_MEN),
+    .bist_wen(dut.\u_core.u_derand.u_ram.u_macro .B_BIST_WEN),
+    .bist_ren(dut.\u_core.u_derand.u_ram.u_macro .B_BIST_REN));
+
+  wire [9:0] macro_unknown = {derand_b.unknown, derand_a.unknown, pair1_b.unknown, pair1_a.unknown,
+                              pair0_b.unknown, pair0_a.unknown, ring3.unknown, ring2.unknown, ring1.unknown, ring0.unknown};
+
   int unknown = 0;
   int samples = 0;
   bit watching = 1'b0;
@@ -66,6 +175,11 @@ module xprop_tb;
         unknown++;
         if (unknown <= 10)
           $display("xprop: FAIL at %t: rec_d=%b rec_frame=%b spi_miso=%b", $time, rec_d, rec_frame, spi_miso);
+      end
+      if (macro_unknown != 10'b0) begin
+        unknown++;
+        if (unknown <= 10)
+          $display("xprop: FAIL at %t: macro port enables unknown, ports %b (derandomizer B down to ring bank 0)", $time, macro_unknown);
       end
       if (dut.u_pad_tdo.c2p_en !== 1'b0 && dut.u_pad_tdo.c2p_en !== 1'b1 || dut.u_pad_tdo.c2p_en === 1'b1 && tdo !== 1'b0 && tdo !== 1'b1) begin
         unknown++;
@@ -99,7 +213,7 @@ module xprop_tb;
     // Let every domain leave reset: two edges of each clock, then some margin
     repeat (8) @(posedge clk_bunch);
     watching = 1'b1;
-    $display("xprop: watching rec_d, rec_frame, spi_miso and tdo from %t", $time);
+    $display("xprop: watching rec_d, rec_frame, spi_miso, tdo and the enables of 10 macro ports from %t", $time);
 
     // Outside the shift states tdo must be released
     repeat (6) tap_step(1'b1, 1'b0);

@@ -92,22 +92,72 @@ instance = chip_top.insert(pya.CellInstArray(seal, pya.Trans(pya.Vector(int(die[
 instance.flatten()
 print("gds: seal ring of %.1f x %.1f um" % (width, height))
 
-# Fill Activ in tiles inside the seal ring, away from every cell, pad and macro.
-# The kit's own Activ fill takes far too long on a die of this size.
 def layer(number, datatype):
     return chip.layer(number, datatype)
 
+
+def um(value):
+    return int(round(value / chip.dbu))
+
+
+# Fill Activ and GatPoly in tiles inside the seal ring, away from every cell, pad and macro.
+# The kit's own fill of these layers takes far too long on a die of this size. The cells
+# alone leave GatPoly under its global minimum of 15 %, so each Activ square sits under a
+# GatPoly square that overlaps it by 0.3 um on every side.
 inside = pya.Region(chip_top.begin_shapes_rec(layer(39, 0))).holes()
 keepout = pya.Region()
 for child in chip_top.each_inst():
     keepout.insert(child.bbox())
 keepout.merge()
-activ_area = inside - keepout.sized(int(1.1 / chip.dbu))
+front_area = inside.sized(-um(1.5)) - keepout.sized(um(1.1))
 tile = chip.create_cell("ctc_activ_fill")
-tile.shapes(layer(1, 22)).insert(pya.Box(0, 0, int(3.4 / chip.dbu), int(3.4 / chip.dbu)))
-pitch = int(5.0 / chip.dbu)
-chip_top.fill_region(activ_area, tile.cell_index(), pya.Box(-800, -800, pitch - 800, pitch - 800), pya.Point(0, 0))
-print("gds: Activ fill over %.0f um2" % (activ_area.area() * chip.dbu * chip.dbu))
+tile.shapes(layer(1, 22)).insert(pya.Box(um(0.3), um(0.3), um(3.7), um(3.7)))
+tile.shapes(layer(5, 22)).insert(pya.Box(0, 0, um(4.0), um(4.0)))
+chip_top.fill_region(front_area, tile.cell_index(), pya.Box(0, 0, um(4.0), um(4.0)),
+                     pya.Vector(um(5.0), 0), pya.Vector(0, um(5.0)), pya.Point(0, 0))
+tiles = sum(parent.inst().size() for parent in tile.each_parent_inst())
+print("gds: %d Activ and GatPoly tiles over %.0f um2" % (tiles, front_area.area() * chip.dbu * chip.dbu))
+
+# Core from the rows
+rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M)
+rows = [(int(x) / units, int(y) / units, int(count) * int(step) / units) for x, y, count, step in rows]
+heights = sorted(set(y for _, y, _ in rows))
+core = pya.Box(um(min(x for x, _, _ in rows)), um(heights[0]),
+               um(max(x + length for x, _, length in rows)), um(2 * heights[-1] - heights[-2]))
+print("gds: core %.2f %.2f %.2f %.2f um" % tuple(value * chip.dbu for value in (core.left, core.bottom, core.right, core.top)))
+
+# Fill Metal2 to Metal5 over the core with squares cut to the free room.
+# The kit's fill places whole squares on a fixed grid, finds little room between the signal
+# routes and leaves the core under the 25 % local density minimum of these layers. Squares of
+# 3 um on a 4 um pitch, cut 0.43 um clear of other metal, keep the kit's fill rules. Metal2 to
+# Metal4 stay off the macros, whose own metal is dense there.
+macros_area = pya.Region()
+for child in chip_top.each_inst():
+    if child.cell.name in macros:
+        macros_area.insert(child.bbox())
+squares = pya.Region()
+for x in range(core.left, core.right, um(4.0)):
+    for y in range(core.bottom, core.top, um(4.0)):
+        squares.insert(pya.Box(x, y, x + um(3.0), y + um(3.0)))
+trans = pya.Region(chip_top.begin_shapes_rec_touching(layer(26, 0), core)).sized(um(1.0))
+stop = pya.Region(chip_top.begin_shapes_rec_touching(layer(160, 0), core)) + trans
+for name, number in [("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
+    metal = pya.Region()
+    for datatype in (0, 2, 22, 23, 24):
+        metal.insert(chip_top.begin_shapes_rec_touching(layer(number, datatype), core.enlarged(um(2.0), um(2.0))))
+    free = pya.Region(core) - metal.sized(um(0.43)) - stop
+    if number != 67:
+        free -= macros_area.sized(um(2.0))
+    fill = free & squares
+
+    # Keep the parts at least 1 um wide
+    fill = fill.sized(-um(0.5)).sized(um(0.5)) & fill
+
+    # Drop the pieces that the narrowing left too close together or too thin
+    fill -= fill.interacting(fill.space_check(um(0.42)).polygons(1))
+    fill -= fill.interacting(fill.width_check(um(1.0)).polygons(1))
+    chip_top.shapes(layer(number, 22)).insert(fill)
+    print("gds: %s fill of %.0f um2 over the core" % (name, fill.area() * chip.dbu * chip.dbu))
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
