@@ -3,7 +3,7 @@
 DESIGN := ctc
 BUILD_DIR ?= build/$(DESIGN)
 RTL_DIR ?= rtl
-THREADS ?= 4
+THREADS ?= 8
 CLUSTERS_PER_CROSSING ?= 2
 FUNC_SDC := constraints/ctc_func.sdc
 SDC_FILE ?= $(FUNC_SDC)

@@ -91,25 +91,22 @@ if {$tree} {
 }
 read_sdc $sdc_file
 source $platform/setRC.tcl
-if {$routed} {
+
+# Read the SPEF that the caller names for a routed database, else extract or estimate
+set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef_file ne ""} {
+  if {!$routed} {
+    puts "check_power: FAIL $spef_file given for a database without routed wires"
+    exit 1
+  }
+  puts "check_power: reading parasitics from $spef_file"
+  read_spef $spef_file
+} elseif {$routed} {
   puts "check_power: extracting parasitics from the routed wires"
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 } else {
   puts "check_power: estimating parasitics from placement (no routed wires)"
   estimate_parasitics -placement
-}
-
-# Sum internal, switching and leakage power of a group, in mW
-proc group_power {names} {
-  set scene [sta::cmd_scene]
-  set total 0.0
-  foreach name $names {
-    set inst [sta::find_instance $name]
-    if {$inst ne "NULL"} {
-      set total [expr {$total + [lindex [sta::instance_power $inst $scene] 3]}]
-    }
-  }
-  return [expr {$total * 1000.0}]
 }
 
 foreach workload $workloads {
@@ -136,9 +133,25 @@ foreach workload $workloads {
     puts "check_power: FAIL the activity in $file does not match the netlist"
     exit 1
   }
-  set power($workload,cells) [group_power $cells]
-  set power($workload,macros) [group_power $macros]
-  set power($workload,pads) [group_power $pads]
+
+  # Sum each group and write the power of every instance for the breakdown by unit and kind
+  set scene [sta::cmd_scene]
+  set handle [open $activity_dir/$workload.instances.txt w]
+  foreach group {cells macros pads} {
+    set total 0.0
+    foreach name [set $group] {
+      set inst [sta::find_instance $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set value [expr {1000.0 * [lindex [sta::instance_power $inst $scene] 3]}]
+      set total [expr {$total + $value}]
+      puts $handle "$name $value"
+    }
+    set power($workload,$group) $total
+  }
+  close $handle
+  report_power
   puts [format "check_power: %-12s cells %8.3f mW  macros %8.3f mW (estimate)  pads %8.3f mW" $workload \
     $power($workload,cells) $power($workload,macros) $power($workload,pads)]
 }

@@ -7,17 +7,35 @@ module power_dump_tb;
   ctc_tb bench ();
 
   string saif_file;
-  real settle_ns = 20000.0;
+  real from_ns = -1.0;
+  real to_ns = -1.0;
 
-  // Dump every net of the chip into a SAIF file for the power session
+  // Dump every net of the chip into a SAIF file over the window of steady traffic.
+  // The SAIF writer of the simulator ignores $dumpoff, so the run ends where the window ends.
   initial begin
     if (!$value$plusargs("saif=%s", saif_file))
       $fatal(1, "power_dump_tb: give +saif=FILE");
-    void'($value$plusargs("settle_ns=%f", settle_ns));
-    $display("power_dump_tb: activity of bench.dut into %s, macro enables watched after %0.1f us", saif_file,
-             settle_ns / 1000.0);
+    if (!$value$plusargs("from_ns=%f", from_ns) || !$value$plusargs("to_ns=%f", to_ns) || to_ns <= from_ns)
+      $fatal(1, "power_dump_tb: give +from_ns=TIME and +to_ns=TIME, the window of the workload");
+    $display("power_dump_tb: activity of bench.dut into %s from %0.3f us to %0.3f us", saif_file,
+             from_ns / 1000.0, to_ns / 1000.0);
+    #(from_ns);
+    $display("power_dump_tb: window opens at %0.3f us", $realtime / 1000.0);
     $dumpfile(saif_file);
     $dumpvars(0, bench.dut);
+  end
+
+  // Close the window one picosecond after its end, so that the bench's own line for the end is printed
+  initial begin
+    #(to_ns + 0.001);
+    $display("power_dump_tb: window closes at %0.3f us with %0d bench errors, %0d records seen", $realtime / 1000.0,
+             bench.total_errors(), bench.u_monitor.frames_seen);
+    if (bench.total_errors() == 0)
+      $display("power_dump_tb: WINDOW PASS");
+    else
+      $display("power_dump_tb: WINDOW FAIL");
+    $dumpflush;
+    $finish;
   end
 
   // Report progress, since a netlist run takes minutes
@@ -28,30 +46,27 @@ module power_dump_tb;
       $fflush;
     end
 
-  final
-    $dumpflush;
-
 endmodule
 
-// Macro enable watch, bound into every single-port macro
+// Macro enable watch over the window, bound into every macro port
 module macro_enable_watch (
   input wire men,
   input wire bist_men
 );
 
   int raised = 0;
-  real settle_ns = 20000.0;
+  real from_ns = 0.0;
 
   initial
-    void'($value$plusargs("settle_ns=%f", settle_ns));
+    void'($value$plusargs("from_ns=%f", from_ns));
 
   always @(posedge men or posedge bist_men)
-    if ($realtime >= settle_ns)
+    if ($realtime >= from_ns)
       raised++;
 
   // Count a level that is already high when the window opens
   initial begin
-    #(settle_ns);
+    #(from_ns);
     if (men === 1'b1 || bist_men === 1'b1)
       raised++;
   end
