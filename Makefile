@@ -175,6 +175,7 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 # Sign-off: the flow from the checkout to GDS, the whole sign-off run on it and the own
 # checks. Both halves run before the target fails, so that one report shows every miss.
 SIGNOFF_OUT ?= build/signoff/ctc
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run
 signoff: gds $(BUILD_DIR)/final.png
@@ -185,7 +186,7 @@ signoff: gds $(BUILD_DIR)/final.png
 	echo "make: signoff passed"
 
 signoff-run:
-	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Continuous integration: the model and cases, the function checks, the flow
 # through placement with its floorplan checks, and the early sign-off run

@@ -115,8 +115,8 @@ Limits
    * - Flops behind a clock gate
      - at least 90 %
      - Lazurite-CTC specification, Power
-   * - Macro enables (``MEN``, ``BIST_MEN`` of every port) in the idle run
-       after it has settled
+   * - Macro enables (``MEN``, ``BIST_MEN`` of each of the ten ports) over
+       the window of the idle run
      - never 1
      - Lazurite-CTC specification, Power
    * - Outputs and macro port enables after the chip reset, from an all-X
@@ -203,29 +203,94 @@ floorplan allows 3 points either way. The bound follows from that:
 Power
 -----
 
-``scripts/check_power.py`` writes the netlist of the database and builds the
-chip testbench around it with Verilator, using the kit's cell and SRAM models.
-The testbench writes no files, so ``tests/power_dump_tb.sv`` instantiates
-``ctc_tb`` and dumps the activity of every net of ``dut`` into a SAIF file. The
-build traces names with a leading underscore too, because synthesis names most
-cell instances that way. The ``idle``, ``quarter_load`` and ``full_load`` runs
-are run side by side and must each end with ``BENCH PASS``. Before the SAIF
-files are read, the instances that the timer's reader refuses are removed: the
-package scope that Verilator adds beside the bench, and the unnamed primitives
-inside the cell models. ``scripts/check_power.tcl`` then reads the database at
-the typical corner and each SAIF file, requires activity from the file on at
-least 90 % of the cell outputs (``Q``, ``X``, ``Y``), and sums the power of the
-standard cells, the macros and the pads. The figures are averages over the
-whole run. With ``--analysis-only`` the script reuses the activity of an
-earlier run in its output folder. The SRAM Liberty exists at the typical corner
-only as the kit ships it, so the macro figures are printed as estimates.
+``scripts/check_power.py`` gives the chip's power at the typical corner for
+the testbench's ``idle``, ``quarter_load`` and ``full_load`` runs. Each figure
+is averaged over the part of its run in which the traffic is steady, so the
+SPI set-up at the start and the drain of the last records are left out. The
+netlist simulations are slow, so the script first finds the windows on the
+RTL. It builds the testbench on the RTL with Verilator and runs the three
+workloads side by side. Each run must end with ``BENCH PASS`` and print its
+window as two ``FIGURE`` lines in ns:
 
-The clock gating share is counted from the netlist: a flop is gated when its
-clock pin is driven by an ``sg13g2_slgcp_1`` output, directly or through
-buffers, inverters and delay cells. The macro enables are watched during the
-simulation by a small module bound into every SRAM model. In the idle run, no
-``MEN`` or ``BIST_MEN`` pin may rise after 20 us, by which time the run's
-settings and its datapath clear are done (``--settle-ns`` changes it).
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures
+     - Window
+   * - ``idle``
+     - ``idle_from_ns``, ``idle_to_ns``
+     - the 800 crossings after the run bit is set and its datapath clear has
+       ended
+   * - ``quarter_load``
+     - ``quarter_load_from_ns``, ``quarter_load_to_ns``
+     - from the first hit's crossing plus ``LATENCY``, when records start to
+       leave, to the time the last hit is sent
+   * - ``full_load``
+     - ``full_load_from_ns``, ``full_load_to_ns``
+     - as for ``quarter_load``
+
+The testbench prints the start of a load window when it queues the hits,
+because the case fixes their crossings in advance. The windows are kept in
+``windows.json`` in the output folder. The sign-off command reads the
+full-load run over the same window for its own power figure
+(``signoff/ctc.toml``, ``[power]``).
+
+The script then writes the netlist of the database with
+``scripts/write_netlist.tcl`` and builds the same testbench around it with the
+kit's cell and SRAM models. The testbench writes no files, so
+``tests/power_dump_tb.sv`` instantiates ``ctc_tb`` and dumps the activity of
+every net of ``dut`` into a SAIF file from the start of the window
+(``+saif``, ``+from_ns``, ``+to_ns``). The simulator's SAIF writer ignores
+``$dumpoff``, so the run stops at the end of the window instead. The script
+passes an end 1 ns late, because the testbench prints its times rounded to the
+nanosecond and its own ``FIGURE`` line for the end must still appear. When the
+window closes, ``power_dump_tb`` prints ``WINDOW PASS`` if the testbench has
+counted no error by then. The build traces names with a leading underscore
+too, because synthesis names most cell instances that way. A netlist run fails
+the check when it prints no ``WINDOW PASS``, when its window differs from the
+one printed on the RTL, or when it leaves no SAIF file.
+
+Before the SAIF files are read, the instances that the timer's reader refuses
+are removed: the package scope that Verilator adds beside the bench, and the
+unnamed primitives inside the cell models. The simulator counts ``T0`` and the
+duration from time zero although the dump opened later, so the start of the
+window is subtracted from both.
+
+``scripts/check_power.tcl`` reads the database with the typical standard-cell,
+pad and SRAM Liberty and ``constraints/ctc_func.sdc``. Parasitics come from the
+SPEF of the same name beside the database (``final.spef`` beside
+``final.odb``), which must belong to a database with routed wires. A routed
+database without a SPEF is extracted with the flow's rules, and a placed one
+gets parasitics estimated from placement. The session then reads each SAIF
+file, requires activity from it on at least 90 % of the cell outputs (``Q``,
+``X``, ``Y``), and sums the power of the standard cells, the macros and the
+pads. The share of gated flops is counted in the same database: a flop is
+gated when its clock pin is driven by an ``sg13g2_slgcp_1`` output, directly
+or through buffers, inverters and delay cells. The macro enables are watched
+during the netlist runs by a small module that ``tests/power_dump_tb.sv``
+binds into every SRAM model. It counts each rise of ``MEN`` or ``BIST_MEN``
+inside the window, and a level that is already high when the window opens.
+
+The check fails when any of the four limits is missed:
+
+- idle standard-cell power at most 15 % of full-load standard-cell power
+- quarter-load power of cells and macros together at most 45 % of full load
+- at least 90 % of the flops behind a clock gate
+- no macro enable raised in the idle window, with all ten macro ports
+  watched
+
+Pads are reported but not judged. The SRAM Liberty exists only at the typical
+corner as the kit ships it, so the macro power, and with it the quarter-load
+figure, is an estimate, and the script marks it as one. To help you find where
+the power goes, the script also prints the power of each workload by kind
+(clock tree and gates, registers, logic, macros, pads) and by unit, and the
+twelve largest cells of the idle and quarter-load runs.
+
+With ``--analysis-only`` the script reuses the windows, logs and activity of an
+earlier run in its output folder and repeats only the power session. Building
+the netlist testbench took about 11 minutes with three compile jobs, each
+netlist run 2.5 to 3.5 minutes, and the power session about a minute.
 
 Reset from an unknown state
 ---------------------------
@@ -324,7 +389,47 @@ corner, against 3.833 ns and 1.220 ns with the extracted, corner-scaled
 parasitics. The sign-off timing of the same database reports a clock skew of
 1.03 ns over the registers alone.
 
-``check-power`` was not run on this database.
+``check-power`` was run on the same database with its ``final.spef``
+(``POWER_DB=build/pnr/final.odb``, ``CHECK_THREADS=3``). Its first run failed
+on the window of the idle run (last row under `Seen failing`_), so the three
+netlist runs were repeated with the window closed 1 ns late and the power
+session was run with ``--analysis-only``. That chip was routed
+from an earlier RTL, in which the control flops of the pairing units, ring
+banks and cluster finder ran on the free clocks, and so did the register
+gates of the TDC receivers, settings, holding registers and counters. The
+present RTL has so far been checked, in one whole run of the script, only
+after its clock tree was built, before routing, with parasitics estimated from
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed chip, earlier RTL
+     - Present RTL, clock tree built, not routed
+   * - Idle cells against full-load cells
+     - 42.5 % (7.980 of 18.783 mW), FAIL
+     - 23.4 % (3.810 of 16.301 mW), FAIL
+   * - Quarter load against full load, cells and macros
+     - 57.4 %, FAIL
+     - 42.5 %, pass
+   * - Flops behind a clock gate
+     - 95.0 %
+     - 96.9 %
+   * - Macro enables in the idle window
+     - none
+     - none
+   * - Macro power at full load (estimate)
+     - 0.522 mW
+     - 0.574 mW
+   * - Result
+     - ``FAIL 2 limits missed``
+     - ``FAIL 1 limits missed``
+
+On the present RTL most of the idle power is in the clock tree and gates
+(1.847 mW of 3.810 mW) and the registers (1.149 mW). What still runs in an
+idle frame is listed in the Lazurite-CTC specification, Clock gating. Neither
+column is a sign-off figure.
 
 Seen failing
 ------------
@@ -390,6 +495,25 @@ chip's files under ``build/checks-bad/``.
      - the ``quarter_load`` log given as the idle run's, with
        ``--analysis-only``
      - every macro port ``enabled ... in the idle run``, ``FAIL``
+   * - ``check-power``
+     - ``build/pnr/final.odb`` as it is, with its ``final.spef``
+     - ``idle cells / full-load cells 42.5 %  at most 15 %  FAIL``,
+       ``quarter / full load, cells and macros* 57.4 %  at most 45 %  FAIL``,
+       ``FAIL 2 limits missed``
+   * - ``check-power``
+     - ``POWER_DB`` naming a database that does not exist
+     - ``FAIL build/power/missing.odb does not exist``
+   * - ``check-power``
+     - ``--analysis-only`` on an empty output folder
+     - ``FAIL no windows in ...``
+   * - ``check-power``
+     - netlist runs whose window closed exactly at the printed end, before the
+       testbench printed ``idle_to_ns``
+     - ``FAIL the idle run prints the window (34008, None) on the netlist and
+       (34008, 53955) on the RTL``
 
-The two ``check-power`` rows were run on the placed database, before the clock
-tree existed.
+The first two ``check-power`` rows were run on the placed database, before the
+clock tree existed, with an earlier version of the script that averaged over
+whole runs and watched the macro enables from 20 us on. The last row led to
+closing each window 1 ns late. The macro-enable limit has not been seen to fail
+with the present script.

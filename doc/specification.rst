@@ -236,12 +236,100 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every clock gate is an ``sg13g2_slgcp_1`` behind ``ctc_clock_gate``, with its
-test enable on ``scan_en``. Gating has two levels at most. A unit gate near the
-root of each pairing unit, ring bank, the cluster finder and the BIST logic
-closes in frames with nothing to do, and register-group gates below it enable
-groups of flops with a common write enable. At least 90 % of the flops sit
+test enable on ``scan_en``. Gating has two levels at most. A unit gate near
+the clock root opens only in cycles in which its unit has something to do, and
+register-group gates below it open for groups of flops with a common write
+enable. The memory wrappers of the pairing units and ring banks take the unit
+gate's clock, so each macro and its BIST collars stop with their unit. The
+derandomizer's two ports have gates of their own, open for a write or a read
+and while their BIST enable or done is 1. At least 90 % of the flops sit
 behind a gate. Each macro port's BIST clock is on the same gated net as its
 functional clock, which gives ten functional and ten BIST macro clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit gate
+     - Clock
+     - Open while
+     - Behind it
+   * - ``u_receive_gate`` in each ``tdc_rx``
+     - ``clk_bunch``
+     - a frame bit has been sampled or beats of a hit are held, and during a
+       datapath clear or a counter reset
+     - the beat state, the first and second beats, ``TDC_SKEW``, the FIFO
+       write pointer and eight entries, ``TDC_OVERFLOW`` and ``TDC_FRAMING``
+   * - ``u_unit_gate`` in each ``pair_unit``
+     - ``clk_core``
+     - a hit waits in either FIFO while the run bit is 1, a hit is anywhere
+       between take and pair output, an age step is due, during a datapath
+       clear, and while the BIST enable is 1
+     - the taken hit, the control and data flops from the read issue on, the
+       pending-entry state of the 64 strips, the bypass register and the SRAM
+   * - ``u_unit_gate`` in each ``ring_bank``
+     - ``clk_core``
+     - a pair arrives or waits in the merge queue, a merge or a readout read is
+       in progress or its event pulse is pending, the flag check finds the
+       readout slot's flag set, during a datapath clear, and while the BIST
+       enable is 1
+     - the merge queue, the queue head and merge stage, the readout flops and
+       event pulses, the 512 flags, the read and merged words and the SRAM
+   * - ``u_unit_gate`` in ``cluster_finder``
+     - ``clk_core``
+     - a readout read is issued or its words are in the pipeline, records wait
+       in the record queue or refused records are still to be counted, a
+       readout latency is being measured, and during a datapath clear
+     - the crossing of the read in flight, the cluster pipeline, the record
+       queue, the count of refused records and the latency measurement
+   * - ``u_count_gate`` in ``ctc_counters``
+     - ``clk_core``
+     - an event has been registered, and for a counter reset or a snapshot copy
+     - the counters, their shadow copies and ``READOUT_MAX``
+   * - ``u_settings_gate`` in ``ctc_regs``
+     - ``clk_bunch``
+     - a settings write
+     - ``LATENCY``, ``WINDOW``, ``CLUSTER_LIMIT``, ``XING_LOAD`` and the 128
+       offsets, each behind its own write gate
+   * - ``u_held_gate`` in ``ctc_regs``
+     - ``clk_bunch``
+     - the holding registers load after a snapshot or a counter reset
+     - the 33 holding registers, each behind its own gate
+   * - ``u_gate`` in ``mbist_ctrl``
+     - ``clk_core``
+     - the synchronized start is 1 or a test is running
+     - the BIST sequencer
+
+Many control flops that decide a unit gate's enable sit behind that gate. This
+is safe because every term that can change them is part of the enable, so they
+change only while the gate is open, and a term from outside the gate (a
+waiting hit, an arriving pair, a readout issue, an event, a write) opens it
+first. A flop whose next value depends on a term missing from the enable must
+stay on the free-running clock.
+
+Some groups are gated by one level only, straight from the free-running clock,
+because their enable is simple and they have no unit gate above them: the
+read pointers of the TDC FIFOs, the derandomizer's staging, pointers and
+macro ports, the record output registers, the SPI slave's frame and data
+registers, the run bit, the event registers in front of the counters, the
+readout slot and readout pointer of the cluster finder, and each ring bank's
+flag lookup address.
+
+The flops that stay on the free-running clocks are the synchronizers, the
+crossing counter, the datapath clear controller, the snapshot handshake, the
+TDC pad registers, the SPI slave's edge detection, edge count, MISO and
+strobes, the flop that passes the run bit to its synchronizer, the frame
+phase, age tick and flag check of the cluster finder, the take state of each
+pairing unit, and a few one-cycle flags of the derandomizer and the record
+output.
+
+In an idle frame the clock therefore still reaches these flops, and once per
+frame the readout slot, the readout pointer and the four flag lookup
+addresses, because readout checks the flags of every crossing. Every unit gate
+stays closed, apart from the pairing units' age step every 1,024 crossings.
+The ring banks switch the macro address, the flag row written and the flag
+bus to the readout slot only for a readout read (``readout_access``), and keep
+them on the merge stage's slot otherwise, so these nets stay still in frames
+with nothing to read.
 
 Resets
 ------
