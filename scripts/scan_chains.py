@@ -33,6 +33,10 @@ def read_netlist(path):
 
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
+# Repair buffers a chain's long wires every 400 um, so a link between two flops or from the
+# last flop to the output multiplexer can pass dozens of buffers
+MAX_BUFFERS = 64
+
 
 def links(instances, loads, net, depth=0):
     """Scan inputs and output multiplexers that a net reaches through buffers and inverters"""
@@ -43,7 +47,7 @@ def links(instances, loads, net, depth=0):
             found.append(("flop", name, pin, 0))
         elif pin == "A1" and cell.startswith("sg13g2_mux2") and "scan_out_mux" in name:
             found.append(("mux", name, pin, 0))
-        elif pin == "A" and BUFFER.match(cell) and depth < 8:
+        elif pin == "A" and BUFFER.match(cell) and depth < MAX_BUFFERS:
             flipped = int(cell.startswith("sg13g2_inv"))
             output = pins.get("X") or pins.get("Y")
             found += [(kind, n, p, f ^ flipped) for kind, n, p, f in links(instances, loads, output, depth + 1)]
@@ -53,7 +57,7 @@ def links(instances, loads, net, depth=0):
 def through_buffers(instances, loads, net, target):
     """The net after the buffers and inverters between a multiplexer and its pad"""
     flipped = 0
-    for _ in range(8):
+    for _ in range(MAX_BUFFERS):
         if net == target:
             break
         stage = [name for name, pin in loads[net] if pin == "A" and BUFFER.match(instances[name][0])]
