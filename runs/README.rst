@@ -184,6 +184,26 @@ the SRAMs.
      -
      - 2.006 (54 %)
      - `place_timing.rst`_
+   * - 16
+     - 45,325
+     - clock tree, global route, detailed route, ECO (trial of the new stages)
+     - -2.02
+     - -6.7
+     - 0.040
+     - 0
+     - 0
+     -
+     - `route_second.rst`_
+   * - 17
+     - 45,290
+     - GDS (``make gds``, empty build folder, RTL freeze)
+     - -0.61
+     - -1.8
+     - 0.044
+     - 0
+     - 0
+     - 2.169 (58 %)
+     - `route_second.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -210,6 +230,11 @@ minutes more (see `route_first.rst`_). Sign-off of run 14's final database
 (-2.69 ns at slow), hold (-0.058 ns at fast), clock-pin slew, data slew and capacitance, and
 on the port nets that reach TopMetal2 at the bond pads.
 
+Run 16 tried the ECO stage and the changed tree and repair on run 14's netlist, and run 17
+built the chip of the RTL freeze from an empty build folder with ``make gds`` in 84 minutes
+on eight threads (see `route_second.rst`_). From run 16 on, extraction uses the kit's rules
+with the technology LEF's via resistance and sign-off's capacitance scaling per corner.
+
 .. _synth_first.rst: synth_first.rst
 .. _floorplan_first.rst: floorplan_first.rst
 .. _pdn_grid.rst: pdn_grid.rst
@@ -217,6 +242,7 @@ on the port nets that reach TopMetal2 at the bond pads.
 .. _ci_checks.rst: ci_checks.rst
 .. _cts_tree.rst: cts_tree.rst
 .. _route_first.rst: route_first.rst
+.. _route_second.rst: route_second.rst
 
 Run 15 placed the RTL after the TAP's instruction and ``MBIST_CTRL`` were moved to the
 falling edge of TCK and the collar compare was cut to groups of four bits. Its worst

@@ -85,3 +85,87 @@ The ``clk_core`` insertion delay of about 4 ns is over the specification's 3.5 n
 registers sit behind two or three clock gates in the pairing units and ring banks, and
 the pairing memories' clock pins lead the registers by 0.5 to 0.6 ns after routing, where
 the tree stage had placed them 0.3 ns ahead.
+
+Run 17: the frozen RTL from an empty build folder
+-------------------------------------------------
+
+Run 17 is ``make gds`` on eight threads from an empty build folder, on the RTL of the
+freeze (commit ``6a7f7d3``, 45,290 cells at synthesis), and took 84 minutes: synthesis
+36 s, placement 301 s, tree 300 s, global route 1,423 s, detailed route 1,286 s, ECO
+1,111 s, final reports 90 s, stream and fill 442 s. Detailed routing and the ECO each
+ended with no router marker and no antenna violation, after two antenna rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - Placement
+     - Tree
+     - Global route
+     - Before the ECO
+     - Final
+   * - setup WNS (ns)
+     - -0.49
+     - -0.76
+     - -0.97
+     - -1.87
+     - -0.61
+   * - setup TNS (ns)
+     - -3.3
+     - -0.8
+     - -1.6
+     - -
+     - -1.8
+   * - hold WNS at fast (ns)
+     - -0.23
+     - 0.036
+     - 0.050
+     - -0.09
+     - 0.044
+   * - ``clk_core`` insertion, register skew (ns)
+     -
+     - 3.50, 0.55
+     -
+     -
+     - 4.14, 1.20
+   * - ``clk_bunch`` insertion, register skew (ns)
+     -
+     - 2.96, 0.45
+     -
+     -
+     - 3.00, 0.53
+   * - slew / capacitance violations
+     -
+     -
+     -
+     - 85 / 29
+     - 19 / 26
+   * - area of cells and macros (mm2)
+     - 2.032 (54 %)
+     - 2.159 (57 %)
+     - 2.165 (58 %)
+     -
+     - 2.169 (58 %)
+
+The ECO buffered 15 gates and 12 macro pins for slew, repaired setup from -1.87 to
+-0.48 ns on its own parasitics and added 203 hold buffers. The 19 slew and 26
+capacitance violations left are the output pads at the board's 10 pF, which sign-off
+holds to their tables, and ``u_pad_tdo`` (10.25 pF against tables that end at 10 pF).
+
+The worst setup path now ends at the enable of the cluster finder's unit gate::
+
+     1    0.004    0.076    0.117    9.898 ^ _54805_/Y (sg13g2_nand4_1)
+                   0.076    0.000    9.898 ^ u_core.u_cluster.u_unit_gate.u_cell/GATE (sg13g2_slgcp_1)
+                                    -0.608   slack (VIOLATED)
+
+It starts at a ring bank's ``flag_address`` register, whose clock arrives after 3 ns,
+and ends at a gate that sits one level below the root, clocked at 1.2 ns. The enable was
+widened at the freeze to cover the finder's queue and measurement state, which put the
+ring banks' flag logic in front of it. Registering those terms, or clocking the gate
+later, are the candidate fixes; neither was made, since the RTL is frozen.
+
+The ``clk_core`` insertion delay grew from 3.50 ns on placement estimates to 4.14 ns on
+the extracted routes, and its register skew from 0.55 to 1.20 ns. The late registers are
+those behind two or three gates in the pairing units and ring banks.
+
+.. _route_first.rst: route_first.rst
