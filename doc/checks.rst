@@ -333,8 +333,48 @@ port: each of the four ring banks, both ports of the two pairing memories and
 both ports of the derandomizer must see at least five writes and five reads per
 word, as March C- needs. It then clears start.
 
-Results on the routed chip
---------------------------
+Results on run 17
+-----------------
+
+``make -k checks`` ran on run 17, the routed chip of the RTL freeze
+(``build/ctc``), after ``make gds``. ``check-scan`` first stopped after eight
+buffers on two chains, where repair had buffered the long wire from a chain's
+last flop to its output multiplexer; the tracer now follows up to 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - ``check-insertion``
+     - ``clk_core``: insertion 4.137 ns, skew 1.372 ns (slow), 2.639 ns and
+       0.907 ns (typical), 1.780 ns and 0.641 ns (fast). ``clk_bunch``:
+       3.001 ns and 0.530 ns (slow), 1.896 ns and 0.345 ns (typical),
+       1.256 ns and 0.230 ns (fast)
+     - FAIL on ``clk_core`` at every corner
+   * - ``check-tm2``
+     - 165 TopMetal2 parts wider than 5 um, no violation
+     - PASS
+   * - ``check-utilization``
+     - 57.7 % (cells 1.226 mm2, macros 0.944 mm2, core 3.758 mm2)
+     - PASS
+   * - ``check-xprop``
+     - 213 samples of the outputs and macro enables, none unknown
+     - PASS
+   * - ``check-scan``
+     - eight chains of 1,346 to 1,403 flops, none inverted, no wrong bit
+     - PASS
+   * - ``check-bist``
+     - ``done`` 176.5 us after start, no fail flag, all ten ports tested
+     - PASS
+   * - ``check-power``
+     - idle cells 24.3 % of full load, quarter load 43.5 %, 96.9 % of flops
+       gated, no macro enabled in the idle window (estimates)
+     - FAIL on the idle ratio
+
+Results on the first routed chip
+--------------------------------
 
 The checks were run on the routed chip of the last pass (``build/pnr``:
 ``final.odb``, ``final.gds``, ``final.v``) with the command under `Running the
