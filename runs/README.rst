@@ -232,7 +232,8 @@ on the port nets that reach TopMetal2 at the bond pads.
 
 Run 16 tried the ECO stage and the changed tree and repair on run 14's netlist, and run 17
 built the chip of the RTL freeze from an empty build folder with ``make gds`` in 84 minutes
-on eight threads (see `route_second.rst`_). From run 16 on, extraction uses the kit's rules
+on eight threads (see `route_second.rst`_). ``runs/signoff.csv`` holds the main figures of
+the whole sign-off run on run 17, written by ``signoff run signoff/ctc.toml --record``. From run 16 on, extraction uses the kit's rules
 with the technology LEF's via resistance and sign-off's capacitance scaling per corner.
 
 .. _synth_first.rst: synth_first.rst
