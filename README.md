@@ -69,8 +69,8 @@ The test command is `make ci`. It checks the reference model and its cases,
 runs the sign-off command's function checks (lock, design, bench, coverage,
 mutants),
 runs the flow through placement with its floorplan and constraint checks, and
-runs the early sign-off on the placed database. It took 18 minutes from a clean
-clone of commit `238bc35` on this machine.
+runs the early sign-off on the placed database. It took 19 minutes from a clean
+clone of commit `a97af51` on this machine.
 
 | Command | What it does |
 |---|---|
