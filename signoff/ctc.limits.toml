@@ -14,9 +14,10 @@ ir_drop_pct = 1.6
 workload = "test=full_load"
 corner = "typ_1p20V_25C"
 
-# signals on Metal1 to Metal5, TopMetal1 and TopMetal2 for ring and grid
+# TopMetal1 and TopMetal2 for ring and grid; signals on Metal1 to Metal5 are
+# bounded by the wire-length goals below, since the chip's own ports are its
+# bond pads, which lie on TopMetal2
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # filled chip
@@ -154,3 +155,17 @@ max = 9.0
 [[goal]]
 figure = "bench_readout_cycles"
 max = 10.0
+
+# no signal or clock wire above Metal5
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0.0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0.0
+
+# outline frozen with the RTL: 2,701 um square, core at 52 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7296000
