@@ -73,7 +73,7 @@
       "+test=wrap",
       "+test=late",
       "+test=clusters",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=spi",
       "+test=bist",
       "+test=clock_ratio",

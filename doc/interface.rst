@@ -224,6 +224,36 @@ merge queue, ``delta = (c - T) mod 4096`` decides its fate:
    * - 512 to 2047
      - too far ahead: dropped and counted in ``FUTURE``
 
+A pair leaves its merge queue 4 to 8 crossings after ``n3``, the value of ``n``
+with which the receiver extended the crossing of the hit that completed the pair
+(see Crossing extension). Its readout slot is therefore ``T = n3 + k - LATENCY``
+for some ``k`` from 4 to 8, which depends on the clock phases and on the hits and
+pairs ahead of it. With ``delta3 = (c - n3 + LATENCY) mod 4096`` the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delta3
+     - Outcome
+   * - 0 to 4, or 2056 to 4095
+     - late
+   * - 9 to 515
+     - merged
+   * - 520 to 2051
+     - too far ahead
+   * - 5 to 8, 516 to 519, 2052 to 2055
+     - either of the two neighbouring outcomes
+
+Whatever the outcome, a pair is either merged or counted once, in ``LATE`` or
+``FUTURE``. At ``LATENCY`` 16, for example, a pair for crossing ``c`` is in time
+when ``n3`` of its completing hit is at most ``c + 7``, and late when it is
+``c + 12`` or more.
+
+The band holds while ``clk_core`` runs at three times the frequency of
+``clk_bunch`` or up to 1 % below it, and no port sends more than one hit per
+three crossings. With ``clk_core`` faster than three times ``clk_bunch``, a pair
+can be judged 3 crossings after ``n3``.
+
 A word holds the occupancy of the bank's 16 strips, a tag (``c[11:4]``) and two
 hit records. A merge sets the strip's occupancy bit. It then finds the run of
 adjacent occupied strips in the bank that holds the new strip:

@@ -25,6 +25,8 @@ RECORD_QUEUE_DEPTH = 8
 RECORD_QUEUE_DRAIN = 3
 DERANDOMIZER_DEPTH = 512
 THIRD_BEAT = 2
+JUDGE_FIRST = 4
+JUDGE_LAST = 8
 END_A = 0
 END_B = 1
 
@@ -45,6 +47,10 @@ COUNTER_FIRST_ADDRESS = 0x10
 
 
 class ModelLimitError(Exception):
+    pass
+
+
+class LatenessBandError(ModelLimitError):
     pass
 
 
@@ -362,25 +368,40 @@ class Chip:
     def port_order(self):
         return (2, 0, 3, 1) if self.timing.end_b_first else (0, 2, 1, 3)
 
-    def take(self, crossing, port, word):
+    def take(self, n_third, port, word):
         unit, end = port & 1, port >> 1
-        c12 = extend_crossing((word >> 5) & 0xFF, crossing + self.timing.skew)
+        c12 = extend_crossing((word >> 5) & 0xFF, n_third + self.timing.skew)
         time = (c12 << 5) | (word & 0x1F)
         return self.units[unit].take(end, word >> 13, time)
 
-    def merge(self, crossing, pair):
+    # The bank judges a pair JUDGE_FIRST to JUDGE_LAST crossings after n_third of the hit that
+    # completed it. A pair whose outcome changes within that band is refused, because the chip may
+    # take either outcome.
+    def judge(self, n_third, pair):
+        outcomes = set()
+        for delay in range(JUDGE_FIRST, JUDGE_LAST + 1):
+            readout_slot = (n_third + delay - self.settings.latency) % CROSSING_MODULUS
+            delta = (pair.crossing - readout_slot) % CROSSING_MODULUS
+            if delta == 0 or delta >= CROSSING_MODULUS // 2:
+                outcomes.add("LATE")
+            elif delta >= SLOTS_PER_BANK:
+                outcomes.add("FUTURE")
+            else:
+                outcomes.add("MERGE")
+        if len(outcomes) != 1:
+            raise LatenessBandError(f"pair of strip {pair.strip} for crossing {pair.crossing:#05x} completed at "
+                                    f"n {n_third % CROSSING_MODULUS:#05x} lies in the lateness band")
+        return outcomes.pop()
+
+    def merge(self, n_third, pair):
         bank = pair.strip // STRIPS_PER_BANK
-        readout_slot = (crossing + self.timing.skew - self.settings.latency) % CROSSING_MODULUS
-        delta = (pair.crossing - readout_slot) % CROSSING_MODULUS
-        if delta == 0 or delta >= CROSSING_MODULUS // 2:
-            self.counters.add(f"LATE{bank}")
-            return
-        if delta >= SLOTS_PER_BANK:
-            self.counters.add(f"FUTURE{bank}")
+        outcome = self.judge(n_third, pair)
+        if outcome != "MERGE":
+            self.counters.add(f"{outcome}{bank}")
             return
         self.merge_queue[bank] += 1
         if self.merge_queue[bank] > MERGE_QUEUE_DEPTH:
-            raise ModelLimitError(f"merge queue of bank {bank} overflows at crossing {crossing}")
+            raise ModelLimitError(f"merge queue of bank {bank} overflows at n {n_third:#05x}")
         self.banks[bank].merge(pair.crossing, pair.strip % STRIPS_PER_BANK, pair.fine, pair.position)
 
     def read_out(self, crossing):
@@ -417,14 +438,14 @@ class Chip:
                 for unit in self.units:
                     unit.age()
 
-            # pair and merge this crossing's hits
+            # pair and merge this crossing's hits, with n as the receivers see it after the third beat
             for port in self.port_order():
                 word = arrivals.get(crossing, {}).get(port)
                 if word is None:
                     continue
-                pair = self.take(crossing, port, word)
+                pair = self.take(crossing + 1, port, word)
                 if pair is not None:
-                    self.merge(crossing, pair)
+                    self.merge(crossing + 1, pair)
 
             # read out every due slot
             readout_slot = crossing + self.timing.skew - self.settings.latency

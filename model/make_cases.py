@@ -26,8 +26,9 @@ class CaseError(Exception):
 
 
 class Case:
-    def __init__(self, name, xing_load, latency=100, window=16, cluster_limit=2, seed=1):
+    def __init__(self, name, xing_load, latency=100, window=16, cluster_limit=2, seed=1, send_min=SEND_MIN):
         self.name = name
+        self.send_min = send_min
         self.random = random.Random(seed)
         self.settings = Settings(latency, window, cluster_limit, xing_load, [0] * 128)
         self.start = xing_load + LEAD_IN
@@ -48,7 +49,7 @@ class Case:
         port = port_of(strip, end)
         return (
             send >= self.start
-            and SEND_MIN <= send - crossing <= SEND_MAX
+            and self.send_min <= send - crossing <= SEND_MAX
             and all(abs(send - other) >= PORT_SPACING for other in self.port_sends[port])
         )
 
@@ -269,52 +270,52 @@ def clusters():
 
 
 def late():
-    case = Case("late", xing_load=0x5A0, latency=16, seed=15)
+    case = Case("late", xing_load=0x5A0, latency=16, seed=15, send_min=1)
     first = case.start + 2
 
-    # in time up to 10 crossings after the hit, late from 17
-    case.pair(3, first, 16, 2, first + 4)
-    case.pair(4, first, 12, -4, first + 7)
-    case.pair(5, first, 18, 0, first + 10)
-    case.pair(12, first, 16, 0, first + 17)
+    # in time when the completing hit is sent up to 4 crossings after the pair, late from 9
+    case.pair(3, first, 16, 2, first + 1)
+    case.pair(4, first, 12, -4, first + 4)
+    case.pair(5, first, 18, 0, first + 9)
+    case.pair(12, first, 16, 0, first + 12)
     case.pair(40, first, 20, 6, first + 4)
     case.pair(41, first, 5, 0, first + 20)
-    case.pair(50, first, 16, 0, first + 23)
+    case.pair(50, first, 16, 0, first + 9)
     case.pair(60, first, 16, 0, first + 40)
-    case.expect(first, 3, 3, 12, -1)
+    case.expect(first, 3, 2, 12, -1)
     case.expect(first, 40, 1, 20, 0)
 
-    # one end early and the other late
+    # one end early and the other late or in time
     second = first + 60
     case.pair(20, second, 16, 4, second + 4, second + 18)
     case.pair(21, second, 10, -2, second + 25, second + 5)
-    case.pair(22, second, 8, 0, second + 8)
-    case.pair(55, second, 14, 0, second + 4, second + 10)
+    case.pair(22, second, 8, 0, second + 1)
+    case.pair(55, second, 14, 0, second + 1, second + 4)
     case.pair(56, second, 3, 0, second + 7, second + 17)
     case.expect(second, 22, 1, 8, 0)
     case.expect(second, 55, 1, 14, 0)
 
     # the same slots 512 crossings later
     third = first + 512
-    case.pair(11, third, 9, -8, third + 5)
-    case.pair(47, third, 4, 0, third + 5)
-    case.pair(48, third, 21, 8, third + 8)
+    case.pair(11, third, 9, -8, third + 4)
+    case.pair(47, third, 4, 0, third + 4)
+    case.pair(48, third, 21, 8, third + 1)
     case.expect(third, 11, 1, 9, -1)
     case.expect(third, 47, 2, 4, 0)
     fourth = second + 512
-    case.pair(21, fourth, 13, 0, fourth + 6)
+    case.pair(21, fourth, 13, 0, fourth + 4)
     case.expect(fourth, 21, 1, 13, 0)
 
     # closing pair
     closing = fourth + 60
-    case.scene(closing, [(62, 6, 0), (63, 2, 0)])
+    case.scene(closing, [(62, 6, 0), (63, 2, 0)], delay=1)
     case.expect(closing, 62, 2, 2, 0)
 
-    case.expect_counter("LATE0", 1)
+    case.expect_counter("LATE0", 2)
     case.expect_counter("LATE1", 2)
     case.expect_counter("LATE2", 1)
     case.expect_counter("LATE3", 3)
-    return case, "latency 16, pairs completed around the readout slot"
+    return case, "latency 16, pairs completed on both sides of the lateness band"
 
 
 def wrap():

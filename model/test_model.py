@@ -4,7 +4,7 @@
 import sys
 
 from ctc_model import (
-    END_A, END_B, Chip, Counters, Hit, Pair, PairingUnit, RingBank, Settings, coarse_position,
+    END_A, END_B, Chip, Counters, Hit, LatenessBandError, Pair, PairingUnit, RingBank, Settings, coarse_position,
     extend_crossing, find_clusters, hit_word, offset_index, port_of, record_word, send_crossings,
 )
 
@@ -140,15 +140,21 @@ output = find_clusters([bank.words.get(0x040) for bank in words], 0x040, 3, coun
 check("cluster limit 3 sends the lowest three", [(w >> 14) & 0x3F for w in output], [2, 9, 30])
 check("clusters beyond the limit counted", counters.values["CLUSTERS_DROPPED"], 2)
 
-# late, merged and future against T = n' - latency
+# late, merged and future: judged 4 to 8 crossings after n of the completing hit, at latency 16
 chip = Chip(Settings(latency=16))
-for crossing in (83, 84, 85, 595, 596):
+for crossing in (87, 88, 93, 599, 604):
     chip.merge(100, Pair(3, crossing << 5, 0))
-chip.merge(100, Pair(20, 84 << 5, 0))
-check("late at and before T", chip.counters.values["LATE0"], 2)
+chip.merge(100, Pair(20, 88 << 5, 0))
+check("late up to T at the earliest judgement", chip.counters.values["LATE0"], 2)
 check("late counted by bank", chip.counters.values["LATE1"], 1)
-check("future at T + 512", chip.counters.values["FUTURE0"], 1)
-check("merged from T + 1 to T + 511", sorted(chip.banks[0].words), [595 % 512, 85])
+check("future from T + 512 at the latest judgement", chip.counters.values["FUTURE0"], 1)
+check("merged from the latest T + 1 to the earliest T + 511", sorted(chip.banks[0].words), sorted([93, 599 % 512]))
+for crossing in (89, 92, 600, 603):
+    try:
+        chip.merge(100, Pair(3, crossing << 5, 0))
+        check(f"crossing {crossing} in the lateness band refused", "accepted", "refused")
+    except LatenessBandError:
+        check(f"crossing {crossing} in the lateness band refused", "refused", "refused")
 
 # a whole run
 settings = Settings(latency=100, xing_load=0x100)

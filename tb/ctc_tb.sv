@@ -418,9 +418,10 @@ module ctc_tb;
     end
   endtask
 
-  // crossings from a pair's time to the first beat of its hits: at latency 16 a pair must complete
-  // within 10 crossings of its own crossing to be in time
-  int pair_back = 6;
+  // Crossings from a pair's time to the first beat of its hits. The bank judges a pair 4 to 8
+  // crossings after n of its third beats, so at latency 16 it is certainly in time when its hits are
+  // sent at most 4 crossings after its own crossing.
+  int pair_back = 4;
 
   // one isolated pair on strip: end B at crossing n_send - back, end A placed so that the corrected
   // difference is delta after the offsets
@@ -556,7 +557,7 @@ module ctc_tb;
     if (case_hit_count > 0 && (margin < 12'd4 || margin > 12'(CASE_LEAD_IN)))
       fail($sformatf("case %s: first hit at n=%0d but n is already %0d", name, first_send, crossing_now()));
 
-    u_checker.start((name == "late") ? u_checker.IGNORE : u_checker.EXACT);
+    u_checker.start(u_checker.EXACT);
     u_checker.latency = int'(case_cfg[0]);
     u_checker.bound_check = bound;
     for (int index = 0; index < case_record_count; index++)
@@ -579,24 +580,16 @@ module ctc_tb;
   task automatic finish_case(input string name, input bit all_counters);
     int expected;
     int limit;
-    bit tolerant;
-    int received;
-    tolerant = (name == "late");
     wait_drivers(MAX_HITS * 4 + 5000);
     if (name inside {"quarter_load", "full_load"})
       $display("FIGURE %s_to_ns %0d", name, $time);
     wait_records(int'(shadow_latency) + 300);
     wait_crossings(100);
-    if (!tolerant)
-      expect_all_records({"case ", name});
+    expect_all_records({"case ", name});
     note($sformatf("case %s: %0d records received, %0d expected", name, u_checker.received, case_record_count));
     if (u_checker.bound_check)
       note($sformatf("case %s: records left %0d to %0d crossings after crossing + LATENCY (bound %0d, or 3 after the previous record)",
                      name, u_checker.excess_min, u_checker.excess_max, u_checker.bound_slack));
-    late_missing = '{0, 0, 0, 0};
-    if (tolerant)
-      check_late_records(name);
-    received = u_checker.received;
     u_checker.bound_check = 0;
     u_checker.start(u_checker.NONE_ALLOWED);
     snapshot();
@@ -606,13 +599,6 @@ module ctc_tb;
       reg_read(8'(COUNTER_FIRST + index), value);
       counters[index] = int'(value);
       expected = int'(case_cnts[index]);
-      if (COUNTER_FIRST + index >= REG_LATE && COUNTER_FIRST + index < REG_LATE + 4)
-        expected = expected + late_missing[COUNTER_FIRST + index - REG_LATE];
-      if (tolerant && COUNTER_FIRST + index == REG_RECORDS)
-        expected = received;
-      if (tolerant && (COUNTER_FIRST + index == REG_CLUSTERS_DROPPED ||
-                       (COUNTER_FIRST + index >= REG_RECORD_OVERFLOW && COUNTER_FIRST + index < REG_RECORD_OVERFLOW + 4)))
-        continue;
       if (COUNTER_FIRST + index == REG_READOUT_MAX) begin
         if (expected == 0 && value != 0)
           fail($sformatf("case %s: READOUT_MAX is %0d without records", name, value));
@@ -625,56 +611,6 @@ module ctc_tb;
                        value, expected));
     end
     stop_run();
-  endtask
-
-  // In the late case a pair near the readout slot may be judged late by the chip although the model
-  // merged it, because the chip's path from a hit to its merge read is longer than the model's. Each
-  // crossing's received clusters must then cover a subset of the expected strips, equal sets must give
-  // equal records, and every strip missing is one more LATE in its bank.
-  int late_missing[4] = '{0, 0, 0, 0};
-
-  task automatic check_late_records(input string name);
-    logic [63:0] expected_strips[logic [11:0]];
-    logic [63:0] received_strips[logic [11:0]];
-    logic [31:0] value;
-    logic [63:0] missing;
-    int position;
-    foreach (u_checker.expected[index]) begin
-      value = u_checker.expected[index];
-      expected_strips[value[31:20]] = (expected_strips.exists(value[31:20]) ? expected_strips[value[31:20]] : 64'd0) |
-                                      (((64'd1 << value[13:10]) - 64'd1) << value[19:14]);
-    end
-    foreach (u_checker.history[index]) begin
-      value = u_checker.history[index];
-      received_strips[value[31:20]] = (received_strips.exists(value[31:20]) ? received_strips[value[31:20]] : 64'd0) |
-                                      (((64'd1 << value[13:10]) - 64'd1) << value[19:14]);
-      if (index > 0 && 12'(value[31:20] - u_checker.history[index - 1][31:20]) >= 12'd2048)
-        fail($sformatf("case %s: record %h after one of a later crossing", name, value));
-    end
-    foreach (received_strips[crossing_value])
-      if (!expected_strips.exists(crossing_value) || (received_strips[crossing_value] & ~expected_strips[crossing_value]) != 0)
-        fail($sformatf("case %s: crossing %0d has strips %h, expected at most %h", name, crossing_value,
-                       received_strips[crossing_value], expected_strips.exists(crossing_value) ? expected_strips[crossing_value] : 64'd0));
-    foreach (expected_strips[crossing_value]) begin
-      missing = expected_strips[crossing_value] & ~(received_strips.exists(crossing_value) ? received_strips[crossing_value] : 64'd0);
-      for (int bank = 0; bank < 4; bank++)
-        late_missing[bank] += $countones(missing[16 * bank +: 16]);
-      if (missing == 64'd0) begin
-        position = 0;
-        foreach (u_checker.history[index])
-          if (u_checker.history[index][31:20] == crossing_value) begin
-            while (position < u_checker.expected.size() && u_checker.expected[position][31:20] != crossing_value)
-              position = position + 1;
-            if (position >= u_checker.expected.size() || u_checker.expected[position] !== u_checker.history[index])
-              fail($sformatf("case %s: record %h where the model gives %h", name, u_checker.history[index],
-                             (position < u_checker.expected.size()) ? u_checker.expected[position] : 32'h0));
-            position = position + 1;
-          end
-      end
-    end
-    if (late_missing[0] + late_missing[1] + late_missing[2] + late_missing[3] != 0)
-      note($sformatf("case %s: strips judged late by the chip and merged by the model: %0d %0d %0d %0d", name,
-                     late_missing[0], late_missing[1], late_missing[2], late_missing[3]));
   endtask
 
   // cases run in one process, so that their steps are built once
@@ -869,6 +805,28 @@ module ctc_tb;
       expect_register(REG_HITS + 8'(port), 16'(unit_hits[port % 2]), "hits around the end of a clear");
     expect_register(REG_PAIRS, 16'(unit_hits[0]), "pairs around the end of a clear");
     expect_register(REG_TDC_FRAMING, 16'h0000, "framing around the end of a clear");
+  endtask
+
+  // Send the first hit of every port after the chip reset with the run bit at 0. No partial hit may be
+  // held from before the reset, so none is abandoned, and TDC_SKEW follows each hit.
+  task automatic first_hits_after_reset(input string what);
+    logic [15:0] value;
+    logic [11:0] n_send;
+    int skew;
+    note($sformatf("%s: first hit of every port with the run bit at 0", what));
+    sync_crossing();
+    n_send = crossing_now() + 12'd8;
+    for (int port = 0; port < 4; port++)
+      drive_hit(port, n_send, hit_word(5 + 9 * port, n_send - 12'd6, 5'(3 * port)));
+    wait_drivers(100);
+    wait_crossings(4);
+    for (int port = 0; port < 4; port++) begin
+      expect_register(REG_TDC_FRAMING + 8'(port), 16'h0000, {what, ", first hit"});
+      reg_read(REG_TDC_SKEW + 8'(port), value);
+      skew = int'(signed'(value[7:0]));
+      if (skew < -10 || skew > -8)
+        fail($sformatf("%s: TDC_SKEW[%0d] reads %0d after a hit 6 crossings old", what, port, skew));
+    end
   endtask
 
   // rst_n low for exactly the minimum length, released 1 ns after a clk_bunch edge
@@ -1296,6 +1254,7 @@ module ctc_tb;
     logic [15:0] unused;
     logic [63:0] data;
     logic [7:0] previous;
+    first_hits_after_reset("resets");
     set_idle_noise(1);
     measure_clear_end();
 
@@ -1456,6 +1415,7 @@ module ctc_tb;
     // reset values and unmapped addresses
     note("spi: reset values");
     check_reset_values("after the chip reset", 0);
+    first_hits_after_reset("spi");
     expect_register(8'h39, 16'h0000, "unmapped address 0x39");
     expect_register(8'hC0, 16'h0000, "unmapped address 0xC0");
     sync_crossing();
@@ -2042,7 +2002,7 @@ module ctc_tb;
     run_case("clusters");
     bunch_period = 3.0 * core_period * 0.995;
     note($sformatf("clock ratio: clk_core 0.5%% slow, clk_bunch %0.4f ns", bunch_period));
-    run_case("late", 0, 0);
+    run_case("late");
     bunch_period = 3.0 * core_period;
   endtask
 
@@ -2345,10 +2305,16 @@ module ctc_tb;
     note($sformatf("test %s, clk_core %0.4f ns, clk_bunch %0.4f ns, tck %0.1f ns", test_name, core_period,
                    bunch_period, tck_period));
 
-    // Start with rst_n high for three TCK periods, so that every reset
+    // Pull rst_n low before the first clock edge, as a power-up reset would, so
+    // that a register without a reset keeps its start value until the first
+    // hit. Then hold rst_n high for three TCK periods, so that every reset
     // synchronizer has released and the chip reset gives each reset pin a
     // falling edge. An asynchronous reset written as an edge in the RTL acts
     // in simulation only on such an edge.
+    #(0.5);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
     #(3.0 * tck_period);
 
     // apply the chip reset for its minimum length
