@@ -17,6 +17,7 @@ module cluster_finder #(
   output logic [11:0]      read_xing,
   input  logic [3:0]       flag_now,
   input  logic [3:0]       flag_next,
+  input  logic [3:0]       bank_flagged,
   output logic [3:0]       read_request,
   input  logic [3:0]       read_valid,
   input  logic [3:0][63:0] read_word,
@@ -29,6 +30,16 @@ module cluster_finder #(
   output logic             readout_cycles_valid,
   output logic [7:0]       readout_cycles
 );
+
+  // always-open gate for the free-running registers on clk_core
+  logic free_clk_core;
+
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
 
   localparam int CLUSTERS = CLUSTERS_PER_CROSSING;
   localparam int LEVELS = CLUSTERS + 1;
@@ -106,7 +117,7 @@ module cluster_finder #(
   logic       readout_phase;
   logic       merge_write_phase;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       phase_q <= 2'd0;
     end else if (phase_q == 2'd2) begin
@@ -143,7 +154,7 @@ module cluster_finder #(
   logic [1:0] age_bits;
   logic       age_tick_q;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       age_bits <= '0;
       age_tick_q <= 1'b0;
@@ -161,6 +172,7 @@ module cluster_finder #(
   logic        due;
   logic        next_due;
   logic        issue;
+  logic        check;
   logic        skip_two;
   logic [3:0]  read_request_q;
   logic [1:0]  advance;
@@ -173,7 +185,7 @@ module cluster_finder #(
   assign issue = merge_read_phase & running & due & (flag_now != 4'd0);
   assign skip_two = next_due & (flag_now == 4'd0) & (flag_next == 4'd0);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_request_q <= '0;
       advance <= '0;
@@ -253,8 +265,12 @@ module cluster_finder #(
   assign pipeline_busy = read_sent | words_due | words_in | stage_a_valid | stage_b_valid;
 
   // Unit clock gate. The pipeline, record queue and measurement flops run on it
-  // too, because none of them changes while every term here is 0.
-  assign unit_enable = issue | words_in | stage_a_valid | stage_b_valid | read_sent | words_due | clear_core
+  // too, because none of them changes while every term here is 0. The gate opens
+  // for every due flag check while any bank holds a flag, so that the banks'
+  // flag lookup stays out of the enable, which must settle before the gate's
+  // early clock edge.
+  assign check = merge_read_phase & running & due & (|bank_flagged);
+  assign unit_enable = check | words_in | stage_a_valid | stage_b_valid | read_sent | words_due | clear_core
                      | (queue_count != 4'd0) | (drops_pending != 3'd0) | measuring;
 
   ctc_clock_gate u_unit_gate (

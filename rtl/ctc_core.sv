@@ -29,20 +29,40 @@ module ctc_core #(
   output logic        tdo_enable
 );
 
+  // always-open gate for the free-running registers on clk_core
+  logic free_clk_core;
+
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
+
+  // always-open gate for the free-running registers on clk_bunch
+  logic free_clk_bunch;
+
+  ctc_clock_gate u_free_bunch_gate (
+    .clk         (clk_bunch),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_bunch)
+  );
+
   // synchronize the chip reset into each clock
   logic rst_core_n;
   logic rst_bunch_n;
   logic rst_tck_n;
 
   ctc_reset_sync u_rst_core (
-    .clk        (clk_core),
+    .clk        (free_clk_core),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_core_n)
   );
 
   ctc_reset_sync u_rst_bunch (
-    .clk        (clk_bunch),
+    .clk        (free_clk_bunch),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_bunch_n)
@@ -261,6 +281,7 @@ module ctc_core #(
   logic [11:0]      read_xing;
   logic [3:0]       flag_now;
   logic [3:0]       flag_next;
+  logic [3:0]       bank_flagged;
   logic [3:0]       read_request;
   logic [3:0]       read_valid;
   logic [3:0][63:0] read_word;
@@ -297,6 +318,7 @@ module ctc_core #(
     .read_xing       (read_xing),
     .flag_now        (flag_now[0]),
     .flag_next       (flag_next[0]),
+    .flagged         (bank_flagged[0]),
     .read_request    (read_request[0]),
     .read_valid      (read_valid[0]),
     .read_word       (read_word[0]),
@@ -328,6 +350,7 @@ module ctc_core #(
     .read_xing       (read_xing),
     .flag_now        (flag_now[1]),
     .flag_next       (flag_next[1]),
+    .flagged         (bank_flagged[1]),
     .read_request    (read_request[1]),
     .read_valid      (read_valid[1]),
     .read_word       (read_word[1]),
@@ -359,6 +382,7 @@ module ctc_core #(
     .read_xing       (read_xing),
     .flag_now        (flag_now[2]),
     .flag_next       (flag_next[2]),
+    .flagged         (bank_flagged[2]),
     .read_request    (read_request[2]),
     .read_valid      (read_valid[2]),
     .read_word       (read_word[2]),
@@ -390,6 +414,7 @@ module ctc_core #(
     .read_xing       (read_xing),
     .flag_now        (flag_now[3]),
     .flag_next       (flag_next[3]),
+    .flagged         (bank_flagged[3]),
     .read_request    (read_request[3]),
     .read_valid      (read_valid[3]),
     .read_word       (read_word[3]),
@@ -431,6 +456,7 @@ module ctc_core #(
     .read_xing            (read_xing),
     .flag_now             (flag_now),
     .flag_next            (flag_next),
+    .bank_flagged         (bank_flagged),
     .read_request         (read_request),
     .read_valid           (read_valid),
     .read_word            (read_word),

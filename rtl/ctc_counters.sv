@@ -24,6 +24,16 @@ module ctc_counters (
   input  logic [7:0]       readout_cycles
 );
 
+  // always-open gate for the free-running registers on clk_core
+  logic free_clk_core;
+
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
+
   // Register the events next to the counters, because they come from every
   // part of the die. Index order is the order of the register addresses.
   localparam int CLUSTERS = 28;
@@ -74,13 +84,13 @@ module ctc_counters (
   logic copy;
 
   ctc_sync u_request_sync (
-    .clk   (clk_core),
+    .clk   (free_clk_core),
     .rst_n (rst_core_n),
     .d     (count_request),
     .q     (request_core)
   );
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       seen <= 1'b0;
       count_acknowledge <= 1'b0;

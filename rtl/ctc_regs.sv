@@ -45,6 +45,26 @@ module ctc_regs #(
   input  logic [7:0]             readout_cycles
 );
 
+  // always-open gate for the free-running registers on clk_bunch
+  logic free_clk_bunch;
+
+  ctc_clock_gate u_free_bunch_gate (
+    .clk         (clk_bunch),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_bunch)
+  );
+
+  // always-open gate for the free-running registers on clk_core
+  logic free_clk_core;
+
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
+
   localparam logic [15:0] LATENCY_MIN = 16'd16;
   localparam logic [15:0] LATENCY_MAX = 16'd500;
   localparam logic [15:0] LIMIT_MAX = 16'(CLUSTERS_PER_CROSSING);
@@ -218,12 +238,12 @@ module ctc_regs #(
 
   // count crossings
   ctc_crossing u_crossing (
-    .clk_bunch   (clk_bunch),
+    .clk_bunch   (free_clk_bunch),
     .rst_bunch_n (rst_bunch_n),
     .load        (load_command && !run),
     .load_value  (xing_load),
     .xing        (xing),
-    .clk_core    (clk_core),
+    .clk_core    (free_clk_core),
     .rst_core_n  (rst_core_n),
     .xing_core   (xing_core)
   );
@@ -232,19 +252,19 @@ module ctc_regs #(
   logic bist_bunch;
 
   ctc_sync u_bist_sync (
-    .clk   (clk_bunch),
+    .clk   (free_clk_bunch),
     .rst_n (rst_bunch_n),
     .d     (bist_active),
     .q     (bist_bunch)
   );
 
   ctc_clear u_clear (
-    .clk_bunch   (clk_bunch),
+    .clk_bunch   (free_clk_bunch),
     .rst_bunch_n (rst_bunch_n),
     .start       (start_clear),
     .hold        (bist_bunch),
     .clear_bunch (clear_bunch),
-    .clk_core    (clk_core),
+    .clk_core    (free_clk_core),
     .rst_core_n  (rst_core_n),
     .clear_core  (clear_core)
   );
@@ -255,7 +275,7 @@ module ctc_regs #(
   // that the clear is about to reset.
   logic run_live;
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       run_live <= 1'b0;
     end else begin
@@ -264,7 +284,7 @@ module ctc_regs #(
   end
 
   ctc_sync u_run_sync (
-    .clk   (clk_core),
+    .clk   (free_clk_core),
     .rst_n (rst_core_n),
     .d     (run_live),
     .q     (run_core)
@@ -278,7 +298,7 @@ module ctc_regs #(
   logic count_busy;
 
   ctc_sync u_count_sync (
-    .clk   (clk_bunch),
+    .clk   (free_clk_bunch),
     .rst_n (rst_bunch_n),
     .d     (count_acknowledge),
     .q     (count_acknowledge_bunch)
@@ -286,7 +306,7 @@ module ctc_regs #(
 
   assign count_busy = count_request || count_acknowledge_bunch;
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       count_request <= 1'b0;
       count_reset <= 1'b0;
@@ -300,7 +320,7 @@ module ctc_regs #(
     end
   end
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       count_reset_bunch <= 1'b0;
     end else begin

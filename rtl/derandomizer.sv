@@ -25,6 +25,26 @@ module derandomizer (
   output logic        bist_fail_b
 );
 
+  // always-open gate for the free-running registers on clk_core
+  logic free_clk_core;
+
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
+
+  // always-open gate for the free-running registers on clk_bunch
+  logic free_clk_bunch;
+
+  ctc_clock_gate u_free_bunch_gate (
+    .clk         (clk_bunch),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_bunch)
+  );
+
   // see the read pointer in the core
   logic [9:0] read_gray;
   logic [9:0] read_gray_core;
@@ -33,7 +53,7 @@ module derandomizer (
   ctc_sync #(
     .WIDTH (10)
   ) u_read_sync (
-    .clk   (clk_core),
+    .clk   (free_clk_core),
     .rst_n (rst_core_n),
     .d     (read_gray),
     .q     (read_gray_core)
@@ -53,7 +73,7 @@ module derandomizer (
                 (write_pointer[8:0] == read_pointer_core[8:0]);
   assign take = write && !full && !clear_core;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       derand_dropped <= 1'b0;
     end else begin
@@ -84,7 +104,7 @@ module derandomizer (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       stage_valid <= 1'b0;
     end else begin
@@ -124,7 +144,7 @@ module derandomizer (
   ctc_sync #(
     .WIDTH (10)
   ) u_write_sync (
-    .clk   (clk_bunch),
+    .clk   (free_clk_bunch),
     .rst_n (rst_bunch_n),
     .d     (write_gray),
     .q     (write_gray_bunch)
@@ -142,7 +162,7 @@ module derandomizer (
   assign issue = (read_gray != write_gray_bunch) && (!fetched || load) && !clear_bunch;
   assign read_pointer_next = read_pointer + 10'd1;
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       fetched <= 1'b0;
       read_valid <= 1'b0;
@@ -204,7 +224,7 @@ module derandomizer (
   ctc_sync #(
     .WIDTH (2)
   ) u_bist_sync (
-    .clk   (clk_bunch),
+    .clk   (free_clk_bunch),
     .rst_n (rst_bunch_n),
     .d     ({bist_start_b, bist_en_b}),
     .q     ({bist_start_bunch, bist_en_bunch})

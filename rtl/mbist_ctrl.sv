@@ -32,6 +32,16 @@ module mbist_ctrl (
   output logic [9:0] fail
 );
 
+  // always-open gate for the free-running registers on clk_core
+  logic free_clk_core;
+
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
+
   // bring the TAP control register into the core domain
   logic [7:0] control_sync;
   logic       start_core;
@@ -40,7 +50,7 @@ module mbist_ctrl (
   ctc_sync #(
     .WIDTH (8)
   ) u_control_sync (
-    .clk   (clk_core),
+    .clk   (free_clk_core),
     .rst_n (rst_core_n),
     .d     ({select_tck, start_tck}),
     .q     (control_sync)
@@ -55,7 +65,7 @@ module mbist_ctrl (
   ctc_sync #(
     .WIDTH (2)
   ) u_port_b_sync (
-    .clk   (clk_core),
+    .clk   (free_clk_core),
     .rst_n (rst_core_n),
     .d     ({derand_bist_fail_b, derand_bist_done_b}),
     .q     (port_b_sync)

@@ -34,6 +34,16 @@ module pair_unit #(
   output logic             bist_fail_b
 );
 
+  // always-open gate for the free-running registers on clk_core
+  logic free_clk_core;
+
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
+
   localparam logic STRIP_HIGH = 1'(UNIT);
 
   // map slots i < k to their bit in a store order word
@@ -133,7 +143,7 @@ module pair_unit #(
   assign b_pop = take_ready & choose_b;
   assign pop = a_pop | b_pop;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       take_valid <= 1'b0;
       take_last_b <= 1'b1;

@@ -12,6 +12,16 @@ module rec_tx (
   output logic        rec_frame
 );
 
+  // always-open gate for the free-running registers on clk_bunch
+  logic free_clk_bunch;
+
+  ctc_clock_gate u_free_bunch_gate (
+    .clk         (clk_bunch),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_bunch)
+  );
+
   // The record stays at the derandomizer output until its low half is sent,
   // so rec_frame marks the high half and the pop goes with the low half.
   logic low_sent;
@@ -21,7 +31,7 @@ module rec_tx (
   assign pop = rec_frame && !clear_bunch;
   assign enable = valid || rec_frame || low_sent;
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       low_sent <= 1'b0;
     end else begin

@@ -19,6 +19,7 @@ module ring_bank #(
   input  logic [11:0] read_xing,
   output logic        flag_now,
   output logic        flag_next,
+  output logic        flagged,
   input  logic        read_request,
   output logic        read_valid,
   output logic [63:0] read_word,
@@ -95,6 +96,8 @@ module ring_bank #(
   logic [63:0] merged_word;
   logic        unit_clock;
   logic        unit_enable;
+  logic        flags_set;
+  logic        flag_write;
 
   assign pop = merge_write_phase & head_checked;
   assign push = pair_valid & ~clear_core & ((queue_count != 3'd4) | pop);
@@ -109,7 +112,6 @@ module ring_bank #(
                      | stage_valid
                      | read_request
                      | readout_issued
-                     | (merge_read_phase & flag_bit)
                      | (queue_count != 3'd0)
                      | head_present
                      | head_checked
@@ -188,8 +190,19 @@ module ring_bank #(
   logic [4:0]  next_row;
   logic [3:0]  next_column;
 
+  // Load the readout slot for the flag check only while a flag is set or being
+  // set. With every flag clear the check reads 0 at any address, so the lookup
+  // mux stays still through idle frames.
+  logic [31:0] row_flagged;
+
+  for (genvar row = 0; row < 32; row++) begin : g_row_flagged
+    assign row_flagged[row] = |flag_rows[row];
+  end
+
+  assign flagged = |row_flagged;
+  assign flags_set = flagged | flag_write;
   assign head = queue_entry[queue_read_index];
-  assign address_enable = merge_write_phase
+  assign address_enable = (merge_write_phase & flags_set)
                         | (merge_read_phase & (queue_count != 3'd0))
                         | (readout_phase & stage_valid);
 
@@ -447,7 +460,6 @@ module ring_bank #(
 
   // flag rows, one gate per row of 16 slots
   logic        flag_clear;
-  logic        flag_write;
   logic [4:0]  flag_write_row;
   logic [15:0] flag_bus;
 
@@ -491,14 +503,18 @@ module ring_bank #(
   end
 
   // Hold the row of the readout slot from the flag check, because the lookup
-  // mux serves the queue head in the phase that clears the flag.
+  // mux serves the queue head in the phase that clears the flag. The row is
+  // taken in every flag check while a flag is set, and used only after a read
+  // of this bank, so that the enable stays clear of the flag lookup, which must
+  // not feed an early gate. The gate runs outside the unit gate for the same
+  // reason.
   logic readout_row_enable;
   logic readout_row_clock;
 
-  assign readout_row_enable = merge_read_phase & flag_bit;
+  assign readout_row_enable = merge_read_phase & flagged;
 
   ctc_clock_gate u_readout_row_gate (
-    .clk         (unit_clock),
+    .clk         (clk_core),
     .enable      (readout_row_enable),
     .test_enable (scan_en),
     .gclk        (readout_row_clock)

@@ -16,6 +16,16 @@ module spi_slave (
   output logic [15:0] write_data
 );
 
+  // always-open gate for the free-running registers on clk_bunch
+  logic free_clk_bunch;
+
+  ctc_clock_gate u_free_bunch_gate (
+    .clk         (clk_bunch),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_bunch)
+  );
+
   // synchronize the pads
   logic [2:0] pads;
   logic       sck;
@@ -26,7 +36,7 @@ module spi_slave (
     .WIDTH       (3),
     .RESET_VALUE (3'b010)
   ) u_sync (
-    .clk   (clk_bunch),
+    .clk   (free_clk_bunch),
     .rst_n (rst_bunch_n),
     .d     ({spi_mosi, spi_cs_n, spi_sck}),
     .q     (pads)
@@ -41,7 +51,7 @@ module spi_slave (
   logic [5:0] edges;
   logic take;
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       sck_last <= 1'b0;
     end else begin
@@ -52,7 +62,7 @@ module spi_slave (
   // Edges after the 32nd are ignored until CS_N rises.
   assign take = sck && !sck_last && !cs_n && (edges != 6'd32);
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       edges <= '0;
     end else if (cs_n) begin
@@ -114,7 +124,7 @@ module spi_slave (
   end
 
   // MISO drives the pad from its own flop and is 0 outside read data.
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       spi_miso <= 1'b0;
     end else if (cs_n) begin
@@ -131,7 +141,7 @@ module spi_slave (
 
   assign last_edge = take && (edges == 6'd31);
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       write_strobe <= 1'b0;
       command_strobe <= 1'b0;

@@ -21,11 +21,31 @@ module tdc_rx (
   input  logic        hit_pop
 );
 
+  // always-open gate for the free-running registers on clk_bunch
+  logic free_clk_bunch;
+
+  ctc_clock_gate u_free_bunch_gate (
+    .clk         (clk_bunch),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_bunch)
+  );
+
+  // always-open gate for the free-running registers on clk_core
+  logic free_clk_core;
+
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
+
   // sample the pads
   logic [5:0] pad_d;
   logic       pad_frame;
 
-  always_ff @(posedge clk_bunch or negedge rst_bunch_n) begin
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
       pad_d <= '0;
       pad_frame <= 1'b0;
@@ -158,7 +178,7 @@ module tdc_rx (
   ctc_sync #(
     .WIDTH (4)
   ) u_read_sync (
-    .clk   (clk_bunch),
+    .clk   (free_clk_bunch),
     .rst_n (rst_bunch_n),
     .d     (read_gray & {4{~clear_bunch}}),
     .q     (read_gray_bunch)
@@ -264,7 +284,7 @@ module tdc_rx (
   ctc_sync #(
     .WIDTH (4)
   ) u_write_sync (
-    .clk   (clk_core),
+    .clk   (free_clk_core),
     .rst_n (rst_core_n),
     .d     (write_gray & {4{~clear_core}}),
     .q     (write_gray_core)

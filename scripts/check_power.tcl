@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
 }
 puts "check_power: [llength $cells] standard cells, [llength $macros] macros, [llength $pads] pads"
 
-# Count the flops whose clock comes from a clock gate, through buffers, inverters and delay cells
+# Count the flops whose clock comes from a clock gate that can close, through buffers, inverters
+# and delay cells
 set flops 0
 set gated 0
 foreach inst [$block getInsts] {
@@ -55,9 +56,36 @@ foreach inst [$block getInsts] {
       break
     }
     set name [[$driver getMaster] getName]
+    # An always-open gate, with its enable tied high, stops nothing: look above it
     if {$name eq "sg13g2_slgcp_1"} {
-      incr gated
-      break
+      set enable [[$driver findITerm GATE] getNet]
+      set tied 0
+      for {set hops 0} {$hops < 8 && $enable ne "NULL"} {incr hops} {
+        set source ""
+        foreach iterm [$enable getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set source [$iterm getInst]
+          }
+        }
+        if {$source eq ""} {
+          break
+        }
+        set source_master [[$source getMaster] getName]
+        if {[string match sg13g2_tie* $source_master]} {
+          set tied 1
+          break
+        }
+        if {![string match sg13g2_buf* $source_master]} {
+          break
+        }
+        set enable [[$source findITerm A] getNet]
+      }
+      if {!$tied} {
+        incr gated
+        break
+      }
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {![string match sg13g2_buf* $name] && ![string match sg13g2_inv* $name] && ![string match sg13g2_dly* $name]} {
       break
