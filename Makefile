@@ -51,13 +51,15 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "make: inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-# Run one stage's tool with its log, time it, and fail on an error line
+# Run one stage's tool with its log, time it, and fail on an error line. A script names an
+# error that it has worked around on a line 'handled: TEXT'.
 # Arguments: stage name, command.
 define run_stage
 	@echo "make: $(1) started, log in $(LOGS)/$(1).log"
 	@start=$$(date +%s); \
 	if ! $(2) > $(LOGS)/$(1).log 2>&1; then tail -n 30 $(LOGS)/$(1).log; echo "make: $(1) failed"; exit 1; fi; \
-	if grep -E '^\[ERROR|^ERROR:|^Error:' $(LOGS)/$(1).log; then echo "make: $(1) logged an error"; exit 1; fi; \
+	if grep -E '^\[ERROR|^ERROR:|^Error:' $(LOGS)/$(1).log | grep -v -F -f <(sed -n 's/^handled: //p' $(LOGS)/$(1).log); then \
+	  echo "make: $(1) logged an error"; exit 1; fi; \
 	echo "$$(( $$(date +%s) - start ))" > $(LOGS)/$(1).seconds; \
 	echo "make: $(1) finished in $$(cat $(LOGS)/$(1).seconds) s"
 endef
@@ -172,8 +174,8 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 	  -r scripts/layout_picture.py > $(LOGS)/final_picture.log 2>&1 || { cat $(LOGS)/final_picture.log; exit 1; }
 	@tail -n 1 $(LOGS)/final_picture.log
 
-# Sign-off: the flow from the checkout to GDS, the whole sign-off run on it and the own
-# checks. Both halves run before the target fails, so that one report shows every miss.
+# Sign-off: the flow from the checkout to GDS, the whole sign-off run on it, the own
+# checks and the hand-off views. Both halves run before the target fails, so that one report shows every miss.
 SIGNOFF_OUT ?= build/signoff/ctc
 SIGNOFF_ARGS ?=
 
@@ -182,6 +184,7 @@ signoff: gds $(BUILD_DIR)/final.png
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make: signoff found misses, see $(SIGNOFF_OUT)/report.json and $(CHECKS_DIR)"; exit 1; fi; \
 	echo "make: signoff passed"
 
@@ -220,3 +223,4 @@ FORCE:
 
 # Own checks of what the sign-off command does not measure
 include scripts/checks.mk
+include scripts/views.mk
