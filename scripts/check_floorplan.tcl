@@ -33,6 +33,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 result [expr {[$die dx] == [$die dy]}] "die square" \
   [format "%.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
+result [expr {abs([um [$die dx]] - $floorplan(die_um)) < 0.01}] "die of the freeze" \
+  [format "%.2f um, fixed at %.0f um" [um [$die dx]] $floorplan(die_um)]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set row_height 3.78

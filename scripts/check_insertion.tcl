@@ -72,6 +72,24 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Report the late derate that every arrival carries. The specification reads the limit
+# with it, the stricter reading.
+set derates {}
+foreach file [glob -nocomplain [file dirname $sdc_file]/*.sdc] {
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s+-late\s+-(cell|net)_delay\s+([0-9.]+)} $line -> kind value]} {
+      lappend derates "$kind $value"
+    }
+  }
+  close $handle
+}
+if {[llength $derates] == 0} {
+  puts "check_insertion: the arrivals carry no late derate"
+} else {
+  puts "check_insertion: the arrivals carry the late derate of the constraints ([join $derates {, }])"
+}
+
 # Walk each clock from its pad through buffers, inverters, delay cells and clock gates, and
 # collect the tree's pins and the sinks at flops and macros
 proc is_tree_cell {master} {

@@ -135,10 +135,17 @@ proc delay_loads {iterms low high buffer delay_cell} {
 }
 
 # Delay the early branches of a clock tree until every register below the net arrives
-# between low and high. A branch is delayed as high up as its latest register allows.
+# between low and high. A branch is delayed as high up below its gate as its latest
+# register allows, so that the delay cells switch only while the gate is open.
 proc balance_tree {net low high buffer delay_cell} {
   lassign [tree_range $net] early late
   if {$early >= $low} {
+    return
+  }
+  if {![below_gate $net]} {
+    foreach child [lindex [tree_loads $net] 1] {
+      balance_tree $child $low $high $buffer $delay_cell
+    }
     return
   }
   if {min($low - $early, $high - $late) >= 0.15 && [$net getBTerms] eq ""} {
@@ -256,4 +263,327 @@ proc center_clock_leaves {distance_um} {
     }
   }
   return $count
+}
+
+# Return the rows of macros as merged spans of y, in database units
+proc macro_rows {} {
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set rows {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $rows] > 0 && $low <= [lindex $rows end 1]} {
+      lset rows end 1 [expr {max($high, [lindex $rows end 1])}]
+    } else {
+      lappend rows [list $low $high]
+    }
+  }
+  return $rows
+}
+
+# Return the band between macro rows that a point lies in. A point beside a macro,
+# in a row's span, belongs to the band on its side of the row's middle.
+proc band_of {y rows} {
+  set band 0
+  foreach row $rows {
+    lassign $row low high
+    if {$y > ($low + $high) / 2} {
+      incr band
+    }
+  }
+  return $band
+}
+
+# Give each clock gate whose loads lie in several bands a copy in each further band, placed
+# at the centre of that band's loads, so that no gated branch crosses a row of macros. Metal4
+# is blocked over the macros, and a branch that crosses one is routed round its end.
+# Gates below other gates come first, so that the gates above see the copies as loads.
+proc clone_gates_by_band {} {
+  set block [ord::get_db_block]
+  set rows [macro_rows]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      set nested [expr {$clock_driver ne "NULL" && [[[$clock_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+      lappend gates [list [expr {!$nested}] $inst]
+    }
+  }
+  set count 0
+  foreach entry [lsort -integer -index 0 $gates] {
+    set gate [lindex $entry 1]
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set bands {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        dict lappend bands [band_of [expr {([$box yMin] + [$box yMax]) / 2}] $rows] $iterm
+      }
+    }
+    if {[dict size $bands] < 2} {
+      continue
+    }
+
+    # Keep the gate for its own band, or for the band with the most loads
+    lassign [$gate getLocation] x y
+    set home [band_of $y $rows]
+    if {![dict exists $bands $home]} {
+      set most 0
+      dict for {band iterms} $bands {
+        if {[llength $iterms] > $most} {
+          set most [llength $iterms]
+          set home $band
+        }
+      }
+    }
+    dict for {band iterms} $bands {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      set centre_x [expr {int($sum_x / [llength $iterms])}]
+      set centre_y [expr {int($sum_y / [llength $iterms])}]
+      if {$band == $home} {
+        if {[band_of $y $rows] != $home} {
+          $gate setLocation $centre_x $centre_y
+        }
+        continue
+      }
+      set name "[$gate getName]_band$band"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_band$band"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $centre_x $centre_y
+      $copy setPlacementStatus PLACED
+      incr count
+    }
+  }
+  return $count
+}
+
+# Return the output net of the copy of a net's clock gate that lies nearest to a pin
+proc nearest_copy_net {net iterm} {
+  set block [ord::get_db_block]
+  set gate [[$net getFirstOutput] getInst]
+  set box [$iterm getBBox]
+  set best $net
+  set best_distance 1e18
+  foreach candidate [concat [list $gate] [lmap band {0 1 2 3 4 5 6 7 8 9} {$block findInst "[$gate getName]_band$band"}]] {
+    if {$candidate eq "NULL"} {
+      continue
+    }
+    lassign [$candidate getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [[$candidate findITerm GCLK] getNet]
+    }
+  }
+  return $best
+}
+
+# Tell whether a clock net lies below a clock gate
+proc below_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(slgcp|lgcp)} $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] getFirstInput] getNet]
+  }
+  return 0
+}
+
+# Split load pins into groups of at most the given size by halving the longer side of
+# their spread at the median, and return the groups
+proc split_by_place {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+# Build a clock tree below a net: groups of at most size loads, each behind a buffer at the
+# group's centre, level by level until the net drives no more than size. This gives the
+# fewest levels that the fanout limit allows. The tree builder's own upper levels are binary
+# and zigzag across the core, and cost up to two levels more on every gated branch.
+proc build_clock_tree {net size buffer prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        lappend loads [list [$box xCenter] [$box yCenter] $iterm]
+      }
+    }
+    if {[llength $loads] <= $size} {
+      break
+    }
+    incr level
+    foreach group [split_by_place $loads $size] {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load x y iterm
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      incr count
+      insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name ${prefix}_${level}_$count \
+        -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      [[lindex $group 0 2] getNet] setSigType CLOCK
+    }
+  }
+  return $count
+}
+
+# Return the instances that a net drives
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# Return the nets of a clock tree from a net down to the first gates or sinks
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach inst [net_loads $net] {
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      lappend nets {*}[tree_nets [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $nets
+}
+
+# Print the clock path to a register pin: each driver with its place, fanout and arrival
+proc report_clock_path {stage pin_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [split $pin_name /] inst_name pin
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  set lines {}
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    lappend lines [format "%s:   %-52s %-20s fanout %2d at (%6.0f, %6.0f) arrives %.3f ns" $stage \
+      [$inst getName] [[$inst getMaster] getName] [llength [net_loads $net]] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [clock_arrival [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]]]
+    if {[[$inst getMaster] isPad]} {
+      break
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst getFirstInput]
+    }
+    set net [$input getNet]
+  }
+  puts "$stage: clock path to $pin_name"
+  foreach line [lreverse $lines] {
+    puts $line
+  }
+}
+
+# Print the clock path to the latest register of a clock
+proc report_latest_clock_path {stage port} {
+  set latest -1.0
+  set latest_pin ""
+  foreach inst [flops] {
+    if {[clock_root $inst] eq $port} {
+      set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [$inst getName]/CLK
+      }
+    }
+  }
+  if {$latest_pin ne ""} {
+    report_clock_path $stage $latest_pin
+  }
+}
+
+# Remove the tree between a clock's root net and its first gates, hang the gates on the root
+# net, and build the tree again with build_clock_tree. Registers must not sit above a gate.
+proc replace_root_tree {root size buffer prefix} {
+  set sinks {}
+  set buffers {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        if {[string match sg13g2_inv_* $master]} {
+          error "inverter [$inst getName] in the root tree of [$root getName]"
+        }
+        lappend buffers $inst
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif {[regexp {^sg13g2_(slgcp|lgcp)} $master]} {
+        lappend sinks $iterm
+      } else {
+        error "[$inst getName] ($master) sits above the clock gates of [$root getName]"
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach iterm $sinks {
+    $iterm connect $root
+  }
+  return [build_clock_tree $root $size $buffer $prefix]
 }

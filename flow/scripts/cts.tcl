@@ -18,7 +18,7 @@ foreach cell $synth(dont_use) {
 }
 
 # Estimate clock wires on the layers that they are routed on
-set_wire_rc -clock -layer $cts(wire_layer)
+set_clock_wire_layer $cts(wire_layer)
 
 # Drive each main clock from a strong buffer at the core edge next to its pad. The pad's
 # output is weak, and the wire to the root of the tree crosses half the die.
@@ -52,7 +52,6 @@ foreach bterm [$block getBTerms] {
     puts "cts: buffered $port behind its pad"
   }
 }
-detailed_placement
 
 # Detach the macro clock pins, so that the tree balances the registers alone.
 # They are hung on their gates again once the tree stands.
@@ -71,6 +70,10 @@ foreach inst [$block getInsts] {
 }
 puts "cts: detached [expr {[llength $macro_clocks] / 2}] macro clock pins"
 
+# Copy the clock gates whose loads lie on both sides of a row of macros
+puts "cts: [clone_gates_by_band] clock gates copied into the bands of their loads"
+detailed_placement
+
 # Build the trees
 set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
@@ -78,22 +81,32 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_max_diameter $cts(cluster_diameter_um) \
   -distance_between_buffers $cts(buffer_distance_um) \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Rebuild each main clock's tree from its pad buffer to the first gates, with the fewest
+# levels that the fanout limit allows
+foreach port $cts(balanced_clocks) {
+  set root [[[lindex [net_loads [pad_core_net $port]] 0] getFirstOutput] getNet]
+  puts "cts: $port root tree of [replace_root_tree $root $cts(cluster_size) $cts(root_tree_buffer) ${port}_root] buffers"
+}
 puts "cts: tree added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 puts "cts: moved [center_clock_leaves $cts(leaf_distance_um)] leaf buffers to their registers"
 
 # Time the built tree: the constraints propagate the clocks once the tree exists
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer $cts(wire_layer)
+set_clock_wire_layer $cts(wire_layer)
 estimate_parasitics -placement
 report_clock_arrivals tree
 
 # Keep the kit's fanout limit on the tree's own nets
 puts "cts: [split_clock_fanout $cts(cluster_size) $cts(root_buffer)] buffers split wide clock nets"
 
-# Buffer each clock gate's output at the gate where its branch starts far away. The gate is
-# a size-1 cell, and the tree builder puts the root of a gated branch at the branch's centre.
+# Give every clock gate a buffer beside it, so that each gate level is the same pair of
+# cells. The gate is a size-1 cell, and the tree builder puts the root buffer of a gated
+# branch at the branch's centre: that buffer is moved to the gate, and a gate that drives
+# its loads directly gets a new one.
 set count 0
+set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
     continue
@@ -103,20 +116,20 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set distance 0
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set distance [expr {max($distance, abs($load_x - $x) + abs($load_y - $y))}]
+  set loads [net_loads $net]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[lindex $loads 0] getMaster] getName]]} {
+    [lindex $loads 0] setLocation $x $y
+    incr moved
+    continue
   }
-  if {$distance > $cts(gate_buffer_distance_um) * $dbu} {
-    insert_buffer -net [$net getName] -buffer_cell $cts(gate_buffer) \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name gate_buffer_$count
-    incr count
-  }
+  insert_buffer -net [$net getName] -buffer_cell $cts(gate_buffer) \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name gate_buffer_$count
+  incr count
 }
-puts "cts: buffered $count clock gates"
+puts "cts: moved $moved branch root buffers to their gates and buffered $count clock gates"
 estimate_parasitics -placement
 report_clock_arrivals gated
+report_latest_clock_path gated clk_core
 
 # Delay the early branches of each main clock. The tree builder leaves ungated registers
 # and those behind one gate well ahead of those behind two.
@@ -137,8 +150,9 @@ set arrivals [register_arrivals]
 # lead the mean register arrival of their clock by the planned margin.
 set groups {}
 foreach {iterm driver} $macro_clocks {
-  $iterm connect [$driver getNet]
-  dict lappend groups "[[$iterm getInst] getName] [[$driver getNet] getName]" $iterm
+  set net [nearest_copy_net [$driver getNet] $iterm]
+  $iterm connect $net
+  dict lappend groups "[[$iterm getInst] getName] [$net getName]" $iterm
 }
 estimate_parasitics -placement
 set macro_buffers 0
@@ -192,7 +206,7 @@ report_worst_slack -min
 unset_case_analysis [get_ports [list $scan(enable) $scan(mode)]]
 repair_nets
 read_constraints
-set_wire_rc -clock -layer $cts(wire_layer)
+set_clock_wire_layer $cts(wire_layer)
 estimate_parasitics -placement
 detailed_placement
 

@@ -42,6 +42,30 @@ foreach net [$block getNets] {
   }
 }
 
+# Balance the clock trees again on the extracted wires. The routed wires move each branch
+# differently from the estimate, so the early branches are delayed below their gates, and
+# the macro clock pins behind further buffers, until every sink of a main clock arrives
+# within the window of its latest register.
+set balance_count 0
+set arrivals [register_arrivals]
+foreach port $cts(balanced_clocks) {
+  set late [lindex [dict get $arrivals $port] 2]
+  balance_tree [pad_core_net $port] [expr {$late - $eco(skew_window_ns)}] $late \
+    $cts(skew_buffer) $cts(skew_delay_cell)
+}
+set macro_delays 0
+foreach entry [macro_clock_pins] {
+  lassign $entry inst pin root
+  set low [expr {[lindex [dict get $arrivals $root] 2] - $eco(skew_window_ns)}]
+  for {set count 0} {$count < $cts(macro_delay_max) && [clock_arrival [get_pins $inst/$pin]] < $low} {incr count} {
+    incr macro_delays
+    insert_buffer -load_pins [get_pins $inst/$pin] -buffer_cell $cts(macro_delay_cell) \
+      -buffer_name macro_delay_$macro_delays
+  }
+}
+puts "eco: balancing added $balance_count cells on register branches and $macro_delays before macro pins"
+report_clock_arrivals eco_balanced
+
 # Repair on the extracted parasitics. The global routes are rebuilt so that the repair can
 # route the nets that it changes incrementally.
 set_routing_layers -signal [join $route(signal_layers) -] -clock [join $global_route(clock_layers) -]
@@ -53,51 +77,59 @@ set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports [list $scan(enable) $scan(mode)]]
 repair_design
 
-# Buffer what still misses the slew limit on the extracted wires. The repair above times
+# Buffer what still misses the slew or capacitance limit on the extracted wires. The repair above times
 # the nets that it changes by estimate, and an estimate runs straight over a macro where
 # the route goes round it. A gate that drives such a route gets a strong buffer beside it,
 # and a macro input a buffer beside the pin, since the macros allow 0.6 ns.
-sta::with_output_to_variable violators {report_check_types -max_slew -violators}
-set driven {}
-set macro_pins {}
-foreach line [split $violators "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
+proc buffer_violators {block} {
+  global eco
+  sta::with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+  set driven {}
+  set macro_pins {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isPad]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      lappend macro_pins $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      dict set driven [[$iterm getNet] getName] $iterm
+    }
   }
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-    continue
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength [get_cells -quiet slew_buffer_*]]
+  dict for {net iterm} $driven {
+    set box [$iterm getBBox]
+    incr count
+    insert_buffer -net $net -buffer_cell $eco(slew_buffer) -buffer_name slew_buffer_$count \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   }
-  set master [[$iterm getInst] getMaster]
-  if {[$master isPad]} {
-    continue
+  foreach iterm $macro_pins {
+    set box [$iterm getBBox]
+    incr count
+    insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -buffer_cell $eco(macro_buffer) -buffer_name slew_buffer_$count \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   }
-  if {[$master isBlock]} {
-    lappend macro_pins $iterm
-  } elseif {[$iterm isOutputSignal]} {
-    dict set driven [[$iterm getNet] getName] $iterm
-  }
+  puts "eco: [dict size $driven] drivers and [llength $macro_pins] macro pins buffered for slew and capacitance"
+  return [expr {[dict size $driven] + [llength $macro_pins]}]
 }
-set dbu [$block getDbUnitsPerMicron]
-set count 0
-dict for {net iterm} $driven {
-  set box [$iterm getBBox]
-  incr count
-  insert_buffer -net $net -buffer_cell $eco(slew_buffer) -buffer_name slew_buffer_$count \
-    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-}
-foreach iterm $macro_pins {
-  set box [$iterm getBBox]
-  incr count
-  insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-    -buffer_cell $eco(macro_buffer) -buffer_name slew_buffer_$count \
-    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-}
-puts "eco: [dict size $driven] drivers and [llength $macro_pins] macro pins buffered for slew"
+buffer_violators $block
 
 read_constraints
 repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
 repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
+
+# Buffer again what the timing repair left over the limits, since it resizes by estimate
+buffer_violators $block
 puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Legalize the new and resized cells only, then strip the wires of every net whose pins
@@ -134,7 +166,16 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched nets lose their wires"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# The incremental router can stop on a net whose pins lie on both sides of a macro
+# (GRT-0183, heap underflow in 3D maze routing), since it searches only near the net.
+# The whole chip is then routed globally again, and the detailed router keeps the wires
+# that are still there.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt} message]} {
+  puts "eco: incremental global route stopped: $message"
+  puts "handled: GRT-0183"
+  global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+}
 global_connect
 set open [unconnected_supply_pins]
 if {$open > 0} {

@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 
-# Size a square core for the planned utilization
+# Take the core and die outline of the RTL freeze, sized there at the planned utilization
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $kit(site)] ne "NULL"} {
     set site [$lib findSite $kit(site)]
@@ -69,21 +69,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set side [expr {sqrt(($cell_area + $macro_area) / $floorplan(utilization))}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {round($side / $row_height) * $row_height}]
-if {$core_width < $floorplan(min_core_um)} {
-  error [format "core is %.1f um wide, below %.0f um: two ring banks and their channel do not fit" \
-    $core_width $floorplan(min_core_um)]
-}
-
-# Add the core ring, the pad row and the seal ring to each side
+lassign $floorplan(core_um) core_width core_height
+set die $floorplan(die_um)
 set margin [expr {$floorplan(ring_space_um) + $floorplan(pad_height_um) + $floorplan(seal_um)}]
 set core_x [expr {ceil($margin / $route(track_pitch_x)) * $route(track_pitch_x)}]
 set core_y [expr {ceil($margin / $row_height) * $row_height}]
-set die [expr {ceil(max($core_x + $core_width, $core_y + $core_height) + $margin)}]
-puts [format "floorplan: die %.0f um, core %.2f x %.2f um at (%.2f, %.2f)" \
-  $die $core_width $core_height $core_x $core_y]
+if {$core_x + $core_width + $margin > $die || $core_y + $core_height + $margin > $die} {
+  error "core of $core_width x $core_height um and its pad ring do not fit a die of $die um"
+}
+puts [format "floorplan: die %.0f um, core %.2f x %.2f um at (%.2f, %.2f), starting utilization %.1f %%" \
+  $die $core_width $core_height $core_x $core_y \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site $kit(site) -die_area [list 0 0 $die $die] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 

@@ -23,28 +23,10 @@ foreach {layer adjustment} $global_route(layer_adjustments) {
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
 
-# Repair on the global routes, without the margins of the earlier stages: each repaired net
-# is routed again at once, and the margins made the repair take over half an hour.
-# The routes detour around the macros, so long nets that
-# placement estimated well now miss slew and setup. Moved and new cells are legalized and
-# their nets routed again.
-foreach cell $synth(dont_use) {
-  set_dont_use [get_lib_cells */$cell]
-}
-estimate_parasitics -global_routing
-set cells_before [llength [$block getInsts]]
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -max_passes $cts(repair_passes)
-repair_timing -hold -hold_margin $cts(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
-puts "grt: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-
+# No repair on the global routes: the resizer routes each changed net again incrementally,
+# and the incremental router stopped inside repair_design on a pairing memory's BIST address
+# net with GRT-0183 (heap underflow in 3D maze routing). The ECO stage repairs on the
+# extracted wires instead.
 # Repair antennas with diodes, which reroutes the nets that it changes
 set cells_before [llength [$block getInsts]]
 repair_antennas $global_route(diode) -iterations $global_route(antenna_iterations) \

@@ -73,6 +73,8 @@ set synth(abc_script) {strash; dch; map -B 0.9; topo; stime -c; upsize -c; dnsiz
 
 # Floorplan
 set floorplan(utilization) 0.52
+set floorplan(die_um) 2701
+set floorplan(core_um) {1937.76 1939.14}
 set floorplan(utilization_tolerance) 0.03
 set floorplan(min_core_um) 1610.0
 set floorplan(ring_space_um) 60.0
@@ -191,13 +193,14 @@ set route(track_pitch_y) 0.42
 set cts(clocks) {clk_core clk_bunch tck}
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_8
+set cts(root_tree_buffer) sg13g2_buf_16
+set cts(tree_buffer) sg13g2_buf_8
 set cts(cluster_size) 8
 set cts(cluster_diameter_um) 100
 set cts(buffer_distance_um) 400
 set cts(wire_layer) Metal4
 set cts(pad_buffer) sg13g2_buf_16
 set cts(gate_buffer) sg13g2_buf_8
-set cts(gate_buffer_distance_um) 40
 
 # Leaf buffers further than this from the centre of their registers are moved there
 set cts(leaf_distance_um) 30
@@ -205,15 +208,17 @@ set cts(leaf_distance_um) 30
 # Early branches are delayed until the registers of each main clock arrive within this
 # window of the latest one.
 set cts(balanced_clocks) {clk_core clk_bunch}
-set cts(skew_window_ns) 0.3
+set cts(skew_window_ns) 0.25
 set cts(skew_buffer) sg13g2_buf_4
 set cts(skew_delay_cell) sg13g2_dlygate4sd1_1
 
 # Each macro clock pin is hung on its gate ahead of the tree below it, and then delayed
-# until it leads the mean register arrival of its clock by this much.
-set cts(macro_lead_ns) 0.3
+# until it leads the mean register arrival of its clock by this much. The reads need no lead
+# (the specification's clock plan), and a small one keeps the pins inside the skew window
+# while it saves hold delay on the macro inputs.
+set cts(macro_lead_ns) 0.15
 set cts(macro_delay_cell) sg13g2_buf_4
-set cts(macro_delay_max) 10
+set cts(macro_delay_max) 16
 
 # Repair after the tree
 set cts(setup_margin_ns) 0.0
@@ -241,6 +246,9 @@ set detail_route(via_in_pin_top) Metal1
 set eco(setup_margin_ns) 0.05
 set eco(hold_margin_ns) 0.05
 set eco(repair_passes) 30
+
+# The routed clock trees are balanced again until every sink arrives within this window
+set eco(skew_window_ns) 0.3
 set eco(slew_buffer) sg13g2_buf_8
 set eco(macro_buffer) sg13g2_buf_4
 

@@ -33,6 +33,31 @@ proc read_constraints {} {
   foreach {layer ohms} [lef_via_resistance $kit(tech_lef)] {
     set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
   }
+  scale_wire_capacitance signal
+}
+
+# Scale the estimated wire capacitance at each corner as sign-off scales the extracted wires.
+# Without it the slow corner's clock arrivals read about 0.2 ns early before routing.
+proc scale_wire_capacitance {kind} {
+  global kit
+  foreach corner $kit(corners) {
+    set scene [sta::find_scene $corner]
+    if {$kind eq "clock"} {
+      set ohms [est::wire_clk_resistance $scene]
+      set farads [est::wire_clk_capacitance $scene]
+    } else {
+      set ohms [est::wire_signal_resistance $scene]
+      set farads [est::wire_signal_capacitance $scene]
+    }
+    set_wire_rc -$kind -corner $corner -resistance [expr {$ohms * 1e-9}] \
+      -capacitance [expr {$farads * 1e6 * $kit(cap_scale,$corner)}]
+  }
+}
+
+# Estimate clock wires on the given layer
+proc set_clock_wire_layer {layer} {
+  set_wire_rc -clock -layer $layer
+  scale_wire_capacitance clock
 }
 
 # Return the resistance per cut of each via layer in a technology LEF
