@@ -4,8 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had taken no part in
 it. They worked concrete cases through the plan and reported the faults below,
 each with its failing case. A second reading of the plan against the
-requirements added the cases S1 to S5. The specification carries every fix, and
-each row names the testbench run (``+test=NAME``) or flow run that covers it.
+requirements added the cases S1 to S5. After the RTL freeze the clock structure
+and the gating levels were changed to meet the clock limits and idle power, and
+a reviewer who had no part in that change read the changed plan against the
+requirements, which added the cases C1 to C6. The specification carries every
+fix, and each row names the testbench run (``+test=NAME``), check or flow run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +170,60 @@ each row names the testbench run (``+test=NAME``) or flow run that covers it.
      - TDO uses ``sg13g2_IOPadTriOut16mA``, enabled from the falling edge of
        TCK in Shift-IR and Shift-DR only.
      - ``bist`` (TDO released outside the shift states)
+   * - C1
+     - The ring bank's unit gate opened in phase 0 of every frame in which any
+       flag of the bank was set, to keep the flag lookup out of its enable.
+       In the quarter-load case some flag is set in 94 to 100 % of frames and
+       the readout slot's own flag in 2 to 3 %, so the unit tree would run
+       about three times as often and add about 1.2 mW, past the quarter-load
+       limit.
+     - high
+     - The unit gate no longer opens for the flag check. The readout row,
+       the only register that needed it, moves to a single-level gate that
+       opens in each flag check while the bank holds a flag and takes the row
+       whatever the flag, since the row is used only after a read of that
+       bank.
+     - ``make check-power`` (quarter and idle load) on the routed chip;
+       every bench run
+   * - C2
+     - The cluster finder's unit gate opened for every due flag check, and
+       the idle workload runs with the run bit set, which adds about
+       0.13 mW in idle.
+     - medium
+     - The check opens the gate only while any ring bank holds a flag
+       (``bank_flagged``), which still covers every issued read.
+     - ``make check-power`` (idle); every bench run
+   * - C3
+     - The skew budget (a 0.3 ns balancing window, 0.15 ns of macro lead and
+       0.15 ns for routing) had no margin, a clock-tree trial already spread
+       the registers over 0.43 ns, and a pairing memory's clock pin stayed
+       early with all ten of its allowed buffers. The budget figures came from
+       a trial that stopped before legalization.
+     - high
+     - The window is 0.25 ns and a macro pin may take up to 16 buffers. The
+       budget table takes its figures from the clock-tree stage of the run to
+       this plan.
+     - ``make check-insertion`` at every corner on the routed chip
+   * - C4
+     - The derivation of the macro lead timed the derandomizer's read against
+       the core period, but port A is read on ``clk_bunch``, and it left out
+       what a lead costs the write side.
+     - low
+     - The derivation states both.
+     - sign-off ``slack`` on the macro inputs
+   * - C5
+     - Delay cells follow buffers over the corners only in their median
+       delay. Wires and gate cells scale differently, the balancing is done at
+       slow only, and run 17 missed the skew limit at fast.
+     - low
+     - The plan states the limit of the claim, and the skew is checked at
+       every corner.
+     - ``make check-insertion`` at typical and fast
+   * - C6
+     - The always-open gates tied their test enable to 0, where every gate's
+       test enable is on ``scan_en``, and the gated-flop count recognised them
+       only by a tie cell driving the enable directly.
+     - low
+     - Their test enable is on ``scan_en``, and the count follows the enable
+       through buffers to the tie cell.
+     - ``make check-power`` (gated share)

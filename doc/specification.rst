@@ -187,6 +187,23 @@ at one cycle from the registered read data to the macro inputs. The bank takes
 one merge per frame from its four-entry queue. No macro is enabled in a frame
 with nothing to merge or read.
 
+The hit that completes a pair is written into its FIFO on the ``clk_bunch``
+edge that ends the cycle of ``n3``, so ``n`` is ``n3 + 1`` from then on. The
+FIFO pointer crosses into ``clk_core`` in two or three cycles, the pairing unit
+reads up to four pending entries, and the merge queue hands its head to the merge
+stage at the end of a frame, so with nothing ahead of it the pair reaches the
+merge read 12 to 20 ``clk_core`` cycles after that edge. ``T`` is loaded at the
+end of the frame before, from the synchronized counter, which shows the value
+that ``n`` had three cycles before the merge read. Nine ``clk_core`` cycles span
+at least three crossings when ``clk_core`` is not faster than three times
+``clk_bunch``, so ``T + LATENCY`` is at least ``n3 + 4``. In the testbench at the
+nominal clocks, with the phase of ``clk_bunch`` swept in twelve steps and with
+``clk_core`` 0.5 % slow, every pair was judged 4 to 6 crossings after ``n3``.
+The interface allows 8, which leaves one crossing for a hit of the other end
+taken first and one for a pair ahead in the merge queue. Inside the band the
+outcome follows the clock phases, so a test keeps its pairs out of it, and the
+``late`` case puts pairs on both of its edges.
+
 Readout and cluster finder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -202,6 +219,77 @@ after the flag check when nothing is queued ahead of it.
 ``CLUSTERS_PER_CROSSING`` sets the size of the cluster finder. It was planned
 at 4, may be 2 to 6, and is chosen so that the chip comes nearest 31,000 cells.
 ``CLUSTER_LIMIT`` can lower it at run time.
+
+The planned 31,000 cells were an underestimate. At the lowest setting of 2 the
+synthesis of the RTL freeze holds 45,290 standard cells (pads and macros
+aside, tie cells included), so the corrected planned size is about 45,300
+cells, well under the ceiling of 62,000. The pairing units and the ring banks
+hold two thirds of it. Combinational cells that synthesis leaves without a
+hierarchy name are counted with the unit whose registers they feed.
+
+.. list-table:: Standard cells by unit in the synthesis of the RTL freeze
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Other cells
+     - Total
+   * - pairing units (2)
+     - 2,778
+     - 164
+     - 12,383
+     - 15,325
+   * - ring banks (4)
+     - 3,300
+     - 168
+     - 6,227
+     - 9,695
+   * - cluster finder
+     - 682
+     - 14
+     - 4,130
+     - 4,826
+   * - counters
+     - 561
+     - 68
+     - 2,336
+     - 2,965
+   * - register file
+     - 2,142
+     - 168
+     - 285
+     - 2,595
+   * - SPI slave
+     - 59
+     - 2
+     - 2,319
+     - 2,380
+   * - TDC receivers (4)
+     - 1,068
+     - 64
+     - 969
+     - 2,101
+   * - derandomizer
+     - 216
+     - 6
+     - 1,145
+     - 1,367
+   * - TAP, BIST engine, resets, record output, core level
+     - 147
+     - 2
+     - 390
+     - 539
+   * - logic shared by several units, ties
+     - 0
+     - 0
+     - 3,497
+     - 3,497
+   * - total
+     - 10,953
+     - 656
+     - 33,681
+     - 45,290
 
 Derandomizer and record output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +327,10 @@ Every clock gate is an ``sg13g2_slgcp_1`` behind ``ctc_clock_gate``, with its
 test enable on ``scan_en``. Gating has two levels at most. A unit gate near
 the clock root opens only in cycles in which its unit has something to do, and
 register-group gates below it open for groups of flops with a common write
-enable. The memory wrappers of the pairing units and ring banks take the unit
+enable. Registers that run in every cycle sit behind an always-open gate of
+their unit (enable tied to 1), so that every register's clock passes at least
+one gate and each unit's free-running registers hang on a small tree of their
+own. The memory wrappers of the pairing units and ring banks take the unit
 gate's clock, so each macro and its BIST collars stop with their unit. The
 derandomizer's two ports have gates of their own, open for a write or a read
 and while their BIST enable or done is 1. At least 90 % of the flops sit
@@ -269,14 +360,14 @@ functional clock, which gives ten functional and ten BIST macro clock pins.
    * - ``u_unit_gate`` in each ``ring_bank``
      - ``clk_core``
      - a pair arrives or waits in the merge queue, a merge or a readout read is
-       in progress or its event pulse is pending, the flag check finds the
-       readout slot's flag set, during a datapath clear, and while the BIST
-       enable is 1
+       in progress or its event pulse is pending, during a datapath clear,
+       and while the BIST enable is 1
      - the merge queue, the queue head and merge stage, the readout flops and
        event pulses, the 512 flags, the read and merged words and the SRAM
    * - ``u_unit_gate`` in ``cluster_finder``
      - ``clk_core``
-     - a readout read is issued or its words are in the pipeline, records wait
+     - a flag check is due while any bank holds a flag, a readout read is in
+       flight or its words are in the pipeline, records wait
        in the record queue or refused records are still to be counted, a
        readout latency is being measured, and during a datapath clear
      - the crossing of the read in flight, the cluster pipeline, the record
@@ -312,21 +403,30 @@ read pointers of the TDC FIFOs, the derandomizer's staging, pointers and
 macro ports, the record output registers, the SPI slave's frame and data
 registers, the run bit, the event registers in front of the counters, the
 readout slot and readout pointer of the cluster finder, and each ring bank's
-flag lookup address.
+flag lookup address and readout row. The readout row takes the looked-up flag
+row in every flag check while the bank holds a flag, and is used only after a
+read of that bank, so its enable, like every gate enable, stays clear of the
+512-to-1 flag lookup.
 
-The flops that stay on the free-running clocks are the synchronizers, the
-crossing counter, the datapath clear controller, the snapshot handshake, the
-TDC pad registers, the SPI slave's edge detection, edge count, MISO and
+The flops that stay on the free-running clocks, behind their unit's
+always-open gate, are the synchronizers, the crossing counter, the datapath
+clear controller, the snapshot handshake, the TDC pad registers, the SPI slave's edge detection, edge count, MISO and
 strobes, the flop that passes the run bit to its synchronizer, the frame
 phase, age tick and flag check of the cluster finder, the take state of each
 pairing unit, and a few one-cycle flags of the derandomizer and the record
 output.
 
 In an idle frame the clock therefore still reaches these flops, and once per
-frame the readout slot, the readout pointer and the four flag lookup
-addresses, because readout checks the flags of every crossing. Every unit gate
-stays closed, apart from the pairing units' age step every 1,024 crossings.
-The ring banks switch the macro address, the flag row written and the flag
+frame the readout slot and the readout pointer, because readout checks the
+flags of every crossing. A ring bank loads the readout slot into its flag
+lookup address only while one of its flags is set or being set. With every
+flag clear the check reads 0 at any address, so the lookup address and the
+512-to-1 flag multiplexer behind it stay still through idle frames. The
+cluster finder's unit gate opens for each due flag check while any bank holds
+a flag, so its enable does not wait for the banks' flag lookup, which is
+clocked after the gate's own early edge, and it stays closed in idle frames.
+Every other unit gate stays closed, apart from the
+pairing units' age step every 1,024 crossings. The ring banks switch the macro address, the flag row written and the flag
 bus to the readout slot only for a readout read (``readout_access``), and keep
 them on the merge stage's slot otherwise, so these nets stay still in frames
 with nothing to read.
@@ -434,6 +534,50 @@ Scan uses eight chains stitched by location: six on ``clk_core`` and two on
 No chain ends on a synchronizer's first stage. The level is flat, so the
 sign-off timing of the chip is its flat timing.
 
+Verification
+------------
+
+The chip-level testbench compares every record and every counter with the
+reference model, which follows :doc:`interface`. The mutation check of sign-off
+also makes changes to the RTL that no input at the pads can show within the
+specified operation. They are listed below with the reason, so that you do not
+take such a survivor for a missing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why the pads cannot show it
+   * - A register of a pairing unit's read pipeline (``read_context``) or the
+       old flags of a strip's pending entries (``pair_strip_state``) lose
+       their reset
+     - The datapath clear clears both, and a pairing unit takes hits only
+       after one: setting the run bit starts a clear, and so does the end of
+       every memory test. The values that they hold from power-up never reach
+       an output.
+   * - A ring bank's merge-dropped event register loses its reset
+     - Its next value is 0 while the pairing unit is in reset, and the
+       register opens its own unit gate, so it is 0 after the first
+       ``clk_core`` edge of a chip reset. The chip reset lasts at least 200 ns
+       with both clocks running, so the counter never sees the old value.
+   * - The test enable of a clock gate is stuck at 0
+     - It matters only while ``scan_en`` is 1. In the RTL the scan chains are
+       not stitched yet and ``rec_d[7:0]`` carry 0 in test mode, so nothing
+       that the flops behind the gate take while shifting reaches a pad. The
+       scan shift simulation of the final netlist shifts through every chain,
+       and a gate that stops its flops while shifting breaks its chain there.
+
+The lost reset of a receiver's beat state can be shown: a receiver whose beat
+counter comes out of power-up in its unused code counts the first hit after the
+chip reset in ``TDC_FRAMING``. The testbench therefore pulls ``rst_n`` low before the first
+clock edge, and its ``spi`` and ``resets`` runs send the first hit of every port
+with the run bit at 0 and check ``TDC_FRAMING`` and ``TDC_SKEW``. The
+``resets`` run starts from random register values. The cycle of the frame in
+which ``T`` is loaded shows at the lower edge of the lateness band: loaded two
+cycles early, ``T`` is one crossing behind, and the ``late`` case's pair that
+completes 12 crossings after its own crossing is merged instead of counted in
+``LATE`` at some clock phases, which the ``clock_ratio`` run sweeps.
+
 Floorplan
 ---------
 
@@ -464,11 +608,14 @@ The plan assumed about 0.7 mm2 of standard cells including scan flops, which
 gives a core of (0.944 + 0.70) / 0.52 = 3.16 mm2, about 1.78 mm square, and a
 die of about 2.56 mm once each side adds the core ring and its spacing (about
 60 um), the pad row (180 um) and the bond pad and seal ring (140 um). The
-floorplan script derives the core from the synthesized netlist instead. With
-``CLUSTERS_PER_CROSSING`` at 2 the cells take 1.007 mm2 with scan flops, so the
-core is (0.944 + 1.007) / 0.52 = 3.75 mm2, 1,937 um square, and the die is
-2,698 um square. That leaves 2,338 um of pad row between the 180 um corner
-cells of each side, room for 29 pads of 80 um, against 21 on the north side.
+outline was derived once, from the netlist of the RTL freeze. With
+``CLUSTERS_PER_CROSSING`` at 2 its cells take 1.008 mm2 with scan flops, so the
+core is (0.944 + 1.008) / 0.52 = 3.76 mm2, which the floorplan rounds to whole
+sites and rows as 1,937.76 x 1,939.14 um. Each side adds 380 um, so the die is
+2,701 um square (7,295,401 um2). The floorplan takes these figures as fixed and
+prints the starting utilization that each synthesis gives. The die leaves
+2,341 um of pad row between the 180 um corner cells of each side, room for 29
+pads of 80 um, against 21 on the north side.
 
 Two ring banks side by side need 2 x 784.48 = 1,569 um plus a channel of at
 least 40 um, so the core must be at least 1,610 um wide. The floorplan script
@@ -572,12 +719,113 @@ TDO changes on the falling edge of ``tck`` and must be at its pad within 45 ns,
 which leaves 5 ns before the tester samples it on the rising edge. Its output
 budget is 5 ns against the rising edge.
 
-Clock insertion
-~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
 Both main clocks must reach every flop and macro clock pin at most 3.5 ns
-after their pad, with at most 0.6 ns of skew, because the TDCs and the trigger
-FPGA were timed to the previous concentrator's clock delay. With two gating
-levels and a fanout of 8 per stage the tree takes about 2.5 ns at the slow
-corner. The macros are clocked up to 0.4 ns ahead of their flops, within the
-skew.
+after their pad, with at most 0.6 ns of skew between all of these pins, macro
+pins included, at every corner, because the TDCs and the trigger FPGA were
+timed to the previous concentrator's clock delay. Every arrival is read with the
+5 % late derate of the constraints, the stricter reading of the limit, and at
+the slow corner with the wire capacitance scaled by 1.12 as sign-off scales it.
+
+Each main clock is built the same way. A ``sg13g2_buf_16`` at the core edge
+beside the clock pad drives a root tree of ``sg13g2_buf_16`` buffers to the
+first gates: the unit gates, the single-level group gates and the always-open
+gates. The root tree has the fewest levels that the fanout limit of 8 allows,
+each buffer at the centre of the gates that it drives. Every gate drives a
+``sg13g2_buf_8`` beside it, and that buffer drives the branch's tree of
+``sg13g2_buf_8`` buffers, whose leaves drive at most 8 sinks within 100 um. A
+second-level gate hangs on its unit's branch in the same way. A gate whose
+loads lie on both sides of a row of macros is copied into each band between
+the rows, next to its loads in that band. Metal4 is blocked over the macros,
+so a gated branch that crosses a row is routed round the row's end: on the
+routed chip of the RTL freeze such nets were 2 to 3.3 times their direct
+length and made up most of the 0.64 ns by which the latest register arrived
+later than in the clock-tree stage.
+
+Registers behind one gate arrive earlier than those behind two. Their branches
+are delayed by ``sg13g2_dlygate4sd1_1`` cells below their gate, so that the
+delay cells switch only while the gate is open, until every register of the
+clock arrives within 0.25 ns of the latest. The balancing is done at the slow
+corner. The delay cells follow the buffers over the corners in the median (on
+the routed chip of the RTL freeze a delay cell was 2.47 times slower at the
+slow corner than at the fast one, against 2.52 for a ``sg13g2_buf_8`` stage),
+while wires scale only 1.3 to 1.4 times and a gate cell 2.3 times, so the
+skew is checked at every corner on the routed chip. The macro clock pins hang on their unit's gate behind
+``sg13g2_buf_4`` cells, placed at the macro's pin edge, until they lead the
+mean register arrival by 0.15 ns.
+
+The budget of the latest path at the slow corner is given below. The figures
+in the third column are those of the clock-tree stage of the first run to this
+plan, from placement with estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Clock-tree stage (ns)
+     - Budget (ns)
+   * - board edge to the pad's output
+     - ``sg13g2_IOPadIn``
+     - 0.30
+     - 0.30
+   * - pad buffer at the core edge
+     - ``sg13g2_buf_16``
+     - 0.21
+     - 0.20
+   * - root tree to the first gates, up to 1.1 mm
+     - one or two ``sg13g2_buf_16``
+     - 0.87
+     - 0.90
+   * - first gate and its buffer
+     - ``sg13g2_slgcp_1``, ``sg13g2_buf_8``
+     - 0.45
+     - 0.45
+   * - unit tree to the second gates
+     - up to three ``sg13g2_buf_8``
+     - 0.48
+     - 0.50
+   * - second gate and its buffer
+     - ``sg13g2_slgcp_1``, ``sg13g2_buf_8``
+     - 0.36
+     - 0.40
+   * - leaf tree
+     - up to two ``sg13g2_buf_8``
+     - 0.38
+     - 0.40
+   * - routed wires over the estimate
+     -
+     -
+     - 0.15
+   * - margin
+     -
+     -
+     - 0.20
+   * - total
+     -
+     - 3.05
+     - 3.50
+
+The skew budget is the 0.25 ns window of the balanced registers, the macros'
+lead of 0.15 ns and 0.2 ns for the spread that the routed wires add.
+
+The macro reads need no lead. At the slow corner a ring bank's read data
+arrive 6.74 ns after its clock, derated, so with the capturing flop at the pin
+edge the read keeps 8.32 - 0.25 - 6.74 - 0.10 - 0.10 = 1.13 ns of slack plus
+the lead (uncertainty, setup and wire taken as 0.25, 0.10 and 0.10 ns). The
+derandomizer's port A is written on ``clk_core`` and read on ``clk_bunch``,
+whose 24.95 ns period leaves its 6.89 ns read far from the limit. A lead costs
+the write side as much as it gives the read: the merge has one full cycle from
+the registered read data to the macro inputs, whose setup time is negative, so
+the 0.15 ns taken from that cycle is of no concern. The lead keeps the macro
+pins inside the skew window and still takes 0.15 ns off the hold delay that
+the macro inputs need (up to 0.96 ns at the slow corner).
+
+A gate's enable must settle before the gate's clock edge, which comes one gate
+level and one branch tree earlier than the edge at the registers that launch
+the enable, about 1.5 ns at the slow corner. An enable path therefore has
+about 6.5 ns. The flag lookup of the ring banks, a 512-to-1 multiplexer whose
+address comes from a one-level group, does not fit in that, so no unit gate's
+enable depends on it (see Clock gating).

@@ -1,0 +1,127 @@
+Clock structure
+===============
+
+The routed chip of the RTL freeze (run 17) missed the clock limits of the specification
+(Timing budgets, Clock tree): ``clk_core`` reached its latest register 4.137 ns after the
+pad, against 3.5 ns, with 1.372 ns of skew at the slow corner, 0.907 ns at typical and
+0.641 ns at fast, against 0.6 ns. Sign-off also found a clock-pin slew of 220 ps at typical
+on 14 pins, against 150 ps. All figures here are at the slow corner with the 5 % late derate
+of the constraints, counted from the clock port, unless a corner is named.
+
+Where the time went
+-------------------
+
+The clock-tree stage of run 17 measured 3.496 ns and 0.546 ns from placement with clock
+wires estimated on Metal4. The routed chip was timed again, stage by stage, in sessions with
+one corner loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Latest sink (ns)
+     - ``u_ring1.expected_tag[1]`` (ns)
+   * - changes after the tree (repair at global route, legalization)
+     - +0.026
+     - +0.017
+   * - routed wires against the Metal4 estimate, nominal capacitance
+     - +0.402
+     - +0.712
+   * - capacitance scaled by 1.12 at slow in the extracted wires, not in the estimate
+     - +0.213
+     - +0.213
+   * - total
+     - +0.641
+     - +0.942
+
+No tree cell was added, removed or resized after the tree stage, and no hold or ECO buffer
+sits on a clock net. The loss is in 38 gated-branch nets of ``u_pair0``, ``u_ring0`` to
+``u_ring2`` and ``u_cluster`` whose loads lie on both sides of a row of macros. Metal4 is
+blocked over the macros, so the vertical leg of each route goes round the row's end. On the
+latest path, four such nets in series were 1,099 to 1,423 um long against 313 to 564 um of
+half-perimeter::
+
+    net                                                fanout  routed um  HPWL um  layers
+    u_ring1.g_flag_row[0].u_gate.clk (gate buffer)          2       1388      429  M4 478, M5 910
+    clknet_1_0__leaf_u_ring1.g_flag_row[0].u_gate.clk       5       1224      564  M4 433, M5 791
+    clknet_leaf_8_u_ring1.g_flag_row[0].u_gate.clk          4       1423      532  M4 380, M5 1025
+    u_ring1.tag_clock (gate buffer)                         1       1099      313  M4 294, M5 805
+
+The detoured wires cost 0.375 ns of wire delay on that path, 0.27 ns in their drivers and
+0.25 ns in the next cells from input slews of 0.28 to 0.35 ns. They also explain the skew at
+typical and fast: wire delay scales about 1.35 times from fast to slow and cell delay 2.3 to
+2.7 times, so the detours stay large at the fast corner. The balancing delay cells are not
+the cause, since a ``sg13g2_dlygate4sd1_1`` is 2.47 times slower at slow than at fast
+against 2.52 times for a ``sg13g2_buf_8`` stage. The 5 % derate accounts for 0.03 to 0.05 ns
+of the growth. The 14 slow clock pins sat on strip gates of the pairing units that drove
+their registers without a buffer.
+
+Changes
+-------
+
+The specification's clocking section now holds the structure as a plan with a budget per
+stage, and the flow (``flow/scripts/cts.tcl``, ``flow/scripts/clocks.tcl``) builds it:
+
+- The clock gates whose loads lie in several bands between macro rows are copied into each
+  band, next to that band's loads, before the tree is built (87 copies on run 19).
+- The tree builder's top levels from the pad buffer to the first gates are binary and
+  zigzag across the core. That part of each main clock's tree is removed after the builder
+  and built again with ``sg13g2_buf_16`` buffers in the fewest levels that the fanout limit
+  of 8 allows, each at the centre of its loads.
+- Every gate drives a ``sg13g2_buf_8`` beside it. Where the builder put one root buffer at
+  the centre of the branch, that buffer is moved to the gate instead of adding another.
+- Balancing delay cells go below the gates only.
+- The estimate scales clock and signal wire capacitance by 1.12 at slow and 0.88 at fast,
+  as sign-off scales the extracted wires.
+- The macros lead the mean register arrival by 0.15 ns instead of 0.3 ns, which the
+  specification derives from the read paths.
+- In the RTL, each unit's free-running registers sit behind an always-open gate, so that
+  they hang on a small local tree. Run 17 built two trees over the whole die for them
+  (44 ``sg13g2_buf_8`` each for 269 registers).
+
+Trials on the placement of run 18, at the clock-tree stage (estimated wires, capacitance
+scaled):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Latest before balancing (ns)
+     - After balancing (ns)
+     - Skew (ns)
+   * - run 18: builder for the whole tree, gates copied by band, buffer at every gate
+     - 3.689
+     - 3.689
+     - 0.403
+   * - own root tree first, builder below the gates only
+     - 3.644
+     - 3.658
+     - 0.463
+   * - own tree everywhere (groups of 8 by place at every level)
+     - 4.021
+     - 
+     - 
+   * - own root tree first, builder below the gates without its repair of long clock wires
+     - 4.134
+     - 
+     - 
+   * - builder for the whole tree, then the root tree rebuilt, root buffers moved to gates
+     - 3.051
+     - 3.051
+     - 0.431
+
+With the builder working below the gates only, its repair of long clock wires put
+``wire`` and ``max_length`` buffers into the root tree, up to 0.55 ns on one branch, and
+without that repair the long branches below the gates slowed by 0.5 ns. Building the whole
+tree first and replacing only the root part keeps the builder's repaired branches. The
+latest path of the last trial::
+
+    u_pad_clk_core                  sg13g2_IOPadIn   0.300
+    clk_core_pad_buffer             sg13g2_buf_16    0.505
+    clk_core_root_1_2               sg13g2_buf_16    1.378
+    u_core.u_pair0.u_unit_gate      sg13g2_slgcp_1   1.678
+    gate_buffer_2                   sg13g2_buf_8     1.829
+    three branch buffers            sg13g2_buf_8     2.310
+    u_core.u_pair0.u_eval_gate      sg13g2_slgcp_1   2.501
+    branch root buffer at the gate  sg13g2_buf_8     2.671
+    two leaf buffers                sg13g2_buf_8     3.049
