@@ -10,10 +10,12 @@ TM2_GDS ?= $(BUILD_DIR)/final.gds
 POWER_DB ?= $(BUILD_DIR)/final.odb
 XPROP_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+SCAN_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_PATTERNS ?= 4
 BIST_NETLIST ?= $(BUILD_DIR)/final.v
 UTILIZATION_DB ?= $(BUILD_DIR)/final.odb
 
-.PHONY: checks check-insertion check-tm2 check-power check-xprop check-scan check-bist check-utilization
+.PHONY: checks check-insertion check-tm2 check-power check-xprop check-scan check-bist check-utilization test-records
 
 checks: check-insertion check-tm2 check-power check-xprop check-scan check-bist check-utilization
 
@@ -79,11 +81,12 @@ check-xprop:
 	  $(CHECKS_DIR)/check-xprop/netlist.v $(CHECKS_DIR)/check-xprop/models.v || { echo "check-xprop: FAIL cannot compile"; exit 1; }
 	$(call icarus_run,check-xprop,)
 
-# Scan shift through the eight chains
+# Scan shift through the eight chains, then capture patterns predicted from the cell library
 check-scan:
 	$(call need_input,check-scan,$(SCAN_NETLIST))
 	$(call netlist_of,check-scan,$(SCAN_NETLIST))
 	@$(PYTHON) scripts/scan_chains.py $(CHECKS_DIR)/check-scan/netlist.v --plusargs $(CHECKS_DIR)/check-scan/chains.args \
+	  --capture $(CHECKS_DIR)/check-scan/patterns --liberty $(SCAN_LIBERTY) --patterns $(SCAN_PATTERNS) \
 	  || { echo "check-scan: FAIL"; exit 1; }
 	@iverilog -g2012 -s scan_shift_tb -o $(CHECKS_DIR)/check-scan/sim.vvp tests/scan_shift_tb.sv \
 	  $(CHECKS_DIR)/check-scan/netlist.v $(CHECKS_DIR)/check-scan/models.v || { echo "check-scan: FAIL cannot compile"; exit 1; }
@@ -96,6 +99,18 @@ check-bist:
 	@iverilog -g2012 -s bist_gate_tb -o $(CHECKS_DIR)/check-bist/sim.vvp tests/bist_gate_tb.sv \
 	  $(CHECKS_DIR)/check-bist/netlist.v $(CHECKS_DIR)/check-bist/models.v || { echo "check-bist: FAIL cannot compile"; exit 1; }
 	$(call icarus_run,check-bist,)
+
+# Scan, memory BIST and four-state reset of one netlist, each timed, all run even after a failure
+test-records:
+	@mkdir -p $(CHECKS_DIR)/test-records
+	@status=0; \
+	for check in check-scan check-bist check-xprop; do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(CHECKS_DIR)/test-records/$$check.log 2>&1; \
+	  then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "test-records: $$check $$result in $$(( $$(date +%s) - start )) s, log in $(CHECKS_DIR)/test-records/$$check.log"; \
+	done; \
+	exit $$status
 
 # Utilization of cells and macros over the core
 check-utilization:

@@ -136,6 +136,23 @@ module bist_gate_tb;
     tap_step(1'b0, 1'b0, out);
   endtask
 
+  // Hold bit 5 of one macro port's read data at 0, or let it go; ports in the order of the fail flags
+  task automatic stick(input int port, input bit on);
+    case (port)
+      0: if (on) force dut.\u_core.u_ring0.u_ram.u_macro .A_DOUT[5] = 1'b0; else release dut.\u_core.u_ring0.u_ram.u_macro .A_DOUT[5];
+      1: if (on) force dut.\u_core.u_ring1.u_ram.u_macro .A_DOUT[5] = 1'b0; else release dut.\u_core.u_ring1.u_ram.u_macro .A_DOUT[5];
+      2: if (on) force dut.\u_core.u_ring2.u_ram.u_macro .A_DOUT[5] = 1'b0; else release dut.\u_core.u_ring2.u_ram.u_macro .A_DOUT[5];
+      3: if (on) force dut.\u_core.u_ring3.u_ram.u_macro .A_DOUT[5] = 1'b0; else release dut.\u_core.u_ring3.u_ram.u_macro .A_DOUT[5];
+      4: if (on) force dut.\u_core.u_pair0.u_ram.u_macro .A_DOUT[5] = 1'b0; else release dut.\u_core.u_pair0.u_ram.u_macro .A_DOUT[5];
+      5: if (on) force dut.\u_core.u_pair0.u_ram.u_macro .B_DOUT[5] = 1'b0; else release dut.\u_core.u_pair0.u_ram.u_macro .B_DOUT[5];
+      6: if (on) force dut.\u_core.u_pair1.u_ram.u_macro .A_DOUT[5] = 1'b0; else release dut.\u_core.u_pair1.u_ram.u_macro .A_DOUT[5];
+      7: if (on) force dut.\u_core.u_pair1.u_ram.u_macro .B_DOUT[5] = 1'b0; else release dut.\u_core.u_pair1.u_ram.u_macro .B_DOUT[5];
+      8: if (on) force dut.\u_core.u_derand.u_ram.u_macro .A_DOUT[5] = 1'b0; else release dut.\u_core.u_derand.u_ram.u_macro .A_DOUT[5];
+      9: if (on) force dut.\u_core.u_derand.u_ram.u_macro .B_DOUT[5] = 1'b0; else release dut.\u_core.u_derand.u_ram.u_macro .B_DOUT[5];
+      default: ;
+    endcase
+  endtask
+
   int failures = 0;
 
   task automatic check(input bit ok, input string message);
@@ -153,10 +170,47 @@ module bist_gate_tb;
           $sformatf("%s: %0d BIST writes and %0d reads over %0d words", name, writes, reads, words));
   endtask
 
+  // Run March C- on the selected macros through the TAP, from Run-Test/Idle, and leave it again
+  task automatic run_test(input logic [6:0] select, input logic [9:0] expected_fail, input string name);
+    logic [31:0] value;
+    logic [11:0] status;
+    logic out;
+    bit busy_seen;
+    real started;
+
+    tap_shift(1'b1, 4, {28'b0, IR_MBIST_CTRL}, value);
+    tap_shift(1'b0, 8, {24'b0, select, 1'b1}, value);
+    $display("bist: %s, MBIST_CTRL start with macro select %b at %t", name, select, $time);
+    started = $realtime;
+
+    // Poll MBIST_STATUS until done
+    tap_shift(1'b1, 4, {28'b0, IR_MBIST_STATUS}, value);
+    status = '0;
+    busy_seen = 1'b0;
+    while (status[0] !== 1'b1 && $realtime - started < TIMEOUT_NS) begin
+      repeat (100) tap_step(1'b0, 1'b0, out);
+      tap_shift(1'b0, 12, 32'b0, value);
+      status = value[11:0];
+      busy_seen |= status[1:0] === 2'b10;
+      $display("bist: MBIST_STATUS %b (done %b, busy %b) at %t", status, status[0], status[1], $time);
+    end
+    check(busy_seen, $sformatf("%s: busy 1 and done 0 while the test ran", name));
+    check(status[1:0] === 2'b01, $sformatf("%s: done 1 and busy 0 after %0.1f us", name, ($realtime - started) / 1000.0));
+    check(status[11:2] === expected_fail, $sformatf("%s: fail flags %b, expected %b", name, status[11:2], expected_fail));
+
+    // Leave the test; the flags clear with the start bit
+    tap_shift(1'b1, 4, {28'b0, IR_MBIST_CTRL}, value);
+    tap_shift(1'b0, 8, 32'h00, value);
+    check(value[7:0] == {select, 1'b1}, $sformatf("%s: MBIST_CTRL captured %h before the stop", name, value[7:0]));
+    tap_shift(1'b1, 4, {28'b0, IR_MBIST_STATUS}, value);
+    repeat (20) tap_step(1'b0, 1'b0, out);
+    tap_shift(1'b0, 12, 32'b0, value);
+    check(value[11:0] === 12'b0, $sformatf("%s: MBIST_STATUS %b after the stop", name, value[11:0]));
+  endtask
+
   logic [31:0] value;
-  logic [11:0] status;
   logic out;
-  real started;
+  logic [9:0] stuck;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -173,23 +227,8 @@ module bist_gate_tb;
     tap_shift(1'b0, 32, 32'b0, value);
     check(value == IDCODE, $sformatf("IDCODE %h", value));
 
-    // Start March C- on every macro
-    tap_shift(1'b1, 4, {28'b0, IR_MBIST_CTRL}, value);
-    tap_shift(1'b0, 8, 32'hFF, value);
-    $display("bist: MBIST_CTRL start with all seven macros at %t", $time);
-    started = $realtime;
-
-    // Poll MBIST_STATUS until done
-    tap_shift(1'b1, 4, {28'b0, IR_MBIST_STATUS}, value);
-    status = '0;
-    while (status[0] !== 1'b1 && $realtime - started < TIMEOUT_NS) begin
-      repeat (100) tap_step(1'b0, 1'b0, out);
-      tap_shift(1'b0, 12, 32'b0, value);
-      status = value[11:0];
-      $display("bist: MBIST_STATUS %b (done %b, busy %b) at %t", status, status[0], status[1], $time);
-    end
-    check(status[0] === 1'b1, $sformatf("done after %0.1f us", ($realtime - started) / 1000.0));
-    check(status[11:2] === 10'b0, $sformatf("fail flags %b", status[11:2]));
+    // March C- on all seven macros, which must all pass
+    run_test(7'h7F, 10'b0, "all macros");
 
     // Every macro port must have been tested
     check_port("ring bank 0", ring0_a.writes, ring0_a.reads, 512);
@@ -203,13 +242,20 @@ module bist_gate_tb;
     check_port("derandomizer port A", derand_a.writes, derand_a.reads, 512);
     check_port("derandomizer port B", derand_b.writes, derand_b.reads, 512);
 
-    // Leave the test
-    tap_shift(1'b1, 4, {28'b0, IR_MBIST_CTRL}, value);
-    tap_shift(1'b0, 8, 32'h00, value);
-    check(value[7:0] == 8'hFF, $sformatf("MBIST_CTRL captured %h before the stop", value[7:0]));
+    // A stuck read-data bit on every other port must raise exactly the flags of those ports
+    foreach (stuck[port])
+      stuck[port] = port % 2 == 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 10; port++)
+        stick(port, stuck[port]);
+      run_test(7'h7F, stuck, $sformatf("read data bit 5 stuck at 0 on ports %b", stuck));
+      for (int port = 0; port < 10; port++)
+        stick(port, 1'b0);
+      stuck = ~stuck;
+    end
 
     if (failures == 0)
-      $display("bist: PASS every macro port tested, no fail flag");
+      $display("bist: PASS every macro port tested, no fail flag, and every injected fault flagged on its own port");
     else
       $display("bist: FAIL %0d checks", failures);
     $finish;
