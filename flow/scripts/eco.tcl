@@ -42,7 +42,16 @@ foreach net [$block getNets] {
   }
 }
 
-# Balance the clock trees again on the extracted wires. The routed wires move each branch
+# Repair on the extracted parasitics. The global routes are rebuilt so that the repair can
+# route the nets that it changes incrementally.
+set_routing_layers -signal [join $route(signal_layers) -] -clock [join $global_route(clock_layers) -]
+foreach {layer adjustment} $global_route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Balance the clock trees again on the extracted wires, inside the incremental route so that
+# the new nets are routed. The routed wires move each branch
 # differently from the estimate, so the early branches are delayed below their gates, and
 # the macro clock pins behind further buffers, until every sink of a main clock arrives
 # within the window of its latest register.
@@ -66,15 +75,9 @@ foreach entry [macro_clock_pins] {
 puts "eco: balancing added $balance_count cells on register branches and $macro_delays before macro pins"
 report_clock_arrivals eco_balanced
 
-# Repair on the extracted parasitics. The global routes are rebuilt so that the repair can
-# route the nets that it changes incrementally.
-set_routing_layers -signal [join $route(signal_layers) -] -clock [join $global_route(clock_layers) -]
-foreach {layer adjustment} $global_route(layer_adjustments) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports [list $scan(enable) $scan(mode)]]
+set_max_transition $place(max_slew_ns) [current_design]
 repair_design
 
 # Buffer what still misses the slew or capacitance limit on the extracted wires. The repair above times
@@ -202,6 +205,17 @@ if {[file exists $reports/eco_drc.rpt]} {
   close $file
 }
 puts "eco: $markers router violations, $violations nets with antenna violations"
+
+# Refuse a database with a net that has pins but no wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] nets have no wires, such as [lrange $unrouted 0 4]"
+}
 write_db $build/eco.odb
 
 # Time the repaired routes
