@@ -333,6 +333,48 @@ port: each of the four ring banks, both ports of the two pairing memories and
 both ports of the derandomizer must see at least five writes and five reads per
 word, as March C- needs. It then clears start.
 
+Results on run 19
+-----------------
+
+``make -k checks`` ran on run 19 (``build/ctc``) after ``make gds``, each check on one
+thread while the sign-off run shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - ``check-insertion``
+     - ``clk_core``: insertion 3.442 ns, skew 0.474 ns (slow), 2.295 ns and
+       0.358 ns (typical), 1.636 ns and 0.300 ns (fast). ``clk_bunch``:
+       2.224 ns and 0.425 ns (slow), 1.426 ns and 0.252 ns (typical),
+       0.982 ns and 0.177 ns (fast). The arrivals carry the 5 % late derate.
+     - PASS at every corner
+   * - ``check-tm2``
+     - 165 TopMetal2 parts wider than 5 um, no violation
+     - PASS
+   * - ``check-utilization``
+     - 58.2 % (cells 1.244 mm2, macros 0.944 mm2, core 3.758 mm2)
+     - PASS
+   * - ``check-xprop``
+     - none of the sampled outputs and macro enables unknown
+     - PASS
+   * - ``check-scan``
+     - eight chains shifted through; four capture patterns, 44,709 unloaded
+       bits compared with the library's prediction, 187 masked, none wrong;
+       72 output strobes, none wrong
+     - PASS
+   * - ``check-bist``
+     - ``done`` 176.5 us after start, no fail flag, all ten ports tested; read
+       data bit 5 held at 0 on alternate ports flagged exactly those ports
+     - PASS
+   * - ``check-power``
+     - idle cells 24.9 % of full load, quarter load 46.2 %, 96.9 % of flops
+       behind a gate that can close, no macro enabled in the idle window
+       (estimates)
+     - FAIL on the idle and quarter-load ratios
+
 Results on run 17
 -----------------
 

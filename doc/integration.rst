@@ -10,9 +10,9 @@ ports need and give, how to bring it up and test it, and how to read the views
 that are handed over with the layout. Pad functions, formats and registers are
 in :doc:`interface`, and the position and number of every pad in :doc:`pads`.
 
-Several figures below are measurements of run 17, the routed chip of the RTL
-freeze. They are marked as such and will be replaced by those of a newer run.
-Run 17 is not signed off, and its open items are listed at the end of this page.
+The figures below are measurements of run 19, except the port timing, which is
+that of run 17, the routed chip of the RTL freeze. Each table names its run.
+Run 19 is not signed off, and its open items are listed at the end of this page.
 
 Board connections
 -----------------
@@ -65,10 +65,10 @@ and the static drop given below was computed with all four in place. Timing is c
 and 125 C (slow corner) to 1.32 V, 3.6 V and -40 C (fast corner), so hold VDD
 and IOVDD within those limits at the chip.
 
-Power of run 17
+Power of run 19
 ~~~~~~~~~~~~~~~
 
-The figures below are the run 17 figures of the design check ``check-power``
+The figures below are the run 19 figures of the design check ``check-power``
 (see :doc:`checks`, Power), at the typical corner with the activity of the
 testbench's ``idle``, ``quarter_load`` and ``full_load`` runs. The macro power
 comes from the power model of the kit's SRAM views and is an estimate.
@@ -82,26 +82,26 @@ comes from the power model of the kit's SRAM views and is an estimate.
      - Pads (mW)
      - Total (mW)
    * - idle
-     - 4.123
+     - 4.564
      - 0.010
      - 0.017
-     - 4.150
+     - 4.591
    * - quarter of the peak hit rate
-     - 7.579
+     - 8.687
      - 0.046
-     - 4.818
-     - 12.443
+     - 4.819
+     - 13.552
    * - full load
-     - 16.953
-     - 0.574
-     - 16.761
-     - 34.288
+     - 18.322
+     - 0.566
+     - 16.763
+     - 35.651
 
-At full load the cells and macros draw about 15 mA from VDD. Most of the pad
+At full load the cells and macros draw about 16 mA from VDD. Most of the pad
 figure is the output pads charging the 10 pF board load of the record lines,
 so it follows the record rate and the load that you put on those lines. The
-sign-off run of run 17 gives 34.1 mW at full load, and at that power the static
-drop is 0.14 % (1.65 mV) on VDD and 0.11 % on VSS, against a limit of 1.6 %.
+sign-off run of run 17 gave 34.1 mW at full load, and at that power a static
+drop of 0.14 % (1.65 mV) on VDD and 0.11 % on VSS, against a limit of 1.6 %.
 
 Clocks
 ------
@@ -136,12 +136,12 @@ timed on ``clk_bunch`` or ``tck``, so the TDCs and the trigger FPGA see only the
 The specification allows both main clocks at most 3.5 ns from the pad to every
 flop and macro clock pin, with at most 0.6 ns of skew over these pins, at every
 corner. The table gives what the design check ``check-insertion`` measured on
-run 17 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
+run 19 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
 derate, with the extracted wires and their capacitance scaled by 1.12 at the
 slow corner and 0.88 at the fast one. ``clk_core`` reaches 8,076 flops and 18
 macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
 
-.. list-table:: Clock insertion delay and skew of run 17
+.. list-table:: Clock insertion delay and skew of run 19
    :header-rows: 1
 
    * - Corner
@@ -152,46 +152,44 @@ macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
      - Limits met
    * - slow
      - ``clk_core``
-     - 4.137
-     - 2.764
-     - 1.372
-     - neither
+     - 3.442
+     - 2.968
+     - 0.474
+     - both
    * - slow
      - ``clk_bunch``
-     - 3.001
-     - 2.472
-     - 0.530
+     - 2.224
+     - 1.799
+     - 0.425
      - both
    * - typical
      - ``clk_core``
-     - 2.639
-     - 1.731
-     - 0.907
-     - insertion only
+     - 2.295
+     - 1.937
+     - 0.358
+     - both
    * - typical
      - ``clk_bunch``
-     - 1.896
-     - 1.551
-     - 0.345
+     - 1.426
+     - 1.173
+     - 0.252
      - both
    * - fast
      - ``clk_core``
-     - 1.780
-     - 1.138
-     - 0.641
-     - insertion only
+     - 1.636
+     - 1.336
+     - 0.300
+     - both
    * - fast
      - ``clk_bunch``
-     - 1.256
-     - 1.026
-     - 0.230
+     - 0.982
+     - 0.805
+     - 0.177
      - both
 
-The earliest and the latest ``clk_bunch`` sinks of run 17 are both registers of
-the TDC receivers, so every register that samples a TDC input sees the edge
-between 2.47 ns and 3.00 ns after the pad at the slow corner. The late ``clk_core`` sinks sit
-behind two or three clock gates in the pairing units and ring banks, and the
-earliest are macro clock pins. ``tck`` is not measured by the check.
+Every register that samples a TDC input sees the ``clk_bunch`` edge between
+1.80 ns and 2.22 ns after the pad at the slow corner, the spread of all
+``clk_bunch`` sinks of run 19. ``tck`` is not measured by the check.
 
 Port timing
 -----------
@@ -769,37 +767,29 @@ Open items
 ----------
 
 The current list of open items is ``signoff/pending``, and the table repeats
-it for run 17. The setup miss limits the chip at the slow corner, and the TDO
+it for run 19. The setup miss limits the chip at the slow corner, and the TDO
 load and the idle power concern the board.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 17
+     - Run 19
      - What it means for you
    * - setup (``ctc:slack``)
-     - -0.462 ns at the slow corner on 2 endpoints, from a ring bank's
-       ``flag_address`` into the enable of the cluster finder's unit clock
-       gate. Hold is met.
-     - The path is inside ``clk_core``. Until it is fixed, the slow corner
+     - -0.335 ns at the slow corner on 21 of 23,573 endpoints, from the SRAM
+       reads into the BIST collars' compare and from the merge write into the
+       ring banks' macros. Hold is met.
+     - The paths are inside ``clk_core``. Until they are fixed, the slow corner
        does not meet 120.24 MHz.
-   * - clock-pin slew (``ctc:clocks``)
-     - 220 ps at typical on 14 of 10,953 pins, against 150 ps, on leaves of
-       the pairing units' strip gates
-     - None at the pads.
-   * - capacitance (``ctc:electrical``)
-     - 7 pins over the limit at slow, ``u_pad_tdo`` at 10.25 pF, where every
-       tri-state pad's tables end at 10 pF, and six data nets up to 331 fF
-       against 300 fF
+   * - electrical (``ctc:electrical``)
+     - ``u_pad_tdo`` at 10.25 pF, where every tri-state pad's tables end at
+       10 pF; one data net at 332.8 fF against 300 fF; three BIST inputs of a
+       pairing memory with slews up to 1.64 ns against 0.595 ns at slow
      - Keep the load of the TDO line at 10 pF or less. The pad's own metal
        already takes the net past the end of the pad tables, so the ``tdo``
        timing is extrapolated.
-   * - clock insertion (``check-insertion``)
-     - ``clk_core`` 4.137 ns against 3.5 ns and skew 1.372 ns against 0.6 ns
-       at slow, skew 0.907 ns at typical and 0.641 ns at fast
-     - No port is timed on ``clk_core`` in operation. ``clk_bunch`` meets
-       both limits at every corner.
-   * - idle power (``check-power``)
-     - idle cell power 24.3 % of full load against 15 %, an estimate
-     - Budget the idle power of the table above.
+   * - idle and quarter-load power (``check-power``)
+     - idle cell power 24.9 % of full load against 15 %, quarter load 46.2 %
+       against 45 %, estimates
+     - Budget the power of the table above.

@@ -757,8 +757,8 @@ skew is checked at every corner on the routed chip. The macro clock pins hang on
 mean register arrival by 0.15 ns.
 
 The budget of the latest path at the slow corner is given below. The figures
-in the third column are those of the clock-tree stage of the first run to this
-plan, from placement with estimated wires.
+in the third column are those of the clock-tree stage of run 19, the first run
+to this plan, from placement with estimated wires before legalization.
 
 .. list-table::
    :header-rows: 1
@@ -773,40 +773,43 @@ plan, from placement with estimated wires.
      - 0.30
    * - pad buffer at the core edge
      - ``sg13g2_buf_16``
-     - 0.21
+     - 0.19
      - 0.20
-   * - root tree to the first gates, up to 1.1 mm
-     - one or two ``sg13g2_buf_16``
-     - 0.87
-     - 0.90
+   * - root tree to the first gates, up to 1.3 mm
+     - one ``sg13g2_buf_16``
+     - 0.93
+     - 0.95
    * - first gate and its buffer
      - ``sg13g2_slgcp_1``, ``sg13g2_buf_8``
-     - 0.45
+     - 0.44
      - 0.45
    * - unit tree to the second gates
      - up to three ``sg13g2_buf_8``
-     - 0.48
-     - 0.50
+     - 0.55
+     - 0.55
    * - second gate and its buffer
      - ``sg13g2_slgcp_1``, ``sg13g2_buf_8``
-     - 0.36
+     - 0.40
      - 0.40
    * - leaf tree
-     - up to two ``sg13g2_buf_8``
-     - 0.38
+     - up to two ``sg13g2_buf_8`` and a fanout split
+     - 0.39
      - 0.40
-   * - routed wires over the estimate
+   * - legalization and routed wires over the estimate
      -
      -
      - 0.15
    * - margin
      -
      -
-     - 0.20
+     - 0.10
    * - total
      -
-     - 3.05
+     - 3.20
      - 3.50
+
+The margin is thinner than it should be. The root tree is the stage to shorten:
+its single level of buffers is driven by the pad buffer over the whole core.
 
 The skew budget is the 0.25 ns window of the balanced registers, the macros'
 lead of 0.15 ns and 0.2 ns for the spread that the routed wires add.

@@ -204,6 +204,26 @@ the SRAMs.
      - 0
      - 2.169 (58 %)
      - `route_second.rst`_
+   * - 18
+     - 46,168
+     - global route (``make grt``), clock structure of `clock_structure.rst`_ in its first form
+     - -0.92
+     - -2.8
+     - 0.048
+     - 0
+     -
+     -
+     - `setup_enables.rst`_
+   * - 19
+     - 46,087
+     - GDS (``make gds``), clock plan, enables and idle-power changes of this record set
+     - -0.565
+     - -6.6
+     - 0.024
+     - 0
+     - 0
+     - 2.186 (58 %)
+     - `clock_structure.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -244,6 +264,12 @@ with the technology LEF's via resistance and sign-off's capacitance scaling per 
 .. _cts_tree.rst: cts_tree.rst
 .. _route_first.rst: route_first.rst
 .. _route_second.rst: route_second.rst
+.. _clock_structure.rst: clock_structure.rst
+.. _setup_enables.rst: setup_enables.rst
+.. _bench_closure.rst: bench_closure.rst
+.. _test_final_netlist.rst: test_final_netlist.rst
+.. _idle_power.rst: idle_power.rst
+.. _electrical.rst: electrical.rst
 
 Run 15 placed the RTL after the TAP's instruction and ``MBIST_CTRL`` were moved to the
 falling edge of TCK and the collar compare was cut to groups of four bits. Its worst
@@ -252,3 +278,17 @@ readout pointer of the cluster finder. Its worst ``tck`` path is -0.54 ns, from 
 through the pad into the data register shift: with ideal clocks the 45 ns input delay and
 3 ns of uncertainty leave 2 ns, and the insertion delay of the TCK tree is added to that
 margin once the tree is built.
+
+Run 18 built the changed RTL to global route with the first form of the new clock tree (the
+tree builder for the whole tree, gates copied by band, a buffer at every gate). Its clock-tree
+stage reached 3.715 ns at slow with the capacitance scaled, and its global route missed setup
+at the ring banks' unit gates, which `setup_enables.rst`_ records. Four trials of the tree on
+run 18's placement followed (`clock_structure.rst`_). Run 19 built the chip from the final
+RTL of this record set with ``make gds`` on eight threads. The stages took 72 minutes
+(placement 403 s, tree 357 s, global route 186 s, detailed route 1,291 s, ECO 1,437 s, GDS
+and fill 462 s). Its global route stops before repair, since the incremental router stopped
+there with GRT-0183 inside ``repair_design`` on a pairing memory's BIST address net, so the
+global-route row shows the chip before any routed repair. The ECO then balanced the routed
+tree again, buffered slew and capacitance misses, and repaired setup and hold.
+`bench_closure.rst`_ and `test_final_netlist.rst`_ record the bench and the final-netlist
+tests, `idle_power.rst`_ the power and `electrical.rst`_ the electrical misses.

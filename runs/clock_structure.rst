@@ -125,3 +125,101 @@ latest path of the last trial::
     u_core.u_pair0.u_eval_gate      sg13g2_slgcp_1   2.501
     branch root buffer at the gate  sg13g2_buf_8     2.671
     two leaf buffers                sg13g2_buf_8     3.049
+
+Run 19
+------
+
+Run 19 built the chip to this plan from an empty build folder. The ECO balanced the routed
+tree again: 96 delay cells and buffers on early register branches and 32 buffers before
+macro clock pins, within a window of 0.3 ns of the latest register. Figures of the flow's
+own reports (registers only, slow corner, capacitance scaled):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``clk_core`` latest (ns)
+     - ``clk_core`` skew (ns)
+     - ``clk_bunch`` latest (ns)
+     - ``clk_bunch`` skew (ns)
+   * - clock-tree stage, balanced
+     - 3.196
+     - 0.396
+     - 2.279
+     - 0.399
+   * - clock-tree stage, after legalization and repair
+     - 3.274
+     - 0.487
+     - 2.287
+     - 0.404
+   * - detailed route, extracted
+     - 3.426
+     - 0.805
+     - 2.226
+     - 0.423
+   * - ECO, balanced again and routed
+     - 3.442
+     - 0.474
+     - 2.224
+     - 0.425
+
+The own check (``make check-insertion``) extracts the final database at each corner and
+counts every flop and macro clock pin from the clock port, with the 5 % late derate of the
+constraints in every arrival::
+
+    check_insertion: clk_core corner slow insertion 3.442 ns (limit 3.5) at u_core.pair_strip[4]$_DFF_PN0_/CLK
+    check_insertion: clk_core corner slow skew 0.474 ns (limit 0.6)
+    check_insertion: clk_core corner typ skew 0.358 ns (limit 0.6)
+    check_insertion: clk_core corner fast skew 0.300 ns (limit 0.6)
+    check-insertion: PASS at slow, typ and fast on build/ctc/final.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Run 17 insertion (ns)
+     - Run 17 skew (ns)
+     - Run 19 insertion (ns)
+     - Run 19 skew (ns)
+   * - ``clk_core``, slow
+     - 4.137
+     - 1.372
+     - 3.442
+     - 0.474
+   * - ``clk_core``, typical
+     -
+     - 0.907
+     - 2.295
+     - 0.358
+   * - ``clk_core``, fast
+     -
+     - 0.641
+     - 1.636
+     - 0.300
+   * - ``clk_bunch``, slow
+     - 3.001
+     - 0.530
+     - 2.224
+     - 0.425
+   * - ``clk_bunch``, typical
+     -
+     -
+     - 1.426
+     - 0.252
+   * - ``clk_bunch``, fast
+     -
+     -
+     - 0.982
+     - 0.177
+
+Both clocks meet the limits at every corner, but ``clk_core`` keeps only 58 ps of insertion
+margin at slow, against the plan's 0.2 ns. The root tree is the part that overran: its single
+level of ``sg13g2_buf_16`` takes 0.58 to 0.93 ns behind the pad buffer, which drives eight
+of them over the whole core (0.75 pF), and the slew at their inputs reaches 0.88 ns at slow.
+The same buffers are also the largest single cost in idle power (see `idle_power.rst`_).
+A root tree of two lighter levels is the next change to try.
+
+Not checked: the skew between the two main clocks' port registers beyond sign-off's
+``clocks`` check, and the tree's behaviour with the board's actual clock slew.
+
+.. _idle_power.rst: idle_power.rst
