@@ -26,7 +26,7 @@ LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 SETTINGS := flow/scripts/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final gds picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco1 eco final gds picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
 all: place
 
 # Flow stages
@@ -38,6 +38,7 @@ place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+eco1: $(BUILD_DIR)/eco1.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
@@ -132,11 +133,20 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 	$(call run_stage,route,$(OPENROAD) flow/scripts/drt.tcl)
 	@grep '^route:' $(LOGS)/route.log
 
-$(STAMPS)/eco.sha: $(BUILD_DIR)/route.odb FORCE
+# Two rounds of timing ECO, each in a session of its own: the first balances the routed
+# clock trees again and repairs, the second repairs what the first one's routes left
+$(STAMPS)/eco1.sha: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/eco.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route detail_route eco))
+
+$(BUILD_DIR)/eco1.odb: $(STAMPS)/eco1.sha
+	$(call run_stage,eco1,ECO_ROUND=1 $(OPENROAD) flow/scripts/eco.tcl)
+	@grep '^eco:' $(LOGS)/eco1.log
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/eco1.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/eco.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route detail_route eco))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
-	$(call run_stage,eco,$(OPENROAD) flow/scripts/eco.tcl)
+	$(call run_stage,eco,ECO_ROUND=2 $(OPENROAD) flow/scripts/eco.tcl)
 	@grep '^eco:' $(LOGS)/eco.log
 
 $(STAMPS)/final.sha: $(BUILD_DIR)/eco.odb FORCE

@@ -177,6 +177,42 @@ proc balance_tree {net low high buffer delay_cell} {
   }
 }
 
+# Hang the always-open gates on each net of a clock's root tree together behind one buffer,
+# with delay cells in front, until their registers arrive after low. A gate whose enable is
+# tied high clocks its registers in every cycle, so delay cells below it would switch in
+# every idle cycle, while cells in front of it are shared by all its copies on the net.
+proc tap_free_gates {port low high} {
+  global cts
+  set tapped 0
+  foreach net [tree_nets [pad_core_net $port]] {
+    set free {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm GATE] eq "NULL"} {
+        continue
+      }
+      set enable [[$inst findITerm GATE] getNet]
+      if {$enable ne "NULL" && [$enable getFirstOutput] ne "NULL" &&
+          [[[[$enable getFirstOutput] getInst] getMaster] getName] eq $cts(tie_high)} {
+        lappend free $iterm
+      }
+    }
+    if {[llength $free] == 0} {
+      continue
+    }
+    set early 1e9
+    foreach iterm $free {
+      lassign [tree_range [[[$iterm getInst] findITerm GCLK] getNet]] gate_early gate_late
+      set early [expr {min($early, $gate_early)}]
+    }
+    if {$early < $low - 0.15} {
+      delay_loads $free $low $high $cts(skew_buffer) $cts(skew_delay_cell)
+      incr tapped [llength $free]
+    }
+  }
+  return $tapped
+}
+
 # Split the loads of each clock net above the fanout limit into groups by place, each behind
 # a buffer at the group's centre
 proc split_clock_fanout {limit buffer} {

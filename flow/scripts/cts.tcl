@@ -131,9 +131,20 @@ estimate_parasitics -placement
 report_clock_arrivals gated
 report_latest_clock_path gated clk_core
 
+# The always-open gates of the free-running registers lead the gated branches by a gate level.
+# Delay cells below them would switch in every idle cycle, so they are hung behind shared
+# delay cells on the root tree instead.
+set balance_count 0
+set arrivals [register_arrivals]
+foreach port $cts(balanced_clocks) {
+  set late [lindex [dict get $arrivals $port] 2]
+  puts "cts: $port: [tap_free_gates $port [expr {$late - $cts(skew_window_ns)}] $late] always-open gates hung behind shared delay cells"
+}
+estimate_parasitics -placement
+report_clock_arrivals free_tapped
+
 # Delay the early branches of each main clock. The tree builder leaves ungated registers
 # and those behind one gate well ahead of those behind two.
-set balance_count 0
 set arrivals [register_arrivals]
 foreach port $cts(balanced_clocks) {
   set late [lindex [dict get $arrivals $port] 2]

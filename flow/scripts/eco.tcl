@@ -1,4 +1,7 @@
-# Timing ECO on the routed chip
+# Timing ECO on the routed chip, in two rounds of their own sessions. The first works on the
+# routed chip and balances its clock trees again; the second repairs what the routes of the
+# first left, since every net that a round changes is timed by estimate until it is routed
+# and extracted.
 
 source flow/scripts/settings.tcl
 source flow/scripts/timing.tcl
@@ -7,7 +10,18 @@ source flow/scripts/clocks.tcl
 set build $design(build)
 set_thread_count $design(threads)
 
-read_db $build/route.odb
+set round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+}
+switch $round {
+  1 { set input route; set output eco1 }
+  2 { set input eco1; set output eco }
+  default { error "no ECO round $round" }
+}
+puts "eco: round $round from $input.odb to $output.odb"
+
+read_db $build/$input.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -19,7 +33,7 @@ foreach cell $synth(dont_use) {
 }
 
 # Time the routed wires as sign-off extracts them
-read_routes $build/route.spef
+read_routes $build/$input.spef
 report_clock_arrivals eco_before
 report_wns
 report_worst_slack -min
@@ -56,29 +70,85 @@ global_route -start_incremental
 # the macro clock pins behind further buffers, until every sink of a main clock arrives
 # within the window of its latest register.
 set balance_count 0
-set arrivals [register_arrivals]
-foreach port $cts(balanced_clocks) {
-  set late [lindex [dict get $arrivals $port] 2]
-  balance_tree [pad_core_net $port] [expr {$late - $eco(skew_window_ns)}] $late \
-    $cts(skew_buffer) $cts(skew_delay_cell)
-}
-set macro_delays 0
-foreach entry [macro_clock_pins] {
-  lassign $entry inst pin root
-  set low [expr {[lindex [dict get $arrivals $root] 2] - $eco(skew_window_ns)}]
-  for {set count 0} {$count < $cts(macro_delay_max) && [clock_arrival [get_pins $inst/$pin]] < $low} {incr count} {
-    incr macro_delays
-    insert_buffer -load_pins [get_pins $inst/$pin] -buffer_cell $cts(macro_delay_cell) \
-      -buffer_name macro_delay_$macro_delays
+if {$round == 1} {
+  set balance_count 0
+  set arrivals [register_arrivals]
+  foreach port $cts(balanced_clocks) {
+    set late [lindex [dict get $arrivals $port] 2]
+    puts "eco: $port: [tap_free_gates $port [expr {$late - $eco(skew_window_ns)}] $late] always-open gates delayed in front"
+    balance_tree [pad_core_net $port] [expr {$late - $eco(skew_window_ns)}] $late \
+      $cts(skew_buffer) $cts(skew_delay_cell)
   }
+  set macro_delays 0
+  foreach entry [macro_clock_pins] {
+    lassign $entry inst pin root
+    set low [expr {[lindex [dict get $arrivals $root] 2] - $eco(skew_window_ns)}]
+    for {set count 0} {$count < $cts(macro_delay_max) && [clock_arrival [get_pins $inst/$pin]] < $low} {incr count} {
+      incr macro_delays
+      insert_buffer -load_pins [get_pins $inst/$pin] -buffer_cell $cts(macro_delay_cell) \
+        -buffer_name macro_delay_$macro_delays
+    }
+  }
+  puts "eco: balancing added $balance_count cells on register branches and $macro_delays before macro pins"
+  report_clock_arrivals eco_balanced
 }
-puts "eco: balancing added $balance_count cells on register branches and $macro_delays before macro pins"
-report_clock_arrivals eco_balanced
+
+
+# A macro input whose driver sits on the far side of the macro is routed round the macro,
+# while every estimate runs straight across it. Such a net gets a strong buffer beside its
+# driver for the detour and a buffer beside the pin, so that the pin's slew stays within the
+# macro's limit however the route goes.
+proc buffer_far_macro_inputs {} {
+  global eco
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins_north [expr {[$inst getOrient] ne "R0"}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+      }
+      set driver_box [$driver getBBox]
+      set x [$driver_box xCenter]
+      set y [$driver_box yCenter]
+      set beside [expr {$x > [$box xMin] - $eco(far_margin_um) * $dbu && $x < [$box xMax] + $eco(far_margin_um) * $dbu}]
+      if {$pins_north} {
+        set far [expr {$y < [$box yMax]}]
+      } else {
+        set far [expr {$y > [$box yMin]}]
+      }
+      if {!$beside || !$far} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      incr count
+      insert_buffer -net [$net getName] -buffer_cell $eco(far_driver_buffer) \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name far_driver_$count
+      set pin_box [$iterm getBBox]
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $eco(macro_buffer) \
+        -location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu}]] \
+        -buffer_name far_pin_$count
+    }
+  }
+  return $count
+}
+puts "eco: [buffer_far_macro_inputs] macro inputs driven from the far side of their macro buffered"
 
 set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports [list $scan(enable) $scan(mode)]]
 set_max_transition $place(max_slew_ns) [current_design]
-repair_design
+repair_design -slew_margin $eco(slew_margin_pct) -cap_margin $eco(cap_margin_pct)
 
 # Buffer what still misses the slew or capacitance limit on the extracted wires. The repair above times
 # the nets that it changes by estimate, and an estimate runs straight over a macro where
@@ -127,7 +197,194 @@ proc buffer_violators {block} {
 }
 buffer_violators $block
 
+# The clock moves below wait for the repair of slew and capacitance, since a net far over its
+# limits gives its paths meaningless slack. They time the chip with the test pins held again.
 read_constraints
+# Delay the registers that capture a macro's read data, where they arrive less than the
+# read lead after the macro's clock pin. A read takes 7 ns of the 8.3 ns cycle at slow, and
+# the compare logic of a BIST collar leaves no room for a capture clock that arrives ahead of
+# the macro's. Each group of capture registers on one clock net goes behind a buffer with
+# delay cells in front, no later than the latest register of its clock, and by no more than
+# the setup slack after its registers allows.
+proc align_read_captures {arrivals} {
+  global eco cts balance_count
+  set block [ord::get_db_block]
+  set moved 0
+  foreach entry [macro_clock_pins] {
+    lassign $entry inst pin root
+    if {![regexp {^([AB])_CLK$} $pin -> port]} {
+      continue
+    }
+    set outputs [get_pins -quiet $inst/${port}_DOUT*]
+    if {[llength $outputs] == 0} {
+      continue
+    }
+    set macro_arrival [clock_arrival [get_pins $inst/$pin]]
+    set late [lindex [dict get $arrivals $root] 2]
+    set low [expr {min($macro_arrival + $eco(read_lead_ns), $late)}]
+    set groups {}
+    foreach data [get_fanout -from $outputs -endpoints_only -flat] {
+      set capture [sta::sta_to_db_inst [get_cells -of_objects $data]]
+      if {$capture eq "NULL" || [$capture findITerm CLK] eq "NULL" || [$capture findITerm Q] eq "NULL"} {
+        continue
+      }
+      set name [$capture getName]
+      if {[get_property $data slack_max] > $eco(read_slack_margin_ns)} {
+        continue
+      }
+      set clock [$capture findITerm CLK]
+      if {[clock_arrival [get_pins $name/CLK]] >= $low - 0.02} {
+        continue
+      }
+      set room [expr {[get_property [get_pins $name/Q] slack_max] - $eco(setup_margin_ns)}]
+      set net [[$clock getNet] getName]
+      if {![dict exists $groups $net] || $room < [lindex [dict get $groups $net] 0]} {
+        dict set groups $net [list $room {}]
+      }
+      dict set groups $net [list [lindex [dict get $groups $net] 0] \
+        [lsort -unique [concat [lindex [dict get $groups $net] 1] [list $clock]]]]
+    }
+    dict for {net group} $groups {
+      lassign $group room iterms
+      set pins {}
+      set start 1e9
+      foreach iterm $iterms {
+        set clock_pin [get_pins [[$iterm getInst] getName]/CLK]
+        lappend pins $clock_pin
+        set start [expr {min($start, [clock_arrival $clock_pin])}]
+      }
+      set limit [expr {min($late, $start + $room)}]
+      incr balance_count
+      insert_buffer -load_pins $pins -buffer_cell $cts(skew_buffer) -buffer_name skew_buffer_$balance_count
+      set head [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+      set step 0.2
+      for {set count 0} {$count < $eco(read_delay_max)} {incr count} {
+        set early 1e9
+        set latest -1e9
+        foreach clock_pin $pins {
+          set early [expr {min($early, [clock_arrival $clock_pin])}]
+          set latest [expr {max($latest, [clock_arrival $clock_pin])}]
+        }
+        if {$early >= $low - 0.02 || $latest + $step > $limit} {
+          break
+        }
+        incr balance_count
+        set input [$head getFirstInput]
+        insert_buffer -buffer_cell $cts(skew_delay_cell) \
+          -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
+          -buffer_name skew_delay_$balance_count
+        set head [[[$input getNet] getFirstOutput] getInst]
+        set before $latest
+        set latest -1e9
+        foreach clock_pin $pins {
+          set latest [expr {max($latest, [clock_arrival $clock_pin])}]
+        }
+        set step [expr {max($latest - $before, 0.05)}]
+      }
+      set early 1e9
+      foreach clock_pin $pins {
+        set early [expr {min($early, [clock_arrival $clock_pin])}]
+      }
+      incr moved [llength $pins]
+      puts [format "eco: %d read captures of %s/%s from %.3f to %.3f ns behind %d delay cells (macro %.3f ns, room %.3f ns)" \
+        [llength $pins] $inst $pin $start $early $count $macro_arrival $room]
+    }
+  }
+  return $moved
+}
+puts "eco: [align_read_captures [register_arrivals]] read capture registers delayed"
+
+# Move a macro's clock pin later while its writes miss setup and its reads have the slack
+# to give. Each step is one buffer in front of the pin, no later than the latest register.
+proc skew_macro_clocks {arrivals} {
+  global eco cts
+  set count 0
+  foreach entry [macro_clock_pins] {
+    lassign $entry inst pin root
+    if {![regexp {^([AB])_CLK$} $pin -> port]} {
+      continue
+    }
+    # The port's functional and BIST clock pins move together
+    set clock_pin [get_pins $inst/$pin]
+    set block [ord::get_db_block]
+    set net [[[$block findInst $inst] findITerm $pin] getNet]
+    set clock_pins {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] eq $inst} {
+        lappend clock_pins [get_pins $inst/[[$iterm getMTerm] getName]]
+      }
+    }
+    set late [lindex [dict get $arrivals $root] 2]
+    set writes {}
+    foreach data [get_pins -quiet $inst/${port}_*] {
+      if {[get_property $data direction] eq "input" && ![regexp {CLK$} [get_full_name $data]]} {
+        lappend writes $data
+      }
+    }
+    set reads [get_pins -quiet $inst/${port}_DOUT*]
+    if {[llength $writes] == 0 || [llength $reads] == 0} {
+      continue
+    }
+    for {set step 0} {$step < $eco(macro_skew_max)} {incr step} {
+      set write [tcl::mathfunc::min {*}[lmap data $writes {get_property $data slack_max}]]
+      set read [tcl::mathfunc::min {*}[lmap data $reads {get_property $data slack_max}]]
+      set arrival [clock_arrival $clock_pin]
+      if {$write >= 0 || $read - $write < 2 * $eco(macro_skew_step_ns) || $arrival + $eco(macro_skew_step_ns) > $late} {
+        break
+      }
+      incr count
+      insert_buffer -load_pins $clock_pins -buffer_cell $cts(macro_delay_cell) -buffer_name macro_skew_$count
+    }
+    if {$step > 0} {
+      puts [format "eco: %s/%s later by %d buffers to %.3f ns, write slack %.3f ns, read slack %.3f ns" \
+        $inst $pin $step [clock_arrival $clock_pin] \
+        [tcl::mathfunc::min {*}[lmap data $writes {get_property $data slack_max}]] \
+        [tcl::mathfunc::min {*}[lmap data $reads {get_property $data slack_max}]]]
+    }
+  }
+  return $count
+}
+puts "eco: [skew_macro_clocks [register_arrivals]] buffers move macro clock pins later for their writes"
+report_clock_arrivals eco_skewed
+
+# Hold buffers inserted in earlier stages can outlast their need once the trees are balanced
+# again, and a delay cell on a net shared with a long path costs that path its whole delay.
+# A delay cell on a path that misses setup is swapped for a shorter one while every path
+# through it keeps the hold margin.
+proc trim_hold_delays {} {
+  global eco
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $eco(hold_cells) $master]
+    set name [$inst getName]
+    if {$index <= 0 || ![string match hold* $name]} {
+      continue
+    }
+    set output [get_pins $name/X]
+    if {[get_property $output slack_max] >= 0} {
+      continue
+    }
+    for {set shorter [expr {$index - 1}]} {$shorter >= 0} {incr shorter -1} {
+      replace_cell $name [lindex $eco(hold_cells) $shorter]
+      if {[get_property $output slack_min] < $eco(hold_margin_ns)} {
+        replace_cell $name [lindex $eco(hold_cells) [expr {$shorter + 1}]]
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr swapped
+      puts [format "eco: %s from %s to %s, setup slack %.3f ns" $name $master [[$inst getMaster] getName] \
+        [get_property $output slack_max]]
+    }
+  }
+  return $swapped
+}
+puts "eco: [trim_hold_delays] hold delay cells shortened on paths that miss setup"
+repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
+repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
+puts "eco: [trim_hold_delays] hold delay cells shortened after the hold repair"
 repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
 repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
 
@@ -174,10 +431,10 @@ puts "eco: $touched nets lose their wires"
 # (GRT-0183, heap underflow in 3D maze routing), since it searches only near the net.
 # The whole chip is then routed globally again, and the detailed router keeps the wires
 # that are still there.
-if {[catch {global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt} message]} {
+if {[catch {global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt} message]} {
   puts "eco: incremental global route stopped: $message"
   puts "handled: GRT-0183"
-  global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $reports/${output}_congestion.rpt
 }
 global_connect
 set open [unconnected_supply_pins]
@@ -185,22 +442,22 @@ if {$open > 0} {
   error "$open supply pins are unconnected"
 }
 
-detailed_route -output_drc $reports/eco_drc.rpt \
+detailed_route -output_drc $reports/${output}_drc.rpt \
   -droute_end_iter $detail_route(end_iteration) -drc_report_iter_step 5 -verbose 1
 
 # Repair the antennas that the new routes left
-set violations [check_antennas -report_file $reports/eco_antennas.rpt]
+set violations [check_antennas -report_file $reports/${output}_antennas.rpt]
 for {set round 1} {$violations > 0 && $round <= $detail_route(antenna_rounds)} {incr round} {
   repair_antennas $global_route(diode) -iterations 1 -ratio_margin $global_route(antenna_margin_pct)
   global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt \
+  detailed_route -output_drc $reports/${output}_drc.rpt \
     -droute_end_iter $detail_route(end_iteration) -drc_report_iter_step 5 -verbose 1
-  set violations [check_antennas -report_file $reports/eco_antennas.rpt]
+  set violations [check_antennas -report_file $reports/${output}_antennas.rpt]
   puts "eco: antenna round $round leaves $violations nets"
 }
 set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set file [open $reports/eco_drc.rpt]
+if {[file exists $reports/${output}_drc.rpt]} {
+  set file [open $reports/${output}_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $file]]
   close $file
 }
@@ -216,11 +473,11 @@ foreach net [$block getNets] {
 if {[llength $unrouted] > 0} {
   error "[llength $unrouted] nets have no wires, such as [lrange $unrouted 0 4]"
 }
-write_db $build/eco.odb
+write_db $build/$output.odb
 
 # Time the repaired routes
-extract_routes $build/eco.spef
-read_routes $build/eco.spef
+extract_routes $build/$output.spef
+read_routes $build/$output.spef
 report_clock_arrivals eco
 set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]
 puts [format "eco: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" \

@@ -211,6 +211,7 @@ set cts(balanced_clocks) {clk_core clk_bunch}
 set cts(skew_window_ns) 0.25
 set cts(skew_buffer) sg13g2_buf_4
 set cts(skew_delay_cell) sg13g2_dlygate4sd1_1
+set cts(tie_high) sg13g2_tiehi
 
 # Each macro clock pin is hung on its gate ahead of the tree below it, and then delayed
 # until it leads the mean register arrival of its clock by this much. The reads need no lead
@@ -251,6 +252,29 @@ set eco(repair_passes) 30
 set eco(skew_window_ns) 0.3
 set eco(slew_buffer) sg13g2_buf_8
 set eco(macro_buffer) sg13g2_buf_4
+
+# Repair design on the routed chip keeps margins below the limits, since the nets that it
+# changes are timed by estimate until they are routed and extracted again
+set eco(slew_margin_pct) 20
+set eco(cap_margin_pct) 20
+
+# Registers that capture a macro's read data within this setup slack are delayed until they
+# arrive this long after the macro's clock pin: the read lead that the specification's clock
+# plan derives from the 7 ns read at slow and the late derate on the longer macro branch
+set eco(read_lead_ns) 0.3
+set eco(read_slack_margin_ns) 0.1
+set eco(read_delay_max) 6
+
+# A macro clock pin moves later by buffers of about this delay while its writes miss setup
+set eco(macro_skew_step_ns) 0.13
+set eco(macro_skew_max) 6
+
+# Drivers this close to a macro's ends and on its far side are taken to route round it
+set eco(far_margin_um) 20
+set eco(far_driver_buffer) sg13g2_buf_8
+
+# Hold delay cells from the shortest to the longest, for shortening on setup paths
+set eco(hold_cells) {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Fill and final views
 set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
