@@ -7,7 +7,9 @@ each with its failing case. A second reading of the plan against the
 requirements added the cases S1 to S5. After the RTL freeze the clock structure
 and the gating levels were changed to meet the clock limits and idle power, and
 a reviewer who had no part in that change read the changed plan against the
-requirements, which added the cases C1 to C6. The specification carries every
+requirements, which added the cases C1 to C6. A further change after run 19
+(shared delay ahead of the always-open gates and the ECO's macro clock moves)
+was read the same way and added the cases C7 to C12. The specification carries every
 fix, and each row names the testbench run (``+test=NAME``), check or flow run
 that covers it.
 
@@ -227,3 +229,68 @@ that covers it.
      - Their test enable is on ``scan_en``, and the count follows the enable
        through buffers to the tie cell.
      - ``make check-power`` (gated share)
+   * - C7
+     - The macro clock move took a step whenever the read slack exceeded the
+       write slack by two steps, so a read at 0.05 ns could end at -0.08 ns,
+       and it ignored hold: on run 19, 21 of ring bank 0's inputs had under
+       0.105 ns of hold at fast, and one step of 0.055 ns would have put
+       them under the margin, with the hold repair adding back delay on the
+       same write paths.
+     - high
+     - A step is taken only while the reads keep 0.1 ns of slack after it
+       and the inputs keep the 0.05 ns hold margin after 0.07 ns at fast.
+       Hold cells are shortened before the move, and the read captures are
+       aligned after it.
+     - sign-off ``slack`` in ``func`` and ``bist``, hold at fast; the ECO
+       log of each move with its read, write and hold slack
+   * - C8
+     - The read-capture alignment inserted its group buffer before checking
+       the room to the latest register, and guarded each delay cell with
+       0.2 ns where run 19 measured up to 0.23 ns, so a group could end later
+       than the latest register with 58 ps of insertion margin left.
+     - high
+     - The group buffer (0.17 ns) and each delay cell (0.24 ns) are counted
+       before insertion, and a group without room is left alone. The ECO
+       prints a warning when a clock's latest register moves later in these
+       steps. The ECO does not stop on it, and a second round can add a
+       further group buffer where its room allows.
+     - ``make check-insertion`` at slow; the ECO's ``eco_skewed`` figures
+   * - C9
+     - The routed re-balancing buffered each macro clock pin on its own, so a
+       port's functional and BIST clocks ended on separate nets up to 16 ps
+       apart, and the macro clock move then moved only the functional pin,
+       which leaves the ``bist`` timing of the compare path optimistic.
+     - medium
+     - The re-balancing and the move handle the clock pins of a macro that
+       share a net together, and the move puts one buffer on each clock net
+       of that macro's clock, testing the reads and writes of every port on
+       it. A check that each port's two clock pins share a net is not yet
+       written.
+     - sign-off ``slack`` in ``bist``
+   * - C10
+     - Hold cells were shortened down to the 0.05 ns margin on estimated
+       wires, while run 19's routed ECO lost 0.064 ns of hold at fast
+       against its estimate, and a second round trimmed again with no round
+       after it.
+     - medium
+     - Cells are shortened only in the first round, to a margin of 0.12 ns.
+       The second round does not stop on a negative extracted hold figure.
+     - the ECO's extracted hold figure; sign-off hold at fast in every mode
+   * - C11
+     - The clocking section still derived a 0.15 ns macro lead whose cost to
+       the write side was called of no concern, gave the 0.3 ns read lead
+       without its numbers, and stated none of the ECO's new rules.
+     - medium
+     - The section states the write side with its hold cells, the read lead
+       with the part that the early derate takes (about 0.14 ns), and each
+       ECO rule and figure once.
+     - this review against the ECO log of run 20
+   * - C12
+     - The paragraph on the always-open gates read as if their 0.55 mW were
+       saved, while the shared delay cells switch in every cycle too, and it
+       gave the 0.25 ns window where the flow stops one delay cell short of
+       it (0.401 ns in run 20's clock-tree stage).
+     - low
+     - The paragraph states the cells that remain (42 against 126) and the
+       window as applied.
+     - ``make check-power`` (idle); ``make check-insertion``

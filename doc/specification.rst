@@ -689,7 +689,8 @@ a pairing memory and 6.56 ns for the derandomizer. Derated by 5 %, the ring
 bank's read takes 6.74 ns of the 8.32 ns period, and with 0.25 ns of
 uncertainty about 1.3 ns remains for the wire and the capturing flop's setup.
 Read data therefore go straight into flops placed at the macro pins, with no
-logic in between.
+logic in between. The BIST collars' compare is the one exception; its timing is
+set by the clock tree (see Clock tree).
 
 Read-merge-write
 ~~~~~~~~~~~~~~~~
@@ -697,9 +698,10 @@ Read-merge-write
 The merge has one full cycle from the registered read data to the macro
 inputs. The macro inputs have a negative setup time but up to 0.96 ns of hold
 at the slow corner, so about a thousand data and address pins need hold delay.
-The macros are clocked up to 0.4 ns ahead of their flops, which cuts that
-need, and about 1,500 delay cells are budgeted with room kept at each pin
-edge.
+The macro pins are clocked inside the skew window of their flops, and about
+1,500 delay cells are budgeted with room kept at each pin edge. Where a write
+misses setup, the ECO shortens these cells and moves the macro's clock later
+(see Clock tree).
 
 Inputs and outputs
 ~~~~~~~~~~~~~~~~~~
@@ -752,9 +754,26 @@ corner. The delay cells follow the buffers over the corners in the median (on
 the routed chip of the RTL freeze a delay cell was 2.47 times slower at the
 slow corner than at the fast one, against 2.52 for a ``sg13g2_buf_8`` stage),
 while wires scale only 1.3 to 1.4 times and a gate cell 2.3 times, so the
-skew is checked at every corner on the routed chip. The macro clock pins hang on their unit's gate behind
-``sg13g2_buf_4`` cells, placed at the macro's pin edge, until they lead the
-mean register arrival by 0.15 ns.
+skew is checked at every corner on the routed chip.
+
+The always-open gates of the free-running registers are the exception. Delay
+cells below them switch in every idle cycle (0.55 mW with their buffers on
+run 19, 126 cells), so the always-open gates on each net of the root tree hang
+together behind one ``sg13g2_buf_4`` with delay cells in front of it, shared by
+every copy of those gates on that net, until their earliest register comes
+within 0.1 ns of the window. The shared cells switch in every cycle too: the
+clock-tree stage of run 20 has 42 of them and none below the always-open gates,
+so about a third of that power remains (an estimate by cell count). The routed
+re-balancing of the ECO adds to the shared chains first, and only the finer
+balancing is left below the gates. Both stop within one delay cell of their
+window, so the clock-tree stage balances ``clk_core`` to about 0.4 ns rather
+than to the 0.25 ns window.
+
+The macro clock pins hang on their unit's gate behind ``sg13g2_buf_4`` cells,
+placed at the macro's pin edge, until they lead the mean register arrival by
+0.15 ns. On the routed chip the ECO pulls every pin that the routes left early
+to within 0.3 ns of the latest register, moving the pins of a macro that share
+a net together, so that a port's functional and BIST clocks stay on one net.
 
 The budget of the latest path at the slow corner is given below. The figures
 in the third column are those of the clock-tree stage of run 19, the first run
@@ -814,17 +833,50 @@ its single level of buffers is driven by the pad buffer over the whole core.
 The skew budget is the 0.25 ns window of the balanced registers, the macros'
 lead of 0.15 ns and 0.2 ns for the spread that the routed wires add.
 
-The macro reads need no lead. At the slow corner a ring bank's read data
-arrive 6.74 ns after its clock, derated, so with the capturing flop at the pin
-edge the read keeps 8.32 - 0.25 - 6.74 - 0.10 - 0.10 = 1.13 ns of slack plus
+The functional macro reads need no lead. At the slow corner a ring bank's read
+data arrive 6.74 ns after its clock, derated, so with the capturing flop at the
+pin edge the read keeps 8.32 - 0.25 - 6.74 - 0.10 - 0.10 = 1.13 ns of slack plus
 the lead (uncertainty, setup and wire taken as 0.25, 0.10 and 0.10 ns). The
 derandomizer's port A is written on ``clk_core`` and read on ``clk_bunch``,
-whose 24.95 ns period leaves its 6.89 ns read far from the limit. A lead costs
-the write side as much as it gives the read: the merge has one full cycle from
-the registered read data to the macro inputs, whose setup time is negative, so
-the 0.15 ns taken from that cycle is of no concern. The lead keeps the macro
-pins inside the skew window and still takes 0.15 ns off the hold delay that
-the macro inputs need (up to 0.96 ns at the slow corner).
+whose 24.95 ns period leaves its 6.89 ns read far from the limit.
+
+The BIST collars are the exception, and the derivation above missed them until
+the whole sign-off run of run 19 showed it. A collar compares each read word
+with its expected word in the read's own cycle, on the port's ``clk_core``,
+also for the derandomizer's port A. At slow, derated, 6.97 ns of read, about
+0.65 ns of compare logic, 0.36 ns of setup of the scan flop and 0.25 ns of
+uncertainty take 8.23 ns of the 8.32 ns, so the collar's capture flops must
+not be clocked ahead of the macro pin. The ECO therefore delays the capture
+registers of a read whose setup slack is under 0.1 ns until they arrive 0.3 ns
+after the pin, as the flow reads both arrivals (late derate on each). About
+0.14 ns of that goes to the early derate of the capture branch after the common
+gate (1.3 ns long on the derandomizer), which leaves about 0.16 ns of lead in
+the setup check. A group is delayed no later than the latest register of its
+clock and by no more than the setup slack after it. The group buffer
+(0.17 ns) and each delay cell (0.24 ns) are counted before they are inserted,
+so a group that has no room is left alone.
+
+The writes of the read-merge-write take the rest of the period after the
+registered read data, through the merge logic, into macro inputs whose setup
+time is negative (-0.76 ns at slow). Hold cells that earlier stages put on
+these nets can stay longer than the balanced trees need: on run 19 a ring bank's
+worst write carried 1.52 ns of them and missed setup by 0.26 ns. The ECO's first
+round therefore shortens a hold cell on a path that misses setup while every
+path through it keeps 0.12 ns of hold, the loss that run 19's routed ECO showed
+against its estimate. A macro whose writes still miss setup then moves its
+clock later, one ``sg13g2_buf_4`` (0.13 ns at slow, 0.07 ns at fast) on each of
+its clock nets of that clock at a time, while its reads keep 0.1 ns of slack
+after the step, its inputs keep the 0.05 ns hold margin after the step at fast,
+and its pins stay no later than the latest register. The read captures are
+aligned after that, against the pins where they end.
+
+A second ECO round, in a session of its own, repairs slew, capacitance, setup
+and hold on the routes and extraction of the first, since every net that a
+round changes is timed by estimate until it is routed. It does not shorten hold
+cells. Macro inputs whose driver sits on the far side of the macro, where the
+route goes round the macro's end while every estimate runs straight across it,
+get an ``sg13g2_buf_8`` beside the driver and an ``sg13g2_buf_4`` beside the
+pin.
 
 A gate's enable must settle before the gate's clock edge, which comes one gate
 level and one branch tree earlier than the edge at the registers that launch

@@ -79,13 +79,22 @@ if {$round == 1} {
     balance_tree [pad_core_net $port] [expr {$late - $eco(skew_window_ns)}] $late \
       $cts(skew_buffer) $cts(skew_delay_cell)
   }
+  # The clock pins of a macro that share a net move together, so that a port's functional
+  # and BIST clocks stay on one net
   set macro_delays 0
+  set groups {}
   foreach entry [macro_clock_pins] {
     lassign $entry inst pin root
+    set net [[[$block findInst $inst] findITerm $pin] getNet]
+    dict lappend groups "$inst [$net getName] $root" $pin
+  }
+  dict for {key pin_names} $groups {
+    lassign $key inst net root
     set low [expr {[lindex [dict get $arrivals $root] 2] - $eco(skew_window_ns)}]
-    for {set count 0} {$count < $cts(macro_delay_max) && [clock_arrival [get_pins $inst/$pin]] < $low} {incr count} {
+    set clock_pins [lmap pin $pin_names {get_pins $inst/$pin}]
+    for {set count 0} {$count < $cts(macro_delay_max) && [clock_arrival [lindex $clock_pins 0]] < $low} {incr count} {
       incr macro_delays
-      insert_buffer -load_pins [get_pins $inst/$pin] -buffer_cell $cts(macro_delay_cell) \
+      insert_buffer -load_pins $clock_pins -buffer_cell $cts(macro_delay_cell) \
         -buffer_name macro_delay_$macro_delays
     }
   }
@@ -132,9 +141,11 @@ proc buffer_far_macro_inputs {} {
       }
       set name [$inst getName]/[[$iterm getMTerm] getName]
       incr count
-      insert_buffer -net [$net getName] -buffer_cell $eco(far_driver_buffer) \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name far_driver_$count
+      if {![string match far_driver_* [[$driver getInst] getName]]} {
+        insert_buffer -net [$net getName] -buffer_cell $eco(far_driver_buffer) \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name far_driver_$count
+      }
       set pin_box [$iterm getBBox]
       insert_buffer -load_pins [get_pins $name] -buffer_cell $eco(macro_buffer) \
         -location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu}]] \
@@ -200,6 +211,7 @@ buffer_violators $block
 # The clock moves below wait for the repair of slew and capacitance, since a net far over its
 # limits gives its paths meaningless slack. They time the chip with the test pins held again.
 read_constraints
+
 # Delay the registers that capture a macro's read data, where they arrive less than the
 # read lead after the macro's clock pin. A read takes 7 ns of the 8.3 ns cycle at slow, and
 # the compare logic of a BIST collar leaves no room for a capture clock that arrives ahead of
@@ -253,11 +265,18 @@ proc align_read_captures {arrivals} {
         lappend pins $clock_pin
         set start [expr {min($start, [clock_arrival $clock_pin])}]
       }
+      set latest_start -1e9
+      foreach clock_pin $pins {
+        set latest_start [expr {max($latest_start, [clock_arrival $clock_pin])}]
+      }
       set limit [expr {min($late, $start + $room)}]
+      if {$latest_start + $eco(read_buffer_step_ns) > $limit} {
+        continue
+      }
       incr balance_count
       insert_buffer -load_pins $pins -buffer_cell $cts(skew_buffer) -buffer_name skew_buffer_$balance_count
       set head [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
-      set step 0.2
+      set step $eco(read_delay_step_ns)
       for {set count 0} {$count < $eco(read_delay_max)} {incr count} {
         set early 1e9
         set latest -1e9
@@ -279,7 +298,7 @@ proc align_read_captures {arrivals} {
         foreach clock_pin $pins {
           set latest [expr {max($latest, [clock_arrival $clock_pin])}]
         }
-        set step [expr {max($latest - $before, 0.05)}]
+        set step [expr {max($latest - $before, $eco(read_delay_step_ns))}]
       }
       set early 1e9
       foreach clock_pin $pins {
@@ -292,60 +311,72 @@ proc align_read_captures {arrivals} {
   }
   return $moved
 }
-puts "eco: [align_read_captures [register_arrivals]] read capture registers delayed"
 
-# Move a macro's clock pin later while its writes miss setup and its reads have the slack
-# to give. Each step is one buffer in front of the pin, no later than the latest register.
+# Move a macro's clock later while its writes miss setup and its reads keep their margin
+# after the step. Every clock pin of the macro on that clock moves, one buffer on each of
+# their nets, no later than the latest register, and only while the inputs keep their hold
+# margin after the step at the fast corner.
 proc skew_macro_clocks {arrivals} {
   global eco cts
-  set count 0
+  set block [ord::get_db_block]
+  set groups {}
   foreach entry [macro_clock_pins] {
     lassign $entry inst pin root
-    if {![regexp {^([AB])_CLK$} $pin -> port]} {
-      continue
-    }
-    # The port's functional and BIST clock pins move together
-    set clock_pin [get_pins $inst/$pin]
-    set block [ord::get_db_block]
-    set net [[[$block findInst $inst] findITerm $pin] getNet]
-    set clock_pins {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getName] eq $inst} {
-        lappend clock_pins [get_pins $inst/[[$iterm getMTerm] getName]]
-      }
-    }
+    dict lappend groups "$inst $root" $pin
+  }
+  set count 0
+  dict for {key pin_names} $groups {
+    lassign $key inst root
     set late [lindex [dict get $arrivals $root] 2]
+    set ports [lsort -unique [lmap pin $pin_names {string index $pin 0}]]
     set writes {}
-    foreach data [get_pins -quiet $inst/${port}_*] {
-      if {[get_property $data direction] eq "input" && ![regexp {CLK$} [get_full_name $data]]} {
-        lappend writes $data
+    set reads {}
+    foreach port $ports {
+      foreach data [get_pins -quiet $inst/${port}_*] {
+        if {[regexp {CLK$} [get_full_name $data]]} {
+          continue
+        }
+        if {[get_property $data direction] eq "input"} {
+          lappend writes $data
+        } elseif {[string match *_DOUT* [get_full_name $data]]} {
+          lappend reads $data
+        }
       }
     }
-    set reads [get_pins -quiet $inst/${port}_DOUT*]
     if {[llength $writes] == 0 || [llength $reads] == 0} {
       continue
     }
+    set first [get_pins $inst/[lindex $pin_names 0]]
     for {set step 0} {$step < $eco(macro_skew_max)} {incr step} {
       set write [tcl::mathfunc::min {*}[lmap data $writes {get_property $data slack_max}]]
       set read [tcl::mathfunc::min {*}[lmap data $reads {get_property $data slack_max}]]
-      set arrival [clock_arrival $clock_pin]
-      if {$write >= 0 || $read - $write < 2 * $eco(macro_skew_step_ns) || $arrival + $eco(macro_skew_step_ns) > $late} {
+      set hold [tcl::mathfunc::min {*}[lmap data $writes {get_property $data slack_min}]]
+      set arrival [clock_arrival $first]
+      if {$write >= 0 || $read - $eco(macro_skew_step_ns) < $eco(read_slack_margin_ns) ||
+          $read - $write < 2 * $eco(macro_skew_step_ns) ||
+          $hold - $eco(macro_skew_hold_step_ns) < $eco(hold_margin_ns) ||
+          $arrival + $eco(macro_skew_step_ns) > $late} {
         break
       }
-      incr count
-      insert_buffer -load_pins $clock_pins -buffer_cell $cts(macro_delay_cell) -buffer_name macro_skew_$count
+      set nets {}
+      foreach pin $pin_names {
+        dict lappend nets [[[[$block findInst $inst] findITerm $pin] getNet] getName] [get_pins $inst/$pin]
+      }
+      dict for {net pins} $nets {
+        incr count
+        insert_buffer -load_pins $pins -buffer_cell $cts(macro_delay_cell) -buffer_name macro_skew_$count
+      }
     }
     if {$step > 0} {
-      puts [format "eco: %s/%s later by %d buffers to %.3f ns, write slack %.3f ns, read slack %.3f ns" \
-        $inst $pin $step [clock_arrival $clock_pin] \
+      puts [format "eco: %s (%s) later by %d buffers to %.3f ns, write slack %.3f ns, read slack %.3f ns, hold slack %.3f ns" \
+        $inst [join $pin_names " "] $step [clock_arrival $first] \
         [tcl::mathfunc::min {*}[lmap data $writes {get_property $data slack_max}]] \
-        [tcl::mathfunc::min {*}[lmap data $reads {get_property $data slack_max}]]]
+        [tcl::mathfunc::min {*}[lmap data $reads {get_property $data slack_max}]] \
+        [tcl::mathfunc::min {*}[lmap data $writes {get_property $data slack_min}]]]
     }
   }
   return $count
 }
-puts "eco: [skew_macro_clocks [register_arrivals]] buffers move macro clock pins later for their writes"
-report_clock_arrivals eco_skewed
 
 # Hold buffers inserted in earlier stages can outlast their need once the trees are balanced
 # again, and a delay cell on a net shared with a long path costs that path its whole delay.
@@ -368,7 +399,7 @@ proc trim_hold_delays {} {
     }
     for {set shorter [expr {$index - 1}]} {$shorter >= 0} {incr shorter -1} {
       replace_cell $name [lindex $eco(hold_cells) $shorter]
-      if {[get_property $output slack_min] < $eco(hold_margin_ns)} {
+      if {[get_property $output slack_min] < $eco(trim_hold_margin_ns)} {
         replace_cell $name [lindex $eco(hold_cells) [expr {$shorter + 1}]]
         break
       }
@@ -381,12 +412,33 @@ proc trim_hold_delays {} {
   }
   return $swapped
 }
-puts "eco: [trim_hold_delays] hold delay cells shortened on paths that miss setup"
+
+# Shorten hold cells first, then move the macro clocks for their writes, then set the read
+# captures against the pins where they end. The second round only repairs, since the hold
+# cells that it shortened would be routed with no round after it.
+if {$round == 1} {
+  puts "eco: [trim_hold_delays] hold delay cells shortened on paths that miss setup"
+}
+set clock_before [register_arrivals]
+puts "eco: [skew_macro_clocks $clock_before] buffers move macro clock pins later for their writes"
+puts "eco: [align_read_captures [register_arrivals]] read capture registers delayed"
+report_clock_arrivals eco_skewed
+set clock_after [register_arrivals]
+foreach port $cts(balanced_clocks) {
+  set before [lindex [dict get $clock_before $port] 2]
+  set after [lindex [dict get $clock_after $port] 2]
+  if {$after > $before + 0.005} {
+    puts [format "eco: warning: latest register of %s moved from %.3f to %.3f ns" $port $before $after]
+  }
+}
+
 repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
 repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
-puts "eco: [trim_hold_delays] hold delay cells shortened after the hold repair"
-repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
-repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
+if {$round == 1} {
+  puts "eco: [trim_hold_delays] hold delay cells shortened after the hold repair"
+  repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
+  repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
+}
 
 # Buffer again what the timing repair left over the limits, since it resizes by estimate
 buffer_violators $block

@@ -265,9 +265,20 @@ set eco(read_lead_ns) 0.3
 set eco(read_slack_margin_ns) 0.1
 set eco(read_delay_max) 6
 
-# A macro clock pin moves later by buffers of about this delay while its writes miss setup
+# Delay at slow, late derate included, of the group buffer and of each delay cell in front of it,
+# as run 19's reports give them, plus a little for the wire
+set eco(read_buffer_step_ns) 0.17
+set eco(read_delay_step_ns) 0.24
+
+# A macro clock pin moves later by buffers of about this delay at slow and at fast while its
+# writes miss setup
 set eco(macro_skew_step_ns) 0.13
+set eco(macro_skew_hold_step_ns) 0.07
 set eco(macro_skew_max) 6
+
+# Hold cells are shortened only while hold keeps this margin on estimated wires. Run 19's
+# routed ECO lost 0.064 ns of hold at fast against the repair's estimate.
+set eco(trim_hold_margin_ns) 0.12
 
 # Drivers this close to a macro's ends and on its far side are taken to route round it
 set eco(far_margin_um) 20
