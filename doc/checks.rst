@@ -156,6 +156,12 @@ if any net of either tree has no parasitics after the read. A database without
 routed wires gets parasitics estimated from placement instead, and the log
 says so.
 
+Each macro port's functional and BIST clock pins (``A_CLK`` and ``A_BIST_CLK``,
+``B_CLK`` and ``B_BIST_CLK``) must be on one net. The SRAM views time the read
+data from the functional pin and the BIST inputs from the BIST pin, so a BIST
+pin on a later net would make the BIST-mode timing of the collar's compare
+optimistic, and no other check compares the two.
+
 Insertion delay is the latest arrival of the rising edge at a sink, and skew is
 the latest minus the earliest. The slew is read at every pin of the walk.
 Today the constraints set no clock-path transition limit, so the slew is
@@ -541,6 +547,11 @@ chip's files under ``build/checks-bad/``.
      - ``final.odb`` as it is
      - ``FAIL clk_core insertion 3.833 ns over 3.5 ns at 607 sinks`` and
        ``FAIL clk_core skew 1.220 ns over 0.6 ns`` at the slow corner
+   * - ``check-insertion``
+     - run 19's ``final.odb``, whose routed re-balancing buffered each macro
+       clock pin on its own
+     - ``FAIL u_core.u_derand.u_ram.u_macro A_CLK and A_BIST_CLK are on
+       different nets`` and eight more ports, ``FAIL corner fast, 9 problems``
    * - ``check-tm2``
      - ``final.gds`` with two TopMetal2 lines 6 um wide and 4 um apart over
        60 um added at (300, 2320) um (``scripts/tm2_example.py --onto``)

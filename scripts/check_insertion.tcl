@@ -172,6 +172,25 @@ if {$failed} {
   exit 1
 }
 
+# A port's functional and BIST clock pins must share a net. The macro views time the read
+# data from the functional pin and the BIST inputs from the BIST pin, so a BIST pin on a
+# later net makes the BIST-mode timing of the collar's compare optimistic.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach port {A B} {
+    set functional [$inst findITerm ${port}_CLK]
+    set bist [$inst findITerm ${port}_BIST_CLK]
+    if {$functional eq "NULL" || $bist eq "NULL"} {
+      continue
+    }
+    if {[$functional getNet] ne [$bist getNet]} {
+      fail "[$inst getName] ${port}_CLK and ${port}_BIST_CLK are on different nets"
+    }
+  }
+}
+
 # Extract the routed wires and read them back at the corner's RC
 set routed 0
 foreach net [$block getNets] {

@@ -75,8 +75,9 @@ if {$round == 1} {
   set arrivals [register_arrivals]
   foreach port $cts(balanced_clocks) {
     set late [lindex [dict get $arrivals $port] 2]
-    puts "eco: $port: [tap_free_gates $port [expr {$late - $eco(skew_window_ns)}] $late] always-open gates delayed in front"
-    balance_tree [pad_core_net $port] [expr {$late - $eco(skew_window_ns)}] $late \
+    set high [expr {$late - $eco(route_growth_ns)}]
+    puts "eco: $port: [tap_free_gates $port [expr {$late - $eco(skew_window_ns)}] $high] always-open gates delayed in front"
+    balance_tree [pad_core_net $port] [expr {$late - $eco(skew_window_ns)}] $high \
       $cts(skew_buffer) $cts(skew_delay_cell)
   }
   # The clock pins of a macro that share a net move together, so that a port's functional
@@ -100,6 +101,66 @@ if {$round == 1} {
   }
   puts "eco: balancing added $balance_count cells on register branches and $macro_delays before macro pins"
   report_clock_arrivals eco_balanced
+}
+
+# The routes of the first round's balancing cells can take a branch past the insertion
+# limit. On the extracted wires of that round, the delay cell nearest above each register
+# later than the target is swapped for a buffer, while every register below it stays
+# inside the skew window of the target.
+proc trim_late_branches {port target window} {
+  global eco
+  set swapped 0
+  for {set pass 0} {$pass < $eco(late_trim_passes)} {incr pass} {
+    set cells {}
+    foreach inst [flops] {
+      if {[clock_root $inst] ne $port || [clock_arrival [get_pins [$inst getName]/CLK]] <= $target} {
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_dlygate* $master]} {
+          dict set cells [$cell getName] 1
+          break
+        }
+        if {[[$cell getMaster] isPad]} {
+          break
+        }
+        set iterm [expr {[$cell findITerm CLK] ne "NULL" ? [$cell findITerm CLK] : [$cell getFirstInput]}]
+      }
+    }
+    if {[dict size $cells] == 0} {
+      break
+    }
+    set changed 0
+    foreach name [dict keys $cells] {
+      set cell [[ord::get_db_block] findInst $name]
+      set master [[$cell getMaster] getName]
+      replace_cell $name $eco(late_trim_cell)
+      lassign [tree_range [[$cell getFirstOutput] getNet]] early late
+      if {$early < $target - $window} {
+        replace_cell $name $master
+        continue
+      }
+      incr swapped
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+if {$round == 2} {
+  foreach port $cts(balanced_clocks) {
+    puts "eco: $port: [trim_late_branches $port $eco(late_target_ns) $eco(late_trim_window_ns)] delay cells above late registers swapped for buffers"
+  }
+  report_clock_arrivals eco_trimmed
 }
 
 

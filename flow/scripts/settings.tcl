@@ -248,8 +248,18 @@ set eco(setup_margin_ns) 0.05
 set eco(hold_margin_ns) 0.05
 set eco(repair_passes) 30
 
-# The routed clock trees are balanced again until every sink arrives within this window
+# The routed clock trees are balanced again until every sink arrives within this window.
+# The new balancing cells are timed by estimate until they are routed, and their routes
+# took a branch 0.1 ns later on run 20, so they stop that far short of the latest register.
 set eco(skew_window_ns) 0.3
+set eco(route_growth_ns) 0.1
+
+# In the second round, registers later than the target at slow lose a delay cell above them
+# to a buffer, while the registers below it stay within the window of the target
+set eco(late_target_ns) 3.44
+set eco(late_trim_window_ns) 0.5
+set eco(late_trim_cell) sg13g2_buf_2
+set eco(late_trim_passes) 3
 set eco(slew_buffer) sg13g2_buf_8
 set eco(macro_buffer) sg13g2_buf_4
 
