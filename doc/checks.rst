@@ -339,6 +339,49 @@ port: each of the four ring banks, both ports of the two pairing memories and
 both ports of the derandomizer must see at least five writes and five reads per
 word, as March C- needs. It then clears start.
 
+Results on run 21
+-----------------
+
+``make -k checks`` ran on run 21 (``build/ctc``) after ``make gds``, each check on one
+thread while the whole sign-off run shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - ``check-insertion``
+     - ``clk_core``: insertion 3.421 ns, skew 0.413 ns (slow), 2.264 ns and
+       0.329 ns (typical), 1.627 ns and 0.307 ns (fast). ``clk_bunch``:
+       2.207 ns and 0.373 ns (slow), 1.422 ns and 0.237 ns (typical),
+       0.982 ns and 0.189 ns (fast). The arrivals carry the 5 % late derate.
+       Every macro port's two clock pins share a net.
+     - PASS at every corner
+   * - ``check-tm2``
+     - 165 TopMetal2 parts wider than 5 um, no violation
+     - PASS
+   * - ``check-utilization``
+     - 58.4 % (cells 1.251 mm2, macros 0.944 mm2, core 3.758 mm2)
+     - PASS
+   * - ``check-xprop``
+     - 213 samples of the outputs and macro enables, none unknown
+     - PASS
+   * - ``check-scan``
+     - eight chains of 1,346 to 1,403 flops shifted through; four capture
+       patterns, 44,709 unloaded bits compared with the library's
+       prediction, 187 masked, none wrong; 72 output strobes, none wrong
+     - PASS
+   * - ``check-bist``
+     - ``done`` 176.5 us after start, no fail flag, all ten ports tested; read
+       data bit 5 held at 0 on alternate ports flagged exactly those ports
+     - PASS
+   * - ``check-power``
+     - idle cells 23.6 % of full load, quarter load 45.3 %, 96.9 % of flops
+       behind a gate that can close, no macro enabled in the idle window
+       (estimates)
+     - FAIL on the idle and quarter-load ratios
+
 Results on run 19
 -----------------
 

@@ -10,9 +10,9 @@ ports need and give, how to bring it up and test it, and how to read the views
 that are handed over with the layout. Pad functions, formats and registers are
 in :doc:`interface`, and the position and number of every pad in :doc:`pads`.
 
-The figures below are measurements of run 19, except the port timing, which is
-that of run 17, the routed chip of the RTL freeze. Each table names its run.
-Run 19 is not signed off, and its open items are listed at the end of this page.
+The figures below are measurements of run 21, the chip of the views. Each
+table names its run. Run 21 is not signed off, and its open items are listed
+at the end of this page.
 
 Board connections
 -----------------
@@ -65,10 +65,10 @@ and the static drop given below was computed with all four in place. Timing is c
 and 125 C (slow corner) to 1.32 V, 3.6 V and -40 C (fast corner), so hold VDD
 and IOVDD within those limits at the chip.
 
-Power of run 19
+Power of run 21
 ~~~~~~~~~~~~~~~
 
-The figures below are the run 19 figures of the design check ``check-power``
+The figures below are the run 21 figures of the design check ``check-power``
 (see :doc:`checks`, Power), at the typical corner with the activity of the
 testbench's ``idle``, ``quarter_load`` and ``full_load`` runs. The macro power
 comes from the power model of the kit's SRAM views and is an estimate.
@@ -82,20 +82,20 @@ comes from the power model of the kit's SRAM views and is an estimate.
      - Pads (mW)
      - Total (mW)
    * - idle
-     - 4.564
+     - 4.288
      - 0.010
      - 0.017
-     - 4.591
+     - 4.315
    * - quarter of the peak hit rate
-     - 8.687
+     - 8.455
      - 0.046
-     - 4.819
-     - 13.552
+     - 4.818
+     - 13.319
    * - full load
-     - 18.322
+     - 18.198
      - 0.566
      - 16.763
-     - 35.651
+     - 35.527
 
 At full load the cells and macros draw about 16 mA from VDD. Most of the pad
 figure is the output pads charging the 10 pF board load of the record lines,
@@ -136,12 +136,12 @@ timed on ``clk_bunch`` or ``tck``, so the TDCs and the trigger FPGA see only the
 The specification allows both main clocks at most 3.5 ns from the pad to every
 flop and macro clock pin, with at most 0.6 ns of skew over these pins, at every
 corner. The table gives what the design check ``check-insertion`` measured on
-run 19 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
+run 21 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
 derate, with the extracted wires and their capacitance scaled by 1.12 at the
 slow corner and 0.88 at the fast one. ``clk_core`` reaches 8,076 flops and 18
 macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
 
-.. list-table:: Clock insertion delay and skew of run 19
+.. list-table:: Clock insertion delay and skew of run 21
    :header-rows: 1
 
    * - Corner
@@ -152,44 +152,44 @@ macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
      - Limits met
    * - slow
      - ``clk_core``
-     - 3.442
-     - 2.968
-     - 0.474
+     - 3.421
+     - 3.008
+     - 0.413
      - both
    * - slow
      - ``clk_bunch``
-     - 2.224
-     - 1.799
-     - 0.425
+     - 2.207
+     - 1.834
+     - 0.373
      - both
    * - typical
      - ``clk_core``
-     - 2.295
-     - 1.937
-     - 0.358
+     - 2.264
+     - 1.935
+     - 0.329
      - both
    * - typical
      - ``clk_bunch``
-     - 1.426
-     - 1.173
-     - 0.252
+     - 1.422
+     - 1.185
+     - 0.237
      - both
    * - fast
      - ``clk_core``
-     - 1.636
-     - 1.336
-     - 0.300
+     - 1.627
+     - 1.319
+     - 0.307
      - both
    * - fast
      - ``clk_bunch``
      - 0.982
-     - 0.805
-     - 0.177
+     - 0.793
+     - 0.189
      - both
 
 Every register that samples a TDC input sees the ``clk_bunch`` edge between
-1.80 ns and 2.22 ns after the pad at the slow corner, the spread of all
-``clk_bunch`` sinks of run 19. ``tck`` is not measured by the check.
+1.83 ns and 2.21 ns after the pad at the slow corner, the spread of all
+``clk_bunch`` sinks of run 21. ``tck`` is not measured by the check.
 
 Port timing
 -----------
@@ -278,49 +278,51 @@ of ``clk_bunch`` until 2 ns after the next. The SPI inputs pass synchronizers,
 so the master needs no phase relation to ``clk_bunch`` as long as it keeps the
 limits of the SPI section.
 
-Port timing of run 17
+Port timing of run 21
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the port timing of run 17, reported by OpenSTA on the routed
+The table gives the port timing of run 21, reported by OpenSTA on the routed
 database with the functional constraints and the extracted wires of each
 corner, with the 5 % derates and the clock uncertainty of the constraints.
 Delays run from the clock edge at the pad to the output at its pad with 10 pF,
 and slacks are those against the budgets above.
 
-.. list-table:: Port timing of run 17
+.. list-table:: Port timing of run 21
    :header-rows: 1
 
    * - Ports
      - Slow corner
      - Fast corner
    * - ``rec_d[15:0]``, ``rec_frame``, delay
-     - 6.81 ns to 8.76 ns
-     - 2.64 ns to 3.65 ns
+     - 6.24 ns to 8.22 ns
+     - 2.46 ns to 3.48 ns
    * - ``spi_miso``, delay
-     - 7.35 ns to 8.54 ns
-     - 2.84 ns to 3.57 ns
+     - 6.77 ns to 7.95 ns
+     - 2.60 ns to 3.32 ns
    * - ``tdo``, delay from the falling edge
-     - 5.44 ns to 8.85 ns
-     - 2.11 ns to 3.62 ns
+     - 5.62 ns to 8.91 ns
+     - 2.22 ns to 3.71 ns
    * - output transition at the pad
-     - 3.75 ns
-     - 1.73 ns
+     - 3.75 ns (``tdo`` 3.83 ns)
+     - 1.73 ns (``tdo`` 1.77 ns)
    * - TDC inputs, setup and hold slack
-     - 11.48 ns, 0.28 ns
-     - 12.00 ns, 1.23 ns
+     - 11.19 ns, 0.61 ns
+     - 11.83 ns, 1.35 ns
    * - SPI inputs, setup and hold slack
-     - 9.12 ns, 0.36 ns
-     - 10.36 ns, 0.14 ns
+     - 8.94 ns, 0.37 ns
+     - 10.35 ns, 0.08 ns
    * - ``tms``, ``tdi``, setup slack
-     - 0.71 ns, 0.19 ns
-     - 1.46 ns, 1.27 ns
+     - 0.57 ns, 0.24 ns
+     - 1.35 ns, 1.27 ns
 
-Over all corners the records and ``spi_miso`` change between 2.6 ns and 8.8 ns
+Over all corners the records and ``spi_miso`` change between 2.4 ns and 8.3 ns
 after the ``clk_bunch`` edge at the pad. Two input margins are small. The hold
-of the TDC inputs leaves 0.28 ns at the slow corner, so a beat must never
-change earlier than 2 ns after the edge. The setup of ``tdi`` leaves 0.19 ns,
-so ``tms`` and ``tdi`` must reach their pads within 45 ns of the falling edge
-of ``tck``.
+of the SPI inputs leaves 0.08 ns at the fast corner with an input delay of
+0 ns. Because these inputs pass synchronizers, an input that changes at the
+edge itself is taken in that cycle or the next, and the margin sets no limit
+for the master. The setup of ``tdi`` leaves 0.24 ns at the slow corner, so
+``tms`` and ``tdi`` must reach their pads within 45 ns of the falling edge of
+``tck``.
 
 Resets
 ------
@@ -767,29 +769,28 @@ Open items
 ----------
 
 The current list of open items is ``signoff/pending``, and the table repeats
-it for run 19. The setup miss limits the chip at the slow corner, and the TDO
-load and the idle power concern the board.
+it for run 21. The setup miss limits the memory test at the slow corner, and
+the TDO load and the idle power concern the board.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 19
+     - Run 21
      - What it means for you
    * - setup (``ctc:slack``)
-     - -0.335 ns at the slow corner on 21 of 23,573 endpoints, from the SRAM
-       reads into the BIST collars' compare and from the merge write into the
-       ring banks' macros. Hold is met.
-     - The paths are inside ``clk_core``. Until they are fixed, the slow corner
-       does not meet 120.24 MHz.
+     - -0.128 ns at the slow corner on 6 of 23,573 endpoints, from the SRAM
+       reads into the BIST collars' compare flops. Hold is met.
+     - The paths are inside ``clk_core`` and are used only by the memory test.
+       Until they are fixed, the memory test is not timed to pass at
+       120.24 MHz at the slow corner. It is at the typical and fast corners.
    * - electrical (``ctc:electrical``)
      - ``u_pad_tdo`` at 10.25 pF, where every tri-state pad's tables end at
-       10 pF; one data net at 332.8 fF against 300 fF; three BIST inputs of a
-       pairing memory with slews up to 1.64 ns against 0.595 ns at slow
+       10 pF
      - Keep the load of the TDO line at 10 pF or less. The pad's own metal
        already takes the net past the end of the pad tables, so the ``tdo``
        timing is extrapolated.
    * - idle and quarter-load power (``check-power``)
-     - idle cell power 24.9 % of full load against 15 %, quarter load 46.2 %
+     - idle cell power 23.6 % of full load against 15 %, quarter load 45.3 %
        against 45 %, estimates
      - Budget the power of the table above.

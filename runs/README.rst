@@ -224,6 +224,28 @@ the SRAMs.
      - 0
      - 2.186 (58 %)
      - `clock_structure.rst`_
+   * - 20
+     - 46,087
+     - GDS (``make gds`` from the clock tree on), shared delay ahead of the always-open gates,
+       read-capture alignment, far-side macro inputs, two ECO rounds
+     - -0.205
+     - -0.5
+     - 0.043
+     - 0
+     - 0
+     -
+     - `macro_timing.rst`_
+   * - 21
+     - 46,087
+     - GDS (``make gds`` from the ECO on, run 20's routed chip), routed balancing kept short
+       of the latest register, late branches trimmed in the second round
+     - -0.158
+     - -0.4
+     - 0.041
+     - 0
+     - 0
+     - 2.195 (58 %)
+     - `macro_timing.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -270,6 +292,8 @@ with the technology LEF's via resistance and sign-off's capacitance scaling per 
 .. _test_final_netlist.rst: test_final_netlist.rst
 .. _idle_power.rst: idle_power.rst
 .. _electrical.rst: electrical.rst
+.. _macro_timing.rst: macro_timing.rst
+.. _power_reports.rst: power_reports.rst
 
 Run 15 placed the RTL after the TAP's instruction and ``MBIST_CTRL`` were moved to the
 falling edge of TCK and the collar compare was cut to groups of four bits. Its worst
@@ -292,3 +316,14 @@ global-route row shows the chip before any routed repair. The ECO then balanced 
 tree again, buffered slew and capacitance misses, and repaired setup and hold.
 `bench_closure.rst`_ and `test_final_netlist.rst`_ record the bench and the final-netlist
 tests, `idle_power.rst`_ the power and `electrical.rst`_ the electrical misses.
+
+Run 20 rebuilt the chip from the clock tree on (commit ``305d312``), since the tree
+changed and placement did not. The stages took 63 minutes on eight threads (tree 319 s,
+global route 148 s, detailed route 1,042 s, first ECO round about 1,200 s, second about
+1,000 s, GDS and fill about 400 s). Its ECO left the ``clk_core`` registers of a pairing
+unit's output at 3.544 ns, past the insertion limit, because the first round's balancing
+cells were timed by estimate and their routes came out later. A sign-off run of slack,
+electrical and clocks on it showed setup missed on two endpoints by up to 0.129 ns and
+``tdo`` as the only electrical miss. Run 21 (commit ``f80e25a``) ran both ECO rounds again
+on run 20's routed chip with the fix of `macro_timing.rst`_ (ECO 1,182 s and 761 s, GDS
+and fill 410 s), and the whole sign-off run with ``--record`` ran on it.

@@ -219,7 +219,54 @@ of them over the whole core (0.75 pF), and the slew at their inputs reaches 0.88
 The same buffers are also the largest single cost in idle power (see `idle_power.rst`_).
 A root tree of two lighter levels is the next change to try.
 
+Run 21
+------
+
+Run 21 changed the tree twice more, for idle power and for the macro reads (see
+`macro_timing.rst`_). The always-open gates on each net of the root tree hang behind one
+shared delay chain (42 cells in the clock-tree stage, where run 19 had 126 cells below
+those gates), and the ECO delays the BIST compare flops behind their macro's pin, keeps its
+routed balancing 0.1 ns short of the latest register and trims the delay cells above
+registers later than 3.44 ns in its second round. Run 20, which had the first form of these
+changes, ended at 3.544 ns at slow in the flow's own figure, so ``make check-insertion``
+would have failed it. ``make check-insertion`` on run 21::
+
+    check_insertion: clk_core corner slow insertion 3.421 ns (limit 3.5) at u_core.pair_strip[6]$_DFF_PN0_/CLK
+    check_insertion: clk_core corner slow skew 0.413 ns (limit 0.6)
+    check_insertion: clk_core corner typ skew 0.329 ns (limit 0.6)
+    check_insertion: clk_core corner fast skew 0.307 ns (limit 0.6)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Run 19 insertion, skew (ns)
+     - Run 21 insertion, skew (ns)
+   * - ``clk_core``, slow
+     - 3.442, 0.474
+     - 3.421, 0.413
+   * - ``clk_core``, typical
+     - 2.295, 0.358
+     - 2.264, 0.329
+   * - ``clk_core``, fast
+     - 1.636, 0.300
+     - 1.627, 0.307
+   * - ``clk_bunch``, slow
+     - 2.224, 0.425
+     - 2.207, 0.373
+   * - ``clk_bunch``, typical
+     - 1.426, 0.252
+     - 1.422, 0.237
+   * - ``clk_bunch``, fast
+     - 0.982, 0.177
+     - 0.982, 0.189
+
+The insertion margin at slow is 79 ps. The root tree is unchanged and still the stage to
+shorten. The check also now fails a macro port whose functional and BIST clock pins are on
+different nets, which run 19's routed chip did at nine ports; run 21 passes it.
+
 Not checked: the skew between the two main clocks' port registers beyond sign-off's
 ``clocks`` check, and the tree's behaviour with the board's actual clock slew.
 
 .. _idle_power.rst: idle_power.rst
+.. _macro_timing.rst: macro_timing.rst

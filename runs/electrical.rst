@@ -47,6 +47,41 @@ pin, but these three nets still miss behind it, and the placement of the collar 
 to fix. The same nets also broke the incremental global router (GRT-0183) at the global
 route of run 19.
 
+Run 21
+------
+
+The ECO now gives each macro input whose driver sits on the far side of its macro an
+``sg13g2_buf_8`` beside the driver, for the route round the macro's end, and an
+``sg13g2_buf_4`` beside the pin. The first round found 104 such inputs, most of them BIST
+inputs of the two pairing memories, whose pins face north while their collars were placed
+to the south. Its repair also keeps 20 % margins on slew and capacitance, since the nets
+that it changes are timed by estimate until they are routed, and a second round repairs on
+the routes and extraction of the first.
+
+The whole sign-off run on run 21 found ``tdo`` as the only pin over a limit, in every
+mode and corner::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_tdo/pad 1.025e+04 fF (at most 1e+04)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss at slow
+     - Run 19
+     - Run 21
+   * - data nets over 300 fF
+     - 1, 332.8 fF
+     - none
+   * - slew over the limit
+     - 3 macro BIST inputs, up to 1.64 ns against 0.595 ns
+     - none
+   * - ``tdo`` pad
+     - 10.25 pF
+     - 10.25 pF
+
+The incremental global router did not stop with GRT-0183 in either ECO round of run 21,
+where run 19's global route had stopped on a BIST address net of pairing memory 1.
+
 TDO
 ---
 

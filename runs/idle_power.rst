@@ -129,16 +129,83 @@ The gated share is unchanged at 96.9 %: the check counts a gate whose enable is 
 as not gating, so the registers behind the always-open gates count as free-running, as
 before.
 
+Where the idle power of run 19 goes
+-----------------------------------
+
+The per-instance report of the idle window was traced back through the netlist: each
+buffer to the first named net above its chain, and each cell to the unit of the first named
+cell or net that it drives.
+
+- The ring banks' 0.21 to 0.38 mW is not a cone inside the banks. Of the 1.16 mW that the
+  four banks draw, 0.87 mW is data buffers that repeat the frame phase and its decodes
+  (``merge_write_phase``, ``readout_phase``), the readout slot and ``read_xing`` across the
+  die. Flat synthesis merges each bank's own decode of the 2-bit phase with the cluster
+  finder's, so one decode in the cluster finder drives all four banks through buffer trees
+  up to 2 mm long. These nets change in every core cycle, idle or not.
+- The balancing cells below the always-open gates draw 0.36 mW and the buffers in front of
+  their groups 0.19 mW, 12 to 15 cells under each unit's always-open gate.
+- The free-running flops draw 1.07 mW, about 5 uW each on ``clk_core``: the Gray-pointer
+  synchronizers of the TDC and record FIFOs, the crossing counter's synchronizer, the
+  BIST control synchronizer, and the registers listed in the specification (Clock gating).
+- The clock trees below the always-open gates draw about 1.0 mW, and the root tree
+  0.70 mW.
+
+Changes for run 20
+------------------
+
+The always-open gates on each net of the root tree now hang behind one shared delay
+chain, and no balancing cell sits below them. In the clock-tree stage of run 20 the cells
+below always-open gates went from 126 to none, with 42 shared cells in front of the gates,
+at the same insertion and skew (3.274 ns and 0.485 ns at slow, against 3.274 ns and
+0.487 ns on run 19).
+
+The phase broadcast is left as it is. Local copies of the frame phase in each bank (kept
+apart in synthesis) would replace the die-wide trees with local ones, but that is an RTL
+change with its own bench and proof runs.
+
+Run 21
+------
+
+Run 21 has the shared chains and the ECO of `macro_timing.rst`_ (run 20 was not measured
+for power)::
+
+    check_power: idle cells / full-load cells             23.6 %  at most 15 %  FAIL
+    check_power: quarter / full load, cells and macros*   45.3 %  at most 45 %  FAIL
+    check_power: flops behind a clock gate                96.9 %  at least 90 %  pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Run 19 cells (mW)
+     - Run 21 cells (mW)
+   * - idle
+     - 4.564
+     - 4.288
+   * - quarter load
+     - 8.687
+     - 8.455
+   * - full load
+     - 18.322
+     - 18.198
+
+Idle fell by 0.28 mW, about half of what the balancing cells below the always-open gates
+drew, since the shared chains and the cells that the ECO adds still switch in every cycle.
+Quarter load misses by 0.3 points. Both misses stay open in ``signoff/pending``. What is
+left is set by the design rather than the tree's balancing: 0.9 mW in the phase and
+crossing-counter broadcast, 1.1 mW in free-running registers, and 0.9 mW in the root tree
+and pad buffer.
+
 Next
 ----
 
+- Give each ring bank its own copy of the frame phase, kept apart in synthesis, so that
+  the decodes and their trees stay inside the bank.
 - Build the root tree with lighter buffers in two levels, each driving a short net.
-- Keep balancing cells off the always-open branches, or give those branches the same
-  structure as the gated ones.
-- Find the cone that keeps the ring banks switching in idle, from the per-net activity of
-  the idle window.
 - Gate the free-running registers that have nothing to do in an idle crossing with real
   enables (the TDC pad registers, the SPI edge state, the crossing counter's bunch side).
 
 Not checked: power at the slow and fast corners, and the pads' own power beyond the
 check's report.
+
+.. _macro_timing.rst: macro_timing.rst

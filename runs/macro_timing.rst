@@ -1,0 +1,125 @@
+Setup: macro reads and writes
+=============================
+
+The whole sign-off run on run 19 missed setup by 0.335 ns at the slow corner on 21
+endpoints of two kinds. Both start or end at an SRAM.
+
+The first kind is the BIST collars' compare. A collar compares each read word with its
+expected word in the read's own ``clk_core`` cycle. The routed re-balancing had pulled every
+macro clock pin to within 0.3 ns of the latest register, while the compare flops stayed
+where the tree left them, up to 0.57 ns ahead of the pin (derated)::
+
+    Startpoint: u_core.u_derand.u_ram.u_macro
+    Endpoint:   u_core.u_derand.u_ram.u_collar_a.group_mismatch[4]$_DFFE_PN0P_
+      macro_delay_430244/X (12 buf_4 after the port gate)   3.2138
+      u_macro/A_DOUT[16]                                   10.1823   (6.97 ns read)
+      compare, four gates                                  10.8509
+      capture clock at the flop                            10.9555 - 8.3167 = 2.6388
+      library setup time                                   -0.3584
+      slack                                                -0.3348
+
+The second kind is the merge write of a ring bank, from the registered fresh word through
+about 8 ns of merge logic into the macro's data inputs. Two hold cells on that path,
+``hold30483`` (0.90 ns) and ``hold30430`` (0.63 ns), had been placed for a clock state that
+the later balancing changed: on run 19's routes the paths they served kept 0.23 ns and
+0.40 ns of hold at the fast corner with them in.
+
+The specification had derived that macro reads need no lead, but it timed only the
+functional reads, whose data go straight into flops at the pins. It missed the collars.
+
+Fix
+---
+
+The ECO now runs in two rounds, each in a session of its own, and on the extracted wires
+it:
+
+- shortens a hold cell on a path that misses setup, in the first round only, while every
+  path through it keeps 0.12 ns of hold;
+- moves a macro's clock later while its writes miss setup, only while its reads keep
+  0.1 ns and its inputs the hold margin after the step (none moved on runs 20 and 21);
+- delays the registers that capture a macro read with less than 0.1 ns of setup slack
+  until they arrive 0.3 ns after the macro pin, no later than the latest register, and only
+  where the group buffer and each delay cell fit before they are inserted;
+- gives a macro input whose driver sits on the far side of the macro a buffer beside the
+  driver and one beside the pin (104 inputs in the first round and 7 in the second on run 21, mostly BIST inputs of the
+  pairing memories);
+- repairs slew, capacitance, setup and hold again in the second round on the routes and
+  extraction of the first.
+
+Run 20 showed that the first round's balancing cells, timed by estimate, route later: the
+output registers of a pairing unit reached 3.544 ns at slow, past the 3.5 ns limit. Run 21
+therefore keeps the first round's balancing 0.1 ns short of the latest register, and the
+second round swaps the delay cell above each register later than 3.44 ns for a buffer
+while the registers below it stay within 0.5 ns of that target. An independent review of
+these rules added rows C7 to C12 to the design review, and the specification's clocking
+section states them.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19
+     - Run 20
+     - Run 21
+   * - sign-off setup at slow
+     - -0.335 ns, 21 endpoints
+     - -0.129 ns, 2 endpoints (slack, electrical and clocks only)
+     - -0.128 ns, 6 endpoints (0.199 ns in all)
+   * - flow setup after the ECO
+     - -0.539 ns, TNS -5.5 ns
+     - -0.205 ns, TNS -0.5 ns
+     - -0.158 ns, TNS -0.4 ns
+   * - flow hold at fast after the ECO
+     - -0.014 ns
+     - 0.043 ns
+     - 0.041 ns
+   * - ``clk_core`` latest register in the flow, slow
+     - 3.442 ns
+     - 3.544 ns
+     - 3.421 ns
+   * - hold cells shortened (first round)
+     -
+     - not kept
+     - 3
+   * - read capture registers delayed (first and second round)
+     -
+     - not kept and 32
+     - 45 and 23
+
+The flow's own figure was 0.20 ns below sign-off's on run 19 and 0.03 ns below on run 21.
+It reads one extraction scaled per corner and the cell Liberty of the kit's ``libs.ref``,
+and sign-off its own extraction and the stock platform's copy of that Liberty.
+
+The merge writes into the ring banks no longer miss. The whole sign-off run on run 21 left
+six endpoints. Its report lists the five worst, all BIST compare flops, the worst of them
+from ring bank 0::
+
+    fail setup/func/slow_1p08V_125C: -0.12809 ns (at least 0), u_core.u_ring0.u_ram.u_macro/A_DOUT[52]
+         to u_core.u_ring0.u_ram.u_collar.group_mismatch[13]$_DFFE_PN0P_/D; 6 of 23573 endpoints miss,
+         by 0.1992 ns in all
+      u_macro/A_CLK                          3.2333
+      u_macro/A_DOUT[52]                    10.0496
+      group_mismatch[13]/CLK                11.0377 - 8.3167 = 2.7210
+      slack                                 -0.1281
+
+    -0.1281  u_core.u_ring0.u_ram.u_collar.group_mismatch[13]
+    -0.0456  u_core.u_derand.u_ram.u_collar_a.group_mismatch[4]
+    -0.0100  u_core.u_ring0.u_ram.u_collar.group_mismatch[12]
+    -0.0059  u_core.u_ring2.u_ram.u_collar.group_mismatch[2]
+    -0.0054  u_core.u_derand.u_ram.u_collar_a.group_mismatch[3]
+
+The worst compare flop still arrives 0.51 ns (derated) ahead of its macro pin: the
+alignment left it alone. Two causes can be read from the ECO logs. The alignment groups the
+capture flops by clock net and skips a group whose latest flop leaves no room for the group
+buffer, and the second round's trim of late branches swaps the delay cell nearest above a
+register later than 3.44 ns for a buffer, which can be an alignment cell placed by the first
+round. The next change is to align each compare flop on its own branch, keep alignment
+cells out of the trim, and give the macro pins more lead inside the skew limit where their
+writes have slack.
+
+Not checked here: the BIST-mode timing of the compare paths beyond what sign-off's
+``bist`` mode times, and whether the 0.3 ns read lead would need more at another corner than
+slow, where these paths have no margin problem.

@@ -11,7 +11,7 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of run 19 (2,701 um square): the derandomizer
+The picture shows the routed chip of run 21 (2,701 um square): the derandomizer
 at the top, the two rows of ring banks with the cluster finder in the channel
 between them, the pairing memories at the bottom, and the pad ring.
 
@@ -19,61 +19,51 @@ between them, the pairing memories at the bottom, and the pad ring.
 
 The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs, each with
 its reason from a report or a review row in its commit message and a record in
-`runs/`: the clock-gate enables no longer depend on the ring banks' flag lookup
-(a setup miss of run 17), every unit's free-running registers sit behind an
-always-open gate, and the flag lookup address holds while no flag is set (idle
-power). The clock tree is built to the plan in the specification's clocking
-section. Run 19 rebuilt the chip from an empty build folder with `make gds`
-(the flow, RTL and constraints of commit `12a252b`, 72 minutes of stages on
-eight threads), and the whole sign-off run with
-`--record` ran on it. The chip is **not signed off**: the run ended in
-SIGNOFF FAIL. It passed 26 checks, among them DRC, LVS, IR drop, equivalence,
-crossings, gate-level simulation, coverage, mutants and the goals (die area,
-no signal wire above Metal5). Slack and electrical stayed open, and clocks
-failed only because the pending row for clock-pin slew, which the run read at
-its start, had nothing failing under it any more. That row is removed, and the
-clocks check alone on the same chip with the updated list passed all 35 items.
+`runs/`. Run 21 is the chip of commit `f80e25a`: `make gds` on eight threads
+rebuilt it from the ECO on, with placement and routing as run 19 and run 20
+built them from the same committed inputs (each stage is redone only when its
+inputs' content changes). The whole sign-off run with `--record` ran on it and
+ended in SIGNOFF OPEN: 27 checks passed, among them DRC, LVS, IR drop,
+equivalence, rtl, crossings, clocks, gate-level simulation, coverage, mutants
+and the goals, and slack and electrical are open, each with its row in
+`signoff/pending`. The chip is **not signed off**.
 
-Closed since run 17: the clock structure (insertion and skew of both main
-clocks within 3.5 ns and 0.6 ns at every corner, clock-pin slew), the setup
-miss at the clock-gate enables, five of the six capacitance misses, the exact
-comparison of late pairs, two of the six surviving mutants (the other four are
-argued in the specification's verification section), and the planned size,
-corrected in the specification. Open, each in `signoff/pending` with its figure
-and cause: setup on the SRAM read into the BIST collars and the merge write
-(-0.335 ns at slow on 21 endpoints), the `tdo` pad load against the kit's
-tri-state pad tables, one data net at 332.8 fF, three BIST input slews of a
-pairing memory, and idle and quarter-load power. Figures below come from run 19,
-the whole sign-off run on it and `make checks` on it.
+Closed since run 19: the merge-write setup misses of the ring banks, the three
+BIST input slews of a pairing memory and the data net over its capacitance
+limit. Open, each in `signoff/pending` with its figure and cause: setup on six
+BIST compare flops that capture a macro read (-0.128 ns at slow, 0.199 ns in
+all), the `tdo` pad load against the kit's tri-state pad tables, and idle and
+quarter-load power (23.6 % and 45.3 %). Figures below come from run 21, the
+whole sign-off run on it and `make checks` on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,087 at synthesis (45,006 without buffers and ties); 63,416 in the final netlist without fill | run 19, `make synth`, `CLUSTERS_PER_CROSSING` = 2; specification, Units |
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,087 at synthesis (45,006 without buffers and ties); 63,889 in the final netlist without fill | run 21 (synthesis of run 19), `CLUSTERS_PER_CROSSING` = 2; specification, Units |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
-| TDC hit rate | at most 9 core cycles per hit | 9.00 | run 19 sign-off `bench` (`+test=full_load`) |
-| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 19 sign-off `bench` (`READOUT_MAX`) |
-| Bench runs | all pass, RTL and netlists | 12 of 12 on RTL; 24 of 24 gate-level runs | run 19 sign-off `bench`, `gatesim` |
-| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.8 % of branches | run 19 sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 19 sign-off `mutants` |
-| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 19, sign-off `placement`, `goals` |
-| Utilization | 52 % at the floorplan | 52.2 % at the floorplan, 58.2 % final | run 19, `make check-utilization` |
-| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight, shifted through and four capture patterns on the final netlist | run 19, `make check-scan` |
-| Setup at sign-off | no negative slack | -0.335 ns at slow (21 of 23,573 endpoints) | run 19, sign-off `slack` (open) |
-| Hold at sign-off | no negative slack | met, worst 0.010 ns | run 19, sign-off `slack` |
-| Clock-pin slew at typical | 150 ps | met | run 19, sign-off `clocks` |
-| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.442 ns and 0.474 ns at slow; skew 0.358 ns at typical, 0.300 ns at fast | run 19, `make check-insertion` |
-| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.224 ns and 0.425 ns at slow; skew 0.252 ns at typical, 0.177 ns at fast | run 19, `make check-insertion` |
-| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 19, sign-off `routing`, `goals` |
-| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; one net at 332.8 fF; three BIST pin slews up to 1.64 ns | run 19, sign-off `electrical` (open) |
-| Idle cell power | 15 % of full load | 24.9 % (4.564 of 18.322 mW) | run 19, `make check-power` (fails) |
-| Quarter-load power, cells and macros | 45 % of full load | 46.2 % (estimate) | run 19, `make check-power` (fails) |
-| Gated flops | at least 90 %, gates that can close | 96.9 % | run 19, `make check-power` |
-| Macro enabled in an idle crossing | never | none in the idle window | run 19, `make check-power` |
-| Static IR drop | 1.6 % at full load | 0.15 % (1.74 mV) on VDD, 0.27 % on VSS, at the 18.7 mW of the full-load simulation | run 19, sign-off `ir` |
-| DRC, LVS | no marker, clean | no marker over the kit's rules and density (849 markers inside the kit's pad cells where a bond pad meets its I/O cell, not counted); LVS clean | run 19, sign-off `drc`, `lvs` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | run 19, `make check-tm2` |
-| Four-state reset | no control output unknown | none unknown after reset | run 19, `make check-xprop` |
-| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 19, `make check-bist` |
+| TDC hit rate | at most 9 core cycles per hit | 9.00 | run 21 sign-off `bench` (`+test=full_load`) |
+| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 21 sign-off `bench` (`READOUT_MAX`) |
+| Bench runs | all pass, RTL and netlists | every run on the RTL; 24 of 24 gate-level runs | run 21 sign-off `bench`, `gatesim` |
+| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.8 % of branches | run 21 sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 21 sign-off `mutants` |
+| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 21, sign-off `placement`, `goals` |
+| Utilization | 52 % at the floorplan | 52.2 % at the floorplan, 58.4 % final | run 21, `make check-utilization` |
+| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight, shifted through and four capture patterns on the final netlist | run 21, `make check-scan` |
+| Setup at sign-off | no negative slack | -0.128 ns at slow (6 of 23,573 endpoints) | run 21, sign-off `slack` (open) |
+| Hold at sign-off | no negative slack | met, worst 0.064 ns at fast | run 21, sign-off `slack` |
+| Clock-pin slew at typical | 150 ps | met | run 21, sign-off `clocks` |
+| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.421 ns and 0.413 ns at slow; skew 0.329 ns at typical, 0.307 ns at fast | run 21, `make check-insertion` |
+| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.207 ns and 0.373 ns at slow; skew 0.237 ns at typical, 0.189 ns at fast | run 21, `make check-insertion` |
+| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 21, sign-off `routing`, `goals` |
+| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 21, sign-off `electrical` (open) |
+| Idle cell power | 15 % of full load | 23.6 % (4.288 of 18.198 mW) | run 21, `make check-power` (fails) |
+| Quarter-load power, cells and macros | 45 % of full load | 45.3 % (estimate) | run 21, `make check-power` (fails) |
+| Gated flops | at least 90 %, gates that can close | 96.9 % | run 21, `make check-power` |
+| Macro enabled in an idle crossing | never | none in the idle window | run 21, `make check-power` |
+| Static IR drop | 1.6 % at full load | 0.14 % (1.72 mV) on VDD, 0.13 % on VSS, at the 35.3 mW of the full-load simulation | run 21, sign-off `ir` |
+| DRC, LVS | no marker, clean | no marker over the kit's rules and density (849 markers inside the kit's pad cells where a bond pad meets its I/O cell, not counted); LVS clean | run 21, sign-off `drc`, `lvs` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | run 21, `make check-tm2` |
+| Four-state reset | no control output unknown | none unknown after reset | run 21, `make check-xprop` |
+| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 21, `make check-bist` |
 
 Power rests on the kit's Liberty views of the SRAMs, so the macro figures are
 estimates. The level is flat, so sign-off's timing is its flat timing.
@@ -84,15 +74,15 @@ The test command is `make ci`. It checks the reference model and its cases,
 runs the sign-off command's function checks (lock, design, bench, coverage,
 mutants),
 runs the flow through placement with its floorplan and constraint checks, and
-runs the early sign-off on the placed database. It took 32 minutes from a clean
-clone of commit `12a252b` on four threads, while the sign-off run of run 19
-shared the machine.
+runs the early sign-off on the placed database. It took 19 minutes from a clean
+clone of commit `f80e25a` on four threads, while run 21's ECO shared the
+machine.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages through placement, each with a database in `build/ctc/` |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock tree, global and detailed routing, the timing ECO on the routed chip, fill, final database and GDS |
+| `make cts`, `grt`, `route`, `eco1`, `eco`, `final`, `gds` | clock tree, global and detailed routing, the two rounds of the timing ECO on the routed chip, fill, final database and GDS |
 | `make signoff` | everything from an empty build folder to GDS, then the whole sign-off run, the own checks and the hand-off views |
 | `make views`, `make pads` | the hand-off views of the final database with their read-back, and the generated pad list `doc/pads.rst` |
 | `make test-records` | scan shift and capture, memory BIST and four-state reset on the final netlist, each timed |
@@ -101,8 +91,9 @@ shared the machine.
 
 Each stage is redone only when the content of its inputs changes. The flow
 runs on 8 threads (`THREADS`); results repeat at a fixed count. The stages of
-run 19 took 72 minutes on eight threads, and the whole sign-off run about 70
-minutes more on eight jobs, most of it in DRC.
+run 19 took 72 minutes on eight threads from an empty build folder; run 21's
+two ECO rounds took 32 minutes and the GDS 7 more. The whole sign-off run takes
+about 75 minutes more on eight jobs, most of it in DRC.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
 which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -126,23 +117,24 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- Setup misses by 0.335 ns at slow on 21 endpoints: the SRAM read into the
-  BIST collars' compare flops and the merge write into the ring banks. The
-  macros now lead their registers by 0.15 ns instead of 0.3 ns, and a compare
-  net with a 2.2 ns transition was among the worst paths.
-- Idle power (24.9 %) and quarter-load power (46.2 %) miss their limits. The
-  new root clock tree of `sg13g2_buf_16` buffers and the balancing cells below
-  the always-open gates switch in every cycle, and the ring banks still draw
-  power in idle for a reason not yet found (`runs/idle_power.rst`).
-- `clk_core` meets its insertion limit with 58 ps to spare at slow.
+- Setup misses by 0.128 ns at slow on six endpoints, all BIST compare flops
+  that capture a macro read in its own cycle (ring banks 0 and 2 and the
+  derandomizer). The ECO's read alignment left these flops ahead of their
+  macro's pin (`runs/macro_timing.rst`).
+- Idle power (23.6 %) and quarter-load power (45.3 %) miss their limits. The
+  frame phase and crossing counter are broadcast across the die through buffer
+  trees, the free-running registers and the root clock tree switch in every
+  cycle (`runs/idle_power.rst`).
+- `clk_core` meets its insertion limit with 79 ps to spare at slow.
 - `tdo` drives 10.25 pF against tri-state pad tables that end at 10 pF, since
   the board's 10 pF comes on top of the pad's own metal; every tri-state and
   bidirectional pad of the kit has the same range.
-- Three BIST inputs of pairing memory 1 miss their slew limit and one data net
-  its capacitance limit: their drivers were placed on the far side of the
-  memory from its pins.
-- Global route no longer repairs: the incremental router stopped with
-  GRT-0183 inside `repair_design` on a net round a pairing memory, so every
+- The flow times with the kit's cell Liberty of `libs.ref`, while sign-off reads
+  the stock platform's copy, an earlier revision. Port slacks differ by 13 to
+  26 ps between the two, and the flow's own setup figure reads about 0.03 ns
+  worse than sign-off's on run 21.
+- Global route does not repair: the incremental router stopped with GRT-0183
+  inside `repair_design` on a net round a pairing memory in run 19, so every
   routed repair happens in the ECO stage.
 - Three of 30 mutants survive in the general draw and one of 20 in control:
   a clock gate's test enable that shows only in scan, and three registers whose
