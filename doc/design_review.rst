@@ -253,7 +253,11 @@ that covers it.
        before insertion, and a group without room is left alone. The ECO
        prints a warning when a clock's latest register moves later in these
        steps. The ECO does not stop on it, and a second round can add a
-       further group buffer where its room allows.
+       further group buffer where its room allows. After run 20 reached
+       3.544 ns through the routes of the first round's balancing cells, that
+       balancing stops 0.1 ns short of the latest register, and the second
+       round swaps the delay cell above any register later than 3.44 ns for
+       a buffer.
      - ``make check-insertion`` at slow; the ECO's ``eco_skewed`` figures
    * - C9
      - The routed re-balancing buffered each macro clock pin on its own, so a

@@ -112,13 +112,21 @@ from ring bank 0::
     -0.0054  u_core.u_derand.u_ram.u_collar_a.group_mismatch[3]
 
 The worst compare flop still arrives 0.51 ns (derated) ahead of its macro pin: the
-alignment left it alone. Two causes can be read from the ECO logs. The alignment groups the
-capture flops by clock net and skips a group whose latest flop leaves no room for the group
-buffer, and the second round's trim of late branches swaps the delay cell nearest above a
-register later than 3.44 ns for a buffer, which can be an alignment cell placed by the first
-round. The next change is to align each compare flop on its own branch, keep alignment
-cells out of the trim, and give the macro pins more lead inside the skew limit where their
-writes have slack.
+alignment left it alone. Three causes were found by reading the ECO script and its logs
+after the run:
+
+- The alignment groups the capture flops by clock net, and when a flop with less room
+  after it joins a group, the script starts the group's list again, so the flops collected
+  before it are dropped. This is a defect of ``align_read_captures`` in ``eco.tcl``.
+- A group whose latest flop leaves no room for the group buffer is skipped whole.
+- The second round's trim of late branches swaps the delay cell nearest above a register
+  later than 3.44 ns for a buffer, and that can be an alignment cell of the first round.
+
+The macro pins themselves sit about 0.3 ns behind the latest register, so even an aligned
+flop gets only about 0.17 ns of lead before it would become the latest register. The next
+change is to fix the grouping, align the flops that fit, keep alignment cells out of the
+trim, and give the macro pins more lead inside the skew limit where their writes have
+slack.
 
 Not checked here: the BIST-mode timing of the compare paths beyond what sign-off's
 ``bist`` mode times, and whether the 0.3 ns read lead would need more at another corner than

@@ -44,6 +44,22 @@ same results::
      - 9 s
      - unchanged
 
+Run 21
+------
+
+The same three checks ran on the routed netlist of run 21 (``build/ctc/final.v``) with
+``make test-records CHECKS_DIR=build/testrec/r21``, while other jobs shared the machine::
+
+   test-records: check-scan PASS in 769 s, log in build/testrec/r21/test-records/check-scan.log
+   test-records: check-bist PASS in 238 s, log in build/testrec/r21/test-records/check-bist.log
+   test-records: check-xprop PASS in 13 s, log in build/testrec/r21/test-records/check-xprop.log
+
+The scan check traced eight chains of 1,346 to 1,403 flops and compared 44,709 unload bits
+of four capture patterns (187 masked, none wrong) and 72 output strobes. The BIST check
+tested all ten macro ports clean in 176.5 us, and a read-data bit held at 0 on alternate
+ports was flagged on exactly those ports. The reset check found none of 213 output samples
+unknown.
+
 Scan shift and capture
 ----------------------
 

@@ -120,7 +120,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 - Setup misses by 0.128 ns at slow on six endpoints, all BIST compare flops
   that capture a macro read in its own cycle (ring banks 0 and 2 and the
   derandomizer). The ECO's read alignment left these flops ahead of their
-  macro's pin (`runs/macro_timing.rst`).
+  macro's pin, partly through a defect in its grouping of the flops
+  (`runs/macro_timing.rst`).
 - Idle power (23.6 %) and quarter-load power (45.3 %) miss their limits. The
   frame phase and crossing counter are broadcast across the die through buffer
   trees, the free-running registers and the root clock tree switch in every
