@@ -864,9 +864,10 @@ worst write carried 1.52 ns of them and missed setup by 0.26 ns. The ECO's first
 round therefore shortens a hold cell on a path that misses setup while every
 path through it keeps 0.12 ns of hold, the loss that run 19's routed ECO showed
 against its estimate. A macro whose writes still miss setup then moves its
-clock later, one ``sg13g2_buf_4`` (0.13 ns at slow, 0.07 ns at fast) on each of
-its clock nets of that clock at a time, while its reads keep 0.1 ns of slack
-after the step, its inputs keep the 0.05 ns hold margin after the step at fast,
+clock later, one ``sg13g2_buf_4`` on each of its clock nets of that clock at a
+time (0.13 ns at slow, and 0.055 to 0.061 ns at fast, for which 0.07 ns is
+allowed), while its reads keep 0.1 ns of slack after the step, its inputs keep
+the 0.05 ns hold margin after the step at fast,
 and its pins stay no later than the latest register. The read captures are
 aligned after that, against the pins where they end.
 

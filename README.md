@@ -38,7 +38,7 @@ whole sign-off run on it and `make checks` on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,087 at synthesis (45,006 without buffers and ties); 63,889 in the final netlist without fill | run 21 (synthesis of run 19), `CLUSTERS_PER_CROSSING` = 2; specification, Units |
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,087 at synthesis (45,006 without buffers and ties); 63,463 placed in the final layout without fill | run 21 (synthesis of run 19), `CLUSTERS_PER_CROSSING` = 2, sign-off `placement`; specification, Units |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
 | TDC hit rate | at most 9 core cycles per hit | 9.00 | run 21 sign-off `bench` (`+test=full_load`) |
 | Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 21 sign-off `bench` (`READOUT_MAX`) |
@@ -92,8 +92,8 @@ machine.
 Each stage is redone only when the content of its inputs changes. The flow
 runs on 8 threads (`THREADS`); results repeat at a fixed count. The stages of
 run 19 took 72 minutes on eight threads from an empty build folder; run 21's
-two ECO rounds took 32 minutes and the GDS 7 more. The whole sign-off run takes
-about 75 minutes more on eight jobs, most of it in DRC.
+two ECO rounds took 32 minutes and the GDS 7 more. The whole sign-off run took
+69 minutes more on eight jobs on run 21, most of it in DRC.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
 which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
