@@ -318,9 +318,9 @@ tree again, buffered slew and capacitance misses, and repaired setup and hold.
 tests, `idle_power.rst`_ the power and `electrical.rst`_ the electrical misses.
 
 Run 20 rebuilt the chip from the clock tree on (commit ``305d312``), since the tree
-changed and placement did not. The stages took 63 minutes on eight threads (tree 319 s,
-global route 148 s, detailed route 1,042 s, first ECO round about 1,200 s, second about
-1,000 s, GDS and fill about 400 s). Its ECO left the ``clk_core`` registers of a pairing
+changed and placement did not. On eight threads the tree took 319 s, global route 148 s and
+detailed route 1,042 s. The times of its ECO rounds and GDS were not kept, since run 21's
+stages wrote over their logs. Its ECO left the ``clk_core`` registers of a pairing
 unit's output at 3.544 ns, past the insertion limit, because the first round's balancing
 cells were timed by estimate and their routes came out later. A sign-off run of slack,
 electrical and clocks on it showed setup missed on two endpoints by up to 0.129 ns and
