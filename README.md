@@ -74,9 +74,9 @@ The test command is `make ci`. It checks the reference model and its cases,
 runs the sign-off command's function checks (lock, design, bench, coverage,
 mutants),
 runs the flow through placement with its floorplan and constraint checks, and
-runs the early sign-off on the placed database. It took 19 minutes from a clean
-clone of commit `f80e25a` on four threads, while run 21's ECO shared the
-machine.
+runs the early sign-off on the placed database. It took 17 minutes from a clean
+clone of commit `47f1b91` on eight threads, and 19 minutes from one of
+`f80e25a` on four threads while run 21's ECO shared the machine.
 
 | Command | What it does |
 |---|---|
