@@ -11,7 +11,6 @@ module cluster_finder #(
   input  logic [8:0]       latency,
   input  logic [2:0]       cluster_limit,
   input  logic [11:0]      xing_core,
-  output logic [1:0]       phase,
   output logic [11:0]      slot_t,
   output logic             age_tick,
   output logic [11:0]      read_xing,
@@ -127,7 +126,6 @@ module cluster_finder #(
     end
   end
 
-  assign phase = phase_q;
   assign merge_read_phase = (phase_q == 2'd0);
   assign readout_phase = (phase_q == 2'd1);
   assign merge_write_phase = (phase_q == 2'd2);

@@ -185,8 +185,7 @@ module ctc_core #(
     .hit_pop           (hit_pop[3])
   );
 
-  // take the frame phase and readout slot from the cluster finder
-  logic [1:0]  phase;
+  // take the readout slot from the cluster finder; each ring bank counts the frame phase itself
   logic [11:0] slot_t;
   logic        age_tick;
 
@@ -308,7 +307,6 @@ module ctc_core #(
     .rst_core_n      (rst_core_n),
     .clear_core      (clear_core),
     .scan_en         (scan_en),
-    .phase           (phase),
     .slot_t          (slot_t),
     .pair_valid      (bank_pair_valid[0]),
     .pair_strip      (pair_strip[0][3:0]),
@@ -340,7 +338,6 @@ module ctc_core #(
     .rst_core_n      (rst_core_n),
     .clear_core      (clear_core),
     .scan_en         (scan_en),
-    .phase           (phase),
     .slot_t          (slot_t),
     .pair_valid      (bank_pair_valid[1]),
     .pair_strip      (pair_strip[0][3:0]),
@@ -372,7 +369,6 @@ module ctc_core #(
     .rst_core_n      (rst_core_n),
     .clear_core      (clear_core),
     .scan_en         (scan_en),
-    .phase           (phase),
     .slot_t          (slot_t),
     .pair_valid      (bank_pair_valid[2]),
     .pair_strip      (pair_strip[1][3:0]),
@@ -404,7 +400,6 @@ module ctc_core #(
     .rst_core_n      (rst_core_n),
     .clear_core      (clear_core),
     .scan_en         (scan_en),
-    .phase           (phase),
     .slot_t          (slot_t),
     .pair_valid      (bank_pair_valid[3]),
     .pair_strip      (pair_strip[1][3:0]),
@@ -450,7 +445,6 @@ module ctc_core #(
     .latency              (latency),
     .cluster_limit        (cluster_limit),
     .xing_core            (xing_core),
-    .phase                (phase),
     .slot_t               (slot_t),
     .age_tick             (age_tick),
     .read_xing            (read_xing),

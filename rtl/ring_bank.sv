@@ -9,7 +9,6 @@ module ring_bank #(
   input  logic        rst_core_n,
   input  logic        clear_core,
   input  logic        scan_en,
-  input  logic [1:0]  phase,
   input  logic [11:0] slot_t,
   input  logic        pair_valid,
   input  logic [3:0]  pair_strip,
@@ -48,14 +47,35 @@ module ring_bank #(
     logic [9:0] pos;
   } record_t;
 
-  // frame phase
-  logic merge_read_phase;
-  logic readout_phase;
-  logic merge_write_phase;
+  // Frame phase. Each bank counts it itself, one-hot, in step with the cluster finder's
+  // count: both leave reset on the same edge of clk_core and step on every edge after it.
+  // The local count keeps the phase decodes and their buffer trees inside the bank. The
+  // next merge-read bit is set whenever neither of the other two is, so that any state
+  // that scan leaves returns to a single phase within two cycles.
+  logic       free_clk_core;
+  logic [2:0] phase_q;
+  logic       merge_read_phase;
+  logic       readout_phase;
+  logic       merge_write_phase;
 
-  assign merge_read_phase = (phase == 2'd0);
-  assign readout_phase = (phase == 2'd1);
-  assign merge_write_phase = (phase == 2'd2);
+  ctc_clock_gate u_free_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (free_clk_core)
+  );
+
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      phase_q <= 3'b001;
+    end else begin
+      phase_q <= {phase_q[1], phase_q[0], ~phase_q[0] & ~phase_q[1]};
+    end
+  end
+
+  assign merge_read_phase = phase_q[0];
+  assign readout_phase = phase_q[1];
+  assign merge_write_phase = phase_q[2];
 
   // control state
   logic [2:0]  queue_count;
