@@ -81,7 +81,9 @@ if {$round == 1} {
       $cts(skew_buffer) $cts(skew_delay_cell)
   }
   # The clock pins of a macro that share a net move together, so that a port's functional
-  # and BIST clocks stay on one net
+  # and BIST clocks stay on one net. They stop further short of the latest register than the
+  # registers do, so that the registers that capture their reads can be set the read lead
+  # after them without passing the latest register.
   set macro_delays 0
   set groups {}
   foreach entry [macro_clock_pins] {
@@ -91,7 +93,7 @@ if {$round == 1} {
   }
   dict for {key pin_names} $groups {
     lassign $key inst net root
-    set low [expr {[lindex [dict get $arrivals $root] 2] - $eco(skew_window_ns)}]
+    set low [expr {[lindex [dict get $arrivals $root] 2] - $eco(macro_window_ns)}]
     set clock_pins [lmap pin $pin_names {get_pins $inst/$pin}]
     for {set count 0} {$count < $cts(macro_delay_max) && [clock_arrival [lindex $clock_pins 0]] < $low} {incr count} {
       incr macro_delays
@@ -124,7 +126,7 @@ proc trim_late_branches {port target window} {
         }
         set cell [$driver getInst]
         set master [[$cell getMaster] getName]
-        if {[string match sg13g2_dlygate* $master]} {
+        if {[string match sg13g2_dlygate* $master] && ![string match read_align_* [$cell getName]]} {
           dict set cells [$cell getName] 1
           break
         }
@@ -311,11 +313,12 @@ proc align_read_captures {arrivals} {
       }
       set room [expr {[get_property [get_pins $name/Q] slack_max] - $eco(setup_margin_ns)}]
       set net [[$clock getNet] getName]
-      if {![dict exists $groups $net] || $room < [lindex [dict get $groups $net] 0]} {
+      if {![dict exists $groups $net]} {
         dict set groups $net [list $room {}]
       }
-      dict set groups $net [list [lindex [dict get $groups $net] 0] \
-        [lsort -unique [concat [lindex [dict get $groups $net] 1] [list $clock]]]]
+      lassign [dict get $groups $net] group_room group_iterms
+      dict set groups $net [list [expr {min($room, $group_room)}] \
+        [lsort -unique [concat $group_iterms [list $clock]]]]
     }
     dict for {net group} $groups {
       lassign $group room iterms
@@ -335,7 +338,7 @@ proc align_read_captures {arrivals} {
         continue
       }
       incr balance_count
-      insert_buffer -load_pins $pins -buffer_cell $cts(skew_buffer) -buffer_name skew_buffer_$balance_count
+      insert_buffer -load_pins $pins -buffer_cell $cts(skew_buffer) -buffer_name read_align_buffer_$balance_count
       set head [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
       set step $eco(read_delay_step_ns)
       for {set count 0} {$count < $eco(read_delay_max)} {incr count} {
@@ -352,7 +355,7 @@ proc align_read_captures {arrivals} {
         set input [$head getFirstInput]
         insert_buffer -buffer_cell $cts(skew_delay_cell) \
           -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
-          -buffer_name skew_delay_$balance_count
+          -buffer_name read_align_delay_$balance_count
         set head [[[$input getNet] getFirstOutput] getInst]
         set before $latest
         set latest -1e9

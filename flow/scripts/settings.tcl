@@ -254,6 +254,13 @@ set eco(repair_passes) 30
 set eco(skew_window_ns) 0.3
 set eco(route_growth_ns) 0.1
 
+# Macro clock pins are delayed only until they arrive within this window of the latest
+# register. With the 0.3 ns window of the registers, run 21 put its macro pins at 3.15 to
+# 3.33 ns against a latest register of 3.42 ns, which left the read captures less than the
+# read lead below. 0.45 ns leaves 0.15 ns more room under the latest register; the skew of
+# 0.6 ns that the specification allows still holds with the earliest register 0.41 ns ahead.
+set eco(macro_window_ns) 0.45
+
 # In the second round, registers later than the target at slow lose a delay cell above them
 # to a buffer, while the registers below it stay within the window of the target
 set eco(late_target_ns) 3.44
