@@ -112,14 +112,18 @@ proc tree_range {net} {
 
 # Hang the given loads of a clock net behind a new buffer, and add delay cells in front of it
 # until their registers arrive after low or their latest one nears high
-proc delay_loads {iterms low high buffer delay_cell} {
+proc delay_loads {iterms low high buffer delay_cell {location {}}} {
   global balance_count
   set pins {}
   foreach iterm $iterms {
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
+  set place {}
+  if {$location ne {}} {
+    set place [list -location $location]
+  }
   incr balance_count
-  insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name skew_buffer_$balance_count
+  insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name skew_buffer_$balance_count {*}$place
   set net [[lindex $iterms 0] getNet]
   set head [[$net getFirstOutput] getInst]
   lassign [tree_range $net] early late
@@ -127,7 +131,7 @@ proc delay_loads {iterms low high buffer delay_cell} {
     incr balance_count
     set input [$head getFirstInput]
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
-      -buffer_name skew_delay_$balance_count
+      -buffer_name skew_delay_$balance_count {*}$place
     set head [[[$input getNet] getFirstOutput] getInst]
     lassign [tree_range $net] early late
   }
@@ -197,20 +201,59 @@ proc tap_free_gates {port low high} {
         lappend free $iterm
       }
     }
-    if {[llength $free] == 0} {
-      continue
-    }
-    set early 1e9
-    foreach iterm $free {
-      lassign [tree_range [[[$iterm getInst] findITerm GCLK] getNet]] gate_early gate_late
-      set early [expr {min($early, $gate_early)}]
-    }
-    if {$early < $low - 0.15} {
-      delay_loads $free $low $high $cts(skew_buffer) $cts(skew_delay_cell)
-      incr tapped [llength $free]
+    # Gates further apart than the group size get chains of their own, each placed at its
+    # gates, so that the strong root-tree buffer drives the long wire and no delay cell does
+    foreach group [group_by_place $free $cts(free_gate_group_um)] {
+      set early 1e9
+      foreach iterm [lindex $group 1] {
+        lassign [tree_range [[[$iterm getInst] findITerm GCLK] getNet]] gate_early gate_late
+        set early [expr {min($early, $gate_early)}]
+      }
+      if {$early < $low - 0.15} {
+        delay_loads [lindex $group 1] $low $high $cts(skew_buffer) $cts(skew_delay_cell) [lindex $group 0]
+        incr tapped [llength [lindex $group 1]]
+      }
     }
   }
   return $tapped
+}
+
+# Split instance terminals into groups whose members lie within the given distance (um, in x
+# and in y) of the group's first member. Gives a list of {{x y} iterms}, with the centre of
+# each group in microns.
+proc group_by_place {iterms distance_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] first_x first_y members
+      if {abs($x - $first_x) <= $distance_um * $dbu && abs($y - $first_y) <= $distance_um * $dbu} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list $x $y [list $iterm]]
+    } else {
+      lassign [lindex $groups $found] first_x first_y members
+      lset groups $found [list $first_x $first_y [concat $members [list $iterm]]]
+    }
+  }
+  set result {}
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend result [list [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]] $members]
+  }
+  return $result
 }
 
 # Split the loads of each clock net above the fanout limit into groups by place, each behind

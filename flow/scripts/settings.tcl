@@ -211,6 +211,11 @@ set cts(balanced_clocks) {clk_core clk_bunch}
 set cts(skew_window_ns) 0.25
 set cts(skew_buffer) sg13g2_buf_4
 set cts(skew_delay_cell) sg13g2_dlygate4sd1_1
+# Always-open gates on one root-tree net share a delay chain only within this distance of
+# each other. On the first build with a phase copy in each ring bank, one chain served the
+# gates of two banks 484 um apart: the chain's weak delay cell drove the wire between them,
+# and the routed chip put those registers 1.4 ns after the rest of clk_core.
+set cts(free_gate_group_um) 150
 set cts(tie_high) sg13g2_tiehi
 
 # Each macro clock pin is hung on its gate ahead of the tree below it, and then delayed
