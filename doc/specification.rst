@@ -412,9 +412,19 @@ The flops that stay on the free-running clocks, behind their unit's
 always-open gate, are the synchronizers, the crossing counter, the datapath
 clear controller, the snapshot handshake, the TDC pad registers, the SPI slave's edge detection, edge count, MISO and
 strobes, the flop that passes the run bit to its synchronizer, the frame
-phase, age tick and flag check of the cluster finder, the take state of each
-pairing unit, and a few one-cycle flags of the derandomizer and the record
-output.
+phase, age tick and flag check of the cluster finder, each ring bank's own copy
+of the frame phase, the take state of each pairing unit, and a few one-cycle
+flags of the derandomizer and the record output.
+
+Each ring bank counts the frame phase itself, one-hot in three flops, rather
+than decoding the cluster finder's count: a phase broadcast from the cluster
+finder and decoded in each bank was merged by flat synthesis into one decode
+that drove all four banks through buffer trees across the die, and switched in
+every cycle (run 21 idle power, 0.87 mW in the banks' data buffers). Both counts
+leave reset on the same edge of ``clk_core`` and step on every edge after it,
+so they agree in every cycle. The bank's merge-read bit is set whenever neither
+of the other two is, so that a state that scan shift leaves returns to a single
+phase within two cycles; a reset after test aligns the copies again.
 
 In an idle frame the clock therefore still reaches these flops, and once per
 frame the readout slot and the readout pointer, because readout checks the
