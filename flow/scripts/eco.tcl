@@ -165,6 +165,118 @@ if {$round == 2} {
   report_clock_arrivals eco_trimmed
 }
 
+# Latest register below one load of a clock net: the load's own arrival for a register or
+# macro pin, the latest register of its output net for a buffer, gate or delay cell
+proc load_latest {iterm} {
+  set inst [$iterm getInst]
+  set output [$inst getFirstOutput]
+  if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+      [[$output getNet] getSigType] ne "CLOCK"} {
+    return [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+  }
+  return [lindex [tree_range [$output getNet]] 1]
+}
+
+# A load that can move behind a buffer: a clock sink or a cell that drives the tree on, not
+# an antenna diode, which protects the net where it sits
+proc movable_load {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[[$inst getMaster] isBlock] || [$inst getFirstOutput] ne "NULL"}]
+}
+
+# The port at the root of a clock net, traced back through buffers, gates and the pad
+proc net_root {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isPad]} {
+      set net [[$inst findITerm pad] getNet]
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst getFirstInput] getNet]
+    }
+  }
+  return ""
+}
+
+# A clock net with more loads than the Liberty fanout limit hangs two of its loads behind
+# one buffer at their centre, until it is within the limit. The two are the nearest pair
+# whose registers stay the buffer's delay short of the latest register of the clock. Liberty
+# counts an antenna diode as a load: on the build with a phase copy in each ring bank, a
+# root-tree net of each main clock drove seven cells and two diodes that the antenna repair
+# had put beside the delay chains of the always-open gates.
+proc limit_clock_fanout {limit buffer} {
+  global eco
+  set block [ord::get_db_block]
+  set arrivals [register_arrivals]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set port [net_root $net]
+    set late [expr {[dict exists $arrivals $port] ? [lindex [dict get $arrivals $port] 2] : 1e9}]
+    while {[llength $loads] > $limit} {
+      set best {}
+      set best_distance 1e18
+      for {set i 0} {$i < [llength $loads]} {incr i} {
+        set a [lindex $loads $i]
+        if {![movable_load $a] || [load_latest $a] + $eco(fanout_split_step_ns) > $late} {
+          continue
+        }
+        lassign [[$a getInst] getLocation] ax ay
+        for {set j [expr {$i + 1}]} {$j < [llength $loads]} {incr j} {
+          set b [lindex $loads $j]
+          if {![movable_load $b] || [load_latest $b] + $eco(fanout_split_step_ns) > $late} {
+            continue
+          }
+          lassign [[$b getInst] getLocation] bx by
+          set distance [expr {abs($ax - $bx) + abs($ay - $by)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $a $b]
+          }
+        }
+      }
+      if {$best eq {}} {
+        puts "eco: warning: [$net getName] keeps [llength $loads] loads, no pair has room below the latest register"
+        break
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [[[lindex $best 0] getInst] getLocation] ax ay
+      lassign [[[lindex $best 1] getInst] getLocation] bx by
+      incr count
+      insert_buffer -buffer_cell $buffer -buffer_name fanout_split_$count \
+        -load_pins [lmap iterm $best {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list [expr {($ax + $bx) / 2.0 / $dbu}] [expr {($ay + $by) / 2.0 / $dbu}]]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+    }
+  }
+  return $count
+}
+puts "eco: [limit_clock_fanout $cts(cluster_size) $cts(tree_buffer)] clock fanout buffers added"
+
 
 # A macro input whose driver sits on the far side of the macro is routed round the macro,
 # while every estimate runs straight across it. Such a net gets a strong buffer beside its

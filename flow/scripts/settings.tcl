@@ -266,6 +266,11 @@ set eco(route_growth_ns) 0.1
 # 0.6 ns that the specification allows still holds with the earliest register 0.41 ns ahead.
 set eco(macro_window_ns) 0.45
 
+# A clock net over the fanout limit moves two loads behind a buffer only where their
+# registers stay this far short of the latest register: the buffer's delay at slow with
+# its wire
+set eco(fanout_split_step_ns) 0.2
+
 # In the second round, registers later than the target at slow lose a delay cell above them
 # to a buffer, while the registers below it stay within the window of the target
 set eco(late_target_ns) 3.44
