@@ -770,8 +770,16 @@ The always-open gates of the free-running registers are the exception. Delay
 cells below them switch in every idle cycle (0.55 mW with their buffers on
 run 19, 126 cells), so the always-open gates on each net of the root tree hang
 together behind one ``sg13g2_buf_4`` with delay cells in front of it, shared by
-every copy of those gates on that net, until their earliest register comes
-within 0.1 ns of the window. The shared cells switch in every cycle too: the
+every copy of those gates on that net within 150 um of each other, until their
+earliest register comes within 0.1 ns of the window. The buffer and its delay
+cells sit at the centre of their gates, so that the root-tree buffer drives the
+wire to them: one chain that served the gates of two ring banks 484 um apart,
+with its delay cell beside the root buffer, put their registers 1.4 ns after the
+rest of ``clk_core`` on the routed chip of run 23. Each extra chain is one more
+load of its root-tree net, and Liberty's fanout limit of eight counts the
+antenna diodes that the antenna repair puts on those nets; the ECO therefore
+hangs the two nearest loads of a clock net over the limit behind one buffer,
+where their registers stay 0.2 ns short of the latest register. The shared cells switch in every cycle too: the
 clock-tree stage of run 20 has 42 of them and none below the always-open gates,
 so about a third of that power remains (an estimate by cell count). The routed
 re-balancing of the ECO adds to the shared chains first, and only the finer
@@ -782,7 +790,8 @@ than to the 0.25 ns window.
 The macro clock pins hang on their unit's gate behind ``sg13g2_buf_4`` cells,
 placed at the macro's pin edge, until they lead the mean register arrival by
 0.15 ns. On the routed chip the ECO pulls every pin that the routes left early
-to within 0.3 ns of the latest register, moving the pins of a macro that share
+to within 0.45 ns of the latest register (0.3 ns up to run 21, which left the
+read captures no room for their read lead below the latest register), moving the pins of a macro that share
 a net together, so that a port's functional and BIST clocks stay on one net.
 
 The budget of the latest path at the slow corner is given below. The figures
@@ -864,7 +873,9 @@ gate (1.3 ns long on the derandomizer), which leaves about 0.16 ns of lead in
 the setup check. A group is delayed no later than the latest register of its
 clock and by no more than the setup slack after it. The group buffer
 (0.17 ns) and each delay cell (0.24 ns) are counted before they are inserted,
-so a group that has no room is left alone.
+so a group that has no room is left alone. Since no capture may pass the latest
+register, the pins themselves are pulled only to 0.45 ns below it, which leaves
+their captures 0.15 ns more room than the registers' 0.3 ns window did.
 
 The writes of the read-merge-write take the rest of the period after the
 registered read data, through the merge logic, into macro inputs whose setup
