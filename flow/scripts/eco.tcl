@@ -357,10 +357,12 @@ proc buffer_violators {block} {
     if {[$master isPad]} {
       continue
     }
-    if {[$master isBlock]} {
-      lappend macro_pins $iterm
-    } elseif {[$iterm isOutputSignal]} {
+    # A macro's output is a driver like any other: a buffer beside it takes its load. Only a
+    # macro input gets a buffer of its own beside the pin.
+    if {[$iterm isOutputSignal]} {
       dict set driven [[$iterm getNet] getName] $iterm
+    } elseif {[$master isBlock]} {
+      lappend macro_pins $iterm
     }
   }
   set dbu [$block getDbUnitsPerMicron]
@@ -619,6 +621,29 @@ if {$round == 1} {
 # Buffer again what the timing repair left over the limits, since it resizes by estimate
 buffer_violators $block
 puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# Stop on a net with two output pins on it: a buffer inserted at a driving pin as if it were
+# a load shorts the net (run 24 had one at a pairing memory's read-data output). The pads'
+# bond pins are bidirectional and are not counted.
+proc check_single_drivers {block} {
+  set shorted {}
+  foreach net [$block getNets] {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        incr drivers
+      }
+    }
+    if {$drivers > 1} {
+      lappend shorted [$net getName]
+    }
+  }
+  if {[llength $shorted] > 0} {
+    error "eco: [llength $shorted] nets with more than one driver: [lrange $shorted 0 9]"
+  }
+  puts "eco: every net has at most one driver"
+}
+check_single_drivers $block
 
 # Legalize the new and resized cells only, then strip the wires of every net whose pins
 # changed or moved, and route them again
