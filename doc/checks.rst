@@ -339,6 +339,54 @@ port: each of the four ring banks, both ports of the two pairing memories and
 both ports of the derandomizer must see at least five writes and five reads per
 word, as March C- needs. It then clears start.
 
+Results on run 25
+-----------------
+
+``make -k checks`` ran on run 25 (the build folder of the clone that built it) after
+``make gds``, each check on one thread while the whole sign-off run shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - ``check-insertion``
+     - ``clk_core``: insertion 3.414 ns, skew 0.482 ns (slow), 2.313 ns and
+       0.432 ns (typical), 1.655 ns and 0.368 ns (fast). ``clk_bunch``:
+       2.325 ns and 0.322 ns (slow), 1.532 ns and 0.236 ns (typical),
+       1.063 ns and 0.182 ns (fast). The arrivals carry the 5 % late derate.
+       Every macro port's two clock pins share a net.
+     - PASS at every corner
+   * - ``check-tm2``
+     - 165 TopMetal2 parts wider than 5 um, no violation
+     - PASS
+   * - ``check-utilization``
+     - 58.2 % (cells 1.244 mm2, macros 0.944 mm2, core 3.758 mm2)
+     - PASS
+   * - ``check-xprop``
+     - 213 samples of the outputs and macro enables, none unknown
+     - PASS
+   * - ``check-scan``
+     - eight chains of 1,348 to 1,403 flops shifted through; four capture
+       patterns, none of the compared bits wrong; 72 output strobes, none
+       wrong
+     - PASS
+   * - ``check-bist``
+     - ``done`` 176.5 us after start, no fail flag, all ten ports tested; read
+       data bit 5 held at 0 on alternate ports flagged exactly those ports
+     - PASS
+   * - ``check-power``
+     - idle cells 24.2 % of full load, quarter load 46.0 %, 96.8 % of flops
+       behind a gate that can close, no macro enabled in the idle window
+       (estimates)
+     - FAIL on the idle and quarter-load ratios
+
+The power check also caught a fault of run 24 that no check of its own names: its
+quarter- and full-load netlist runs lost and garbled records, because the ECO had shorted
+a read-data net of a pairing memory (see ``runs/electrical.rst``). The ECO now stops on a
+net with two drivers.
+
 Results on run 21
 -----------------
 

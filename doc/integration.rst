@@ -10,8 +10,8 @@ ports need and give, how to bring it up and test it, and how to read the views
 that are handed over with the layout. Pad functions, formats and registers are
 in :doc:`interface`, and the position and number of every pad in :doc:`pads`.
 
-The figures below are measurements of run 21, the chip of the views. Each
-table names its run. Run 21 is not signed off, and its open items are listed
+The figures below are measurements of run 25, the chip of the views. Each
+table names its run. Run 25 is not signed off, and its open items are listed
 at the end of this page.
 
 Board connections
@@ -65,10 +65,10 @@ and the static drop given below was computed with all four in place. Timing is c
 and 125 C (slow corner) to 1.32 V, 3.6 V and -40 C (fast corner), so hold VDD
 and IOVDD within those limits at the chip.
 
-Power of run 21
+Power of run 25
 ~~~~~~~~~~~~~~~
 
-The figures below are the run 21 figures of the design check ``check-power``
+The figures below are the run 25 figures of the design check ``check-power``
 (see :doc:`checks`, Power), at the typical corner with the activity of the
 testbench's ``idle``, ``quarter_load`` and ``full_load`` runs. The macro power
 comes from the power model of the kit's SRAM views and is an estimate.
@@ -82,20 +82,20 @@ comes from the power model of the kit's SRAM views and is an estimate.
      - Pads (mW)
      - Total (mW)
    * - idle
-     - 4.288
+     - 4.369
      - 0.010
      - 0.017
-     - 4.315
+     - 4.396
    * - quarter of the peak hit rate
-     - 8.455
+     - 8.522
      - 0.046
      - 4.818
-     - 13.319
+     - 13.386
    * - full load
-     - 18.198
+     - 18.080
      - 0.566
-     - 16.763
-     - 35.527
+     - 16.762
+     - 35.408
 
 At full load the cells and macros draw about 16 mA from VDD. Most of the pad
 figure is the output pads charging the 10 pF board load of the record lines,
@@ -136,12 +136,12 @@ timed on ``clk_bunch`` or ``tck``, so the TDCs and the trigger FPGA see only the
 The specification allows both main clocks at most 3.5 ns from the pad to every
 flop and macro clock pin, with at most 0.6 ns of skew over these pins, at every
 corner. The table gives what the design check ``check-insertion`` measured on
-run 21 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
+run 25 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
 derate, with the extracted wires and their capacitance scaled by 1.12 at the
-slow corner and 0.88 at the fast one. ``clk_core`` reaches 8,076 flops and 18
+slow corner and 0.88 at the fast one. ``clk_core`` reaches 8,088 flops and 18
 macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
 
-.. list-table:: Clock insertion delay and skew of run 21
+.. list-table:: Clock insertion delay and skew of run 25
    :header-rows: 1
 
    * - Corner
@@ -152,44 +152,44 @@ macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
      - Limits met
    * - slow
      - ``clk_core``
-     - 3.421
-     - 3.008
-     - 0.413
+     - 3.414
+     - 2.932
+     - 0.482
      - both
    * - slow
      - ``clk_bunch``
-     - 2.207
-     - 1.834
-     - 0.373
+     - 2.325
+     - 2.002
+     - 0.322
      - both
    * - typical
      - ``clk_core``
-     - 2.264
-     - 1.935
-     - 0.329
+     - 2.313
+     - 1.882
+     - 0.432
      - both
    * - typical
      - ``clk_bunch``
-     - 1.422
-     - 1.185
-     - 0.237
+     - 1.532
+     - 1.296
+     - 0.236
      - both
    * - fast
      - ``clk_core``
-     - 1.627
-     - 1.319
-     - 0.307
+     - 1.655
+     - 1.288
+     - 0.368
      - both
    * - fast
      - ``clk_bunch``
-     - 0.982
-     - 0.793
-     - 0.189
+     - 1.063
+     - 0.880
+     - 0.182
      - both
 
 Every register that samples a TDC input sees the ``clk_bunch`` edge between
-1.83 ns and 2.21 ns after the pad at the slow corner, the spread of all
-``clk_bunch`` sinks of run 21. ``tck`` is not measured by the check.
+2.00 ns and 2.33 ns after the pad at the slow corner, the spread of all
+``clk_bunch`` sinks of run 25. ``tck`` is not measured by the check.
 
 Port timing
 -----------
@@ -278,49 +278,49 @@ of ``clk_bunch`` until 2 ns after the next. The SPI inputs pass synchronizers,
 so the master needs no phase relation to ``clk_bunch`` as long as it keeps the
 limits of the SPI section.
 
-Port timing of run 21
+Port timing of run 25
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the port timing of run 21, reported by OpenSTA on the routed
+The table gives the port timing of run 25, reported by OpenSTA on the routed
 database with the functional constraints and the extracted wires of each
 corner, with the 5 % derates and the clock uncertainty of the constraints.
 Delays run from the clock edge at the pad to the output at its pad with 10 pF,
 and slacks are those against the budgets above.
 
-.. list-table:: Port timing of run 21
+.. list-table:: Port timing of run 25
    :header-rows: 1
 
    * - Ports
      - Slow corner
      - Fast corner
    * - ``rec_d[15:0]``, ``rec_frame``, delay
-     - 6.24 ns to 8.22 ns
-     - 2.46 ns to 3.48 ns
+     - 6.38 ns to 8.38 ns
+     - 2.57 ns to 3.61 ns
    * - ``spi_miso``, delay
-     - 6.77 ns to 7.95 ns
-     - 2.60 ns to 3.32 ns
+     - 6.99 ns to 8.19 ns
+     - 2.71 ns to 3.45 ns
    * - ``tdo``, delay from the falling edge
-     - 5.62 ns to 8.91 ns
-     - 2.22 ns to 3.71 ns
+     - 5.46 ns to 8.77 ns
+     - 2.14 ns to 3.64 ns
    * - output transition at the pad
      - 3.75 ns (``tdo`` 3.83 ns)
      - 1.73 ns (``tdo`` 1.77 ns)
    * - TDC inputs, setup and hold slack
-     - 11.19 ns, 0.61 ns
-     - 11.83 ns, 1.35 ns
+     - 11.34 ns, 0.49 ns
+     - 11.96 ns, 1.30 ns
    * - SPI inputs, setup and hold slack
-     - 8.94 ns, 0.37 ns
-     - 10.35 ns, 0.08 ns
+     - 8.84 ns, 0.51 ns
+     - 10.30 ns, 0.11 ns
    * - ``tms``, ``tdi``, setup slack
-     - 0.57 ns, 0.24 ns
-     - 1.35 ns, 1.27 ns
+     - 0.82 ns, 0.39 ns
+     - 1.51 ns, 1.32 ns
 
-Over all corners the records and ``spi_miso`` change between 2.4 ns and 8.3 ns
+Over all corners the records and ``spi_miso`` change between 2.5 ns and 8.4 ns
 after the ``clk_bunch`` edge at the pad. Two input margins are small. The hold
-of the SPI inputs leaves 0.08 ns at the fast corner with an input delay of
+of the SPI inputs leaves 0.11 ns at the fast corner with an input delay of
 0 ns. Because these inputs pass synchronizers, an input that changes at the
 edge itself is taken in that cycle or the next, and the margin sets no limit
-for the master. The setup of ``tdi`` leaves 0.24 ns at the slow corner, so
+for the master. The setup of ``tdi`` leaves 0.39 ns at the slow corner, so
 ``tms`` and ``tdi`` must reach their pads within 45 ns of the falling edge of
 ``tck``.
 
@@ -769,21 +769,14 @@ Open items
 ----------
 
 The current list of open items is ``signoff/pending``, and the table repeats
-it for run 21. The setup miss limits the memory test at the slow corner, and
-the TDO load and the idle power concern the board.
+it for run 25. Both concern the board.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 21
+     - Run 25
      - What it means for you
-   * - setup (``ctc:slack``)
-     - -0.128 ns at the slow corner on 6 of 23,573 endpoints, from the SRAM
-       reads into the BIST collars' compare flops. Hold is met.
-     - The paths are inside ``clk_core`` and are used only by the memory test.
-       Until they are fixed, the memory test is not timed to pass at
-       120.24 MHz at the slow corner. It is at the typical and fast corners.
    * - electrical (``ctc:electrical``)
      - ``u_pad_tdo`` at 10.25 pF, where every tri-state pad's tables end at
        10 pF
@@ -791,6 +784,9 @@ the TDO load and the idle power concern the board.
        already takes the net past the end of the pad tables, so the ``tdo``
        timing is extrapolated.
    * - idle and quarter-load power (``check-power``)
-     - idle cell power 23.6 % of full load against 15 %, quarter load 45.3 %
+     - idle cell power 24.2 % of full load against 15 %, quarter load 46.0 %
        against 45 %, estimates
      - Budget the power of the table above.
+
+Setup, open on run 21, is met on run 25 at every corner and in every mode,
+the memory test's compare paths included.

@@ -265,8 +265,76 @@ The insertion margin at slow is 79 ps. The root tree is unchanged and still the 
 shorten. The check also now fails a macro port whose functional and BIST clock pins are on
 different nets, which run 19's routed chip did at nine ports; run 21 passes it.
 
+Runs 23 to 25
+-------------
+
+Run 23 built the RTL with a frame-phase copy in each ring bank (`idle_power.rst`_) with
+``make signoff`` from a clean clone of commit ``3d757ad``. Each bank's copy hangs on an
+always-open gate of its own, and the tree stage hung the gates of ring banks 2 and 3,
+484 um apart on one root-tree net, behind one shared chain. The buffer insertion left the
+chain beside the root buffer, so its last delay cell drove the wire to both banks. The
+tree stage, on estimated wires, read 3.323 ns; the routed chip put the phase registers
+of banks 2 and 3 at 4.783 ns and 4.673 ns, against 3.487 ns for the latest other register,
+and the ECO's balancing followed them to 5.012 ns::
+
+    clk_core_root_1_825551/X (sg13g2_buf_16)        1.40
+    skew_delay_225616/X (sg13g2_dlygate4sd1_1)      3.15   (1.24 ns)
+    skew_buffer_125615/X (sg13g2_buf_4)             4.10   (0.95 ns)
+    u_core.u_ring2.u_free_core_gate.u_cell/GCLK     4.53
+    u_core.u_ring2.readout_phase$_DFF_PN0_/CLK      4.78
+
+The run was stopped after the first ECO round. Since commit ``4653026`` the gates on one
+root-tree net share a chain only within 150 um of each other, and each chain's buffer and
+delay cells sit at the centre of their gates, so that the root-tree buffer drives the long
+wire. Run 24 rebuilt the chip from the tree on: the routed chip before the ECO read
+3.381 ns and 0.880 ns (run 21: 3.446 ns and 0.918 ns), and after both rounds 3.406 ns and
+0.480 ns in the flow.
+
+The extra chains cost fanout. On run 24 a root-tree buffer of each main clock drove nine
+loads against Liberty's limit of eight: seven cells and two antenna diodes that the
+antenna repair had put beside the chains, which Liberty counts as loads. Both ECO rounds
+now hang the nearest two movable loads of such a net behind one ``sg13g2_buf_8`` at their
+centre, where their registers stay 0.2 ns short of the latest register (commit ``6edff6c``).
+Run 25 ran both rounds again on run 24's routed chip.
+
+``make check-insertion`` on run 25, with run 21 beside it (insertion, skew in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Run 21
+     - Run 25
+   * - ``clk_core``, slow
+     - 3.421, 0.413
+     - 3.414, 0.482
+   * - ``clk_core``, typical
+     - 2.264, 0.329
+     - 2.313, 0.432
+   * - ``clk_core``, fast
+     - 1.627, 0.307
+     - 1.655, 0.368
+   * - ``clk_bunch``, slow
+     - 2.207, 0.373
+     - 2.325, 0.322
+   * - ``clk_bunch``, typical
+     - 1.422, 0.237
+     - 1.532, 0.236
+   * - ``clk_bunch``, fast
+     - 0.982, 0.189
+     - 1.063, 0.182
+
+Both clocks meet the limits at every corner, with 86 ps of insertion margin for
+``clk_core`` at slow. The skew of ``clk_core`` grew by about 0.07 ns at every corner: the
+macro pins now sit up to 0.45 ns below the latest register (`macro_timing.rst`_), and the
+earliest register is a cluster-finder flop at 2.932 ns. The flow still counts nine loads at
+one root buffer of ``clk_bunch``, since the ECO's antenna repair put a diode on the net
+after the split had brought it to eight; sign-off counts the diode as capacitance only
+(`electrical.rst`_).
+
 Not checked: the skew between the two main clocks' port registers beyond sign-off's
 ``clocks`` check, and the tree's behaviour with the board's actual clock slew.
 
 .. _idle_power.rst: idle_power.rst
 .. _macro_timing.rst: macro_timing.rst
+.. _electrical.rst: electrical.rst

@@ -82,6 +82,48 @@ mode and corner::
 The incremental global router did not stop with GRT-0183 in either ECO round of run 21,
 where run 19's global route had stopped on a BIST address net of pairing memory 1.
 
+Runs 24 and 25
+--------------
+
+Run 24's final report showed two fanout misses, none of them on a data net: a root-tree
+buffer of each main clock drove nine loads against Liberty's limit of eight::
+
+    clk_bunch_root_1_125552/X                 8      9        (VIOLATED)
+    clk_core_root_1_325546/X                  8      9        (VIOLATED)
+
+Each net held seven cells and two ``sg13g2_antennanp`` diodes, which the antenna repair had
+put beside the delay chains of the always-open gates (see `clock_structure.rst`_); the
+grouping of those gates by place gave each net one more chain than run 21 had. Both ECO
+rounds now hang the two nearest movable loads of a clock net over the limit behind one
+buffer.
+
+Run 24 also had a net with two drivers. The ECO's repair of what the timing repair leaves
+over the slew and capacitance limits took a pairing memory's read-data output, over its
+capacitance limit, for a macro input, and put a buffer "beside the pin" with the output as
+its load::
+
+    sg13g2_buf_4 slew_buffer_7630035 (.X(net30034), .A(\u_core.u_pair1.ram_read_data[7] ));
+    (net30034 is also the macro's B_DOUT[7])
+
+The power check's netlist runs then lost and garbled records at quarter and full load, and
+Verilator's bench build warned of two drivers on ``net30034``. Since commit ``2d58984`` a
+macro output is buffered like any other driver, and the ECO stops with an error on a net
+with more than one output pin; that test named ``net30034`` on run 24's final database and
+passed on run 22's. On run 25 the flow's final report still counted nine loads on
+``clk_bunch_root_1_1``: the first round's split brought it to eight, and the round's
+antenna repair then put a diode on it. Sign-off counts a diode as capacitance and not as
+fanout::
+
+    OPEN  electrical   25 of 37 items passed, 306 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_tdo/pad 1.025e+04 fF (at most 1e+04)
+            ...
+            note: antenna diodes count as capacitance, and not as fanout
+
+so the whole sign-off run on run 25 found ``tdo`` alone over a limit, in each of the four
+modes at each corner. The flow's own count follows OpenSTA's, which counts the diode's pin;
+a split that leaves room for a later diode, or one after the antenna repair, would clear
+it there too.
+
 TDO
 ---
 
@@ -110,3 +152,5 @@ No pad of the kit can release TDO and drive more than 10 pF inside its character
 and the board's load alone takes the whole range. An always-driving pad would break IEEE
 1149.1 on a shared TDO line (row S5 of the design review). The miss stays open in
 ``signoff/pending`` with its figure and the kit's range as the reason.
+
+.. _clock_structure.rst: clock_structure.rst

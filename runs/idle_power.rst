@@ -196,11 +196,70 @@ left is set by the design rather than the tree's balancing: 0.9 mW in the phase 
 crossing-counter broadcast, 1.1 mW in free-running registers, and 0.9 mW in the root tree
 and pad buffer.
 
+Runs 24 and 25
+--------------
+
+The third change for this class is in the RTL (commit ``18feeb6``): each ring bank counts
+the frame phase itself, one-hot in three flops on an always-open gate of its own, in step
+with the cluster finder's count from the same reset. The bench passed unchanged, and the
+mutant draw on the new RTL left the same four survivors as before. The cluster finder's
+phase port to the banks is gone, and with it the die-wide trees of the merged phase decode.
+
+Run 24 was not measured: its quarter- and full-load netlist runs lost records, since the
+ECO had shorted a read-data net of a pairing memory (`electrical.rst`_). Run 25 is the
+first chip with the change that the check measured:
+
+::
+
+    check_power: idle cells / full-load cells             24.2 %  at most 15 %  FAIL
+    check_power: quarter / full load, cells and macros*   46.0 %  at most 45 %  FAIL
+    check_power: flops behind a clock gate                96.8 %  at least 90 %  pass
+    check_power: pass no macro enabled in the idle window
+
+.. list-table:: Cell power by kind, mW (idle / quarter load / full load)
+   :header-rows: 1
+
+   * - Kind
+     - Run 21
+     - Run 25
+   * - clock tree and gates
+     - 2.114 / 4.053 / 8.245
+     - 2.481 / 4.403 / 8.486
+   * - registers
+     - 1.085 / 2.377 / 5.580
+     - 1.226 / 2.524 / 5.746
+   * - logic
+     - 1.090 / 2.025 / 4.372
+     - 0.662 / 1.595 / 3.849
+   * - cells in all
+     - 4.288 / 8.455 / 18.198
+     - 4.369 / 8.522 / 18.080
+
+The change did what the trace of run 19 predicted for the logic: its idle power fell by
+0.43 mW, and by 0.52 mW at full load. But the clock tree and gates rose by 0.37 mW in idle
+and the registers by 0.14 mW, so idle went up by 0.08 mW and both ratios got worse (24.2 %
+against 23.6 %, and 46.0 % against 45.3 %). The rise has three parts, read from the check's
+report and the ECO logs: the four new always-open gates with their twelve free-running
+phase flops; the delay chains of the always-open gates, which since ``4653026`` are built
+once for each group of gates within 150 um rather than once for each root-tree net, so
+that more delay cells switch in every cycle; and the root-tree buffers, whose nine
+``sg13g2_buf_16`` still draw 0.05 to 0.16 mW each. The clock distribution alone now draws
+1.049 mW in idle (0.890 mW on run 21). These figures are estimates with the SRAMs' Liberty
+power, and no per-cell breakdown of the rise beyond the check's own report was made.
+
+This was the third change aimed at this class (runs 19, 21 and 25). The idle limit needs
+about 1.6 mW less at an unchanged full load. The clock tree and gates and the registers
+draw 3.7 mW of the 4.4 mW in idle, most of it in the root tree, the always-open gates'
+trees and chains, and the synchronizer and other free-running registers.
+
 Next
 ----
 
 - Give each ring bank its own copy of the frame phase, kept apart in synthesis, so that
-  the decodes and their trees stay inside the bank.
+  the decodes and their trees stay inside the bank (done in run 25: logic power fell, the
+  clock did not).
+- Build the always-open gates' delay chains once per root-tree net again, with a strong
+  buffer at each far group instead of a chain of its own, and count the chains' power.
 - Build the root tree with lighter buffers in two levels, each driving a short net.
 - Gate the free-running registers that have nothing to do in an idle crossing with real
   enables (the TDC pad registers, the SPI edge state, the crossing counter's bunch side).
@@ -209,3 +268,4 @@ Not checked: power at the slow and fast corners, and the pads' own power beyond 
 check's report.
 
 .. _macro_timing.rst: macro_timing.rst
+.. _electrical.rst: electrical.rst

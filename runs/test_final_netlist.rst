@@ -44,6 +44,24 @@ same results::
      - 9 s
      - unchanged
 
+Run 25
+------
+
+The same three checks ran on the routed netlist of run 25 with ``make test-records
+CHECKS_DIR=build/testrec`` in the clone that built it, while the whole sign-off run and
+``make checks`` shared the machine::
+
+   test-records: check-scan PASS in 855 s, log in build/testrec/test-records/check-scan.log
+   test-records: check-bist PASS in 297 s, log in build/testrec/test-records/check-bist.log
+   test-records: check-xprop PASS in 12 s, log in build/testrec/test-records/check-xprop.log
+
+The scan check traced eight chains of 1,348 to 1,403 flops (10,893 flops in chains, the 72
+on ``tck`` outside them) and compared 44,558 unload bits of four capture patterns (338
+masked, none wrong) and 72 output strobes. Every flop but the 72 on ``tck`` is in a chain
+(10,965 flops in all), the ring banks' phase flops among them. The BIST check tested all ten macro ports clean in
+176.5 us, and a read-data bit held at 0 on alternate ports was flagged on exactly those
+ports. The reset check found none of 213 output samples unknown.
+
 Run 21
 ------
 
