@@ -100,8 +100,9 @@ comes from the power model of the kit's SRAM views and is an estimate.
 At full load the cells and macros draw about 16 mA from VDD. Most of the pad
 figure is the output pads charging the 10 pF board load of the record lines,
 so it follows the record rate and the load that you put on those lines. The
-sign-off run of run 17 gave 34.1 mW at full load, and at that power a static
-drop of 0.14 % (1.65 mV) on VDD and 0.11 % on VSS, against a limit of 1.6 %.
+sign-off run of run 25 gave 35.2 mW at full load, and at that power a static
+drop of 0.18 % (2.12 mV) on VDD and 0.14 % (1.68 mV) on VSS, against a limit
+of 1.6 %.
 
 Clocks
 ------

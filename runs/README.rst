@@ -246,6 +246,50 @@ the SRAMs.
      - 0
      - 2.195 (58 %)
      - `macro_timing.rst`_
+   * - 22
+     - 46,087
+     - GDS (the ECO of ``3d757ad`` on run 21's routed chip, RTL of ``f80e25a``): read
+       captures kept in their groups, macro pins 0.45 ns below the latest register
+     - -0.054
+     - -0.1
+     - 0.048
+     - 0
+     - 0
+     - 2.192 (58 %)
+     - `macro_timing.rst`_
+   * - 23
+     - 45,999
+     - ECO, first round (``make signoff`` from a clean clone of ``3d757ad``): frame phase
+       counted in each ring bank; stopped
+     - -1.702
+     - -60.4
+     - -0.011
+     - 0
+     - 0
+     -
+     - `clock_structure.rst`_
+   * - 24
+     - 45,999
+     - GDS (run 23's placement, rebuilt from the clock tree on with ``4653026``): delay
+       chains of the always-open gates by place
+     - -0.011
+     - -0.0
+     - 0.046
+     - 0
+     - 0
+     - 2.188 (58 %)
+     - `clock_structure.rst`_
+   * - 25
+     - 45,999
+     - GDS (run 24's routed chip, both ECO rounds again with ``2d58984``): clock fanout
+       split, macro outputs buffered as drivers
+     - -0.011
+     - -0.0
+     - 0.048
+     - 0
+     - 0
+     - 2.188 (58 %)
+     - `macro_timing.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -327,3 +371,16 @@ electrical and clocks on it showed setup missed on two endpoints by up to 0.129 
 ``tdo`` as the only electrical miss. Run 21 (commit ``f80e25a``) ran both ECO rounds again
 on run 20's routed chip with the fix of `macro_timing.rst`_ (ECO 1,182 s and 761 s, GDS
 and fill 410 s), and the whole sign-off run with ``--record`` ran on it.
+
+Run 22 ran the ECO of commit ``3d757ad`` on run 21's routed chip, on four threads in a
+build folder of its own, and the whole sign-off run on it met setup (`macro_timing.rst`_).
+Run 23 started ``make signoff`` in a clean clone of ``3d757ad``, the first commit with a
+frame-phase copy in each ring bank (synthesis 41 s and placement 419 s on eight threads),
+and was stopped after the first ECO round, whose clock had reached 5.012 ns
+(`clock_structure.rst`_). In the same clone, make rebuilt run 24 from the clock tree on
+with ``4653026`` (tree 410 s, global route 164 s, detailed route 1,312 s), and run 25 from
+the first ECO round on with ``2d58984``: synthesis, floorplan, scan and placement were not
+redone, since their inputs' content was unchanged. Run 25's ECO rounds took 1,450 s and
+875 s, the final database and its report 102 s, and the GDS and fill 481 s. The whole sign-off run on run 25 ran from the
+main checkout with ``-D build=`` on the clone's build folder, so that the locked limits were
+compared.

@@ -128,6 +128,87 @@ change is to fix the grouping, align the flops that fit, keep alignment cells ou
 trim, and give the macro pins more lead inside the skew limit where their writes have
 slack.
 
+Run 22
+------
+
+Run 22 is the third attempt on this class: the ECO of commit ``3d757ad`` (both rounds, in
+sessions of their own on four threads) on run 21's routed chip, whose placement and routes
+are those of commit ``f80e25a``. It changes three things against run 21:
+
+- ``align_read_captures`` keeps every flop that it collects on a clock net, and a group
+  takes the least room of its flops;
+- the alignment cells are named ``read_align_*``, and the second round's trim of late
+  branches leaves them alone;
+- the first round delays macro clock pins only into a window 0.45 ns below the latest
+  register, where the registers' window is 0.3 ns. Run 21 had put the macro pins at 3.15 to
+  3.33 ns, too close to the latest register (3.42 ns) for their captures to get the read
+  lead below it. The first round of run 22 added 7 macro delay buffers where run 21 added 14,
+  and the derandomizer's pin came out at 3.115 ns where run 21's was 3.216 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+     - Run 22
+   * - flow setup after the first round
+     - -0.375 ns, TNS -2.5 ns
+     - -0.137 ns, TNS -0.3 ns
+   * - flow setup after the second round
+     - -0.158 ns, TNS -0.4 ns
+     - -0.054 ns, TNS -0.1 ns (one endpoint)
+   * - flow hold at fast after the second round
+     - 0.041 ns
+     - 0.048 ns
+   * - sign-off setup at slow
+     - -0.128 ns, 6 endpoints
+     - 0.088 ns, met
+   * - sign-off hold
+     - 0.064 ns
+     - 0.064 ns, met
+   * - ``clk_core`` latest register in the flow, slow
+     - 3.421 ns
+     - 3.461 ns
+   * - read capture registers delayed (first and second round)
+     - 45 and 23
+     - 23 and 9
+
+Sign-off's worst setup path on run 22 is no longer a macro read: it runs inside a pairing
+unit, from ``take_strip[0]`` to ``read_enable``, through a chain of placement buffers::
+
+    setup/func/slow_1p08V_125C: 0.087702 ns (at least 0),
+        u_core.u_pair0.take_strip[0]$_DFF_PN0_/Q to u_core.u_pair0.read_enable$_DFF_PN0_/D
+
+The flow read that path at -0.054 ns, 0.14 ns below sign-off. Every BIST compare flop
+now meets setup at every corner. The whole sign-off run on run 22, on six jobs with
+``--record`` in a checkout of commit ``f80bd1d`` with the RTL and the clock-tree script of
+``f80e25a`` put back, so that the RTL matches the chip, ended in
+SIGNOFF OPEN with 27 checks passed and only ``electrical`` open, on ``tdo`` alone:
+slack 78 of 78 items, setup 0.088 ns and hold 0.064 ns at their worst corners, DRC, LVS,
+equivalence, rtl and the 24 gate-level runs passed.
+
+Run 25
+------
+
+Run 25 is the chip with a frame-phase copy in each ring bank, placed and routed anew (runs
+23 to 25 in the run table), with the same ECO. Its first round again left the merge writes
+of ring bank 2 short, by up to 1.24 ns, behind an ``sg13g2_buf_1`` that the round's repair
+had put on a long route (2.31 ns of slew at its output); the second round, on the extracted
+routes of the first, repaired them. The flow read -0.011 ns of setup at slow on one
+endpoint and 0.048 ns of hold at fast after the second round. The whole sign-off run on run 25 met setup with
+0.015 ns at slow, on a BIST compare flop of the derandomizer, and hold with 0.065 ns at
+fast::
+
+    setup/func/slow_1p08V_125C: 0.015266 ns (at least 0), u_core.u_derand.u_ram.u_macro/A_DOUT[28]
+        to u_core.u_derand.u_ram.u_collar_a.group_mismatch[7]$_DFFE_PN0P_/D
+    hold/func/fast_1p32V_m40C: 0.065306 ns (at least 0), u_core.u_pair0.store_addr[2]$_DFF_PN0_/Q
+        to u_core.u_pair0.u_ram.u_macro/A_ADDR[2]
+
+The margin on the compare paths is thin. The derandomizer's capture groups got only their
+group buffers in the first round, since no delay cell fitted under the latest register, and
+reached 3.22 to 3.24 ns against the macro pin's 3.10 ns, short of the 0.3 ns read lead, as
+on run 22.
+
 Not checked here: the BIST-mode timing of the compare paths beyond what sign-off's
 ``bist`` mode times, and whether the 0.3 ns read lead would need more at another corner than
 slow, where these paths have no margin problem.

@@ -11,59 +11,63 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of run 21 (2,701 um square): the derandomizer
+The picture shows the routed chip of run 25 (2,701 um square): the derandomizer
 at the top, the two rows of ring banks with the cluster finder in the channel
 between them, the pairing memories at the bottom, and the pad ring.
 
 ## Status
 
-The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs, each with
-its reason from a report or a review row in its commit message and a record in
-`runs/`. Run 21 is the chip of commit `f80e25a`: `make gds` on eight threads
-rebuilt it from the ECO on, with placement and routing as run 19 and run 20
-built them from the same committed inputs (each stage is redone only when its
-inputs' content changes). The whole sign-off run with `--record` ran on it and
-ended in SIGNOFF OPEN: 27 checks passed, among them DRC, LVS, IR drop,
-equivalence, rtl, crossings, clocks, gate-level simulation, coverage, mutants
-and the goals, and slack and electrical are open, each with its row in
-`signoff/pending`. The chip is **not signed off**.
+The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs and one RTL
+change for idle power (each ring bank counts the frame phase itself, commit
+`18feeb6`), each with its reason from a report or a review row in its commit
+message and a record in `runs/`. Run 25 is the chip of commit `2d58984`: a
+clean clone of `3d757ad` built it through placement with `make signoff`
+(run 23), and make rebuilt the later stages in the same clone as their
+inputs' content changed, from the clock tree on with `4653026` (run 24) and
+from the first ECO round on with `2d58984` (run 25). The whole sign-off run
+with `--record` ran on it from this checkout and ended in SIGNOFF OPEN:
+28 checks passed, among them the lock, slack (setup and hold at every
+corner and mode), DRC, LVS, IR drop, equivalence, rtl, crossings, clocks,
+gate-level simulation, coverage, mutants and the goals, and only electrical is
+open, on `tdo` alone. The chip is **not signed off**.
 
-Closed since run 19: the merge-write setup misses of the ring banks, the three
-BIST input slews of a pairing memory and the data net over its capacitance
-limit. Open, each in `signoff/pending` with its figure and cause: setup on six
-BIST compare flops that capture a macro read (-0.128 ns at slow, 0.199 ns in
-all), the `tdo` pad load against the kit's tri-state pad tables, and idle and
-quarter-load power (23.6 % and 45.3 %). Figures below come from run 21, the
-whole sign-off run on it and `make checks` on it.
+Closed since run 21: setup (the BIST compare flops that capture a macro read,
+by the ECO's read alignment and a lead for the macro pins, first met on run 22
+and again on run 25). Open, each in `signoff/pending` with its figure and
+cause: the `tdo` pad load against the kit's tri-state pad tables, and idle and
+quarter-load power (24.2 % and 46.0 %), which three changes (runs 19, 21 and
+25) have not brought under their limits. Release 1.0 is not made yet: `make
+signoff` has not yet run from an empty build folder at one commit. Figures
+below come from run 25, the whole sign-off run on it and `make checks` on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,087 at synthesis (45,006 without buffers and ties); 63,463 placed in the final layout without fill | run 21 (synthesis of run 19), `CLUSTERS_PER_CROSSING` = 2, sign-off `placement`; specification, Units |
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 45,999 at synthesis (44,914 without buffers and ties); 62,949 placed in the final layout without fill | run 25 (synthesis of run 23), `CLUSTERS_PER_CROSSING` = 2, sign-off `placement`; specification, Units |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
-| TDC hit rate | at most 9 core cycles per hit | 9.00 | run 21 sign-off `bench` (`+test=full_load`) |
-| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 21 sign-off `bench` (`READOUT_MAX`) |
-| Bench runs | all pass, RTL and netlists | every run on the RTL; 24 of 24 gate-level runs | run 21 sign-off `bench`, `gatesim` |
-| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.8 % of branches | run 21 sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 21 sign-off `mutants` |
-| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 21, sign-off `placement`, `goals` |
-| Utilization | 52 % at the floorplan | 52.2 % at the floorplan, 58.4 % final | run 21, `make check-utilization` |
-| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight, shifted through and four capture patterns on the final netlist | run 21, `make check-scan` |
-| Setup at sign-off | no negative slack | -0.128 ns at slow (6 of 23,573 endpoints) | run 21, sign-off `slack` (open) |
-| Hold at sign-off | no negative slack | met, worst 0.064 ns at fast | run 21, sign-off `slack` |
-| Clock-pin slew at typical | 150 ps | met | run 21, sign-off `clocks` |
-| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.421 ns and 0.413 ns at slow; skew 0.329 ns at typical, 0.307 ns at fast | run 21, `make check-insertion` |
-| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.207 ns and 0.373 ns at slow; skew 0.237 ns at typical, 0.189 ns at fast | run 21, `make check-insertion` |
-| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 21, sign-off `routing`, `goals` |
-| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 21, sign-off `electrical` (open) |
-| Idle cell power | 15 % of full load | 23.6 % (4.288 of 18.198 mW) | run 21, `make check-power` (fails) |
-| Quarter-load power, cells and macros | 45 % of full load | 45.3 % (estimate) | run 21, `make check-power` (fails) |
-| Gated flops | at least 90 %, gates that can close | 96.9 % | run 21, `make check-power` |
-| Macro enabled in an idle crossing | never | none in the idle window | run 21, `make check-power` |
-| Static IR drop | 1.6 % at full load | 0.14 % (1.72 mV) on VDD, 0.13 % on VSS, at the 35.3 mW of the full-load simulation | run 21, sign-off `ir` |
-| DRC, LVS | no marker, clean | no marker over the kit's rules and density (849 markers inside the kit's pad cells where a bond pad meets its I/O cell, not counted); LVS clean | run 21, sign-off `drc`, `lvs` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | run 21, `make check-tm2` |
-| Four-state reset | no control output unknown | none unknown after reset | run 21, `make check-xprop` |
-| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 21, `make check-bist` |
+| TDC hit rate | at most 9 core cycles per hit | 9.00 | run 25 sign-off `bench` (`+test=full_load`) |
+| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 25 sign-off `bench` (`READOUT_MAX`) |
+| Bench runs | all pass, RTL and netlists | every run on the RTL; 24 of 24 gate-level runs | run 25 sign-off `bench`, `gatesim` |
+| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.8 % of branches | run 25 sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 25 sign-off `mutants` |
+| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 25, sign-off `placement`, `goals` |
+| Utilization | 52 % at the floorplan | 52.2 % at the floorplan, 58.2 % final | run 25, `make check-utilization` |
+| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight, shifted through and four capture patterns on the final netlist | run 25, `make check-scan` |
+| Setup at sign-off | no negative slack | met, worst 0.015 ns at slow | run 25, sign-off `slack` |
+| Hold at sign-off | no negative slack | met, worst 0.065 ns at fast | run 25, sign-off `slack` |
+| Clock-pin slew at typical | 150 ps | met | run 25, sign-off `clocks` |
+| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.414 ns and 0.482 ns at slow; skew 0.432 ns at typical, 0.368 ns at fast | run 25, `make check-insertion` |
+| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.325 ns and 0.322 ns at slow; skew 0.236 ns at typical, 0.182 ns at fast | run 25, `make check-insertion` |
+| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 25, sign-off `routing`, `goals` |
+| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 25, sign-off `electrical` (open) |
+| Idle cell power | 15 % of full load | 24.2 % (4.369 of 18.080 mW) | run 25, `make check-power` (fails) |
+| Quarter-load power, cells and macros | 45 % of full load | 46.0 % (estimate) | run 25, `make check-power` (fails) |
+| Gated flops | at least 90 %, gates that can close | 96.8 % | run 25, `make check-power` |
+| Macro enabled in an idle crossing | never | none in the idle window | run 25, `make check-power` |
+| Static IR drop | 1.6 % at full load | 0.18 % (2.12 mV) on VDD, 0.14 % on VSS, at the 35.2 mW of the full-load simulation | run 25, sign-off `ir` |
+| DRC, LVS | no marker, clean | no marker over the kit's rules and density (863 rules); LVS clean | run 25, sign-off `drc`, `lvs` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | run 25, `make check-tm2` |
+| Four-state reset | no control output unknown | none unknown after reset | run 25, `make check-xprop` |
+| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 25, `make check-bist` |
 
 Power rests on the kit's Liberty views of the SRAMs, so the macro figures are
 estimates. The level is flat, so sign-off's timing is its flat timing.
@@ -74,9 +78,10 @@ The test command is `make ci`. It checks the reference model and its cases,
 runs the sign-off command's function checks (lock, design, bench, coverage,
 mutants),
 runs the flow through placement with its floorplan and constraint checks, and
-runs the early sign-off on the placed database. It took 17 minutes from a clean
-clone of commit `47f1b91` on eight threads, and 19 minutes from one of
-`f80e25a` on four threads while run 21's ECO shared the machine.
+runs the early sign-off on the placed database. It took 30 minutes from a clean
+clone of commit `2d58984` on four threads while run 25's sign-off run shared the
+machine (17 minutes from one of `47f1b91` on eight threads with the machine to
+itself).
 
 | Command | What it does |
 |---|---|
@@ -90,10 +95,13 @@ clone of commit `47f1b91` on eight threads, and 19 minutes from one of
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
 
 Each stage is redone only when the content of its inputs changes. The flow
-runs on 8 threads (`THREADS`); results repeat at a fixed count. The stages of
-run 19 took 72 minutes on eight threads from an empty build folder; run 21's
-two ECO rounds took 32 minutes and the GDS 7 more. The whole sign-off run took
-69 minutes more on eight jobs on run 21, most of it in DRC.
+runs on 8 threads (`THREADS`); results repeat at a fixed count. On eight
+threads the stages of runs 23 to 25 took 89 minutes in all: synthesis 41 s,
+placement 442 s, clock tree 448 s, global route 164 s, detailed route 1,312 s,
+the two ECO rounds 1,450 s and 875 s, the final database 102 s, GDS and fill
+481 s. The whole sign-off run took 78 minutes more on eight jobs on run 25, most of it
+in DRC, while `make checks`, `make test-records` and `make views` ran beside
+it.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
 which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -117,23 +125,27 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- Setup misses by 0.128 ns at slow on six endpoints, all BIST compare flops
-  that capture a macro read in its own cycle (ring banks 0 and 2 and the
-  derandomizer). The ECO's read alignment left these flops ahead of their
-  macro's pin, partly through a defect in its grouping of the flops
-  (`runs/macro_timing.rst`).
-- Idle power (23.6 %) and quarter-load power (45.3 %) miss their limits. The
-  frame phase and crossing counter are broadcast across the die through buffer
-  trees, the free-running registers and the root clock tree switch in every
-  cycle (`runs/idle_power.rst`).
-- `clk_core` meets its insertion limit with 79 ps to spare at slow.
+- Idle power (24.2 %) and quarter-load power (46.0 %) miss their limits. The
+  ring banks' own frame-phase copies cut the logic's idle power by 0.43 mW, but
+  the clock tree rose by 0.37 mW, partly through the delay chains that the
+  always-open gates now get per group by place; the root clock tree, the
+  always-open gates' trees and chains and the free-running registers switch in
+  every cycle (`runs/idle_power.rst`).
+- `clk_core` meets its insertion limit with 86 ps to spare at slow, and its skew
+  is 0.48 ns of the 0.6 ns allowed.
+- The flow's final report counts nine loads on one `clk_bunch` root-tree
+  buffer, since the ECO's antenna repair adds a diode after the fanout split;
+  sign-off counts the diode as capacitance only (`runs/electrical.rst`).
+- The ECO's slew repair shorted a pairing memory's read-data net on run 24 by
+  taking the macro output for an input. The power check's netlist runs showed
+  it; the ECO now stops on a net with two drivers (`runs/electrical.rst`).
 - `tdo` drives 10.25 pF against tri-state pad tables that end at 10 pF, since
   the board's 10 pF comes on top of the pad's own metal; every tri-state and
   bidirectional pad of the kit has the same range.
 - The flow times with the kit's cell Liberty of `libs.ref`, while sign-off reads
   the stock platform's copy, an earlier revision. Port slacks differ by 13 to
-  26 ps between the two, and the flow's own setup figure reads about 0.03 ns
-  worse than sign-off's on run 21.
+  26 ps between the two, and the flow's own setup figure reads 0.03 to 0.14 ns
+  worse than sign-off's (runs 21 and 22).
 - Global route does not repair: the incremental router stopped with GRT-0183
   inside `repair_design` on a net round a pairing memory in run 19, so every
   routed repair happens in the ECO stage.
