@@ -30,6 +30,10 @@ define view_checks
 	$(call view_step,check_spef_slow,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=spef VIEWS_CORNER=slow $(VIEWS_STA) flow/scripts/views_check.tcl)
 	$(call view_step,check_spef_typ,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=spef VIEWS_CORNER=typ $(VIEWS_STA) flow/scripts/views_check.tcl)
 	$(call view_step,check_spef_fast,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=spef VIEWS_CORNER=fast $(VIEWS_STA) flow/scripts/views_check.tcl)
+	$(call view_step,check_sdc_func,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=sdc VIEWS_MODE=func $(VIEWS_STA) flow/scripts/views_check.tcl)
+	$(call view_step,check_sdc_bist,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=sdc VIEWS_MODE=bist $(VIEWS_STA) flow/scripts/views_check.tcl)
+	$(call view_step,check_sdc_shift,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=sdc VIEWS_MODE=shift $(VIEWS_STA) flow/scripts/views_check.tcl)
+	$(call view_step,check_sdc_capture,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=sdc VIEWS_MODE=capture $(VIEWS_STA) flow/scripts/views_check.tcl)
 endef
 
 .PHONY: views views-check
@@ -72,15 +76,16 @@ views: $(VIEW_SCRIPTS)
 # Read each view back with the tool that uses it
 	$(view_checks)
 
-# List the views with the build and the commit that wrote them
+# List the views with the build and the commit that wrote them. The record that the sign-off
+# run's --record writes (runs/signoff.csv) does not count as a change of the commit.
 	@commit=$$(git rev-parse HEAD); \
-	if [ -n "$$(git --no-optional-locks status --porcelain --untracked-files=no)" ]; then commit="$$commit, with uncommitted changes"; fi; \
+	if [ -n "$$(git --no-optional-locks status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" ]; then commit="$$commit, with uncommitted changes"; fi; \
 	{ echo "Hand-off views of $(DESIGN)_chip"; \
 	  echo ""; \
 	  echo "Written by make views from $(BUILD_DIR) on $$(date -u '+%Y-%m-%d %H:%M UTC'), commit $$commit."; \
 	  echo "final.odb sha256 $$(sha256sum $(BUILD_DIR)/final.odb | cut -c1-16), final.gds sha256 $$(sha256sum $(BUILD_DIR)/final.gds | cut -c1-16)."; \
-	  echo "The abstract, netlists, timing models and SPEF were read back by the tools that use them"; \
-	  echo "(logs/check_*.log). The GDS is compared byte for byte with final.gds. The SDC files are not read back."; \
+	  echo "The abstract, netlists, timing models, SPEF and SDC were read back by the tools that use them"; \
+	  echo "(logs/check_*.log). The GDS is compared byte for byte with final.gds."; \
 	  echo ""; \
 	  printf '%-24s %s\n' \
 	    $(DESIGN)_chip.gds "layout with seal ring and fill, a copy of final.gds" \

@@ -238,6 +238,51 @@ switch $check {
     }
   }
 
+  sdc {
+    # Read one mode's constraints onto the logical netlist, in OpenSTA, at the slow corner
+    set mode $::env(VIEWS_MODE)
+    if {$mode ni $views(modes)} {
+      error "unknown mode $mode, expected one of $views(modes)"
+    }
+    set sdc [need $out/${top}_$mode.sdc]
+    views_read_libraries slow
+    read_verilog [need $out/$top.v]
+    link_design $top
+
+    # Warnings from the reader count as failures: every object that the constraints
+    # name must exist in the netlist
+    set messages $out/logs/read_sdc_$mode.log
+    log_begin $messages
+    set status [catch {read_sdc $sdc} result]
+    log_end
+    if {$status} {
+      error $result
+    }
+    set file [open $messages]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+      if {[regexp -nocase {warning|error} $line]} {
+        fail "read_sdc: $line"
+      }
+    }
+
+    # Every clock that the file creates must be defined, and the clocks must time paths
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set written [regexp -all -line {^create(_generated)?_clock } $text]
+    set defined [llength [all_clocks]]
+    if {$written == 0 || $defined != $written} {
+      fail "$sdc creates $written clocks, OpenSTA holds $defined"
+    }
+    set paths [find_timing_paths -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+      fail "$sdc times no path on the netlist"
+    }
+    puts "views_check: $sdc read onto $top.v, $defined clocks"
+  }
+
   default {
     error "unknown check $check"
   }
