@@ -339,6 +339,49 @@ port: each of the four ring banks, both ports of the two pairing memories and
 both ports of the derandomizer must see at least five writes and five reads per
 word, as March C- needs. It then clears start.
 
+Results on run 26 (release 1.0)
+-------------------------------
+
+``make -k checks`` ran on run 26 within ``make signoff``, in the clean clone that built the
+chip of release 1.0, after the whole sign-off run. Each check ran on one thread, one after
+another, and all seven took 57 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - ``check-insertion``
+     - ``clk_core``: insertion 3.419 ns, skew 0.470 ns (slow), 2.284 ns and
+       0.396 ns (typical), 1.630 ns and 0.342 ns (fast). ``clk_bunch``:
+       2.326 ns and 0.325 ns (slow), 1.532 ns and 0.236 ns (typical),
+       1.062 ns and 0.182 ns (fast). The arrivals carry the 5 % late derate.
+     - PASS at every corner
+   * - ``check-tm2``
+     - 165 TopMetal2 parts wider than 5 um, no violation
+     - PASS
+   * - ``check-utilization``
+     - 58.2 % (cells 1.245 mm2, macros 0.944 mm2, core 3.758 mm2)
+     - PASS
+   * - ``check-xprop``
+     - 213 samples of the outputs and macro enables, none unknown
+     - PASS
+   * - ``check-scan``
+     - eight chains of 1,348 to 1,403 flops shifted through; four capture
+       patterns, 44,558 unload bits compared (338 masked), none wrong; 72
+       output strobes, none wrong
+     - PASS
+   * - ``check-bist``
+     - ``done`` 176.5 us after start, no fail flag, all ten ports tested; read
+       data bit 5 held at 0 on alternate ports flagged exactly those ports
+     - PASS
+   * - ``check-power``
+     - idle cells 24.1 % of full load, quarter load 45.9 %, 96.8 % of flops
+       behind a gate that can close, no macro enabled in the idle window
+       (estimates)
+     - FAIL on the idle and quarter-load ratios
+
 Results on run 25
 -----------------
 

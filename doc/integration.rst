@@ -10,8 +10,8 @@ ports need and give, how to bring it up and test it, and how to read the views
 that are handed over with the layout. Pad functions, formats and registers are
 in :doc:`interface`, and the position and number of every pad in :doc:`pads`.
 
-The figures below are measurements of run 25, the chip of the views. Each
-table names its run. Run 25 is not signed off, and its open items are listed
+The figures below are measurements of run 26, the chip of release 1.0 and of
+its views. Each table names its run. Run 26 is not signed off, and its open items are listed
 at the end of this page.
 
 Board connections
@@ -65,10 +65,10 @@ and the static drop given below was computed with all four in place. Timing is c
 and 125 C (slow corner) to 1.32 V, 3.6 V and -40 C (fast corner), so hold VDD
 and IOVDD within those limits at the chip.
 
-Power of run 25
+Power of run 26
 ~~~~~~~~~~~~~~~
 
-The figures below are the run 25 figures of the design check ``check-power``
+The figures below are the run 26 figures of the design check ``check-power``
 (see :doc:`checks`, Power), at the typical corner with the activity of the
 testbench's ``idle``, ``quarter_load`` and ``full_load`` runs. The macro power
 comes from the power model of the kit's SRAM views and is an estimate.
@@ -82,27 +82,28 @@ comes from the power model of the kit's SRAM views and is an estimate.
      - Pads (mW)
      - Total (mW)
    * - idle
-     - 4.369
+     - 4.370
      - 0.010
      - 0.017
-     - 4.396
+     - 4.397
    * - quarter of the peak hit rate
-     - 8.522
+     - 8.538
      - 0.046
      - 4.818
-     - 13.386
+     - 13.402
    * - full load
-     - 18.080
+     - 18.130
      - 0.566
      - 16.762
-     - 35.408
+     - 35.458
 
 At full load the cells and macros draw about 16 mA from VDD. Most of the pad
 figure is the output pads charging the 10 pF board load of the record lines,
 so it follows the record rate and the load that you put on those lines. The
-sign-off run of run 25 gave 35.2 mW at full load, and at that power a static
-drop of 0.18 % (2.12 mV) on VDD and 0.14 % (1.68 mV) on VSS, against a limit
-of 1.6 %.
+sign-off run of run 26 gave 35.2 mW at full load, and at that power a static
+drop of 0.18 % (2.10 mV) on VDD and 0.14 % (1.66 mV) on VSS, against a limit
+of 1.6 % (2 % at 1.25 times full-load power, where the drop scales to 0.22 %
+and 0.17 %).
 
 Clocks
 ------
@@ -137,12 +138,12 @@ timed on ``clk_bunch`` or ``tck``, so the TDCs and the trigger FPGA see only the
 The specification allows both main clocks at most 3.5 ns from the pad to every
 flop and macro clock pin, with at most 0.6 ns of skew over these pins, at every
 corner. The table gives what the design check ``check-insertion`` measured on
-run 25 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
+run 26 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
 derate, with the extracted wires and their capacitance scaled by 1.12 at the
 slow corner and 0.88 at the fast one. ``clk_core`` reaches 8,088 flops and 18
 macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
 
-.. list-table:: Clock insertion delay and skew of run 25
+.. list-table:: Clock insertion delay and skew of run 26
    :header-rows: 1
 
    * - Corner
@@ -153,44 +154,44 @@ macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
      - Limits met
    * - slow
      - ``clk_core``
-     - 3.414
-     - 2.932
-     - 0.482
+     - 3.419
+     - 2.948
+     - 0.470
      - both
    * - slow
      - ``clk_bunch``
-     - 2.325
-     - 2.002
-     - 0.322
+     - 2.326
+     - 2.001
+     - 0.325
      - both
    * - typical
      - ``clk_core``
-     - 2.313
-     - 1.882
-     - 0.432
+     - 2.284
+     - 1.887
+     - 0.396
      - both
    * - typical
      - ``clk_bunch``
      - 1.532
-     - 1.296
+     - 1.295
      - 0.236
      - both
    * - fast
      - ``clk_core``
-     - 1.655
-     - 1.288
-     - 0.368
+     - 1.630
+     - 1.289
+     - 0.342
      - both
    * - fast
      - ``clk_bunch``
-     - 1.063
-     - 0.880
+     - 1.062
+     - 0.879
      - 0.182
      - both
 
 Every register that samples a TDC input sees the ``clk_bunch`` edge between
 2.00 ns and 2.33 ns after the pad at the slow corner, the spread of all
-``clk_bunch`` sinks of run 25. ``tck`` is not measured by the check.
+``clk_bunch`` sinks of run 26. ``tck`` is not measured by the check.
 
 Port timing
 -----------
@@ -279,16 +280,16 @@ of ``clk_bunch`` until 2 ns after the next. The SPI inputs pass synchronizers,
 so the master needs no phase relation to ``clk_bunch`` as long as it keeps the
 limits of the SPI section.
 
-Port timing of run 25
+Port timing of run 26
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the port timing of run 25, reported by OpenSTA on the routed
+The table gives the port timing of run 26, reported by OpenSTA on the routed
 database with the functional constraints and the extracted wires of each
 corner, with the 5 % derates and the clock uncertainty of the constraints.
 Delays run from the clock edge at the pad to the output at its pad with 10 pF,
 and slacks are those against the budgets above.
 
-.. list-table:: Port timing of run 25
+.. list-table:: Port timing of run 26
    :header-rows: 1
 
    * - Ports
@@ -298,30 +299,30 @@ and slacks are those against the budgets above.
      - 6.38 ns to 8.38 ns
      - 2.57 ns to 3.61 ns
    * - ``spi_miso``, delay
-     - 6.99 ns to 8.19 ns
+     - 7.00 ns to 8.19 ns
      - 2.71 ns to 3.45 ns
    * - ``tdo``, delay from the falling edge
-     - 5.46 ns to 8.77 ns
-     - 2.14 ns to 3.64 ns
+     - 5.42 ns to 8.72 ns
+     - 2.13 ns to 3.62 ns
    * - output transition at the pad
      - 3.75 ns (``tdo`` 3.83 ns)
      - 1.73 ns (``tdo`` 1.77 ns)
    * - TDC inputs, setup and hold slack
-     - 11.34 ns, 0.49 ns
-     - 11.96 ns, 1.30 ns
+     - 11.27 ns, 0.49 ns
+     - 11.94 ns, 1.31 ns
    * - SPI inputs, setup and hold slack
-     - 8.84 ns, 0.51 ns
-     - 10.30 ns, 0.11 ns
+     - 8.84 ns, 0.50 ns
+     - 10.29 ns, 0.11 ns
    * - ``tms``, ``tdi``, setup slack
-     - 0.82 ns, 0.39 ns
-     - 1.51 ns, 1.32 ns
+     - 0.80 ns, 0.35 ns
+     - 1.50 ns, 1.31 ns
 
 Over all corners the records and ``spi_miso`` change between 2.5 ns and 8.4 ns
 after the ``clk_bunch`` edge at the pad. Two input margins are small. The hold
 of the SPI inputs leaves 0.11 ns at the fast corner with an input delay of
 0 ns. Because these inputs pass synchronizers, an input that changes at the
 edge itself is taken in that cycle or the next, and the margin sets no limit
-for the master. The setup of ``tdi`` leaves 0.39 ns at the slow corner, so
+for the master. The setup of ``tdi`` leaves 0.35 ns at the slow corner, so
 ``tms`` and ``tdi`` must reach their pads within 45 ns of the falling edge of
 ``tck``.
 
@@ -712,9 +713,11 @@ when you set it. It never rebuilds the flow. For run 17 the command is::
 The folder holds a ``MANIFEST`` with the build folder, the commit and the
 SHA-256 of ``final.odb`` and ``final.gds`` that the views were written from,
 and a ``logs`` folder with the log of every step. The abstract, the netlists,
-the timing models and the SPEF are read back by the tools that use them, and
-the GDS is compared byte for byte with ``final.gds``. The SDC files are not
-read back. ``make views-check`` repeats the read-back on an existing folder.
+the timing models and the SPEF are read back by the tools that use them, each
+mode's SDC is read by OpenSTA onto the logical netlist (a warning fails it, and
+every clock that the file creates must be defined), and the GDS is compared
+byte for byte with ``final.gds``. ``make views-check`` repeats the read-back
+on an existing folder.
 
 .. list-table::
    :header-rows: 1
@@ -770,13 +773,13 @@ Open items
 ----------
 
 The current list of open items is ``signoff/pending``, and the table repeats
-it for run 25. Both concern the board.
+it for run 26, the chip of release 1.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 25
+     - Run 26
      - What it means for you
    * - electrical (``ctc:electrical``)
      - ``u_pad_tdo`` at 10.25 pF, where every tri-state pad's tables end at
@@ -785,9 +788,9 @@ it for run 25. Both concern the board.
        already takes the net past the end of the pad tables, so the ``tdo``
        timing is extrapolated.
    * - idle and quarter-load power (``check-power``)
-     - idle cell power 24.2 % of full load against 15 %, quarter load 46.0 %
+     - idle cell power 24.1 % of full load against 15 %, quarter load 45.9 %
        against 45 %, estimates
      - Budget the power of the table above.
 
-Setup, open on run 21, is met on run 25 at every corner and in every mode,
+Setup, open on run 21, is met on run 26 at every corner and in every mode,
 the memory test's compare paths included.

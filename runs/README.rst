@@ -290,6 +290,17 @@ the SRAMs.
      - 0
      - 2.188 (58 %)
      - `macro_timing.rst`_
+   * - 26
+     - 45,999
+     - GDS, release 1.0: ``make signoff`` in a clean clone of ``3afad3c`` from an empty build
+       folder
+     - 0.043
+     - 0.0
+     - 0.049
+     - 0
+     - 0
+     - 2.188 (58 %)
+     - `release notes`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -384,3 +395,14 @@ redone, since their inputs' content was unchanged. Run 25's ECO rounds took 1,45
 875 s, the final database and its report 102 s, and the GDS and fill 481 s. The whole sign-off run on run 25 ran from the
 main checkout with ``-D build=`` on the clone's build folder, so that the locked limits were
 compared.
+
+Run 26 is release 1.0: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a
+clean clone of ``3afad3c`` beside the main checkout, from an empty build folder. Synthesis
+and placement gave the same logs as run 23; the clock-tree stage's last detailed placement
+mirrored one instance more than run 24's, so the routed chip differs slightly from run 25.
+On eight threads the stages took 91 minutes (detailed route 1,422 s, ECO rounds 1,387 s and
+791 s), the whole sign-off run 80 minutes, ``make -k checks`` 57 and ``make views`` 5. The
+sign-off run ended in SIGNOFF OPEN with only ``tdo`` open (setup 0.107 ns, hold 0.066 ns),
+and a second run with ``--release`` in SIGNOFF FAIL on that item alone.
+
+.. _release notes: ../doc/release_notes.rst

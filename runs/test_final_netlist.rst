@@ -44,6 +44,24 @@ same results::
      - 9 s
      - unchanged
 
+Run 26 (release 1.0)
+--------------------
+
+The same three checks ran on the routed netlist of run 26, the chip of release 1.0, with
+``make test-records CHECKS_DIR=build/testrec`` in the clean clone that built it, while the
+whole sign-off run and a second sign-off run with ``--release`` shared the machine::
+
+   test-records: check-scan PASS in 949 s, log in build/testrec/test-records/check-scan.log
+   test-records: check-bist PASS in 509 s, log in build/testrec/test-records/check-bist.log
+   test-records: check-xprop PASS in 13 s, log in build/testrec/test-records/check-xprop.log
+
+The scan check traced eight chains of 1,348 to 1,403 flops (10,893 flops in chains, the 72
+on ``tck`` outside them) and compared 44,558 unload bits of four capture patterns (338
+masked, none wrong) and 72 output strobes. The BIST check tested all ten macro ports clean
+in 176.5 us, and a read-data bit held at 0 on alternate ports was flagged on exactly those
+ports. The reset check found none of 213 output samples unknown. ``make signoff`` ran the
+same checks again within ``make checks`` (design checks, Results on run 26).
+
 Run 25
 ------
 

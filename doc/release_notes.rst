@@ -1,0 +1,206 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of the Lazurite-CTC is the chip of commit ``3afad3c``, built as run 26 on
+2026-12-26. A clean clone of that commit, with an empty build folder, ran::
+
+   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record
+
+which builds the chip from synthesis to the GDS with seal ring and fill, then runs the whole
+sign-off run with ``--record``, the project's own checks (``make -k checks``) and the
+hand-off views (``make views``). The chip is **not signed off**: the sign-off verdict is
+SIGNOFF OPEN, and the three items under Open items stay open. Commits after ``3afad3c``
+change only documents, records, the figures in ``signoff/pending`` and one line of
+``scripts/views.mk`` (below, under Own checks); none changes the RTL, the constraints, the
+flow or the sign-off configuration.
+
+Contents
+--------
+
+In the repository, at commit ``3afad3c``:
+
+- the specification, the interface, the integration notes, the pad list and the design
+  review (``doc/``);
+- the SystemVerilog RTL, one module per file, with ``ctc_chip`` as the top (``rtl/``),
+  ``CLUSTERS_PER_CROSSING`` at 2;
+- the Python reference model, the case generator and its cases (``model/``,
+  ``tests/cases/``);
+- the chip testbench of twelve runs (``tb/``);
+- the constraints of the modes ``func``, ``bist``, ``shift`` and ``capture``
+  (``constraints/``);
+- the Yosys and OpenROAD flow, one script per stage with a database after each, driven by
+  make (``flow/``, ``Makefile``);
+- the project's own checks (``scripts/``, see :doc:`checks`);
+- the sign-off configuration, the locked limits and the open items (``signoff/``);
+- the run table and run records, the power reports and the test records on the final
+  netlist (``runs/``).
+
+Built by ``make signoff`` into ``build/ctc/`` and not committed, since make builds them
+from the commit (a rebuild may differ slightly, as the next section says):
+
+- the final GDS with seal ring and fill, the one that sign-off judged;
+- the hand-off views in ``build/ctc/views/`` with their manifest, each read back once by the
+  tool that uses it: the LEF abstract, the netlist with and without supply pins, Liberty
+  timing models at slow, typical and fast (each written in a session with only its corner
+  loaded, from constraints without driving cells on the clock ports), SPEF at each corner
+  and the SDC of each mode.
+
+How run 26 was built
+--------------------
+
+The clone lay beside the main checkout, so that the sign-off run compared the locked limits.
+On eight threads the stages took 90.7 minutes in all: synthesis 54 s, floorplan 13 s, scan
+4 s, power grid 11 s, placement 543 s and its report 22 s, clock tree 424 s and its report
+38 s, global route 156 s, detailed route 1,422 s, the two ECO rounds 1,387 s and 791 s, the
+final database 11 s and its report 78 s, GDS 205 s and fill 284 s. The whole sign-off run
+took 80 minutes on eight jobs, most of it in DRC (4,749 s), while a second sign-off run with
+``--release`` (five jobs) and ``make test-records`` shared the machine. ``make -k checks`` then took 57 minutes (each check on one thread, one after another) and
+``make views`` 5 minutes.
+
+Synthesis and placement gave the same logs as run 23 of the same RTL and scripts (45,999
+cells). The clock-tree stage's last detailed placement mirrored one instance more than run
+24's of the same inputs, so the routed chip is not identical to run 25, which make built in
+steps in another clone: run 26's ECO left the flow's own setup figure at +0.043 ns where run
+25's was -0.011 ns, and sign-off's setup slack at 0.107 ns where run 25's was 0.015 ns.
+
+Sign-off verdict
+----------------
+
+The whole sign-off run with ``--record``::
+
+   SIGNOFF OPEN ctc (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed but ``electrical``, which is open on one pin, ``u_pad_tdo``, in every
+mode and at every corner. ``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to
+judge in a flat design without a freeze table or fault list, and ``record`` is not applicable
+in a run that writes the record.
+
+The sign-off run with ``--release`` on the same build folder::
+
+   SIGNOFF FAIL ctc (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars an open item fails, so ``electrical`` fails there, and release 1.0
+does not pass ``--release``.
+
+Main figures of run 26 at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 26
+   * - setup slack, worst of every mode and corner
+     - 0.107 ns at slow, from the derandomizer's read data ``A_DOUT[12]`` to a BIST
+       compare flop of its collar
+   * - hold slack, worst of every mode and corner
+     - 0.066 ns at fast
+   * - static IR drop at the full-load run (35.23 mW)
+     - 0.18 % (2.10 mV) on VDD, 0.14 % (1.66 mV) on VSS, against 1.6 %
+   * - DRC, LVS
+     - no marker over 863 rules and density; LVS clean
+   * - routing
+     - no router violation, no open, no short; nothing on TopMetal1 or TopMetal2
+   * - placed cells, utilization
+     - 62,979 without fill, 58.2 %
+   * - bench, gate-level runs
+     - every run passes on the RTL; 24 of 24 on the netlists
+   * - coverage
+     - 99.8 % of lines, 99.8 % of branches
+   * - mutants
+     - 27 of 30, 19 of 20 in control
+
+Own checks
+----------
+
+``make -k checks`` on run 26, within ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - ``check-insertion``
+     - ``clk_core``: insertion 3.419 ns, skew 0.470 ns (slow), 2.284 ns and
+       0.396 ns (typical), 1.630 ns and 0.342 ns (fast). ``clk_bunch``:
+       2.326 ns and 0.325 ns (slow), 1.532 ns and 0.236 ns (typical),
+       1.062 ns and 0.182 ns (fast). The arrivals carry the 5 % late derate.
+     - PASS at every corner
+   * - ``check-tm2``
+     - 165 TopMetal2 parts wider than 5 um, no violation
+     - PASS
+   * - ``check-utilization``
+     - 58.2 % (cells 1.245 mm2, macros 0.944 mm2, core 3.758 mm2)
+     - PASS
+   * - ``check-xprop``
+     - 213 samples of the outputs and macro enables, none unknown
+     - PASS
+   * - ``check-scan``
+     - eight chains of 1,348 to 1,403 flops shifted through; four capture
+       patterns, 44,558 unload bits compared (338 masked), none wrong; 72
+       output strobes, none wrong
+     - PASS
+   * - ``check-bist``
+     - ``done`` 176.5 us after start, no fail flag, all ten ports tested; read
+       data bit 5 held at 0 on alternate ports flagged exactly those ports
+     - PASS
+   * - ``check-power``
+     - idle cells 24.1 % of full load, quarter load 45.9 %, 96.8 % of flops
+       behind a gate that can close, no macro enabled in the idle window
+       (estimates)
+     - FAIL on the idle and quarter-load ratios
+
+``make test-records`` on run 26, beside the sign-off run: scan shift and capture PASS
+(949 s), memory BIST of all ten macro ports PASS (509 s), four-state reset PASS (13 s);
+``runs/test_final_netlist.rst`` has the excerpts.
+
+``make views``: PASS. The 14 views were written into ``build/ctc/views/``, and the
+abstract, both netlists, the three timing models and the three SPEF files were read back by
+OpenROAD and OpenSTA; the GDS is compared byte for byte with the one that sign-off judged.
+At ``3afad3c`` the SDC files were not read back, and the manifest named the commit "with
+uncommitted changes": the only change in the clone was ``runs/signoff.csv``, which the
+sign-off run's ``--record`` had written before ``make views`` ran. Commit ``e6facd3`` reads
+each mode's SDC back onto the netlist in OpenSTA and leaves the sign-off record out of that
+test; ``make views`` from a clean clone of ``e6facd3`` on run 26's build folder then
+passed too: the four SDC files were read without a warning, each with its three clocks, the
+manifest names ``e6facd3`` without changes and the same SHA-256 of ``final.odb`` and
+``final.gds`` (``c7d4fd56a6a75f46``, ``73837357b82f73d1``), and the slow timing model and
+the netlist came out byte for byte as in the release's folder.
+
+``make pads`` on run 26's final database wrote the same 74 pads as ``doc/pads.rst``: only
+its header, which names the build folder, differed, and was not committed.
+
+Open items
+----------
+
+Each stands in ``signoff/pending`` with its figure and cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure on run 26
+     - Limit
+     - Cause
+   * - ``electrical`` (``ctc:electrical``)
+     - ``u_pad_tdo`` at 10.25 pF at slow, 10.24 pF at typical and fast
+     - the pad's table range, 10 pF
+     - the board's 10 pF alone reaches the end of the tables of every tri-state and
+       bidirectional pad of the kit, and the pad's own metal comes on top
+   * - idle cell power (``check-power``)
+     - 24.1 % of full load (4.370 of 18.130 mW)
+     - 15 %
+     - the root clock tree, the always-open gates' trees and delay chains and the
+       free-running registers switch in every cycle: 3.7 of the 4.4 mW in idle
+   * - quarter-load power, cells and macros (``check-power``)
+     - 45.9 % of full load (estimate)
+     - 45 %
+     - the same idle floor under a quarter of the full load's activity
+
+Power figures rest on the SRAMs' typical Liberty views and are estimates for the macros.
+Three changes (runs 19, 21 and 25) have not brought the two power ratios under their
+limits; ``runs/idle_power.rst`` gives the split. The README lists the known weaknesses of
+the release beside these items.

@@ -11,63 +11,67 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of run 25 (2,701 um square): the derandomizer
+The picture shows the routed chip of run 26, release 1.0 (2,701 um square): the derandomizer
 at the top, the two rows of ring banks with the cluster finder in the channel
 between them, the pairing memories at the bottom, and the pad ring.
 
 ## Status
 
+**Release 1.0 is the chip of commit `3afad3c`, built as run 26** by `make
+signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean clone of
+that commit from an empty build folder: the flow to the GDS, the whole
+sign-off run, the own checks and the hand-off views
+([release notes](doc/release_notes.rst)). The chip is **not signed off**. The
+whole sign-off run ended in SIGNOFF OPEN: 28 checks passed, among them the
+lock, slack (setup and hold at every corner and mode), DRC, LVS, IR drop,
+equivalence, rtl, crossings, clocks, gate-level simulation, coverage, mutants
+and the goals, and only electrical is open, on `tdo` alone. A second run with
+`--release` on the same chip ended in SIGNOFF FAIL on that item alone, as the
+release bars let nothing stay open. Commits after `3afad3c` change only
+documents, records, the figures of `signoff/pending` and `make views`, which
+since `e6facd3` also reads each mode's SDC back and no longer counts the
+sign-off record `runs/signoff.csv` as an uncommitted change; `make views` of
+`e6facd3` passed on run 26 and wrote the same views.
+
 The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs and one RTL
 change for idle power (each ring bank counts the frame phase itself, commit
 `18feeb6`), each with its reason from a report or a review row in its commit
-message and a record in `runs/`. Run 25 is the chip of commit `2d58984`: a
-clean clone of `3d757ad` built it through placement with `make signoff`
-(run 23), and make rebuilt the later stages in the same clone as their
-inputs' content changed, from the clock tree on with `4653026` (run 24) and
-from the first ECO round on with `2d58984` (run 25). The whole sign-off run
-with `--record` ran on it from this checkout and ended in SIGNOFF OPEN:
-28 checks passed, among them the lock, slack (setup and hold at every
-corner and mode), DRC, LVS, IR drop, equivalence, rtl, crossings, clocks,
-gate-level simulation, coverage, mutants and the goals, and only electrical is
-open, on `tdo` alone. The chip is **not signed off**.
+message and a record in `runs/`.
 
-Closed since run 21: setup (the BIST compare flops that capture a macro read,
-by the ECO's read alignment and a lead for the macro pins, first met on run 22
-and again on run 25). Open, each in `signoff/pending` with its figure and
-cause: the `tdo` pad load against the kit's tri-state pad tables, and idle and
-quarter-load power (24.2 % and 46.0 %), which three changes (runs 19, 21 and
-25) have not brought under their limits. Release 1.0 is not made yet: `make
-signoff` has not yet run from an empty build folder at one commit. Figures
-below come from run 25, the whole sign-off run on it and `make checks` on it.
+Open, each in `signoff/pending` with its figure and cause: the `tdo` pad load
+against the kit's tri-state pad tables, and idle and quarter-load power
+(24.1 % and 45.9 %), which three changes (runs 19, 21 and 25) have not brought
+under their limits. Every other own check passes on run 26. Figures below
+come from run 26, the whole sign-off run on it and `make checks` on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 45,999 at synthesis (44,914 without buffers and ties); 62,949 placed in the final layout without fill | run 25 (synthesis of run 23), `CLUSTERS_PER_CROSSING` = 2, sign-off `placement`; specification, Units |
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 45,999 at synthesis (44,914 without buffers and ties); 62,979 placed in the final layout without fill | run 26, `CLUSTERS_PER_CROSSING` = 2, sign-off `placement`; specification, Units |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
-| TDC hit rate | at most 9 core cycles per hit | 9.00 | run 25 sign-off `bench` (`+test=full_load`) |
-| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 25 sign-off `bench` (`READOUT_MAX`) |
-| Bench runs | all pass, RTL and netlists | every run on the RTL; 24 of 24 gate-level runs | run 25 sign-off `bench`, `gatesim` |
-| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.8 % of branches | run 25 sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 25 sign-off `mutants` |
-| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 25, sign-off `placement`, `goals` |
-| Utilization | 52 % at the floorplan | 52.2 % at the floorplan, 58.2 % final | run 25, `make check-utilization` |
-| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight, shifted through and four capture patterns on the final netlist | run 25, `make check-scan` |
-| Setup at sign-off | no negative slack | met, worst 0.015 ns at slow | run 25, sign-off `slack` |
-| Hold at sign-off | no negative slack | met, worst 0.065 ns at fast | run 25, sign-off `slack` |
-| Clock-pin slew at typical | 150 ps | met | run 25, sign-off `clocks` |
-| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.414 ns and 0.482 ns at slow; skew 0.432 ns at typical, 0.368 ns at fast | run 25, `make check-insertion` |
-| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.325 ns and 0.322 ns at slow; skew 0.236 ns at typical, 0.182 ns at fast | run 25, `make check-insertion` |
-| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 25, sign-off `routing`, `goals` |
-| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 25, sign-off `electrical` (open) |
-| Idle cell power | 15 % of full load | 24.2 % (4.369 of 18.080 mW) | run 25, `make check-power` (fails) |
-| Quarter-load power, cells and macros | 45 % of full load | 46.0 % (estimate) | run 25, `make check-power` (fails) |
-| Gated flops | at least 90 %, gates that can close | 96.8 % | run 25, `make check-power` |
-| Macro enabled in an idle crossing | never | none in the idle window | run 25, `make check-power` |
-| Static IR drop | 1.6 % at full load | 0.18 % (2.12 mV) on VDD, 0.14 % on VSS, at the 35.2 mW of the full-load simulation | run 25, sign-off `ir` |
-| DRC, LVS | no marker, clean | no marker over the kit's rules and density (863 rules); LVS clean | run 25, sign-off `drc`, `lvs` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | run 25, `make check-tm2` |
-| Four-state reset | no control output unknown | none unknown after reset | run 25, `make check-xprop` |
-| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 25, `make check-bist` |
+| TDC hit rate | at most 9 core cycles per hit | 9.00 | run 26 sign-off `bench` (`+test=full_load`) |
+| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 26 sign-off `bench` (`READOUT_MAX`) |
+| Bench runs | all pass, RTL and netlists | every run on the RTL; 24 of 24 gate-level runs | run 26 sign-off `bench`, `gatesim` |
+| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.8 % of branches | run 26 sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 26 sign-off `mutants` |
+| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 26, sign-off `placement`, `goals` |
+| Utilization | 52 % at the floorplan | 52.2 % at the floorplan, 58.2 % final | run 26, `make check-utilization` |
+| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight, shifted through and four capture patterns on the final netlist | run 26, `make check-scan` |
+| Setup at sign-off | no negative slack | met, worst 0.107 ns at slow | run 26, sign-off `slack` |
+| Hold at sign-off | no negative slack | met, worst 0.066 ns at fast | run 26, sign-off `slack` |
+| Clock-pin slew at typical | 150 ps | met | run 26, sign-off `clocks` |
+| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.419 ns and 0.470 ns at slow; skew 0.396 ns at typical, 0.342 ns at fast | run 26, `make check-insertion` |
+| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.326 ns and 0.325 ns at slow; skew 0.236 ns at typical, 0.182 ns at fast | run 26, `make check-insertion` |
+| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 26, sign-off `routing`, `goals` |
+| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 26, sign-off `electrical` (open) |
+| Idle cell power | 15 % of full load | 24.1 % (4.370 of 18.130 mW) | run 26, `make check-power` (fails) |
+| Quarter-load power, cells and macros | 45 % of full load | 45.9 % (estimate) | run 26, `make check-power` (fails) |
+| Gated flops | at least 90 %, gates that can close | 96.8 % | run 26, `make check-power` |
+| Macro enabled in an idle crossing | never | none in the idle window | run 26, `make check-power` |
+| Static IR drop | 2 % at 1.25 times full load (1.6 % at full load) | 0.18 % (2.10 mV) on VDD, 0.14 % on VSS, at the 35.2 mW of the full-load simulation (0.22 % and 0.17 % scaled to 1.25 times) | run 26, sign-off `ir` |
+| DRC, LVS | no marker, clean | no marker over the kit's rules and density (863 rules); LVS clean | run 26, sign-off `drc`, `lvs` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | run 26, `make check-tm2` |
+| Four-state reset | no control output unknown | none unknown after reset | run 26, `make check-xprop` |
+| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 26, `make check-bist` |
 
 Power rests on the kit's Liberty views of the SRAMs, so the macro figures are
 estimates. The level is flat, so sign-off's timing is its flat timing.
@@ -79,7 +83,7 @@ runs the sign-off command's function checks (lock, design, bench, coverage,
 mutants),
 runs the flow through placement with its floorplan and constraint checks, and
 runs the early sign-off on the placed database. It took 30 minutes from a clean
-clone of commit `2d58984` on four threads while run 25's sign-off run shared the
+clone of commit `2d58984` on four threads while another sign-off run shared the
 machine (17 minutes from one of `47f1b91` on eight threads with the machine to
 itself).
 
@@ -95,13 +99,17 @@ itself).
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
 
 Each stage is redone only when the content of its inputs changes. The flow
-runs on 8 threads (`THREADS`); results repeat at a fixed count. On eight
-threads the stages of runs 23 to 25 took 89 minutes in all: synthesis 41 s,
-placement 442 s, clock tree 448 s, global route 164 s, detailed route 1,312 s,
-the two ECO rounds 1,450 s and 875 s, the final database 102 s, GDS and fill
-481 s. The whole sign-off run took 78 minutes more on eight jobs on run 25, most of it
-in DRC, while `make checks`, `make test-records` and `make views` ran beside
-it.
+runs on 8 threads (`THREADS`). At a fixed thread count synthesis and placement
+repeat exactly; the clock-tree stage's last detailed placement mirrored one
+instance more in run 26 than in run 24 of the same inputs, so routed chips of
+one commit can differ slightly (run 26's setup slack at sign-off is 0.107 ns,
+run 25's 0.015 ns). On eight threads the stages of run 26 took 91 minutes in
+all: synthesis 54 s, placement 543 s, clock tree 424 s, global route 156 s,
+detailed route 1,422 s, the two ECO rounds 1,387 s and 791 s, the final
+database and its report 89 s, GDS and fill 489 s. The whole sign-off run took
+80 minutes more on eight jobs, most of it in DRC, while a second run with
+`--release` and `make test-records` ran beside it; `make -k checks`
+then took 57 minutes and `make views` 5.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
 which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -112,7 +120,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, pad list, design checks, design review, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file; `ctc_chip` is the top |
 | `model/` | Python reference model and the case generator |
 | `tb/` | chip testbench, twelve runs |
@@ -125,14 +133,14 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- Idle power (24.2 %) and quarter-load power (46.0 %) miss their limits. The
+- Idle power (24.1 %) and quarter-load power (45.9 %) miss their limits. The
   ring banks' own frame-phase copies cut the logic's idle power by 0.43 mW, but
   the clock tree rose by 0.37 mW, partly through the delay chains that the
   always-open gates now get per group by place; the root clock tree, the
   always-open gates' trees and chains and the free-running registers switch in
   every cycle (`runs/idle_power.rst`).
-- `clk_core` meets its insertion limit with 86 ps to spare at slow, and its skew
-  is 0.48 ns of the 0.6 ns allowed.
+- `clk_core` meets its insertion limit with 81 ps to spare at slow, and its skew
+  is 0.47 ns of the 0.6 ns allowed.
 - The flow's final report counts nine loads on one `clk_bunch` root-tree
   buffer, since the ECO's antenna repair adds a diode after the fanout split;
   sign-off counts the diode as capacitance only (`runs/electrical.rst`).
