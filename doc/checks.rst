@@ -286,9 +286,10 @@ The check fails when any of the four limits is missed:
 - no macro enable raised in the idle window, with all ten macro ports
   watched
 
-Pads are reported but not judged. The SRAM Liberty exists only at the typical
-corner as the kit ships it, so the macro power, and with it the quarter-load
-figure, is an estimate, and the script marks it as one. To help you find where
+Pads are reported but not judged. The kit's SRAM Liberty views (slow, typical
+and fast) each give a single energy per clock edge and access kind, whatever the
+data, addresses or input slew, so the macro power at the typical corner, and with it
+the quarter-load figure, is an estimate, and the script marks it as one. To help you find where
 the power goes, the script also prints the power of each workload by kind
 (clock tree and gates, registers, logic, macros, pads) and by unit, and the
 twelve largest cells of the idle and quarter-load runs.

@@ -367,7 +367,7 @@ def main():
         print(f"check_power: {name:<38} {value:6.1f} %  {'at most' if 'gate' not in name else 'at least'} "
               f"{limit:.0f} %  {'pass' if ok else 'FAIL'}")
         failures += not ok
-    print(f"check_power: * macro power from the typical-only SRAM Liberty is an estimate "
+    print(f"check_power: * macro power is an estimate, since the SRAM Liberty gives one energy per access "
           f"(idle {idle_macros:.3f} mW, quarter {quarter_macros:.3f} mW, full {full_macros:.3f} mW)")
 
     # Macro enables in the idle window
