@@ -17,6 +17,8 @@ module cluster_finder #(
   input  logic [3:0]       flag_now,
   input  logic [3:0]       flag_next,
   input  logic [3:0]       bank_flagged,
+  input  logic [3:0]       bank_active,
+  output logic             ring_busy,
   output logic [3:0]       read_request,
   input  logic [3:0]       read_valid,
   input  logic [3:0][63:0] read_word,
@@ -131,7 +133,8 @@ module cluster_finder #(
   assign merge_write_phase = (phase_q == 2'd2);
 
   // readout slot, loaded once per frame
-  logic slot_clock;
+  logic        slot_clock;
+  logic [11:0] readout_slot;
 
   ctc_clock_gate u_slot_gate (
     .clk         (clk_core),
@@ -142,9 +145,9 @@ module cluster_finder #(
 
   always_ff @(posedge slot_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      slot_t <= '0;
+      readout_slot <= '0;
     end else begin
-      slot_t <= xing_core - {3'd0, latency};
+      readout_slot <= xing_core - {3'd0, latency};
     end
   end
 
@@ -175,9 +178,10 @@ module cluster_finder #(
   logic [3:0]  read_request_q;
   logic [1:0]  advance;
   logic        track;
+  logic [11:0] pointer;
 
   assign running = run_core & ~clear_core;
-  assign read_distance = slot_t - read_xing;
+  assign read_distance = readout_slot - pointer;
   assign due = ~read_distance[11];
   assign next_due = due & (read_distance != 12'd0);
   assign issue = merge_read_phase & running & due & (flag_now != 4'd0);
@@ -207,7 +211,6 @@ module cluster_finder #(
 
   // readout pointer, moved at the end of the readout read
   logic        pointer_clock;
-  logic [11:0] pointer;
 
   ctc_clock_gate u_pointer_gate (
     .clk         (clk_core),
@@ -220,13 +223,26 @@ module cluster_finder #(
     if (!rst_core_n) begin
       pointer <= 12'd1;
     end else if (track) begin
-      pointer <= slot_t + 12'd1;
+      pointer <= readout_slot + 12'd1;
     end else begin
       pointer <= pointer + {10'd0, advance};
     end
   end
 
-  assign read_xing = pointer;
+  // Pass the slot and the pointer to the ring banks only while a bank is active
+  // or holds a flag, and 0 otherwise, so that their repeaters stay still in idle
+  // frames. Every use in a bank follows a cycle in which that bank was active or
+  // flagged, which the bank's assertions check.
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ring_busy <= 1'b0;
+    end else begin
+      ring_busy <= (bank_active != 4'd0) | (bank_flagged != 4'd0);
+    end
+  end
+
+  assign slot_t = readout_slot & {12{ring_busy}};
+  assign read_xing = pointer & {12{ring_busy}};
 
   // crossings in flight
   logic       read_sent;
@@ -293,7 +309,7 @@ module cluster_finder #(
     if (!rst_core_n) begin
       issue_crossing <= '0;
     end else begin
-      issue_crossing <= read_xing;
+      issue_crossing <= pointer;
     end
   end
 

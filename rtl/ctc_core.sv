@@ -281,6 +281,8 @@ module ctc_core #(
   logic [3:0]       flag_now;
   logic [3:0]       flag_next;
   logic [3:0]       bank_flagged;
+  logic [3:0]       bank_active;
+  logic             ring_busy;
   logic [3:0]       read_request;
   logic [3:0]       read_valid;
   logic [3:0][63:0] read_word;
@@ -314,9 +316,11 @@ module ctc_core #(
     .pair_fine       (pair_time[0][4:0]),
     .pair_pos        (pair_pos[0]),
     .read_xing       (read_xing),
+    .ring_busy       (ring_busy),
     .flag_now        (flag_now[0]),
     .flag_next       (flag_next[0]),
     .flagged         (bank_flagged[0]),
+    .active          (bank_active[0]),
     .read_request    (read_request[0]),
     .read_valid      (read_valid[0]),
     .read_word       (read_word[0]),
@@ -345,9 +349,11 @@ module ctc_core #(
     .pair_fine       (pair_time[0][4:0]),
     .pair_pos        (pair_pos[0]),
     .read_xing       (read_xing),
+    .ring_busy       (ring_busy),
     .flag_now        (flag_now[1]),
     .flag_next       (flag_next[1]),
     .flagged         (bank_flagged[1]),
+    .active          (bank_active[1]),
     .read_request    (read_request[1]),
     .read_valid      (read_valid[1]),
     .read_word       (read_word[1]),
@@ -376,9 +382,11 @@ module ctc_core #(
     .pair_fine       (pair_time[1][4:0]),
     .pair_pos        (pair_pos[1]),
     .read_xing       (read_xing),
+    .ring_busy       (ring_busy),
     .flag_now        (flag_now[2]),
     .flag_next       (flag_next[2]),
     .flagged         (bank_flagged[2]),
+    .active          (bank_active[2]),
     .read_request    (read_request[2]),
     .read_valid      (read_valid[2]),
     .read_word       (read_word[2]),
@@ -407,9 +415,11 @@ module ctc_core #(
     .pair_fine       (pair_time[1][4:0]),
     .pair_pos        (pair_pos[1]),
     .read_xing       (read_xing),
+    .ring_busy       (ring_busy),
     .flag_now        (flag_now[3]),
     .flag_next       (flag_next[3]),
     .flagged         (bank_flagged[3]),
+    .active          (bank_active[3]),
     .read_request    (read_request[3]),
     .read_valid      (read_valid[3]),
     .read_word       (read_word[3]),
@@ -451,6 +461,8 @@ module ctc_core #(
     .flag_now             (flag_now),
     .flag_next            (flag_next),
     .bank_flagged         (bank_flagged),
+    .bank_active          (bank_active),
+    .ring_busy            (ring_busy),
     .read_request         (read_request),
     .read_valid           (read_valid),
     .read_word            (read_word),

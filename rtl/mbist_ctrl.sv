@@ -42,30 +42,64 @@ module mbist_ctrl (
     .gclk        (free_clk_core)
   );
 
-  // bring the TAP control register into the core domain
-  logic [7:0] control_sync;
-  logic       start_core;
-  logic [6:0] select_core;
+  // bring the start bit of the TAP control register into the core domain
+  logic start_core;
 
   ctc_sync #(
-    .WIDTH (8)
+    .WIDTH (1)
   ) u_control_sync (
     .clk   (free_clk_core),
     .rst_n (rst_core_n),
-    .d     ({select_tck, start_tck}),
-    .q     (control_sync)
+    .d     (start_tck),
+    .q     (start_core)
   );
 
-  assign start_core = control_sync[0];
-  assign select_core = control_sync[7:1];
+  typedef enum logic [2:0] {
+    IDLE,
+    SETTLE,
+    ENABLE,
+    PORT_A,
+    PORT_B,
+    DONE,
+    SELECT
+  } state_t;
 
-  // bring the derandomizer port B flags in from the bunch domain
+  state_t state;
+
+  // gate the sequencer while no test is asked for
+  logic enable;
+  logic gclk;
+
+  assign enable = start_core || (state != IDLE);
+
+  ctc_clock_gate u_gate (
+    .clk         (clk_core),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // Bring the macro select and the derandomizer port B flags in on the gated
+  // clock, which runs from the cycle after start_core rises until the sequencer
+  // is back in IDLE. The TAP writes select together with start, so select is
+  // still by the first gated edge. Both are read only two gated edges or more
+  // after the gate opens: select in SETTLE, port B from PORT_B on.
+  logic [6:0] select_core;
   logic [1:0] port_b_sync;
+
+  ctc_sync #(
+    .WIDTH (7)
+  ) u_select_sync (
+    .clk   (gclk),
+    .rst_n (rst_core_n),
+    .d     (select_tck),
+    .q     (select_core)
+  );
 
   ctc_sync #(
     .WIDTH (2)
   ) u_port_b_sync (
-    .clk   (free_clk_core),
+    .clk   (gclk),
     .rst_n (rst_core_n),
     .d     ({derand_bist_fail_b, derand_bist_done_b}),
     .q     (port_b_sync)
@@ -85,16 +119,6 @@ module mbist_ctrl (
                       pair_bist_fail_b[0], pair_bist_fail_a[0],
                       ring_bist_fail};
 
-  typedef enum logic [2:0] {
-    IDLE,
-    SETTLE,
-    ENABLE,
-    PORT_A,
-    PORT_B,
-    DONE
-  } state_t;
-
-  state_t     state;
   logic [1:0] wait_count;
   logic [6:0] selected;
   logic [9:0] ports_a;
@@ -104,23 +128,11 @@ module mbist_ctrl (
   assign ports_a = {1'b0, selected[6], 1'b0, selected[5], 1'b0, selected[4], selected[3:0]};
   assign ports_b = {selected[6], 1'b0, selected[5], 1'b0, selected[4], 1'b0, 4'b0000};
 
-  // gate the sequencer while no test is asked for
-  logic enable;
-  logic gclk;
-
-  assign enable = start_core || (state != IDLE);
-
-  ctc_clock_gate u_gate (
-    .clk         (clk_core),
-    .enable      (enable),
-    .test_enable (scan_en),
-    .gclk        (gclk)
-  );
-
-  // Wait after start until the datapath clear has reached the core, so that no
-  // BIST read data reach a live datapath. Then hold the macro enables for four
-  // cycles before the collars start, so that the unit clock gates are open and
-  // every collar has returned to idle.
+  // Pass through SELECT while the select synchronizer fills, and wait in SETTLE
+  // until the datapath clear has reached the core, so that no BIST read data
+  // reach a live datapath. Then hold the macro enables for four cycles before
+  // the collars start, so that the unit clock gates are open and every collar
+  // has returned to idle.
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state <= IDLE;
@@ -132,6 +144,9 @@ module mbist_ctrl (
     end else begin
       case (state)
         IDLE: begin
+          state <= SELECT;
+        end
+        SELECT: begin
           state <= SETTLE;
         end
         SETTLE: begin
@@ -209,5 +224,14 @@ module mbist_ctrl (
       fail <= port_fail & port_done & port_start;
     end
   end
+
+`ifndef SYNTHESIS
+  // The TAP holds select still while start is 1, so the select taken in SETTLE
+  // must be the TAP's own once it has passed both stages of u_select_sync.
+  select_taken_early: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    (start_tck & start_core & (state == ENABLE) & (wait_count == 2'd0)) |-> (selected == select_tck)
+  ) else $error("mbist_ctrl: select taken before it passed its synchronizer");
+`endif
 
 endmodule

@@ -16,9 +16,11 @@ module ring_bank #(
   input  logic [4:0]  pair_fine,
   input  logic [9:0]  pair_pos,
   input  logic [11:0] read_xing,
+  input  logic        ring_busy,
   output logic        flag_now,
   output logic        flag_next,
   output logic        flagged,
+  output logic        active,
   input  logic        read_request,
   output logic        read_valid,
   output logic [63:0] read_word,
@@ -151,6 +153,8 @@ module ring_bank #(
     .test_enable (scan_en),
     .gclk        (unit_clock)
   );
+
+  assign active = unit_enable;
 
   // merge queue entries
   for (genvar entry = 0; entry < 4; entry++) begin : g_queue_entry
@@ -604,5 +608,25 @@ module ring_bank #(
   assign merge_dropped = merge_dropped_q;
   assign record_overflow = record_overflow_q;
   assign tag_mismatch = tag_mismatch_q;
+
+`ifndef SYNTHESIS
+  // The cluster finder sends slot_t and read_xing as 0 while ring_busy is 0, so
+  // check that every use of them falls in a cycle with ring_busy at 1: the
+  // lateness judgement, the flag lookup address and the readout read.
+  slot_used_while_idle: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    (merge_read_phase & stage_valid) |-> ring_busy
+  ) else $error("ring_bank %0d: slot_t judged while ring_busy is 0", BANK);
+
+  address_used_while_idle: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    (merge_write_phase & flags_set) |-> ring_busy
+  ) else $error("ring_bank %0d: read_xing loaded for the flag check while ring_busy is 0", BANK);
+
+  readout_used_while_idle: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    read_request |-> ring_busy
+  ) else $error("ring_bank %0d: read_xing read out while ring_busy is 0", BANK);
+`endif
 
 endmodule

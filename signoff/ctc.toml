@@ -196,7 +196,13 @@ reason = "the counter reset flag is held with the request and read only once the
 scheme = "synchroniser"
 from = ["u_core.*"]
 to = ["u_core.u_mbist.u_control_sync.meta*"]
-reason = "BIST start and macro select from the TAP into the core; the engine waits a cycle after start for every select bit"
+reason = "BIST start level from the TAP into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.*"]
+to = ["u_core.u_mbist.u_select_sync.meta*"]
+reason = "macro select from the TAP, written with start and still while start is 1; its synchronizer runs on the sequencer's gated clock, which opens on the synchronized start, and the sequencer takes select two gated edges later"
 
 [[crossing]]
 scheme = "synchroniser"
