@@ -13,6 +13,12 @@ read_constraints
 set block [ord::get_db_block]
 set reports $build/reports
 
+# Mirror cells to shorten their wires. This runs on a database just read from disk: after
+# the resizer in the same session, ties between the two orientations fell differently
+# from one build to the next.
+optimize_mirroring
+check_placement -verbose
+
 # Route signals on Metal2 to Metal5, and keep capacity free on the crowded lower layers
 set_routing_layers -signal [join $route(signal_layers) -] -clock [join $global_route(clock_layers) -]
 foreach {layer adjustment} $global_route(layer_adjustments) {

@@ -41,9 +41,8 @@ if {$place(repair_setup)} {
   repair_timing -setup -skip_last_gasp -max_passes $place(repair_passes)
 }
 
-# Legalize
+# Legalize. Mirroring waits for the next stage, which reads this database from disk.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Connect the new cells to the supplies
