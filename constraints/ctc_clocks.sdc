@@ -15,6 +15,11 @@ create_clock -name tck -period 100.0 [get_ports tck]
 set_clock_uncertainty -setup 3.0 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
 
+# clock edges in the trees
+# The timer applies this only while the clocks are ideal. The insertion check
+# measures it at every pin of the built trees.
+set_max_transition -clock_path 0.35 [get_clocks {clk_core clk_bunch tck}]
+
 # time the built tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -164,8 +164,18 @@ optimistic, and no other check compares the two.
 
 Insertion delay is the latest arrival of the rising edge at a sink, and skew is
 the latest minus the earliest. The slew is read at every pin of the walk.
-Today the constraints set no clock-path transition limit, so the slew is
-reported only.
+The limit of each clock comes from ``set_max_transition -clock_path`` in the
+constraints, and the check fails when a clock has none. It walks ``tck`` too,
+for the transition alone, fails on any tree pin over the limit or without a
+transition, prints the worst pin of each clock at each corner and writes every
+transition to ``CHECKS_DIR/check-insertion/CORNER.slew.txt``. The timer applies
+the limit only to ideal clocks, so neither the flow's repair nor sign-off's
+electrical check sees it on the built trees. On a database without routes the
+check estimates clock wires on Metal4 with the corner's capacitance scale, as
+the flow does. It reads the functional constraints. No clock passes a
+multiplexer, so the transitions are the same in every mode; run by hand with
+the BIST, shift and capture constraints on the release 1.1 clock-tree
+database at slow, it wrote the same transitions.
 
 TopMetal2 spacing
 -----------------

@@ -10,6 +10,7 @@ if {[info exists ::env(CHECK_SDC)]} {
 set insertion_limit 3.5
 set skew_limit 0.6
 set clocks {clk_core clk_bunch}
+set slew_clocks {clk_core clk_bunch tck}
 set failed 0
 set started [clock seconds]
 
@@ -91,14 +92,15 @@ if {[llength $derates] == 0} {
 }
 
 # Walk each clock from its pad through buffers, inverters, delay cells and clock gates, and
-# collect the tree's pins and the sinks at flops and macros
+# collect the tree's pins and the sinks at flops and macros. The test clock is walked for its
+# slew only.
 proc is_tree_cell {master} {
   set name [$master getName]
   return [expr {[string match sg13g2_buf* $name] || [string match sg13g2_inv* $name] || [string match sg13g2_dly* $name] ||
     [string match sg13g2_*lgcp* $name]}]
 }
 
-foreach clock $clocks {
+foreach clock $slew_clocks {
   set tree_pins($clock) {}
   set sinks($clock) {}
   set buffers($clock) 0
@@ -262,39 +264,89 @@ if {$routed} {
   }
   puts "check_insertion: parasitics on every net of both clock trees at [elapsed]"
 } else {
+  # Estimate clock wires on Metal4 with the corner's capacitance, as the flow does before routing
   source $platform/setRC.tcl
-  puts "check_insertion: estimating parasitics from placement (no routed wires)"
+  set_wire_rc -clock -layer Metal4
+  set scene [sta::cmd_scene]
+  set_wire_rc -clock -resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}] \
+    -capacitance [expr {[est::wire_clk_capacitance $scene] * 1e6 * $capacitance_scale}]
+  puts "check_insertion: estimating parasitics from placement (no routed wires), clock wires on Metal4"
   estimate_parasitics -placement
 }
 
-# Clock slew limit, if the constraints set one on clock paths
-set slew_limit ""
+# Read the clock-path transition limit of each clock from the constraints. Every clock needs
+# one. The timer applies a clock-path limit only to ideal clock pins, so once the clocks are
+# propagated neither the flow's repair nor the sign-off electrical check sees it, and this
+# check is where the limit is held.
 foreach file [glob -nocomplain [file dirname $sdc_file]/*.sdc] {
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_max_transition\s} $line] && [string match *-clock_path* $line]} {
-      if {![regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> slew_limit]} {
-        fail "cannot read the limit in $file: $line"
-      }
+    if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} {
+      continue
+    }
+    if {![regexp {set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[get_clocks\s+\{?([^\]\}]+)\}?\]} $line -> value names]} {
+      fail "cannot read the clock-path limit in $file: $line"
+      continue
+    }
+    foreach name $names {
+      set slew_limit($name) $value
     }
   }
   close $handle
 }
-if {$slew_limit eq ""} {
-  puts "check_insertion: the constraints set no clock-path transition limit, so clock slew is reported only"
-} else {
-  puts "check_insertion: clock-path transition limit $slew_limit ns"
+foreach clock $slew_clocks {
+  if {![info exists slew_limit($clock)]} {
+    fail "the constraints set no clock-path transition limit on $clock"
+    set slew_limit($clock) 0.0
+  } else {
+    puts "check_insertion: $clock clock-path transition limit $slew_limit($clock) ns"
+  }
 }
 
-# Arrival of the rising edge at every sink, and the slew at every tree pin
+# Read the slew at every pin of each tree, and write them out from the worst down
+puts "check_insertion: reading the clock slews at [elapsed]"
+set slews {}
+foreach clock $slew_clocks {
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  set over_slew 0
+  foreach pin $tree_pins($clock) {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew eq "" || ![string is double $slew] || $slew <= 0.0} {
+      fail "$clock has no slew at $pin"
+      continue
+    }
+    lappend slews [list $clock $pin $slew]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $pin
+    }
+    if {$slew > $slew_limit($clock)} {
+      incr over_slew
+      if {$over_slew <= 10} {
+        puts [format "check_insertion: %s slew %.3f ns at %s" $clock $slew $pin]
+      }
+    }
+  }
+  puts [format "check_insertion: %s corner %s worst clock slew %.3f ns (limit %.2f) at %s, %d of %d tree pins over" \
+    $clock $corner $worst_slew $slew_limit($clock) $worst_slew_pin $over_slew [llength $tree_pins($clock)]]
+  if {$over_slew} {
+    fail [format "%s clock slew %.3f ns over %.2f ns at %d tree pins" $clock $worst_slew $slew_limit($clock) $over_slew]
+  }
+}
+set handle [open $out_dir/$corner.slew.txt w]
+foreach entry [lsort -real -decreasing -index 2 $slews] {
+  puts $handle [format "%s %.4f %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+}
+close $handle
+puts "check_insertion: clock slews in $out_dir/$corner.slew.txt"
+
+# Arrival of the rising edge at every sink
 puts "check_insertion: timing the clock trees at [elapsed]"
 foreach clock $clocks {
   set latest -1.0
   set earliest 1e9
-  set worst_slew 0.0
-  set worst_slew_pin ""
   set over($clock) 0
-  set over_slew 0
   foreach pin $sinks($clock) {
     set arrival [get_property [get_pins $pin] arrival_max_rise]
     if {$arrival eq "" || ![string is double $arrival]} {
@@ -316,19 +368,6 @@ foreach clock $clocks {
       }
     }
   }
-  foreach pin $tree_pins($clock) {
-    set slew [get_property [get_pins $pin] slew_max]
-    if {$slew > $worst_slew} {
-      set worst_slew $slew
-      set worst_slew_pin $pin
-    }
-    if {$slew_limit ne "" && $slew > $slew_limit} {
-      incr over_slew
-      if {$over_slew <= 10} {
-        puts [format "check_insertion: %s slew %.3f ns at %s" $clock $slew $pin]
-      }
-    }
-  }
   if {$latest < 0} {
     fail "$clock reaches no sink"
     continue
@@ -337,16 +376,11 @@ foreach clock $clocks {
   puts [format "check_insertion: %s corner %s insertion %.3f ns (limit %.1f) at %s" $clock $corner $latest $insertion_limit $latest_pin]
   puts [format "check_insertion: %s corner %s earliest %.3f ns at %s" $clock $corner $earliest $earliest_pin]
   puts [format "check_insertion: %s corner %s skew %.3f ns (limit %.1f)" $clock $corner $skew $skew_limit]
-  puts [format "check_insertion: %s corner %s worst slew %.3f ns at %s over %d tree pins" $clock $corner \
-    $worst_slew $worst_slew_pin [llength $tree_pins($clock)]]
   if {$latest > $insertion_limit} {
     fail [format "%s insertion %.3f ns over %.1f ns at %d sinks" $clock $latest $insertion_limit $over($clock)]
   }
   if {$skew > $skew_limit} {
     fail [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_limit]
-  }
-  if {$over_slew} {
-    fail [format "%s slew over %s ns at %d tree pins" $clock $slew_limit $over_slew]
   }
 }
 

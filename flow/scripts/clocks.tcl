@@ -185,14 +185,30 @@ proc balance_tree {net low high buffer delay_cell} {
 # with delay cells in front, until their registers arrive after low. A gate whose enable is
 # tied high clocks its registers in every cycle, so delay cells below it would switch in
 # every idle cycle, while cells in front of it are shared by all its copies on the net.
+# The chain sits beside the driver of the net. Gates further from it than the group distance
+# hang on a strong buffer beside the chain, so that no delay cell drives a long wire and the
+# wires to the gates run from the driver as before.
 proc tap_free_gates {port low high} {
   global cts
   set tapped 0
   foreach net [tree_nets [pad_core_net $port]] {
+    if {[string match free_far_buffer_* [[[$net getFirstOutput] getInst] getName]]} {
+      continue
+    }
+
+    # Collect the always-open gates, and the strong buffers of far groups from an earlier round
     set free {}
+    set far {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm GATE] eq "NULL"} {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match free_far_buffer_* [$inst getName]]} {
+        lappend far $iterm
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm GATE] eq "NULL"} {
         continue
       }
       set enable [[$inst findITerm GATE] getNet]
@@ -201,19 +217,42 @@ proc tap_free_gates {port low high} {
         lappend free $iterm
       }
     }
-    # Gates further apart than the group size get chains of their own, each placed at its
-    # gates, so that the strong root-tree buffer drives the long wire and no delay cell does
-    foreach group [group_by_place $free $cts(free_gate_group_um)] {
-      set early 1e9
-      foreach iterm [lindex $group 1] {
-        lassign [tree_range [[[$iterm getInst] findITerm GCLK] getNet]] gate_early gate_late
-        set early [expr {min($early, $gate_early)}]
-      }
-      if {$early < $low - 0.15} {
-        delay_loads [lindex $group 1] $low $high $cts(skew_buffer) $cts(skew_delay_cell) [lindex $group 0]
-        incr tapped [llength [lindex $group 1]]
-      }
+    if {[llength $free] == 0} {
+      continue
     }
+    set early 1e9
+    foreach iterm [concat $free $far] {
+      lassign [tree_range [[[$iterm getInst] getFirstOutput] getNet]] gate_early gate_late
+      set early [expr {min($early, $gate_early)}]
+    }
+    if {$early >= $low - 0.15} {
+      continue
+    }
+
+    # Put the chain beside the net's driver, and hang each group of gates further from it than
+    # the group distance on a strong buffer there, which drives the wire to that group
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$net getFirstOutput] getBBox]
+    set x [expr {[$box xCenter] / double($dbu)}]
+    set y [expr {[$box yCenter] / double($dbu)}]
+    set location [list $x $y]
+    set loads $far
+    foreach group [group_by_place $free $cts(free_gate_group_um)] {
+      lassign [lindex $group 0] group_x group_y
+      if {abs($group_x - $x) <= $cts(free_gate_group_um) && abs($group_y - $y) <= $cts(free_gate_group_um)} {
+        lappend loads {*}[lindex $group 1]
+        continue
+      }
+      set pins {}
+      foreach iterm [lindex $group 1] {
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      }
+      insert_buffer -load_pins $pins -buffer_cell $cts(free_far_buffer) \
+        -buffer_name free_far_buffer_[incr ::balance_count] -location $location
+      lappend loads [[[[[lindex $group 1 0] getNet] getFirstOutput] getInst] findITerm A]
+    }
+    delay_loads $loads $low $high $cts(skew_buffer) $cts(skew_delay_cell) $location
+    incr tapped [llength $free]
   }
   return $tapped
 }
@@ -300,13 +339,20 @@ proc split_clock_fanout {limit buffer} {
 
 # Move each clock buffer that drives only sinks to the centre of its sinks, when it lies
 # further away than the given distance. The tree builder places some leaf buffers on a
-# macro, and legalization then pushes them hundreds of microns from their registers.
+# macro, and legalization then pushes them hundreds of microns from their registers. A buffer
+# behind a delay cell and the strong buffers of far always-open gates stay beside their chain,
+# so that no delay cell drives a long wire.
 proc center_clock_leaves {distance_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match free_far_buffer_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst getFirstInput] getNet]
+    if {$input ne "NULL" && [$input getFirstOutput] ne "NULL" &&
+        [string match sg13g2_dlygate* [[[[$input getFirstOutput] getInst] getMaster] getName]]} {
       continue
     }
     set output [$inst getFirstOutput]
@@ -515,10 +561,11 @@ proc split_by_place {loads size} {
 }
 
 # Build a clock tree below a net: groups of at most size loads, each behind a buffer at the
-# group's centre, level by level until the net drives no more than size. This gives the
-# fewest levels that the fanout limit allows. The tree builder's own upper levels are binary
-# and zigzag across the core, and cost up to two levels more on every gated branch.
-proc build_clock_tree {net size buffer prefix} {
+# group's centre, level by level until the net drives no more than size. Levels above the first
+# group at most upper_size loads, when it is given. This gives the fewest levels that the fanout
+# limit allows. The tree builder's own upper levels are binary and zigzag across the core, and
+# cost up to two levels more on every gated branch.
+proc build_clock_tree {net size buffer prefix {upper_size 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -530,6 +577,9 @@ proc build_clock_tree {net size buffer prefix} {
         set box [$iterm getBBox]
         lappend loads [list [$box xCenter] [$box yCenter] $iterm]
       }
+    }
+    if {$level > 0 && $upper_size > 0} {
+      set size $upper_size
     }
     if {[llength $loads] <= $size} {
       break
@@ -552,6 +602,106 @@ proc build_clock_tree {net size buffer prefix} {
     }
   }
   return $count
+}
+
+# Hang every load of a net behind one buffer at the centre of the loads, when the net's driver
+# stands further than reach from that centre. The pad buffer at the core edge then drives one
+# wire into the core, rather than a net that spans the core, whose far end saw over 1 ns of
+# slew at the slow corner.
+proc centre_clock_net {net reach_um buffer name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+    }
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set box [[$net getFirstOutput] getBBox]
+  if {abs([$box xCenter] - $x) + abs([$box yCenter] - $y) <= $reach_um * $dbu} {
+    return 0
+  }
+  insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name $name \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  return 1
+}
+
+# Return the largest slew at the loads of a net, at any corner
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# Return the buffers of a clock tree below the given nets, down to the next gates. With leaves
+# set, only those whose loads hold no buffer are returned.
+proc clock_buffers {nets {leaves 0}} {
+  set buffers {}
+  foreach net $nets {
+    foreach child [lrange [tree_nets $net] 1 end] {
+      set inst [[$child getFirstOutput] getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set inner 0
+      foreach load [net_loads $child] {
+        if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+          set inner 1
+        }
+      }
+      if {!($leaves && $inner)} {
+        lappend buffers $inst
+      }
+    }
+  }
+  return $buffers
+}
+
+# Give each of the given clock buffers the smallest of the cells whose slew at every load stays
+# within the target. All start at the smallest cell, and each one over the target steps up a
+# size until none is left over it or at the largest.
+proc size_clock_buffers {insts cells target} {
+  set buffers {}
+  foreach inst $insts {
+    lappend buffers [list $inst [[$inst getFirstOutput] getNet]]
+    replace_cell [$inst getName] [lindex $cells 0]
+  }
+  while {[llength $buffers] > 0} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach entry $buffers {
+      lassign $entry inst net
+      set index [lsearch -exact $cells [[$inst getMaster] getName]]
+      if {$index < [llength $cells] - 1 && [net_load_slew $net] > $target} {
+        replace_cell [$inst getName] [lindex $cells [expr {$index + 1}]]
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set sized {}
+  foreach entry $buffers {
+    lassign $entry inst net
+    dict incr sized [[$inst getMaster] getName]
+    set slew [net_load_slew $net]
+    if {$slew > $target} {
+      puts [format "cts: %s (%s) leaves %.3f ns of slew at its loads" [$inst getName] [[$inst getMaster] getName] $slew]
+    }
+  }
+  return $sized
 }
 
 # Return the instances that a net drives
@@ -624,8 +774,9 @@ proc report_latest_clock_path {stage port} {
 }
 
 # Remove the tree between a clock's root net and its first gates, hang the gates on the root
-# net, and build the tree again with build_clock_tree. Registers must not sit above a gate.
-proc replace_root_tree {root size buffer prefix} {
+# net, and build the tree again with build_clock_tree. The trunk levels above the buffers next
+# to the gates take at most trunk_size loads a buffer. Registers must not sit above a gate.
+proc replace_root_tree {root size trunk_size buffer prefix} {
   set sinks {}
   set buffers {}
   set nets [list $root]
@@ -664,5 +815,138 @@ proc replace_root_tree {root size buffer prefix} {
   foreach iterm $sinks {
     $iterm connect $root
   }
-  return [build_clock_tree $root $size $buffer $prefix]
+  return [build_clock_tree $root $size $buffer $prefix $trunk_size]
+}
+
+# Delay the registers that capture a macro's read data within the setup slack margin, until
+# they arrive the read lead after the macro's clock pin. The compare of a BIST collar follows
+# a 7 ns read at slow, so its capture flops must not be clocked ahead of the macro. Each group
+# of captures on one clock net goes behind a buffer with delay cells in front, no later than
+# the latest register of its clock. Each cell is counted at its delay before it is inserted.
+proc lead_read_captures {arrivals} {
+  global cts
+  set moved 0
+  foreach entry [macro_clock_pins] {
+    lassign $entry inst pin root
+    if {![regexp {^([AB])_CLK$} $pin -> port]} {
+      continue
+    }
+    set outputs [get_pins -quiet $inst/${port}_DOUT*]
+    if {[llength $outputs] == 0} {
+      continue
+    }
+    set macro_arrival [clock_arrival [get_pins $inst/$pin]]
+    set late [lindex [dict get $arrivals $root] 2]
+    set low [expr {$macro_arrival + $cts(read_lead_ns)}]
+    set groups {}
+    foreach data [get_fanout -from $outputs -endpoints_only -flat] {
+      set capture [sta::sta_to_db_inst [get_cells -of_objects $data]]
+      if {$capture eq "NULL" || [$capture findITerm CLK] eq "NULL" || [$capture findITerm Q] eq "NULL"} {
+        continue
+      }
+      if {[get_property $data slack_max] > $cts(read_slack_margin_ns)} {
+        continue
+      }
+      set clock [$capture findITerm CLK]
+      if {[clock_arrival [get_pins [$capture getName]/CLK]] >= $low - 0.02} {
+        continue
+      }
+      dict lappend groups [[$clock getNet] getName] $clock
+    }
+    dict for {net_name iterms} $groups {
+      set iterms [lsort -unique $iterms]
+      set pins {}
+      foreach iterm $iterms {
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      }
+      set start [tcl::mathfunc::min {*}[lmap clock_pin $pins {clock_arrival $clock_pin}]]
+      if {[tcl::mathfunc::max {*}[lmap clock_pin $pins {clock_arrival $clock_pin}]] + $cts(read_buffer_step_ns) > $late} {
+        continue
+      }
+      insert_buffer -load_pins $pins -buffer_cell $cts(skew_buffer) -buffer_name read_lead_buffer_[incr ::balance_count]
+      set head [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+      estimate_parasitics -placement
+      set count 0
+      set step $cts(read_delay_step_ns)
+      while {$count < $cts(read_delay_max)} {
+        set early [tcl::mathfunc::min {*}[lmap clock_pin $pins {clock_arrival $clock_pin}]]
+        set latest [tcl::mathfunc::max {*}[lmap clock_pin $pins {clock_arrival $clock_pin}]]
+        if {$early >= $low - 0.02 || $latest + $step > $late} {
+          break
+        }
+        set input [$head getFirstInput]
+        insert_buffer -buffer_cell $cts(skew_delay_cell) -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
+          -buffer_name read_lead_delay_[incr ::balance_count]
+        estimate_parasitics -placement
+        set head [[[$input getNet] getFirstOutput] getInst]
+        set step [expr {max($cts(read_delay_step_ns), [tcl::mathfunc::max {*}[lmap clock_pin $pins {clock_arrival $clock_pin}]] - $latest)}]
+        incr count
+      }
+      set early [tcl::mathfunc::min {*}[lmap clock_pin $pins {clock_arrival $clock_pin}]]
+      incr moved [llength $pins]
+      puts [format "cts: %d read captures of %s/%s from %.3f to %.3f ns behind %d delay cells (macro %.3f ns, latest register %.3f ns)" \
+        [llength $pins] $inst $pin $start $early $count $macro_arrival $late]
+    }
+  }
+  return $moved
+}
+
+# Print the worst slew on each clock's tree, from its pad to its sinks, and the pins over the
+# given target
+proc report_clock_slews {stage target} {
+  global cts
+  foreach port $cts(clocks) {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set pins 0
+    foreach net [clock_nets [pad_core_net $port]] {
+      foreach iterm [$net getITerms] {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        incr pins
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $target} {
+          incr over
+        }
+      }
+    }
+    puts [format "%s: clock %s, worst clock slew %.3f ns at %s, %d of %d pins over %.2f ns" \
+      $stage $port $worst $worst_pin $over $pins $target]
+  }
+}
+
+# Return every net of a clock tree below a net, through buffers, delay cells and gates
+proc clock_nets {net} {
+  set nets [list $net]
+  foreach inst [net_loads $net] {
+    if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets {*}[clock_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Return the output nets of the always-open gates, whose enable is tied high
+proc free_gate_nets {} {
+  global cts
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm GATE] eq "NULL" || [$inst findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    set enable [[$inst findITerm GATE] getNet]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$enable ne "NULL" && $output ne "NULL" && [$enable getFirstOutput] ne "NULL" &&
+        [[[[$enable getFirstOutput] getInst] getMaster] getName] eq $cts(tie_high)} {
+      lappend nets $output
+    }
+  }
+  return $nets
 }

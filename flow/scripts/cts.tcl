@@ -13,6 +13,11 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Mirror the placed cells to shorten their wires. It runs only on a database just read
+# from disk: after the resizer in the same session, ties between the two orientations
+# fell differently from one build to the next.
+optimize_mirroring
+
 foreach cell $synth(dont_use) {
   set_dont_use [get_lib_cells */$cell]
 }
@@ -20,10 +25,10 @@ foreach cell $synth(dont_use) {
 # Estimate clock wires on the layers that they are routed on
 set_clock_wire_layer $cts(wire_layer)
 
-# Drive each main clock from a strong buffer at the core edge next to its pad. The pad's
+# Drive each clock from a strong buffer at the core edge next to its pad. The pad's
 # output is weak, and the wire to the root of the tree crosses half the die.
 set core [$block getCoreArea]
-foreach port $cts(balanced_clocks) {
+foreach port $cts(clocks) {
   set net [pad_core_net $port]
   set box [[[$net getFirstOutput] getInst] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
@@ -83,10 +88,13 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Rebuild each main clock's tree from its pad buffer to the first gates, with the fewest
-# levels that the fanout limit allows
+# levels that the fanout limit allows, and a trunk from the pad buffer into the core
 foreach port $cts(balanced_clocks) {
   set root [[[lindex [net_loads [pad_core_net $port]] 0] getFirstOutput] getNet]
-  puts "cts: $port root tree of [replace_root_tree $root $cts(cluster_size) $cts(root_tree_buffer) ${port}_root] buffers"
+  puts "cts: $port root tree of [replace_root_tree $root $cts(cluster_size) $cts(trunk_size) $cts(root_tree_buffer) ${port}_root] buffers"
+  if {[centre_clock_net $root $cts(trunk_reach_um) $cts(root_tree_buffer) ${port}_trunk]} {
+    puts "cts: $port trunk buffer at the centre of the root tree"
+  }
 }
 puts "cts: tree added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 puts "cts: moved [center_clock_leaves $cts(leaf_distance_um)] leaf buffers to their registers"
@@ -95,6 +103,14 @@ puts "cts: moved [center_clock_leaves $cts(leaf_distance_um)] leaf buffers to th
 set ::clock_tree_built 1
 read_constraints
 set_clock_wire_layer $cts(wire_layer)
+estimate_parasitics -placement
+
+# Size each root-tree buffer that drives the gates for its load. The trunk above keeps the
+# strong cell, since it sets the insertion delay of every branch.
+foreach port $cts(balanced_clocks) {
+  set root [[[lindex [net_loads [pad_core_net $port]] 0] getFirstOutput] getNet]
+  puts "cts: $port root tree sized as [size_clock_buffers [clock_buffers [list $root] 1] $cts(root_tree_cells) $cts(build_slew_ns)]"
+}
 estimate_parasitics -placement
 report_clock_arrivals tree
 
@@ -127,6 +143,9 @@ foreach inst [$block getInsts] {
   incr count
 }
 puts "cts: moved $moved branch root buffers to their gates and buffered $count clock gates"
+
+# Size the trees below the always-open gates for their loads, since they switch in every cycle
+puts "cts: trees below the always-open gates sized as [size_clock_buffers [clock_buffers [free_gate_nets]] $cts(free_tree_cells) $cts(build_slew_ns)]"
 estimate_parasitics -placement
 report_clock_arrivals gated
 report_latest_clock_path gated clk_core
@@ -208,6 +227,13 @@ foreach {key iterms} $groups {
 puts "cts: moved [center_clock_leaves $cts(leaf_distance_um)] leaf buffers to their registers"
 detailed_placement
 estimate_parasitics -placement
+
+# Delay the captures of each macro's read data that have no setup margin, mainly the compares
+# of the BIST collars, behind their macro's clock pin. This follows legalization, since
+# legalization alone left the derandomizer's compare flops 0.1 ns short of their lead.
+puts "cts: [lead_read_captures [register_arrivals]] read capture registers delayed"
+detailed_placement
+estimate_parasitics -placement
 report_clock_arrivals placed
 report_wns
 report_worst_slack -min
@@ -230,7 +256,6 @@ puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before}
 
 # Legalize and check
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Connect the new cells to the supplies
@@ -242,6 +267,7 @@ if {$open > 0} {
 
 estimate_parasitics -placement
 report_clock_arrivals cts
+report_clock_slews cts $cts(build_slew_ns)
 report_wns
 report_tns
 report_worst_slack -min

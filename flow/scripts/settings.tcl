@@ -202,6 +202,23 @@ set cts(wire_layer) Metal4
 set cts(pad_buffer) sg13g2_buf_16
 set cts(gate_buffer) sg13g2_buf_8
 
+# The pad buffer drives one wire to a trunk buffer at the centre of the root tree, when the
+# centre lies further away than this. Trunk levels above the root-tree buffers take at most
+# trunk_size loads.
+set cts(trunk_reach_um) 300
+set cts(trunk_size) 4
+
+# The root-tree buffers next to the gates take the smallest of these cells whose slew at every
+# load stays within the build target at slow, and the trunk keeps the root-tree buffer. The
+# target stays below the clock-path limit of the constraints by the growth that routed wires
+# gave the slew on run 26.
+set cts(build_slew_ns) 0.25
+set cts(root_tree_cells) {sg13g2_buf_8 sg13g2_buf_16}
+
+# The trees below the always-open gates switch in every cycle, so their buffers are sized the
+# same way, from these cells
+set cts(free_tree_cells) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # Leaf buffers further than this from the centre of their registers are moved there
 set cts(leaf_distance_um) 30
 
@@ -211,11 +228,13 @@ set cts(balanced_clocks) {clk_core clk_bunch}
 set cts(skew_window_ns) 0.25
 set cts(skew_buffer) sg13g2_buf_4
 set cts(skew_delay_cell) sg13g2_dlygate4sd1_1
-# Always-open gates on one root-tree net share a delay chain only within this distance of
-# each other. On the first build with a phase copy in each ring bank, one chain served the
+# Always-open gates on one root-tree net share one delay chain beside the net's driver. Gates
+# further than this from the driver hang on a strong buffer beside the chain, which drives the
+# wire to them. On the first build with a phase copy in each ring bank, one chain served the
 # gates of two banks 484 um apart: the chain's weak delay cell drove the wire between them,
 # and the routed chip put those registers 1.4 ns after the rest of clk_core.
 set cts(free_gate_group_um) 150
+set cts(free_far_buffer) sg13g2_buf_8
 set cts(tie_high) sg13g2_tiehi
 
 # Each macro clock pin is hung on its gate ahead of the tree below it, and then delayed
@@ -225,6 +244,15 @@ set cts(tie_high) sg13g2_tiehi
 set cts(macro_lead_ns) 0.15
 set cts(macro_delay_cell) sg13g2_buf_4
 set cts(macro_delay_max) 16
+
+# Registers that capture a macro's read data within this setup slack are delayed until they
+# arrive the read lead after the macro's clock pin. The group buffer and each delay cell are
+# counted at their delay at slow before they are inserted.
+set cts(read_lead_ns) 0.3
+set cts(read_slack_margin_ns) 0.3
+set cts(read_buffer_step_ns) 0.17
+set cts(read_delay_step_ns) 0.24
+set cts(read_delay_max) 6
 
 # Repair after the tree
 set cts(setup_margin_ns) 0.0
