@@ -9,7 +9,11 @@ and the gating levels were changed to meet the clock limits and idle power, and
 a reviewer who had no part in that change read the changed plan against the
 requirements, which added the cases C1 to C6. A further change after run 19
 (shared delay ahead of the always-open gates and the ECO's macro clock moves)
-was read the same way and added the cases C7 to C12. The specification carries every
+was read the same way and added the cases C7 to C12. The idle power plan of
+release 1.1 (Idle power budget, and the changes listed at the end of Clock
+gating and in Clock tree) was read the same way by a reviewer who had no part
+in it, and added the cases P1 to P10. Where a fix is not yet built, its row
+says so. The specification carries every
 fix, and each row names the testbench run (``+test=NAME``), check or flow run
 that covers it.
 
@@ -298,3 +302,108 @@ that covers it.
      - The paragraph states the cells that remain (42 against 126) and the
        window as applied.
      - ``make check-power`` (idle); ``make check-insertion``
+   * - P1
+     - Pointer and crossing-counter synchronizers clocked on every second core
+       cycle pass a change in three to six core cycles instead of two or
+       three. The ring bank's lateness derivation then gives a pair only 7 to
+       8 cycles, two crossings, so a pair that the interface calls late at
+       four crossings after n3 is merged (the ``late`` case at latency 16).
+     - high
+     - The crossing counter and the TDC write pointers stay on every core
+       cycle. The pointer synchronizers are instead closed while their FIFO
+       is unused, behind a level that leads the first pointer change by more
+       than its own synchronizer delay (planned, not built).
+     - ``+test=late`` and ``+test=clock_ratio`` on the changed RTL; the
+       assertion that no source pointer differs from its copy while the
+       gate is closed
+   * - P2
+     - The SPI edge count is cleared only while chip select is high. Behind a
+       gate that opens only while it is low, the count stays at 32 after the
+       first frame and every later frame is ignored; MISO keeps a data bit
+       after a cut-short read, and a strobe can stay at 1.
+     - high
+     - The SPI slave's edge count, MISO and strobes stay free-running.
+     - ``+test=spi``, ``+test=resets`` (unchanged RTL)
+   * - P3
+     - The first budget summed to 2.45 mW from savings that the plan did not
+       hold: the readout registers kept stepping, the half-rate gates and
+       their buffers were not counted, and the root buffers were to shrink
+       against the new transition limit. Built as written it came to about
+       2.9 mW, and the limit is 15 % of the full load that remains, not of
+       release 1.0's.
+     - high
+     - The budget states each group's change as planned, counts the
+       registers that still step, keeps the root buffers strong, and gives
+       the sum against both full loads (2.42 mW, 13.3 % and 14.1 %).
+     - ``make check-power`` on the clock-tree database, then on the final
+       chip
+   * - P4
+     - A clock transition limit of 0.35 ns fails on release 1.0's tree
+       (0.963 ns at the inputs of the ``clk_core`` root buffers, 0.586 ns on
+       ``clk_bunch``, slow corner), and the plan had no derivation and no
+       trunk stage in the insertion budget, with 0.081 ns of insertion
+       margin left.
+     - high
+     - A Clock transition subsection derives the limit and the loads each
+       cell may drive at slow, and the tree stage builds the root to it.
+     - ``make check-insertion`` at every corner; sign-off ``electrical``;
+       the flow run to the clock-tree stage
+   * - P5
+     - One delay chain for each place (the central channel spans about
+       1.9 mm) repeats run 23, where one chain for two banks 484 um apart put
+       their registers 1.4 ns late, and a gate driving ``sg13g2_buf_4``
+       groups directly overloads an ``sg13g2_slgcp_1`` at the transition
+       limit.
+     - high
+     - A chain is shared only within 150 um, far groups hang behind an
+       ``sg13g2_buf_8`` beside it, and each gate's buffering is chosen by
+       load and slew.
+     - ``make check-insertion``; ``make check-power`` on the clock-tree
+       database
+   * - P6
+     - An enable of the TDC pad data registers from the frame bit or a held
+       beat loses beat 1 (on the pads while only the frame pad is high) or
+       beat 2 (sampled while only the registered frame bit is high), so every
+       hit is corrupted.
+     - medium
+     - The enable is the frame pad, the registered frame bit or a held beat,
+       and the pad-to-gate path is constrained as an input (planned, not
+       built).
+     - ``+test=full_load``, ``+test=resets``; sign-off ``slack`` from
+       ``tdc*_frame`` to the new gate
+   * - P7
+     - The plan's busy level differed from the RTL and sent the held copy to
+       the cluster finder's comparators, where the pointer would drift
+       through idle frames and lose records when work returned.
+     - medium
+     - The specification states the RTL's rule: only the ring banks get the
+       held copies, and the cluster finder's pointer logic uses the
+       registers.
+     - assertions ``slot_used_while_idle``, ``address_used_while_idle``,
+       ``readout_used_while_idle`` in every bench run (sign-off ``bench``)
+   * - P8
+     - If the level that keeps a bank's phase decodes from idle logic is
+       registered, a pair pushed in one cycle misses the next merge-read
+       phase and is judged a frame later, which eats into the lateness band.
+     - medium
+     - The level is decoded from the current queue count, flags and the
+       arriving pair, with an assertion on the first merge-read phase after
+       a push (planned, not built).
+     - ``+test=late``, ``+test=clock_ratio``; the new assertion
+   * - P9
+     - The quarter-load figure assumed the readout changes save half their
+       idle figure, but at a quarter of the peak rate some bank holds a flag
+       in almost every frame.
+     - low
+     - The budget gives about 43 % and its basis.
+     - ``make check-power`` (quarter load)
+   * - P10
+     - The crossing table and ``doc/checks.rst`` still described the BIST
+       select crossing and the clock slew limit of release 1.0, and the
+       insertion check read only the functional constraints, with ``tck`` at
+       0.311 ns against the limit.
+     - low
+     - The crossing table, the unit-gate table and the checks page follow the
+       change; every mode sources the same clock constraints, which the
+       checks page says.
+     - sign-off ``crossings``; ``make check-insertion``

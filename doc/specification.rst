@@ -78,12 +78,15 @@ Every signal that passes between clocks uses one of the schemes below.
        registers from the shadow once it sees the acknowledge.
    * - memory test start and select
      - tck to core, core to bunch
-     - start level through two-flop synchronizers, select static while start
-       is 1
+     - start level through a two-flop synchronizer on the free-running
+       clock. Select is static while start is 1 and passes a two-flop
+       synchronizer on the BIST sequencer's gated clock, which opens on the
+       synchronized start; the sequencer takes it two gated edges later.
    * - memory test done, busy and fail flags
      - core to tck, bunch to core
      - done and busy through two-flop synchronizers. The fail flags are
-       stable once done is 1 and are sampled only then.
+       stable once done is 1 and are sampled only then. The derandomizer's
+       port-B flags pass their synchronizer on the sequencer's gated clock.
    * - SPI inputs, chip reset release
      - pads to bunch, pads to each clock
      - two-flop synchronizers; the chip reset is asserted asynchronously and
@@ -388,7 +391,8 @@ functional clock, which gives ten functional and ten BIST macro clock pins.
    * - ``u_gate`` in ``mbist_ctrl``
      - ``clk_core``
      - the synchronized start is 1 or a test is running
-     - the BIST sequencer
+     - the BIST sequencer and the synchronizers of the macro select and of
+       the port-B flags
 
 Many control flops that decide a unit gate's enable sit behind that gate. This
 is safe because every term that can change them is part of the enable, so they
@@ -409,10 +413,10 @@ read of that bank, so its enable, like every gate enable, stays clear of the
 512-to-1 flag lookup.
 
 The flops that stay on the free-running clocks, behind their unit's
-always-open gate, are the synchronizers, the crossing counter, the datapath
+always-open gate, are the synchronizers (apart from those of the BIST select and port-B flags), the crossing counter, the datapath
 clear controller, the snapshot handshake, the TDC pad registers, the SPI slave's edge detection, edge count, MISO and
 strobes, the flop that passes the run bit to its synchronizer, the frame
-phase, age tick and flag check of the cluster finder, each ring bank's own copy
+phase, age tick, flag check and ``ring_busy`` of the cluster finder, each ring bank's own copy
 of the frame phase, the take state of each pairing unit, and a few one-cycle
 flags of the derandomizer and the record output.
 
@@ -440,6 +444,72 @@ pairing units' age step every 1,024 crossings. The ring banks switch the macro a
 bus to the readout slot only for a readout read (``readout_access``), and keep
 them on the merge stage's slot otherwise, so these nets stay still in frames
 with nothing to read.
+
+Release 1.1 cuts what still switches in an idle frame (see Idle power budget):
+
+- The cluster finder sends the readout slot and the readout pointer to the
+  ring banks through an AND with ``ring_busy``, a free-running flop that is 1
+  in the cycle after any bank had its unit gate open or held a flag. In idle
+  frames the banks see 0, and the nets that repeat the two values into the
+  four banks stay still. A bank uses the slot only to judge the pair in its
+  merge stage, and the pointer only to load its flag lookup address while a
+  flag is set or being set and for a readout read, which needs a set flag.
+  Each of these uses follows a cycle in which that bank's unit gate was open
+  or one of its flags was set, so every use sees the exact value. The
+  earliest case is a new pair: its ``pair_valid`` is a unit-gate enable term,
+  so ``ring_busy`` is 1 from the next cycle, while the pair's first use of
+  the slot comes at least four cycles after it arrives. The registers
+  themselves still step once per frame, and the cluster finder's own flag
+  check and read crossing use them directly, so the pointer never drifts.
+  Assertions in ``ring_bank`` (``slot_used_while_idle``,
+  ``address_used_while_idle``, ``readout_used_while_idle``) check each use
+  against ``ring_busy`` in every testbench run.
+- Only the start bit of ``MBIST_CTRL`` is synchronized on the free-running
+  clock. The macro select and the derandomizer's port-B flags are synchronized
+  on the BIST sequencer's own gated clock, which opens on the synchronized
+  start. The TAP writes select together with start, so select is still for at
+  least three core cycles when the gate opens, and the sequencer reads it in
+  a state of its own (``SELECT``) two gated edges later, even when a
+  datapath clear is already in progress; the assertion
+  ``select_taken_early`` checks it. The port-B flags are sampled for at least
+  seven gated edges before ``PORT_B`` reads them.
+- The TDC pad data registers load only while the frame pad, the registered
+  frame bit or a held beat is 1. Beat 1 is on the pads while only the frame
+  pad is high, and beat 2 is sampled when only the registered frame bit is,
+  so all three terms are needed. The frame pad term is a gate enable straight
+  from an input, whose hold is checked at the gate's clock pin, about 1.5 ns
+  ahead of the pad registers (see Inputs and outputs). This item is planned.
+- Each ring bank keeps its decoded frame phases from logic that cannot act in
+  idle. The isolating level is decoded from the current queue count, the
+  flags and the arriving pair, not registered, so that a pair pushed in one
+  cycle still sees the merge-read phase of the next. An assertion checks that
+  the head of the merge queue is seen in the first merge-read phase after a
+  push. This item is planned.
+- The pointer synchronizers of the TDC FIFOs and of the derandomizer (104
+  flops) open only while their FIFO is in use. A level from the writing side,
+  set when a hit or record starts to arrive and kept until the pointer has
+  been still for two cycles of the reading clock after it, is synchronized on
+  the free-running clock, once for the four TDC receivers and once for the
+  derandomizer, and opens the synchronizer group's gate. The level leads the
+  first pointer change by more than its own synchronizer delay, so no
+  crossing is slower than in release 1.0. An assertion stops the bench if a
+  source pointer differs from its synchronized copy while the group's gate is
+  closed. This item is planned and derived here before it is built.
+- The readout slot and pointer registers close with ``ring_busy`` as well,
+  and the first frame after it rises reloads the slot from the crossing
+  counter and the pointer through ``track``, before any bank can use them.
+  This item is planned; until it is built the registers step once per frame
+  (0.09 mW).
+- The TAP's instruction and data shift registers load only in the TAP states
+  that use them, on a gate of ``tck``. This item is planned.
+
+The crossing counter and the TDC write pointers stay on every core cycle. A
+synchronizer sampled on every second edge passes a change in three to six
+core cycles instead of two or three, which would move the lateness band below
+the four crossings that the interface fixes. The SPI slave's edge count, MISO
+and strobes stay free-running: the edge count is cleared only while chip
+select is high, so a gate closed then would keep it at 32 and the next frame
+would be ignored.
 
 Resets
 ------
@@ -677,12 +747,122 @@ Power is judged at the typical corner with the testbench's activity. In idle
 the standard cells may draw at most 15 % of their full-load power, and at a
 quarter of the peak hit rate the cells and macros together at most 45 % of
 theirs. At least 90 % of the flops sit behind a clock gate, and no macro is
-enabled in an idle crossing. The SRAM views are typical-only, so macro power
-figures are estimates.
+enabled in an idle crossing. The kit ships slow, typical and fast Liberty
+views of each SRAM, each with power tables, but every view gives a single energy
+per clock edge and access kind, whatever the data, the addresses or the input
+slew, so macro power figures are estimates.
 
 The static drop may be 2 % of 1.2 V per rail at 1.25 times full-load power,
 which is 2 % / 1.25 = 1.6 % (19.2 mV) at the full-load workload that sign-off
 simulates.
+
+Idle power budget
+~~~~~~~~~~~~~~~~~
+
+Idle is the run bit set with no hits. The crossing counter, the readout and the
+frame phases keep running, so what an idle cycle must clock is the root of each
+main clock up to every gate, the free-running registers with their trees and
+delay chains, and the logic that follows the crossing. Release 1.0 drew 4.37 mW
+of cell power in idle against 18.13 mW at full load (24.1 %), and 3.37 mW of
+that idle power was the same in every workload, so a change that lowers both
+workloads alike moves the ratio less than one that lowers idle alone (0.55 mW
+off both takes 24.1 % to 21.7 %). The goal is an idle figure of at most
+2.5 mW, which is 13.8 % of release 1.0's full load, so that the limit holds
+even where a change saves nothing at full load.
+
+The release 1.0 figures are measured per instance with the bench's activity of
+each workload at the typical corner (``make check-power`` of run 26). The
+budget figures are estimates from those cells, and each change is judged by a
+power run on the clock-tree database with the bench's idle and full-load
+activity before routing. A change that does not pay is dropped.
+
+.. list-table:: Idle cell power by group (mW, typical)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 idle
+     - Release 1.0 full load
+     - Budget idle
+     - Change
+   * - pad buffers and root trees of both clocks
+     - 0.751
+     - 0.751
+     - 0.72
+     - root buffers kept strong enough for the clock transition limit,
+       fewer root loads
+   * - clock pins of closable gates on the root
+     - 0.102
+     - 0.204
+     - 0.08
+     - no band copy of a gate whose loads lie on one side of a macro row
+   * - always-open gates and their delay chains
+     - 0.513
+     - 0.513
+     - 0.30
+     - chains of ``sg13g2_dlygate4sd3_1``, which give about twice the delay of
+       ``sg13g2_dlygate4sd1_1`` for 1.4 times its power, shared within 150 um
+   * - trees below the always-open gates
+     - 1.007
+     - 1.007
+     - 0.45
+     - one ``sg13g2_buf_4`` for each group of up to eight flops instead of
+       ``sg13g2_buf_8`` trees
+   * - free-running flops (281)
+     - 1.028
+     - 1.018
+     - 0.54
+     - BIST select and port-B flags behind the BIST gate (0.09), TDC pad data
+       behind the frame enable (0.04), pointer synchronizers behind their
+       FIFOs' activity (0.36)
+   * - registers and trees below closable gates
+     - 0.239
+     - 10.717
+     - 0.09
+     - the readout slot and pointer registers closed while no bank is busy,
+       and reloaded on the first open frame
+   * - logic that toggles in idle
+     - 0.640
+     - 0.701
+     - 0.17
+     - readout slot and pointer held at zero towards idle banks (0.32), the
+       banks' phase decodes kept from logic that cannot act (0.15)
+   * - ``tck`` tree and TAP registers
+     - 0.068
+     - 0.068
+     - 0.05
+     - the TAP's shift registers behind their state enables
+   * - static logic and leakage
+     - 0.023
+     - 3.153
+     - 0.02
+     -
+   * - total
+     - 4.370
+     - 18.130
+     - 2.42
+     -
+
+The sum is 2.42 mW, 13.3 % of release 1.0's full load. The changes to the
+trees, chains and the BIST synchronizers lower full load as well, by about
+0.9 mW, to about 17.2 mW, against which the sum is 14.1 %. The margin to the
+2.5 mW goal is 0.08 mW, about the error of these estimates, so the power runs
+decide. Quarter load comes to about 43 % with the macros: at a quarter of the
+peak rate some bank holds a flag in almost every frame and the pointer
+synchronizers are open, so the readout and synchronizer changes save little
+there.
+
+Two groups carry most of the saving. The readout slot and pointer step once
+per frame and reach all four ring banks through about 190 buffers into
+multiplexers and comparators that act only for a flag, a staged pair or a
+readout read (0.44 mW in idle, nothing at full load). And the free-running
+registers cost more in their trees and chains than in the flops themselves:
+on ``clk_core`` a tree ``sg13g2_buf_8`` draws 11 to 18 uW in idle, a
+free-running flop 5.2 uW.
+
+The floor, with the two gating levels kept, is about 1.9 mW: the root of both
+clocks to every gate, about 180 free-running flops with their trees and
+chains, the TAP on a running ``tck``, the crossing counter's logic and
+leakage.
 
 Timing budgets
 --------------
@@ -742,8 +922,8 @@ timed to the previous concentrator's clock delay. Every arrival is read with the
 the slow corner with the wire capacitance scaled by 1.12 as sign-off scales it.
 
 Each main clock is built the same way. A ``sg13g2_buf_16`` at the core edge
-beside the clock pad drives a root tree of ``sg13g2_buf_16`` buffers to the
-first gates: the unit gates, the single-level group gates and the always-open
+beside the clock pad drives a trunk (see Clock transition) and a root tree to
+the first gates: the unit gates, the single-level group gates and the always-open
 gates. The root tree has the fewest levels that the fanout limit of 8 allows,
 each buffer at the centre of the gates that it drives. Every gate drives a
 ``sg13g2_buf_8`` beside it, and that buffer drives the branch's tree of
@@ -787,6 +967,46 @@ balancing is left below the gates. Both stop within one delay cell of their
 window, so the clock-tree stage balances ``clk_core`` to about 0.4 ns rather
 than to the 0.25 ns window.
 
+Release 1.1 makes the part of each tree that runs in every cycle smaller
+(see Idle power budget). The buffers below the always-open gates are sized
+from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` for the build
+target below, rather than all ``sg13g2_buf_8``; in the clock-tree stage 103 of
+107 became ``sg13g2_buf_2``. The always-open gates on one root-tree net share
+one delay chain beside the net's driver, and gates further than 150 um from
+it hang on an ``sg13g2_buf_8`` beside the chain, so that no delay cell drives
+a long wire. A buffer behind a delay cell is not moved to its sinks.
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Every pin of the three clock trees, from the pad buffer's output to the
+clock pins of flops and macros, sees a transition of at most 0.35 ns at every
+corner, set with ``set_max_transition -clock_path`` in the clock constraints
+that every mode reads. A slow edge into an ``sg13g2_buf_16`` draws
+short-circuit current in every cycle and makes the tree's delay depend on the
+edge. Release 1.0 had no limit and reached 0.963 ns at slow at the inputs of
+the ``clk_core`` root buffers, which one pad buffer drove over the whole core.
+
+The clock-tree stage builds the trunk, the root tree and the trees below the
+always-open gates to 0.25 ns on estimated wires at slow, which leaves 0.1 ns
+for routing: on run 26 the routed branch trees came out up to 1.3 times their
+estimate. The loads that a cell drives within 0.35 ns at slow are about
+0.054 pF for ``sg13g2_slgcp_1`` and ``sg13g2_dlygate4sd1_1``, 0.21 pF for
+``sg13g2_buf_4``, 0.42 pF for ``sg13g2_buf_8`` and 0.84 pF for
+``sg13g2_buf_16``. The pad buffer therefore drives one wire to an
+``sg13g2_buf_16`` trunk buffer at the centre of the root tree, which drives
+``sg13g2_buf_16`` trunk buffers over groups of at most four root-tree
+buffers. Each root-tree buffer sits at the centre of up to eight first gates
+and is the smaller of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that keeps
+0.25 ns there. ``tck`` has a pad buffer too.
+
+The timer applies a clock-path transition limit only while the clocks are
+ideal. With propagated clocks the flow's repair and sign-off's electrical
+check do not see it, so ``make check-insertion`` holds it: it reads each
+clock's limit from the constraints, measures every tree pin at each corner
+and fails on a pin over the limit or without a transition. No clock passes a
+multiplexer, so the transitions are the same in every mode.
+
 The macro clock pins hang on their unit's gate behind ``sg13g2_buf_4`` cells,
 placed at the macro's pin edge, until they lead the mean register arrival by
 0.15 ns. On the routed chip the ECO pulls every pin that the routes left early
@@ -813,8 +1033,8 @@ to this plan, from placement with estimated wires before legalization.
      - ``sg13g2_buf_16``
      - 0.19
      - 0.20
-   * - root tree to the first gates, up to 1.3 mm
-     - one ``sg13g2_buf_16``
+   * - trunk and root tree to the first gates, up to 1.3 mm
+     - two or three ``sg13g2_buf_16``, or ``sg13g2_buf_8`` at the gates
      - 0.93
      - 0.95
    * - first gate and its buffer
@@ -865,7 +1085,12 @@ with its expected word in the read's own cycle, on the port's ``clk_core``,
 also for the derandomizer's port A. At slow, derated, 6.97 ns of read, about
 0.65 ns of compare logic, 0.36 ns of setup of the scan flop and 0.25 ns of
 uncertainty take 8.23 ns of the 8.32 ns, so the collar's capture flops must
-not be clocked ahead of the macro pin. The ECO therefore delays the capture
+not be clocked ahead of the macro pin. The clock-tree stage, after
+legalization, delays every read capture with under 0.3 ns of setup slack until
+it arrives 0.3 ns after its macro pin and no later than the latest register
+(51 flops in the clock-tree stage of the release 1.1 tree), so that the margin
+no longer rests on where balancing left the compare flops; on release 1.0 it
+was 0.107 ns in one build and 0.021 ns in another. The ECO then delays the capture
 registers of a read whose setup slack is under 0.1 ns until they arrive 0.3 ns
 after the pin, as the flow reads both arrivals (late derate on each). About
 0.14 ns of that goes to the early derate of the capture branch after the common
