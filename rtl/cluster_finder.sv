@@ -18,7 +18,8 @@ module cluster_finder #(
   input  logic [3:0]       flag_next,
   input  logic [3:0]       bank_flagged,
   input  logic [3:0]       bank_active,
-  output logic             ring_busy,
+  output logic             slot_live,
+  output logic             xing_live,
   output logic [3:0]       read_request,
   input  logic [3:0]       read_valid,
   input  logic [3:0][63:0] read_word,
@@ -132,9 +133,27 @@ module cluster_finder #(
   assign readout_phase = (phase_q == 2'd1);
   assign merge_write_phase = (phase_q == 2'd2);
 
-  // readout slot, loaded once per frame
+  // Readout slot. The three low bits load in every frame, so that a frame in
+  // which the crossing counter moves by three or more is seen while the rest is
+  // held (see below).
+  logic        ring_busy;
+  logic        readout_held;
+  logic        reload;
+  logic [11:0] next_slot;
+  logic [2:0]  slot_step;
+  logic        jump;
   logic        slot_clock;
+  logic        slot_high_enable;
+  logic        slot_high_clock;
+  logic [2:0]  slot_low;
+  logic [11:3] slot_high;
   logic [11:0] readout_slot;
+  logic [2:0]  catch_up;
+
+  assign next_slot = xing_core - {3'd0, latency};
+  assign slot_step = next_slot[2:0] - slot_low;
+  assign jump = slot_step[2] | (slot_step[1] & slot_step[0]);
+  assign slot_high_enable = merge_write_phase & (ring_busy | ~readout_held | jump);
 
   ctc_clock_gate u_slot_gate (
     .clk         (clk_core),
@@ -143,13 +162,32 @@ module cluster_finder #(
     .gclk        (slot_clock)
   );
 
+  ctc_clock_gate u_slot_high_gate (
+    .clk         (clk_core),
+    .enable      (slot_high_enable),
+    .test_enable (scan_en),
+    .gclk        (slot_high_clock)
+  );
+
   always_ff @(posedge slot_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      readout_slot <= '0;
+      slot_low <= '0;
+      catch_up <= '0;
     end else begin
-      readout_slot <= xing_core - {3'd0, latency};
+      slot_low <= next_slot[2:0];
+      catch_up <= jump ? slot_step - 3'd2 : 3'd0;
     end
   end
+
+  always_ff @(posedge slot_high_clock or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slot_high <= '0;
+    end else begin
+      slot_high <= next_slot[11:3];
+    end
+  end
+
+  assign readout_slot = {slot_high, slot_low};
 
   // age tick
   logic [1:0] age_bits;
@@ -210,11 +248,14 @@ module cluster_finder #(
   assign read_request = read_request_q;
 
   // readout pointer, moved at the end of the readout read
-  logic        pointer_clock;
+  logic pointer_enable;
+  logic pointer_clock;
+
+  assign pointer_enable = readout_phase & ~readout_held;
 
   ctc_clock_gate u_pointer_gate (
     .clk         (clk_core),
-    .enable      (readout_phase),
+    .enable      (pointer_enable),
     .test_enable (scan_en),
     .gclk        (pointer_clock)
   );
@@ -224,15 +265,14 @@ module cluster_finder #(
       pointer <= 12'd1;
     end else if (track) begin
       pointer <= readout_slot + 12'd1;
+    end else if (reload) begin
+      pointer <= readout_slot + 12'd1 - {9'd0, catch_up};
     end else begin
       pointer <= pointer + {10'd0, advance};
     end
   end
 
-  // Pass the slot and the pointer to the ring banks only while a bank is active
-  // or holds a flag, and 0 otherwise, so that their repeaters stay still in idle
-  // frames. Every use in a bank follows a cycle in which that bank was active or
-  // flagged, which the bank's assertions check.
+  // banks busy
   always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ring_busy <= 1'b0;
@@ -241,8 +281,39 @@ module cluster_finder #(
     end
   end
 
-  assign slot_t = readout_slot & {12{ring_busy}};
-  assign read_xing = pointer & {12{ring_busy}};
+  // Hold the slot and the pointer while no bank is busy, once the pointer sits
+  // at slot + 1. Without flags it stays there as long as the slot moves by at
+  // most two per frame. The first merge-write phase with a bank busy, or with a
+  // larger step, reloads the slot, and the next readout phase reloads the
+  // pointer from it, less what the pointer would have fallen behind in that
+  // step. Both count as out of date from reset.
+  logic settled;
+
+  assign settled = ~running | (read_distance == 12'hfff) | (read_distance == 12'd0) | (read_distance == 12'd1);
+
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      readout_held <= 1'b1;
+      reload <= 1'b0;
+    end else if (readout_held) begin
+      if (merge_write_phase & (ring_busy | jump)) begin
+        readout_held <= 1'b0;
+        reload <= 1'b1;
+      end
+    end else if (readout_phase) begin
+      reload <= 1'b0;
+    end else if (merge_read_phase & ~ring_busy & ~reload & settled) begin
+      readout_held <= 1'b1;
+    end
+  end
+
+  // Pass the slot and the pointer to the ring banks only while a bank is busy
+  // and the register is up to date, and 0 otherwise, so that their repeaters
+  // stay still in idle frames.
+  assign slot_live = ring_busy & ~readout_held;
+  assign xing_live = ring_busy & ~readout_held & ~reload;
+  assign slot_t = readout_slot & {12{slot_live}};
+  assign read_xing = pointer & {12{xing_live}};
 
   // crossings in flight
   logic       read_sent;
@@ -648,5 +719,56 @@ module cluster_finder #(
 
   assign readout_cycles_valid = measure_armed & derand_write;
   assign readout_cycles = {4'd0, measure_cycles};
+
+`ifndef SYNTHESIS
+  // Release 1.0 stepped the slot and the pointer in every frame. Keep that
+  // model beside the registers and check that they agree whenever they count
+  // as up to date, and that the flag check only runs then.
+  logic [11:0] reference_slot;
+  logic [11:0] reference_pointer;
+  logic [11:0] reference_distance;
+  logic [1:0]  reference_advance;
+
+  assign reference_distance = reference_slot - reference_pointer;
+
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reference_slot <= '0;
+      reference_pointer <= 12'd1;
+      reference_advance <= '0;
+    end else begin
+      if (merge_read_phase) begin
+        if (reference_distance[11]) begin
+          reference_advance <= 2'd0;
+        end else if ((reference_distance != 12'd0) & (flag_now == 4'd0) & (flag_next == 4'd0)) begin
+          reference_advance <= 2'd2;
+        end else begin
+          reference_advance <= 2'd1;
+        end
+      end
+      if (readout_phase) begin
+        reference_pointer <= track ? reference_slot + 12'd1 : reference_pointer + {10'd0, reference_advance};
+      end
+      if (merge_write_phase) begin
+        reference_slot <= xing_core - {3'd0, latency};
+      end
+    end
+  end
+
+  slot_differs_from_release: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    ~readout_held |-> (readout_slot == reference_slot)
+  ) else $error("cluster_finder: readout slot %0d, release 1.0 would hold %0d", readout_slot, reference_slot);
+
+  pointer_differs_from_release: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    (~readout_held & ~reload) |-> (pointer == reference_pointer)
+  ) else $error("cluster_finder: readout pointer %0d, release 1.0 would hold %0d", pointer, reference_pointer);
+
+  flag_check_while_held: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    (merge_read_phase & (bank_flagged != 4'd0)) |-> (~readout_held & ~reload)
+  ) else $error("cluster_finder: flag check with the readout slot or pointer out of date");
+`endif
 
 endmodule

@@ -97,6 +97,8 @@ module ctc_core #(
   logic [3:0]       hit_valid;
   logic [3:0][21:0] hit;
   logic [3:0]       hit_pop;
+  logic [3:0]       tdc_arriving;
+  logic             tdc_write_sync_open;
 
   assign tdc_d = {tdc3_d, tdc2_d, tdc1_d, tdc0_d};
   assign tdc_frame = {tdc3_frame, tdc2_frame, tdc1_frame, tdc0_frame};
@@ -114,9 +116,11 @@ module ctc_core #(
     .skew              (tdc_skew[0]),
     .overflow_count    (tdc_overflow_count[0]),
     .framing_count     (tdc_framing_count[0]),
+    .arriving          (tdc_arriving[0]),
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .clear_core        (clear_core),
+    .write_sync_open   (tdc_write_sync_open),
     .hit_valid         (hit_valid[0]),
     .hit               (hit[0]),
     .hit_pop           (hit_pop[0])
@@ -135,9 +139,11 @@ module ctc_core #(
     .skew              (tdc_skew[1]),
     .overflow_count    (tdc_overflow_count[1]),
     .framing_count     (tdc_framing_count[1]),
+    .arriving          (tdc_arriving[1]),
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .clear_core        (clear_core),
+    .write_sync_open   (tdc_write_sync_open),
     .hit_valid         (hit_valid[1]),
     .hit               (hit[1]),
     .hit_pop           (hit_pop[1])
@@ -156,9 +162,11 @@ module ctc_core #(
     .skew              (tdc_skew[2]),
     .overflow_count    (tdc_overflow_count[2]),
     .framing_count     (tdc_framing_count[2]),
+    .arriving          (tdc_arriving[2]),
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .clear_core        (clear_core),
+    .write_sync_open   (tdc_write_sync_open),
     .hit_valid         (hit_valid[2]),
     .hit               (hit[2]),
     .hit_pop           (hit_pop[2])
@@ -177,13 +185,48 @@ module ctc_core #(
     .skew              (tdc_skew[3]),
     .overflow_count    (tdc_overflow_count[3]),
     .framing_count     (tdc_framing_count[3]),
+    .arriving          (tdc_arriving[3]),
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .clear_core        (clear_core),
+    .write_sync_open   (tdc_write_sync_open),
     .hit_valid         (hit_valid[3]),
     .hit               (hit[3]),
     .hit_pop           (hit_pop[3])
   );
+
+  // Open the write pointer synchronizers of all four receivers while a hit
+  // arrives at any port. The level rises with the frame pad, three bunch edges
+  // before the write pointer moves, and the gate stays open for two core
+  // cycles after its synchronized copy falls.
+  logic       tdc_active;
+  logic       tdc_active_core;
+  logic [1:0] tdc_active_hold;
+
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
+    if (!rst_bunch_n) begin
+      tdc_active <= 1'b0;
+    end else begin
+      tdc_active <= (tdc_arriving != 4'd0);
+    end
+  end
+
+  ctc_sync u_tdc_active_sync (
+    .clk   (free_clk_core),
+    .rst_n (rst_core_n),
+    .d     (tdc_active),
+    .q     (tdc_active_core)
+  );
+
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tdc_active_hold <= '0;
+    end else begin
+      tdc_active_hold <= {tdc_active_hold[0], tdc_active_core};
+    end
+  end
+
+  assign tdc_write_sync_open = tdc_active_core | (tdc_active_hold != 2'd0);
 
   // take the readout slot from the cluster finder; each ring bank counts the frame phase itself
   logic [11:0] slot_t;
@@ -282,7 +325,8 @@ module ctc_core #(
   logic [3:0]       flag_next;
   logic [3:0]       bank_flagged;
   logic [3:0]       bank_active;
-  logic             ring_busy;
+  logic             slot_live;
+  logic             xing_live;
   logic [3:0]       read_request;
   logic [3:0]       read_valid;
   logic [3:0][63:0] read_word;
@@ -316,7 +360,8 @@ module ctc_core #(
     .pair_fine       (pair_time[0][4:0]),
     .pair_pos        (pair_pos[0]),
     .read_xing       (read_xing),
-    .ring_busy       (ring_busy),
+    .slot_live       (slot_live),
+    .xing_live       (xing_live),
     .flag_now        (flag_now[0]),
     .flag_next       (flag_next[0]),
     .flagged         (bank_flagged[0]),
@@ -349,7 +394,8 @@ module ctc_core #(
     .pair_fine       (pair_time[0][4:0]),
     .pair_pos        (pair_pos[0]),
     .read_xing       (read_xing),
-    .ring_busy       (ring_busy),
+    .slot_live       (slot_live),
+    .xing_live       (xing_live),
     .flag_now        (flag_now[1]),
     .flag_next       (flag_next[1]),
     .flagged         (bank_flagged[1]),
@@ -382,7 +428,8 @@ module ctc_core #(
     .pair_fine       (pair_time[1][4:0]),
     .pair_pos        (pair_pos[1]),
     .read_xing       (read_xing),
-    .ring_busy       (ring_busy),
+    .slot_live       (slot_live),
+    .xing_live       (xing_live),
     .flag_now        (flag_now[2]),
     .flag_next       (flag_next[2]),
     .flagged         (bank_flagged[2]),
@@ -415,7 +462,8 @@ module ctc_core #(
     .pair_fine       (pair_time[1][4:0]),
     .pair_pos        (pair_pos[1]),
     .read_xing       (read_xing),
-    .ring_busy       (ring_busy),
+    .slot_live       (slot_live),
+    .xing_live       (xing_live),
     .flag_now        (flag_now[3]),
     .flag_next       (flag_next[3]),
     .flagged         (bank_flagged[3]),
@@ -462,7 +510,8 @@ module ctc_core #(
     .flag_next            (flag_next),
     .bank_flagged         (bank_flagged),
     .bank_active          (bank_active),
-    .ring_busy            (ring_busy),
+    .slot_live            (slot_live),
+    .xing_live            (xing_live),
     .read_request         (read_request),
     .read_valid           (read_valid),
     .read_word            (read_word),
@@ -501,6 +550,7 @@ module ctc_core #(
     .rst_bunch_n    (rst_bunch_n),
     .clear_bunch    (clear_bunch),
     .scan_en        (scan_en),
+    .banks_busy     (slot_live),
     .write          (derand_write),
     .data           (derand_data),
     .full           (derand_full),
@@ -614,6 +664,7 @@ module ctc_core #(
   jtag_tap u_tap (
     .tck          (tck),
     .rst_tck_n    (rst_tck_n),
+    .scan_en      (scan_en),
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),

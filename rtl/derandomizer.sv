@@ -8,6 +8,7 @@ module derandomizer (
   input  logic        rst_bunch_n,
   input  logic        clear_bunch,
   input  logic        scan_en,
+  input  logic        banks_busy,
   input  logic        write,
   input  logic [31:0] data,
   output logic        full,
@@ -45,15 +46,30 @@ module derandomizer (
     .gclk        (free_clk_bunch)
   );
 
-  // see the read pointer in the core
+  // See the read pointer in the core. It can move only while the core has
+  // written a record that it has not yet seen read, so its synchronizer is
+  // clocked only then. A datapath clear zeroes write_gray, which opens the gate
+  // until the cleared read pointer has arrived.
   logic [9:0] read_gray;
   logic [9:0] read_gray_core;
   logic [9:0] read_pointer_core;
+  logic [9:0] write_gray;
+  logic       read_sync_enable;
+  logic       read_sync_clk;
+
+  assign read_sync_enable = (read_gray_core != write_gray);
+
+  ctc_clock_gate u_read_sync_gate (
+    .clk         (clk_core),
+    .enable      (read_sync_enable),
+    .test_enable (scan_en),
+    .gclk        (read_sync_clk)
+  );
 
   ctc_sync #(
     .WIDTH (10)
   ) u_read_sync (
-    .clk   (free_clk_core),
+    .clk   (read_sync_clk),
     .rst_n (rst_core_n),
     .d     (read_gray),
     .q     (read_gray_core)
@@ -115,7 +131,6 @@ module derandomizer (
   // Step the write pointer when a record is taken. Its Gray code follows one
   // cycle later, on the edge that writes the record into the macro, so the
   // bunch side never sees an entry before it is written.
-  logic [9:0] write_gray;
   logic       write_pointer_clk;
 
   ctc_clock_gate u_write_pointer_gate (
@@ -138,13 +153,57 @@ module derandomizer (
     end
   end
 
+  // Records come only from flags read out of the ring banks, at least ten core
+  // cycles after the cluster finder sees a bank busy. Hold a level from then
+  // until the cycle after the last write pointer step.
+  logic record_activity;
+
+  always_ff @(posedge free_clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      record_activity <= 1'b0;
+    end else begin
+      record_activity <= banks_busy || write || stage_valid;
+    end
+  end
+
+  // Clock the write pointer synchronizer while the level, passed through its
+  // own synchronizer, is 1 and for two bunch cycles after it falls.
+  logic       record_activity_bunch;
+  logic [1:0] record_activity_hold;
+  logic       write_sync_enable;
+  logic       write_sync_clk;
+
+  ctc_sync u_activity_sync (
+    .clk   (free_clk_bunch),
+    .rst_n (rst_bunch_n),
+    .d     (record_activity),
+    .q     (record_activity_bunch)
+  );
+
+  always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
+    if (!rst_bunch_n) begin
+      record_activity_hold <= '0;
+    end else begin
+      record_activity_hold <= {record_activity_hold[0], record_activity_bunch};
+    end
+  end
+
+  assign write_sync_enable = record_activity_bunch || (record_activity_hold != 2'd0) || clear_bunch;
+
+  ctc_clock_gate u_write_sync_gate (
+    .clk         (clk_bunch),
+    .enable      (write_sync_enable),
+    .test_enable (scan_en),
+    .gclk        (write_sync_clk)
+  );
+
   // see the write pointer in the bunch domain
   logic [9:0] write_gray_bunch;
 
   ctc_sync #(
     .WIDTH (10)
   ) u_write_sync (
-    .clk   (free_clk_bunch),
+    .clk   (write_sync_clk),
     .rst_n (rst_bunch_n),
     .d     (write_gray),
     .q     (write_gray_bunch)
@@ -276,5 +335,23 @@ module derandomizer (
     .bist_done_b  (bist_done_b),
     .bist_fail_b  (bist_fail_b)
   );
+
+`ifndef SYNTHESIS
+  // A pointer synchronizer behind a closed gate must already hold its input.
+  // The read pointer's return to 0 at the start of a datapath clear may come
+  // before the cleared write pointer opens the gate. The core takes no record
+  // then, so the check pauses while the bunch side is cleared.
+  read_sync_closed_behind: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n || clear_bunch)
+    !(read_sync_enable || scan_en) |-> (read_gray_core == read_gray)
+  ) else $error("derandomizer: read pointer %h not in its synchronizer (%h) while the gate is closed",
+                read_gray, read_gray_core);
+
+  write_sync_closed_behind: assert property (
+    @(posedge clk_bunch) disable iff (!rst_bunch_n)
+    !(write_sync_enable || scan_en) |-> (write_gray_bunch == write_gray)
+  ) else $error("derandomizer: write pointer %h not in its synchronizer (%h) while the gate is closed",
+                write_gray, write_gray_bunch);
+`endif
 
 endmodule

@@ -3,6 +3,7 @@
 module jtag_tap (
   input  logic       tck,
   input  logic       rst_tck_n,
+  input  logic       scan_en,
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
@@ -80,11 +81,24 @@ module jtag_tap (
 
   assign tap_reset = (state == TEST_LOGIC_RESET);
 
-  // capture and shift the instruction
+  // Capture and shift the instruction. The shift registers are clocked only in
+  // their capture and shift states, but keep their hold branch, because scan_en
+  // opens the gates in every state.
   logic [3:0] ir_shift;
   logic [3:0] instruction;
+  logic       ir_enable;
+  logic       ir_clock;
 
-  always_ff @(posedge tck or negedge rst_tck_n) begin
+  assign ir_enable = (state == CAPTURE_IR) || (state == SHIFT_IR);
+
+  ctc_clock_gate u_ir_gate (
+    .clk         (tck),
+    .enable      (ir_enable),
+    .test_enable (scan_en),
+    .gclk        (ir_clock)
+  );
+
+  always_ff @(posedge ir_clock or negedge rst_tck_n) begin
     if (!rst_tck_n) begin
       ir_shift <= IR_CAPTURE;
     end else if (state == CAPTURE_IR) begin
@@ -131,6 +145,8 @@ module jtag_tap (
   logic [31:0] dr_shift;
   logic [31:0] dr_shifted;
   logic [7:0]  mbist_ctrl;
+  logic        dr_enable;
+  logic        dr_clock;
 
   always_comb begin
     dr_shifted = {tdi, dr_shift[31:1]};
@@ -142,7 +158,16 @@ module jtag_tap (
     endcase
   end
 
-  always_ff @(posedge tck or negedge rst_tck_n) begin
+  assign dr_enable = (state == CAPTURE_DR) || (state == SHIFT_DR);
+
+  ctc_clock_gate u_dr_gate (
+    .clk         (tck),
+    .enable      (dr_enable),
+    .test_enable (scan_en),
+    .gclk        (dr_clock)
+  );
+
+  always_ff @(posedge dr_clock or negedge rst_tck_n) begin
     if (!rst_tck_n) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin

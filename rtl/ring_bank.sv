@@ -16,7 +16,8 @@ module ring_bank #(
   input  logic [4:0]  pair_fine,
   input  logic [9:0]  pair_pos,
   input  logic [11:0] read_xing,
-  input  logic        ring_busy,
+  input  logic        slot_live,
+  input  logic        xing_live,
   output logic        flag_now,
   output logic        flag_next,
   output logic        flagged,
@@ -156,6 +157,21 @@ module ring_bank #(
 
   assign active = unit_enable;
 
+  // Phases for the flops behind the unit gate, the macro pins and the lookup
+  // address mux. They are 0 while the unit gate is closed and no flag is set,
+  // so that in idle frames the phase flops drive only the gate enables, which
+  // keep the plain phases. The level is not registered, so that a pair pushed
+  // in one cycle still sees the merge-read phase of the next.
+  logic bank_busy;
+  logic busy_merge_read;
+  logic busy_readout;
+  logic busy_merge_write;
+
+  assign bank_busy = unit_enable | flagged;
+  assign busy_merge_read = merge_read_phase & bank_busy;
+  assign busy_readout = readout_phase & bank_busy;
+  assign busy_merge_write = merge_write_phase & bank_busy;
+
   // merge queue entries
   for (genvar entry = 0; entry < 4; entry++) begin : g_queue_entry
     logic  entry_enable;
@@ -240,9 +256,9 @@ module ring_bank #(
   always_ff @(posedge address_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       flag_address <= '0;
-    end else if (merge_write_phase) begin
+    end else if (busy_merge_write) begin
       flag_address <= read_xing[8:0];
-    end else if (merge_read_phase) begin
+    end else if (busy_merge_read) begin
       flag_address <= head.crossing[8:0];
     end else begin
       flag_address <= stage.crossing[8:0];
@@ -253,7 +269,7 @@ module ring_bank #(
     if (!rst_core_n) begin
       head_present <= 1'b0;
     end else begin
-      head_present <= merge_read_phase & (queue_count != 3'd0) & ~clear_core;
+      head_present <= busy_merge_read & (queue_count != 3'd0) & ~clear_core;
     end
   end
 
@@ -283,10 +299,10 @@ module ring_bank #(
     end else if (clear_core) begin
       head_checked <= 1'b0;
       head_need_read <= 1'b0;
-    end else if (readout_phase) begin
+    end else if (busy_readout) begin
       head_checked <= head_present;
       head_need_read <= (flag_bit & ~head_cleared_ahead) | head_set_ahead;
-    end else if (merge_write_phase) begin
+    end else if (busy_merge_write) begin
       head_checked <= 1'b0;
     end
   end
@@ -332,15 +348,15 @@ module ring_bank #(
       late_q <= 1'b0;
       future_q <= 1'b0;
     end else begin
-      if (merge_write_phase) begin
+      if (busy_merge_write) begin
         stage_valid <= pop;
         stage_need_read <= pop & head_need_read;
       end
-      if (merge_read_phase) begin
+      if (busy_merge_read) begin
         stage_in_window <= stage_valid & ~late_now & ~future_now;
       end
-      late_q <= merge_read_phase & stage_valid & late_now;
-      future_q <= merge_read_phase & stage_valid & future_now;
+      late_q <= busy_merge_read & stage_valid & late_now;
+      future_q <= busy_merge_read & stage_valid & future_now;
     end
   end
 
@@ -350,8 +366,8 @@ module ring_bank #(
   logic [63:0] ram_rdata;
 
   assign ram_enable = ~clear_core
-                    & ((merge_read_phase & stage_valid & stage_need_read)
-                     | (readout_phase & read_request)
+                    & ((busy_merge_read & stage_valid & stage_need_read)
+                     | (busy_readout & read_request)
                      | merge_write);
   // Switch the address, the flag row and the flag bus to the readout slot only
   // for a readout read, so that they stay still in frames with nothing to read.
@@ -364,7 +380,7 @@ module ring_bank #(
     .clk        (unit_clock),
     .rst_n      (rst_core_n),
     .enable     (ram_enable),
-    .write      (merge_write_phase),
+    .write      (busy_merge_write),
     .addr       (ram_addr),
     .wdata      (merged_word),
     .rdata      (ram_rdata),
@@ -594,12 +610,12 @@ module ring_bank #(
       record_overflow_q <= 1'b0;
       tag_mismatch_q <= 1'b0;
     end else begin
-      readout_issued <= readout_phase & read_request;
-      stage_slot_read <= readout_phase & read_request & (read_xing[8:0] == stage.crossing[8:0]);
-      read_valid_q <= merge_write_phase & readout_issued;
+      readout_issued <= busy_readout & read_request;
+      stage_slot_read <= busy_readout & read_request & (read_xing[8:0] == stage.crossing[8:0]);
+      read_valid_q <= busy_merge_write & readout_issued;
       record_overflow_q <= merge_write & use_old & record_overflow_now;
       tag_mismatch_q <= (merge_write & stage_need_read & ~stage_slot_read & ~merge_tag_ok)
-                      | (merge_read_phase & read_valid_q & ~readout_tag_ok);
+                      | (busy_merge_read & read_valid_q & ~readout_tag_ok);
     end
   end
 
@@ -610,23 +626,31 @@ module ring_bank #(
   assign tag_mismatch = tag_mismatch_q;
 
 `ifndef SYNTHESIS
-  // The cluster finder sends slot_t and read_xing as 0 while ring_busy is 0, so
-  // check that every use of them falls in a cycle with ring_busy at 1: the
-  // lateness judgement, the flag lookup address and the readout read.
+  // The cluster finder sends slot_t and read_xing as 0 unless they are up to
+  // date and a bank is busy, so check that every use of them falls in a cycle
+  // in which they are passed: the lateness judgement, the flag lookup address
+  // and the readout read.
   slot_used_while_idle: assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
-    (merge_read_phase & stage_valid) |-> ring_busy
-  ) else $error("ring_bank %0d: slot_t judged while ring_busy is 0", BANK);
+    (merge_read_phase & stage_valid) |-> slot_live
+  ) else $error("ring_bank %0d: slot_t judged while slot_live is 0", BANK);
 
   address_used_while_idle: assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
-    (merge_write_phase & flags_set) |-> ring_busy
-  ) else $error("ring_bank %0d: read_xing loaded for the flag check while ring_busy is 0", BANK);
+    (merge_write_phase & flags_set) |-> xing_live
+  ) else $error("ring_bank %0d: read_xing loaded for the flag check while xing_live is 0", BANK);
 
   readout_used_while_idle: assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
-    read_request |-> ring_busy
-  ) else $error("ring_bank %0d: read_xing read out while ring_busy is 0", BANK);
+    read_request |-> xing_live
+  ) else $error("ring_bank %0d: read_xing read out while xing_live is 0", BANK);
+
+  // The head of the merge queue must be taken in every merge-read phase that
+  // finds the queue filled, the first one after a push included.
+  head_missed: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    (merge_read_phase & (queue_count != 3'd0) & ~clear_core) |=> head_present
+  ) else $error("ring_bank %0d: queued pair not seen in the merge-read phase", BANK);
 `endif
 
 endmodule

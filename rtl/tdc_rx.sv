@@ -13,9 +13,11 @@ module tdc_rx (
   output logic [7:0]  skew,
   output logic [15:0] overflow_count,
   output logic [15:0] framing_count,
+  output logic        arriving,
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        clear_core,
+  input  logic        write_sync_open,
   output logic        hit_valid,
   output logic [21:0] hit,
   input  logic        hit_pop
@@ -31,32 +33,42 @@ module tdc_rx (
     .gclk        (free_clk_bunch)
   );
 
-  // always-open gate for the free-running registers on clk_core
-  logic free_clk_core;
-
-  ctc_clock_gate u_free_core_gate (
-    .clk         (clk_core),
-    .enable      (1'b1),
-    .test_enable (scan_en),
-    .gclk        (free_clk_core)
-  );
-
-  // sample the pads
-  logic [5:0] pad_d;
-  logic       pad_frame;
+  // sample the frame pad
+  logic pad_frame;
 
   always_ff @(posedge free_clk_bunch or negedge rst_bunch_n) begin
     if (!rst_bunch_n) begin
-      pad_d <= '0;
       pad_frame <= 1'b0;
     end else begin
-      pad_d <= tdc_d;
       pad_frame <= tdc_frame;
     end
   end
 
-  // track the beats: 0 idle, 1 first beat held, 2 first and second beats held
+  // Load the data pads only from a frame bit to the third beat. Beat 1 is on the
+  // pads while only the frame pad is high, and beat 2 is sampled while only the
+  // registered frame bit is, so the enable needs all three terms.
   logic [1:0] beat;
+  logic [5:0] pad_d;
+  logic       pad_clk;
+
+  assign arriving = tdc_frame | pad_frame | (beat != 2'd0);
+
+  ctc_clock_gate u_pad_gate (
+    .clk         (clk_bunch),
+    .enable      (arriving),
+    .test_enable (scan_en),
+    .gclk        (pad_clk)
+  );
+
+  always_ff @(posedge pad_clk or negedge rst_bunch_n) begin
+    if (!rst_bunch_n) begin
+      pad_d <= '0;
+    end else begin
+      pad_d <= tdc_d;
+    end
+  end
+
+  // track the beats: 0 idle, 1 first beat held, 2 first and second beats held
   logic       beat_first;
   logic       beat_second;
   logic       beat_third;
@@ -174,11 +186,24 @@ module tdc_rx (
   logic       write;
   logic       overflow;
   logic       write_ptr_clk;
+  logic       read_sync_enable;
+  logic       read_sync_clk;
+
+  // The read pointer can move only while the FIFO holds a word that the bunch
+  // side has not yet seen read, so its synchronizer is clocked only then.
+  assign read_sync_enable = (write_gray != read_gray_bunch) | clear_bunch;
+
+  ctc_clock_gate u_read_sync_gate (
+    .clk         (clk_bunch),
+    .enable      (read_sync_enable),
+    .test_enable (scan_en),
+    .gclk        (read_sync_clk)
+  );
 
   ctc_sync #(
     .WIDTH (4)
   ) u_read_sync (
-    .clk   (free_clk_bunch),
+    .clk   (read_sync_clk),
     .rst_n (rst_bunch_n),
     .d     (read_gray & {4{~clear_bunch}}),
     .q     (read_gray_bunch)
@@ -280,11 +305,24 @@ module tdc_rx (
   logic [3:0] read_bin_next;
   logic       take;
   logic       read_ptr_clk;
+  logic       write_sync_enable;
+  logic       write_sync_clk;
+
+  // The write pointer moves only while hits arrive at some port. The level
+  // that says so is synchronized into the core outside the receivers.
+  assign write_sync_enable = write_sync_open | clear_core;
+
+  ctc_clock_gate u_write_sync_gate (
+    .clk         (clk_core),
+    .enable      (write_sync_enable),
+    .test_enable (scan_en),
+    .gclk        (write_sync_clk)
+  );
 
   ctc_sync #(
     .WIDTH (4)
   ) u_write_sync (
-    .clk   (free_clk_core),
+    .clk   (write_sync_clk),
     .rst_n (rst_core_n),
     .d     (write_gray & {4{~clear_core}}),
     .q     (write_gray_core)
@@ -314,5 +352,23 @@ module tdc_rx (
       read_gray <= read_bin_next ^ (read_bin_next >> 1);
     end
   end
+
+`ifndef SYNTHESIS
+  // A pointer synchronizer behind a closed gate must already hold its input.
+  // The write pointer's return to 0 at the start of a datapath clear may come
+  // before clear_core opens the gate. The core ignores the pointer then, so the
+  // check pauses while the bunch side is cleared.
+  write_sync_closed_behind: assert property (
+    @(posedge clk_core) disable iff (!rst_core_n || clear_bunch)
+    !(write_sync_enable | scan_en) |-> (write_gray_core == (write_gray & {4{~clear_core}}))
+  ) else $error("tdc_rx: write pointer %h not in its synchronizer (%h) while the gate is closed",
+                write_gray, write_gray_core);
+
+  read_sync_closed_behind: assert property (
+    @(posedge clk_bunch) disable iff (!rst_bunch_n)
+    !(read_sync_enable | scan_en) |-> (read_gray_bunch == read_gray)
+  ) else $error("tdc_rx: read pointer %h not in its synchronizer (%h) while the gate is closed",
+                read_gray, read_gray_bunch);
+`endif
 
 endmodule

@@ -120,27 +120,39 @@ scheme = "synchroniser"
 from = ["u_core.u_tdc_rx*"]
 to = ["u_core.u_tdc_rx*.u_write_sync.meta*"]
 gated_by = ["u_core.clear_core"]
-reason = "Gray write pointer of a TDC FIFO into the core, held at 0 on the core side during a datapath clear"
+reason = "Gray write pointer of a TDC FIFO into the core, held at 0 on the core side during a datapath clear; its clock gate opens on the synchronized TDC activity level at least five core cycles before the pointer moves, and stays open for two core cycles after that level falls"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_tdc_rx*"]
 to = ["u_core.u_tdc_rx*.u_read_sync.meta*"]
 gated_by = ["u_core.clear_bunch"]
-reason = "Gray read pointer of a TDC FIFO into the bunch domain, held at 0 on the bunch side during a datapath clear"
+reason = "Gray read pointer of a TDC FIFO into the bunch domain, held at 0 on the bunch side during a datapath clear; its clock gate is open while the write pointer differs from the synchronized read pointer, which covers every read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.*"]
+to = ["u_core.u_tdc_active_sync.meta*"]
+reason = "TDC activity level into the core, set by a frame bit at any port three bunch edges before a write pointer moves and cleared on the bunch edge after the last one; it opens the clock gate of the four write pointer synchronizers"
 
 # derandomizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_derand.*"]
 to = ["u_core.u_derand.u_write_sync.meta*"]
-reason = "Gray write pointer of the derandomizer into the bunch domain, stepped on the edge that writes the record"
+reason = "Gray write pointer of the derandomizer into the bunch domain, stepped on the edge that writes the record; its clock gate opens on the synchronized record activity level at least one core cycle before the pointer first moves, stays open for two bunch cycles after that level falls, and opens during a datapath clear"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_derand.*"]
 to = ["u_core.u_derand.u_read_sync.meta*"]
-reason = "Gray read pointer of the derandomizer into the core"
+reason = "Gray read pointer of the derandomizer into the core; its clock gate is open while the synchronized read pointer differs from the write pointer, which covers every read and the return to 0 in a datapath clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_derand.*"]
+to = ["u_core.u_derand.u_activity_sync.meta*"]
+reason = "record activity level of the derandomizer into the bunch domain, set while the cluster finder passes the readout slot to busy ring banks or a record is written, at least ten core cycles before the first write pointer step, and cleared one core cycle after the last step; it opens the clock gate of the write pointer synchronizer"
 
 # crossing counter, run bit and datapath clear
 [[crossing]]
