@@ -53,10 +53,20 @@ Every signal that passes between clocks uses one of the schemes below.
    * - TDC FIFO pointers
      - bunch to core, core to bunch
      - Gray-coded pointers through two-flop synchronizers. The FIFO words are
-       read only where the synchronized write pointer shows them written.
+       read only where the synchronized write pointer shows them written. The
+       write pointer synchronizers are clocked while the TDC activity level,
+       itself passed through a two-flop synchronizer, is 1 and for two core
+       cycles after it, and each read pointer synchronizer while its write
+       pointer differs from the synchronized read pointer.
    * - derandomizer pointers
      - core to bunch, bunch to core
-     - the same, with the words held in the two-port SRAM
+     - the same, with the words held in the two-port SRAM. The write pointer
+       synchronizer is clocked from the record activity level in the same
+       way, with two bunch cycles after it, and the read pointer synchronizer
+       while the write pointer differs from the synchronized read pointer.
+   * - TDC and record activity levels
+     - bunch to core, core to bunch
+     - two-flop synchronizers on the free-running clock
    * - crossing counter
      - bunch to core
      - 12-bit Gray code through a two-flop synchronizer, converted back to
@@ -406,17 +416,19 @@ because their enable is simple and they have no unit gate above them: the
 read pointers of the TDC FIFOs, the derandomizer's staging, pointers and
 macro ports, the record output registers, the SPI slave's frame and data
 registers, the run bit, the event registers in front of the counters, the
-readout slot and readout pointer of the cluster finder, and each ring bank's
-flag lookup address and readout row. The readout row takes the looked-up flag
+readout slot (its three low bits and its upper bits on gates of their own) and
+readout pointer of the cluster finder, each ring bank's flag lookup address
+and readout row, the TDC pad data registers, the pointer synchronizers of the
+TDC FIFOs and the derandomizer, and the TAP's shift registers. The readout row takes the looked-up flag
 row in every flag check while the bank holds a flag, and is used only after a
 read of that bank, so its enable, like every gate enable, stays clear of the
 512-to-1 flag lookup.
 
 The flops that stay on the free-running clocks, behind their unit's
-always-open gate, are the synchronizers (apart from those of the BIST select and port-B flags), the crossing counter, the datapath
-clear controller, the snapshot handshake, the TDC pad registers, the SPI slave's edge detection, edge count, MISO and
+always-open gate, are the synchronizers (apart from those of the BIST select and port-B flags and the FIFO pointers), the TDC and record activity levels with their holds, the crossing counter, the datapath
+clear controller, the snapshot handshake, the TDC frame bit registers, the SPI slave's edge detection, edge count, MISO and
 strobes, the flop that passes the run bit to its synchronizer, the frame
-phase, age tick, flag check and ``ring_busy`` of the cluster finder, each ring bank's own copy
+phase, age tick, flag check, ``ring_busy`` and the readout hold and reload flags of the cluster finder, each ring bank's own copy
 of the frame phase, the take state of each pairing unit, and a few one-cycle
 flags of the derandomizer and the record output.
 
@@ -447,23 +459,50 @@ with nothing to read.
 
 Release 1.1 cuts what still switches in an idle frame (see Idle power budget):
 
-- The cluster finder sends the readout slot and the readout pointer to the
-  ring banks through an AND with ``ring_busy``, a free-running flop that is 1
-  in the cycle after any bank had its unit gate open or held a flag. In idle
-  frames the banks see 0, and the nets that repeat the two values into the
-  four banks stay still. A bank uses the slot only to judge the pair in its
-  merge stage, and the pointer only to load its flag lookup address while a
-  flag is set or being set and for a readout read, which needs a set flag.
-  Each of these uses follows a cycle in which that bank's unit gate was open
-  or one of its flags was set, so every use sees the exact value. The
-  earliest case is a new pair: its ``pair_valid`` is a unit-gate enable term,
-  so ``ring_busy`` is 1 from the next cycle, while the pair's first use of
-  the slot comes at least four cycles after it arrives. The registers
-  themselves still step once per frame, and the cluster finder's own flag
-  check and read crossing use them directly, so the pointer never drifts.
-  Assertions in ``ring_bank`` (``slot_used_while_idle``,
-  ``address_used_while_idle``, ``readout_used_while_idle``) check each use
-  against ``ring_busy`` in every testbench run.
+- The readout slot and the readout pointer stop while no ring bank is busy.
+  ``ring_busy`` is a free-running flop that is 1 in the cycle after any bank
+  had its unit gate open or held a flag. The registers close at a flag check
+  that finds ``ring_busy`` at 0 and the pointer one ahead of the slot, or the
+  run bit at 0. Without flags the pointer of release 1.0 stays one ahead of
+  the slot as long as the slot moves by at most two per frame, so nothing is
+  lost while they are closed. The three low bits of the slot still load in
+  every frame. The first merge-write phase in which ``ring_busy`` is 1, or in
+  which those bits show a step of three or more, reloads the whole slot from
+  the crossing counter, and the next readout phase reloads the pointer from
+  it: one ahead of the slot, less the step beyond two, which is how far
+  release 1.0's pointer falls behind in such a frame. Out of reset both
+  registers count as out of date until the first reload. The reload is exact
+  while a frame spans at most seven crossings, which covers every specified
+  clock ratio and a ``clk_core`` as slow as ``clk_bunch``.
+- The cluster finder sends the slot to the ring banks only while
+  ``ring_busy`` is 1 and the slot is up to date (``slot_live``), and the
+  pointer only while the pointer is up to date as well (``xing_live``), and 0
+  otherwise, so that the nets that repeat them into the four banks stay still
+  in idle frames. A bank uses the slot only to judge the pair in its merge
+  stage, and the pointer only to load its flag lookup address while a flag is
+  set or being set, and for a readout read, which needs a set flag. A new pair
+  raises ``ring_busy`` in the cycle after it arrives. In the earliest case the
+  slot is reloaded at the end of the third cycle after the pair arrives and
+  judged in the fourth, and the pointer is reloaded at the end of the fifth
+  and first loaded into a flag lookup address in the sixth. The cluster
+  finder's own flag check needs a set flag, which comes later still. The
+  datapath clear and a memory test open the unit gates of all banks, so the
+  registers run through both. Assertions check in every testbench run that
+  the two registers equal those of release 1.0 whenever they count as up to
+  date (``slot_differs_from_release``, ``pointer_differs_from_release``), that
+  the flag check runs only then (``flag_check_while_held``), and that every
+  bank use falls in a cycle in which the copy is passed
+  (``slot_used_while_idle``, ``address_used_while_idle``,
+  ``readout_used_while_idle``).
+- Each ring bank passes its frame phases to the flops behind its unit gate,
+  to the macro pins and to the flag lookup address multiplexer only while its
+  unit gate is open or it holds a flag. The level is the OR of the unit
+  gate's enable and the bank's flags, not a register, so a pair pushed in one
+  cycle opens the gate and sees the merge-read phase of the next cycle, and
+  every flop sees the same phase as before whenever it is clocked. The gate
+  enables keep the plain phases, so that none of them waits for the level.
+  The assertion ``head_missed`` checks that every merge-read phase that finds
+  a pair in the queue takes it as the queue head.
 - Only the start bit of ``MBIST_CTRL`` is synchronized on the free-running
   clock. The macro select and the derandomizer's port-B flags are synchronized
   on the BIST sequencer's own gated clock, which opens on the synchronized
@@ -473,35 +512,46 @@ Release 1.1 cuts what still switches in an idle frame (see Idle power budget):
   datapath clear is already in progress; the assertion
   ``select_taken_early`` checks it. The port-B flags are sampled for at least
   seven gated edges before ``PORT_B`` reads them.
+- The pointer synchronizers of the TDC FIFOs and of the derandomizer (104
+  flops) are clocked only while their pointer can move, so that no crossing
+  is slower than before. A read pointer can only move towards a write pointer
+  that the writing side has already seen, so the read pointer's synchronizer
+  is open while the write pointer differs from the synchronized read pointer.
+  When the two are equal, the source and both stages hold the same value, and
+  the next write opens the gate on the same edge. A write pointer needs a
+  level from its own side. A frame bit at any TDC port, on the pad or
+  registered, or a held beat sets the TDC activity level, three bunch edges
+  before the write pointer moves, and the level falls on the bunch edge after
+  the last write. For the derandomizer, ``slot_live``, a record offered or a
+  record being staged sets the record activity level: a record needs a flag
+  check that finds a flag, which comes at least ten core cycles after
+  ``slot_live`` rises. Each level passes a two-flop synchronizer on the
+  free-running clock of the reading side and opens the gate, which stays open
+  for two reading cycles after the synchronized level falls. The gate is then
+  open before the first pointer step (at least five core cycles before it for
+  the TDC write pointers, at least one for the derandomizer's, and 13 or more
+  in the testbench) at the nominal ratio and 1 % either side, and stays open
+  until the last step has passed both stages. A datapath clear opens the
+  pointer synchronizers on the reading side: the clear itself is an enable
+  term, except for the derandomizer's read pointer, whose gate opens because
+  the clear zeroes the write pointer. The return of a pointer to 0 at the
+  start of a clear can come before the reading side's gate opens, which only
+  delays a value that nothing uses then. Assertions
+  (``write_sync_closed_behind``, ``read_sync_closed_behind`` in ``tdc_rx`` and
+  ``derandomizer``) stop the testbench when a synchronizer whose gate is
+  closed does not hold its source pointer, outside a clear. With the write
+  pointer synchronizers gated, a receiver has no free-running register on
+  ``clk_core`` and no always-open gate there.
 - The TDC pad data registers load only while the frame pad, the registered
   frame bit or a held beat is 1. Beat 1 is on the pads while only the frame
   pad is high, and beat 2 is sampled when only the registered frame bit is,
-  so all three terms are needed. The frame pad term is a gate enable straight
-  from an input, whose hold is checked at the gate's clock pin, about 1.5 ns
-  ahead of the pad registers (see Inputs and outputs). This item is planned.
-- Each ring bank keeps its decoded frame phases from logic that cannot act in
-  idle. The isolating level is decoded from the current queue count, the
-  flags and the arriving pair, not registered, so that a pair pushed in one
-  cycle still sees the merge-read phase of the next. An assertion checks that
-  the head of the merge queue is seen in the first merge-read phase after a
-  push. This item is planned.
-- The pointer synchronizers of the TDC FIFOs and of the derandomizer (104
-  flops) open only while their FIFO is in use. A level from the writing side,
-  set when a hit or record starts to arrive and kept until the pointer has
-  been still for two cycles of the reading clock after it, is synchronized on
-  the free-running clock, once for the four TDC receivers and once for the
-  derandomizer, and opens the synchronizer group's gate. The level leads the
-  first pointer change by more than its own synchronizer delay, so no
-  crossing is slower than in release 1.0. An assertion stops the bench if a
-  source pointer differs from its synchronized copy while the group's gate is
-  closed. This item is planned and derived here before it is built.
-- The readout slot and pointer registers close with ``ring_busy`` as well,
-  and the first frame after it rises reloads the slot from the crossing
-  counter and the pointer through ``track``, before any bank can use them.
-  This item is planned; until it is built the registers step once per frame
-  (0.09 mW).
-- The TAP's instruction and data shift registers load only in the TAP states
-  that use them, on a gate of ``tck``. This item is planned.
+  so all three terms are needed. The frame bit register stays on the
+  free-running clock. The frame pad term is a gate enable straight from an
+  input (see Inputs and outputs).
+- The TAP's instruction and data shift registers are clocked only in
+  Capture-IR and Shift-IR, and in Capture-DR and Shift-DR, through two gates
+  on ``tck``. They keep their hold branch, so the TAP behaves the same while
+  ``scan_en`` opens the gates.
 
 The crossing counter and the TDC write pointers stay on every core cycle. A
 synchronizer sampled on every second edge passes a change in three to six
@@ -646,6 +696,14 @@ take such a survivor for a missing test.
        that the flops behind the gate take while shifting reaches a pad. The
        scan shift simulation of the final netlist shifts through every chain,
        and a gate that stops its flops while shifting breaks its chain there.
+   * - A TDC receiver's pad data register loses its reset
+     - The register loads on the edge that samples a frame bit, before the
+       receiver uses it, and keeps its value through the idle crossings in
+       between.
+   * - An enable term of a pointer synchronizer's clock gate is stuck at 1
+     - The gate then opens more often, which the pads cannot show. The
+       assertions on the synchronizers catch a gate that opens late in the
+       testbench, but the mutation check runs without assertions.
 
 The lost reset of a receiver's beat state can be shown: a receiver whose beat
 counter comes out of power-up in its unused code counts the first hit after the
@@ -906,6 +964,10 @@ TDC inputs arrive 2 to 12 ns after the ``clk_bunch`` edge. At the slow corner
 the capture clock arrives up to 3.5 ns after the pad edge, so the 28 TDC inputs
 need about 1.5 ns of hold delay, and the SPI and TAP inputs, whose minimum
 input delay is 0, need more. Setup has over 9 ns to spare.
+
+The frame inputs also open the gates of the TDC pad data registers and feed
+the TDC activity level, which is placed in the core rather than at the pads.
+Their hold is checked at each gate's clock pin and at that register.
 
 TDO changes on the falling edge of ``tck`` and must be at its pad within 45 ns,
 which leaves 5 ns before the tester samples it on the rising edge. Its output
