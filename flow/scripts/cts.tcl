@@ -146,6 +146,25 @@ puts "cts: moved $moved branch root buffers to their gates and buffered $count c
 
 # Size the trees below the always-open gates for their loads, since they switch in every cycle
 puts "cts: trees below the always-open gates sized as [size_clock_buffers [clock_buffers [free_gate_nets]] $cts(free_tree_cells) $cts(build_slew_ns)]"
+
+# Size the inverters that clock falling-edge registers, such as the TAP's, for their loads
+set clock_inverters {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend clock_inverters $inst
+      break
+    }
+  }
+}
+puts "cts: clock inverters sized as [size_clock_buffers $clock_inverters $cts(clock_inverters) $cts(build_slew_ns)]"
 estimate_parasitics -placement
 report_clock_arrivals gated
 report_latest_clock_path gated clk_core

@@ -218,6 +218,7 @@ set cts(root_tree_cells) {sg13g2_buf_8 sg13g2_buf_16}
 # The trees below the always-open gates switch in every cycle, so their buffers are sized the
 # same way, from these cells
 set cts(free_tree_cells) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(clock_inverters) {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
 # Leaf buffers further than this from the centre of their registers are moved there
 set cts(leaf_distance_um) 30
