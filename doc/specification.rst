@@ -846,19 +846,22 @@ activity before routing. A change that does not pay is dropped.
      - 0.751
      - 0.751
      - 0.72
-     - root buffers kept strong enough for the clock transition limit,
-       fewer root loads
+     - root buffers sized for the clock transition limit behind a trunk
+       buffer; fewer root loads not yet built
    * - clock pins of closable gates on the root
      - 0.102
      - 0.204
      - 0.08
      - no band copy of a gate whose loads lie on one side of a macro row
+       (not yet built)
    * - always-open gates and their delay chains
      - 0.513
      - 0.513
      - 0.30
-     - chains of ``sg13g2_dlygate4sd3_1``, which give about twice the delay of
-       ``sg13g2_dlygate4sd1_1`` for 1.4 times its power, shared within 150 um
+     - one chain for each root-tree net, far gates behind an
+       ``sg13g2_buf_8`` beside it; chains of ``sg13g2_dlygate4sd3_1`` (about
+       twice the delay of ``sg13g2_dlygate4sd1_1`` for 1.4 times its power)
+       not yet built
    * - trees below the always-open gates
      - 1.007
      - 1.007
@@ -908,6 +911,13 @@ decide. Quarter load comes to about 43 % with the macros: at a quarter of the
 peak rate some bank holds a flag in almost every frame and the pointer
 synchronizers are open, so the readout and synchronizer changes save little
 there.
+
+With every RTL change and the tree changes built except those marked, the
+clock-tree database of run 28 measured 2.322 mW in idle against 17.009 mW at
+full load (13.7 %), and 40.8 % at quarter load, on placement wires with the
+bench's activity; release 1.0's clock-tree database measured the same way gave
+4.069 mW and 17.423 mW (23.4 %). Routing added 7 % in idle and 4 % at full load
+on release 1.0. The routed figure of release 1.1 is still to be measured.
 
 Two groups carry most of the saving. The readout slot and pointer step once
 per frame and reach all four ring banks through about 190 buffers into

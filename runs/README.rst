@@ -301,6 +301,47 @@ the SRAMs.
      - 0
      - 2.188 (58 %)
      - `release notes`_
+   * - 27
+     - 45,428
+     - clock tree, ``1038bae`` in a clean clone: release 1.1 trees, readout broadcast held,
+       BIST select gated
+     - 0.017
+     - 0.0
+     - 0.045
+     -
+     -
+     - 2.162 (58 %)
+     - `idle_power.rst`_, `cts_tree.rst`_
+   * - 28
+     - 46,532
+     - clock tree, ``ccfc651`` in a clean clone: all release 1.1 RTL changes
+     - -0.105
+     - -0.1
+     - 0.049
+     -
+     -
+     - 2.177 (58 %)
+     - `idle_power.rst`_, `repeatable_build.rst`_
+   * - 28b
+     - 46,532
+     - clock tree, ``ccfc651`` in a second clean clone: the same DEF at every stage as run 28
+     - -0.105
+     - -0.1
+     - 0.049
+     -
+     -
+     - 2.177 (58 %)
+     - `repeatable_build.rst`_
+   * - 29
+     - 46,532
+     - clock tree on run 28's placement: clock inverters sized, chains held in place
+     - -0.105
+     - -0.1
+     - 0.048
+     -
+     -
+     - 2.177 (58 %)
+     - `cts_tree.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -405,4 +446,16 @@ On eight threads the stages took 91 minutes (detailed route 1,422 s, ECO rounds 
 sign-off run ended in SIGNOFF OPEN with only ``tdo`` open (setup 0.107 ns, hold 0.066 ns),
 and a second run with ``--release`` in SIGNOFF FAIL on that item alone.
 
+Runs 27 to 29 are release 1.1 work, built only to the clock-tree stage at the
+time of this table and judged there by ``make check-power`` and ``make
+check-insertion`` on the clock-tree database (`idle_power.rst`_,
+`cts_tree.rst`_). Run 28 met both power limits there (idle 13.7 %, quarter
+load 40.8 %) and missed the insertion limit at slow (3.517 ns, a delay chain
+that legalization pulled apart). Runs 28 and 28b are two clean builds of one
+commit: every stage through the tree gave the same DEF. Two runs of the
+stages after the tree from one clock-tree database of release 1.0's RTL, with
+the mirroring moved, also gave the same DEF at every stage through the final
+database (`repeatable_build.rst`_).
+
 .. _release notes: ../doc/release_notes.rst
+.. _repeatable_build.rst: repeatable_build.rst

@@ -197,3 +197,88 @@ than the registers behind it. The scan enable and ``test_mode`` nets, which plac
 left unbuffered (11,530 slew violations at the ``SCE`` pins), are buffered by this stage
 (2,070 buffers); the 19 slew and 19 capacitance violations left are the output pads and
 their 10 pF board load.
+
+Release 1.1 tree
+----------------
+
+Release 1.0's trees had no transition limit. One pad buffer at the core edge
+drove the eight ``sg13g2_buf_16`` root buffers of ``clk_core`` over a net that
+spans the core (0.854 pF), and their inputs saw 1.134 ns at slow on estimated
+wires and 0.963 ns routed; ``clk_bunch`` reached 0.586 ns and ``tck``, whose
+pad drove its tree unbuffered, 0.530 ns. The constraints now set 0.35 ns on
+every tree pin, and the tree stage builds to 0.25 ns on estimated wires.
+
+Adding ``set_max_transition -clock_path`` to the constraints alone enforces
+nothing on a built tree. The timer applies a clock-path limit only while the
+clock is ideal. With propagated clocks, ``report_check_types -max_slew`` on run
+26's clock-tree database with the new limit listed only the output pads, not
+the root buffers at 1.13 ns, so neither the flow's repair nor sign-off's
+electrical check sees it. ``make check-insertion`` now holds the limit at
+every tree pin and corner; with a copy of the constraints at 0.20 ns it failed
+with ``FAIL clk_core clock slew 0.265 ns over 0.20 ns at 69 tree pins``.
+
+Changes, each tried on run 26's placement at the clock-tree stage:
+
+- The pad buffer drives one wire to an ``sg13g2_buf_16`` trunk buffer at the
+  centre of the root tree, which drives ``sg13g2_buf_16`` buffers over groups
+  of at most four root-tree buffers. Each root-tree buffer is the smaller of
+  ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that keeps 0.25 ns at its gates.
+  ``tck`` has a pad buffer too.
+- The buffers below the always-open gates are sized from ``sg13g2_buf_2``,
+  ``sg13g2_buf_4`` and ``sg13g2_buf_8`` (103 of 107 became ``sg13g2_buf_2``).
+- The always-open gates on one root-tree net share one chain beside the net's
+  driver, and gates further than 150 um hang on an ``sg13g2_buf_8`` beside the
+  chain (``clk_core`` delay cells 45 to 27).
+- After legalization, every read capture with under 0.3 ns of setup slack is
+  delayed until it arrives 0.3 ns after its macro pin, below the latest
+  register.
+
+.. list-table:: Clock-tree stage on run 26's placement (four threads)
+   :header-rows: 1
+
+   * - Figure
+     - Run 26 tree
+     - New tree
+   * - ``clk_core`` insertion / skew, slow, typical, fast (ns)
+     - 3.180 / 0.452, 2.129 / 0.356, 1.512 / 0.306
+     - 3.147 / 0.450, 1.997 / 0.296, 1.328 / 0.215
+   * - ``clk_bunch`` insertion / skew, slow, typical, fast (ns)
+     - 2.359 / 0.334, 1.557 / 0.258, 1.083 / 0.203
+     - 2.637 / 0.387, 1.650 / 0.233, 1.093 / 0.161
+   * - worst tree transition at slow, ``clk_core`` / ``clk_bunch`` / ``tck`` (ns)
+     - 1.134 / 0.627 / 0.530
+     - 0.265 / 0.228 / 0.160
+   * - setup WNS at slow; hold WNS at slow, fast (ns)
+     - -0.074; 0.055, 0.015
+     - 0.068; 0.119, 0.025
+   * - worst derandomizer collar compare (ns)
+     - -0.074
+     - 0.068
+
+Sizing the root buffers alone saved little (0.666 to 0.640 mW in idle), since
+the wire and the gate pins they switch dominate; it stays for the transition
+limit. Dropped on the way: a trunk of ``sg13g2_buf_8`` (``clk_bunch`` insertion
+rose from 2.42 to 2.97 ns), a chain placed at the largest group of its gates
+(the root wire ran 800 um to it and back), and moving a buffer behind a delay
+cell to its sinks (a delay cell then drove 150 um, skew 0.569 ns).
+
+The full RTL of release 1.1 (run 28) then missed ``make check-insertion`` at
+slow on its clock-tree database: ``clk_core`` insertion 3.517 ns and skew
+0.809 ns, and ``tck`` 0.505 ns at 15 falling-edge TAP registers.
+
+The ``tck`` registers hang on one ``sg13g2_inv_1``, which the tree builder
+leaves as a sink. The tree stage now sizes every inverter that drives clock
+pins for the build target. Run 29 (run 28's placement, the tree stage again
+with this change) sized that inverter to ``sg13g2_inv_4`` and brought ``tck``
+to 0.242 ns on estimated wires.
+
+The ``clk_core`` miss stays open. The tree was balanced at 3.155 ns, and the
+first legalization after it put one delay cell of the chain in front of
+``u_regs``' always-open gate 100 um from the rest of its chain, whose spot
+beside its root buffer was full. That cell then drives the wire back
+(0.42 ns instead of 0.22 ns), and so does the cell before it, and that gate's
+registers arrive 0.4 ns after the rest (3.568 ns in the tree stage's own
+report). Holding the chains in place after one early legalization did not
+help in run 29, since that legalization already moved the cell; the change was
+not kept. The chain needs legal sites chosen beside its driver, or a balance
+on the legalized tree, before release 1.1 can be routed.

@@ -252,6 +252,96 @@ about 1.6 mW less at an unchanged full load. The clock tree and gates and the re
 draw 3.7 mW of the 4.4 mW in idle, most of it in the root tree, the always-open gates'
 trees and chains, and the synchronizer and other free-running registers.
 
+Release 1.1, at the clock-tree stage
+------------------------------------
+
+The changes for release 1.1 follow the idle power budget of the specification
+(Power, Idle power budget), which traced run 26's idle window per instance to
+its groups. They were judged by ``make check-power`` on the clock-tree database
+(``POWER_DB=build/ctc/cts.odb``): the same bench windows and activity, with
+wires estimated from placement. Run 26's own clock-tree database was measured
+the same way as the baseline, since the estimate reads about 7 % lower in idle
+and 4 % lower at full load than the routed chip.
+
+.. list-table:: Cell power at the clock-tree stage, mW (typical)
+   :header-rows: 1
+
+   * - Run
+     - Changes
+     - Idle
+     - Quarter load
+     - Full load
+     - Idle / full
+     - Quarter / full, with macros
+   * - 26 (release 1.0)
+     -
+     - 4.069
+     - 8.059
+     - 17.423
+     - 23.4 %
+     - 45.1 %
+   * - 27
+     - trees and chains, trunk, readout broadcast held, BIST select gated
+     - 3.028
+     - 7.137
+     - 16.431
+     - 18.4 %
+     - 42.3 %
+   * - 28
+     - as 27, with the pointer synchronizers, TDC pad data, readout
+       registers, bank phases and TAP shift registers gated
+     - 2.322
+     - 7.122
+     - 17.009
+     - 13.7 %
+     - 40.8 %
+
+.. list-table:: Idle cell power by kind at the clock-tree stage, mW
+   :header-rows: 1
+
+   * - Kind
+     - Run 26
+     - Run 27
+     - Run 28
+   * - clock tree and gates
+     - 2.422
+     - 1.692
+     - 1.565
+   * - registers
+     - 1.218
+     - 1.074
+     - 0.658
+   * - logic
+     - 0.429
+     - 0.262
+     - 0.099
+
+Run 28 meets both limits at the clock-tree stage, with 98.3 % of the flops
+behind a gate that can close::
+
+    check_power: idle cells / full-load cells             13.7 %  at most 15 %  pass
+    check_power: quarter / full load, cells and macros*   40.8 %  at most 45 %  pass
+    check_power: flops behind a clock gate                98.3 %  at least 90 %  pass
+    check_power: pass no macro enabled in the idle window
+
+Its idle figure of 2.322 mW is under the 2.71 mW of 15 % of release 1.0's
+full load, and under the budget's 2.42 mW. If routing adds what it added to
+release 1.0 (7 % in idle, 4 % at full load), the routed chip comes to about
+2.49 mW against 17.7 mW, 14.1 %; that is an estimate, not a measurement. Full
+load rose from run 27 to run 28 by 0.58 mW, mostly in the ring banks and the
+derandomizer, where the isolating levels and the reload logic add cells that
+switch under load. The ring banks draw 0.07 to 0.09 mW each in idle (0.15 to
+0.23 mW in run 26), the TDC receivers 0.015 to 0.032 mW (0.14 to 0.15 mW), and
+the BIST engine 0.033 mW (0.191 mW). The clock distribution, about 1.0 mW in
+idle in every run, is now the largest group: the pad buffers, the trunk and
+the root trees that reach every gate in every cycle.
+
+Run 28 is not routed or signed off, and its clock-tree stage misses ``make
+check-insertion`` at slow (``clk_core`` 3.517 ns, skew 0.809 ns; see
+`cts_tree.rst`_), so these figures come from a tree that is not yet
+acceptable. Fixing the late chain moves about 40 registers and their delay
+cells, which should change the power little, but that is to be measured.
+
 Next
 ----
 
@@ -269,3 +359,4 @@ check's report.
 
 .. _macro_timing.rst: macro_timing.rst
 .. _electrical.rst: electrical.rst
+.. _cts_tree.rst: cts_tree.rst

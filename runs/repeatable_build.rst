@@ -1,0 +1,115 @@
+Repeatable build
+================
+
+Release 1.0 was built twice from its commit, each time from an empty build
+folder on eight threads, and the two chips differed: the sign-off setup slack
+at slow was 0.107 ns in run 26 and 0.021 ns in the second build, with 62,979
+against 62,930 placed cells. This record finds the first stage that differs,
+its cause and the fix.
+
+Stage by stage
+--------------
+
+A third build of the same RTL and scripts (commit ``1694801``, whose chip
+inputs equal those of ``3afad3c``) was run from an empty folder on eight
+threads to the clock-tree stage and compared with run 26. Each database was
+written out as DEF in a session of its own and hashed, and the logs were
+compared with their times taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 26 against the third build
+   * - synthesis (``synth.v``)
+     - same hash
+   * - floorplan, scan, power grid
+     - same DEF hash, same log
+   * - placement
+     - same DEF hash, same log
+   * - clock tree
+     - same log up to the last ``optimize_mirroring``, which mirrored 26,227
+       cells in run 26 and 26,225 in the third build (26,226 in run 24);
+       two instances differ in orientation, nothing else
+
+The clock-tree stage runs the resizer (repair of nets, setup and hold, with
+eight threads) and then, in the same session, ``detailed_placement`` and
+``optimize_mirroring``. Everything up to the mirroring repeats, including
+every resizer report and the legalized wire length (3,605,774.0 um in both).
+The mirroring then breaks ties between equal orientations differently.
+
+``optimize_mirroring`` on the third build's clock-tree database, read from
+disk in a fresh session, mirrored 4,238 cells in each of four runs, two of
+them with address-space randomization turned off (``setarch -R``): in a
+session that starts from a database on disk it repeats. What differs between
+two builds is the state that the earlier commands of the same session leave
+in memory, such as the order in which the resizer's threads created objects.
+
+Fix
+---
+
+The mirroring now runs only right after a database is read from disk: at the
+start of the global-route stage on the clock-tree database, and at the start
+of the clock-tree stage on the placed database, in place of the end of the
+placement and clock-tree stages.
+
+Stages after the tree
+---------------------
+
+The stages after the tree were run twice from the third build's clock-tree
+database, with the fix in the global-route stage, in two build folders on
+eight threads each, side by side. Every database repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Two runs from the same clock-tree database
+   * - global route (mirroring, routing, antenna repair)
+     - same DEF hash, same log
+   * - detailed route
+     - same DEF hash, same log (0 router violations)
+   * - first and second ECO round
+     - same DEF hash, same log
+   * - final database
+     - same DEF, netlist and log; the extracted SPEF files differ only in
+       their date line
+
+Both ended at the flow's final setup WNS of 0.038 ns at slow and hold WNS of
+0.062 ns at slow and 0.049 ns at fast. The resizer, global and detailed
+routing and extraction therefore repeat at a fixed thread count, and the one
+step that did not was the mirroring in a session that had run the resizer.
+
+Clean builds with the fix
+-------------------------
+
+Commit ``ccfc651`` (the first release 1.1 RTL, with the fix) was built twice
+from empty build folders in two clean clones, on eight threads each, to the
+clock-tree stage (runs 28 and 28b in the run table). The netlists, the DEF of
+every stage from the floorplan to the clock tree and the logs are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - DEF hash (first 16 digits) in both builds
+   * - synthesis (``synth.v``)
+     - same file
+   * - floorplan
+     - ``c88813bee72f43e7``
+   * - scan
+     - ``e85bde7466e8b456``
+   * - power grid
+     - ``da0db3f0b2358b21``
+   * - placement
+     - ``1c2fbbd5e52c4b7d``
+   * - clock tree
+     - ``ae1cc5d248520ab0``
+
+With the stages after the tree shown to repeat from one clock-tree database
+above, a clean build of one commit at a fixed thread count gives one chip.
+Release figures are therefore those of a clean build, and a second clean build
+through the clock-tree stage shows that a release repeats. The thread count
+still changes the result: the chip is built on eight threads (``THREADS``).
+Not checked: the GDS streams of the two routed builds were not compared byte by
+byte, since their DEF, netlist and SPEF already agree.

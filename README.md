@@ -27,11 +27,31 @@ lock, slack (setup and hold at every corner and mode), DRC, LVS, IR drop,
 equivalence, rtl, crossings, clocks, gate-level simulation, coverage, mutants
 and the goals, and only electrical is open, on `tdo` alone. A second run with
 `--release` on the same chip ended in SIGNOFF FAIL on that item alone, as the
-release bars let nothing stay open. Commits after `3afad3c` change only
-documents, records, the figures of `signoff/pending` and `make views`, which
-since `e6facd3` also reads each mode's SDC back and no longer counts the
-sign-off record `runs/signoff.csv` as an uncommitted change; `make views` of
-`e6facd3` passed on run 26 and wrote the same views.
+release bars let nothing stay open. Release 1.0 stays buildable from its
+commit.
+
+**Main is on its way to release 1.1** (power recovery), which is not made yet.
+From commit `9856d5d` on, main changes the RTL and the clock-tree stage, so a
+build of main is not release 1.0 and its figures are not those below. The
+changes follow an idle power budget by group in the specification (Power,
+Idle power budget), reviewed against the requirements (design review rows P1
+to P10): the readout slot and pointer held while no ring bank is busy, the
+pointer synchronizers of the TDC FIFOs and the derandomizer clocked only while
+their FIFO is in use, the BIST select behind the BIST gate, trees below the
+always-open gates sized for their loads, a trunk buffer and a 0.35 ns
+transition limit on every clock tree pin (held by `make check-insertion`, since
+the timer applies it only to ideal clocks), and the collar compare captures
+led after their macro pin in the tree stage. The function checks pass on
+`ccfc651` (lock, design, bench, coverage, mutants 26 of 30 and 18 of 20).
+Release 1.1 has been built only to the clock-tree stage so far. There, run 28
+(`ccfc651`) draws 2.322 mW of cell power in idle against 17.009 mW at full load
+(13.7 %, against 23.4 % for release 1.0's tree measured the same way), and
+quarter load is 40.8 %; these are estimates on placement wires
+(`runs/idle_power.rst`). Its tree misses the `clk_core` insertion limit at
+slow (3.517 ns), because legalization pulled one delay chain apart
+(`runs/cts_tree.rst`). Routing, sign-off and the own checks on a routed
+release 1.1 chip are still to do. Two clean builds of `ccfc651` gave the same
+database at every stage through the tree (`runs/repeatable_build.rst`).
 
 The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs and one RTL
 change for idle power (each ring bank counts the frame phase itself, commit
@@ -99,11 +119,12 @@ itself).
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
 
 Each stage is redone only when the content of its inputs changes. The flow
-runs on 8 threads (`THREADS`). At a fixed thread count synthesis and placement
-repeat exactly; the clock-tree stage's last detailed placement mirrored one
-instance more in run 26 than in run 24 of the same inputs, so routed chips of
-one commit can differ slightly (run 26's setup slack at sign-off is 0.107 ns,
-run 25's 0.015 ns). On eight threads the stages of run 26 took 91 minutes in
+runs on 8 threads (`THREADS`). Release 1.0 did not repeat exactly: the
+clock-tree stage's last cell mirroring broke ties differently from one build
+to the next, and two clean builds of its commit gave 0.107 ns and 0.021 ns of
+setup slack at sign-off. Since `cc89ff4` the mirroring runs only on a database
+just read from disk, and a build repeats exactly at a fixed thread count
+(`runs/repeatable_build.rst`). On eight threads the stages of run 26 took 91 minutes in
 all: synthesis 54 s, placement 543 s, clock tree 424 s, global route 156 s,
 detailed route 1,422 s, the two ECO rounds 1,387 s and 791 s, the final
 database and its report 89 s, GDS and fill 489 s. The whole sign-off run took
@@ -133,12 +154,17 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- Idle power (24.1 %) and quarter-load power (45.9 %) miss their limits. The
-  ring banks' own frame-phase copies cut the logic's idle power by 0.43 mW, but
-  the clock tree rose by 0.37 mW, partly through the delay chains that the
-  always-open gates now get per group by place; the root clock tree, the
-  always-open gates' trees and chains and the free-running registers switch in
-  every cycle (`runs/idle_power.rst`).
+- Release 1.0 misses the idle (24.1 %) and quarter-load (45.9 %) power
+  limits. The release 1.1 changes meet both at the clock-tree stage (13.7 % and
+  40.8 % in run 28), which is not yet a routed or signed-off figure; the clock
+  distribution (about 1.0 mW in idle) is now the largest idle group
+  (`runs/idle_power.rst`).
+- The release 1.1 tree misses the `clk_core` insertion limit at slow in the
+  clock-tree stage (3.517 ns, skew 0.809 ns), from one delay chain that
+  legalization pulled apart (`runs/cts_tree.rst`).
+- The clock-path transition limit of 0.35 ns is held only by `make
+  check-insertion`: the timer applies it to ideal clocks alone, so neither the
+  flow's repair nor sign-off's electrical check sees it on a built tree.
 - `clk_core` meets its insertion limit with 81 ps to spare at slow, and its skew
   is 0.47 ns of the 0.6 ns allowed.
 - The flow's final report counts nine loads on one `clk_bunch` root-tree
