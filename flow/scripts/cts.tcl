@@ -169,6 +169,12 @@ estimate_parasitics -placement
 report_clock_arrivals gated
 report_latest_clock_path gated clk_core
 
+# Legalize the tree before the delay chains go in beside their drivers. The root tree's buffers
+# stand at the centres of their loads, which need not be legal sites: in run 28 legalization
+# later moved one root buffer 75 um, and its chain split around it by 80 um.
+detailed_placement
+estimate_parasitics -placement
+
 # The always-open gates of the free-running registers lead the gated branches by a gate level.
 # Delay cells below them would switch in every idle cycle, so they are hung behind shared
 # delay cells on the root tree instead.
