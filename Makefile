@@ -186,9 +186,9 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 
 # Sign-off: the flow from the checkout to GDS, the whole sign-off run on it, the own
 # checks and the hand-off views. Every part runs before the target fails, so that one report
-# shows every miss. The own checks run beside the sign-off run, CHECK_JOBS at a time, with
-# their output in one log that is printed when they end; the views follow both, since they
-# compare the GDS that sign-off judged.
+# shows every miss. The own checks and the port timing report run beside the sign-off run,
+# CHECK_JOBS at a time, with their output in one log that is printed when they end. The views
+# follow both, since they compare the GDS that sign-off judged.
 SIGNOFF_OUT ?= build/signoff/ctc
 SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
@@ -198,7 +198,7 @@ signoff: gds $(BUILD_DIR)/final.png
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	echo "make: own checks run beside the sign-off run, log in $(CHECKS_DIR)/checks.log"; \
-	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks > $(CHECKS_DIR)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks port-timing > $(CHECKS_DIR)/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_DIR)/checks.log; \

@@ -14,8 +14,9 @@ SCAN_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 SCAN_PATTERNS ?= 4
 BIST_NETLIST ?= $(BUILD_DIR)/final.v
 UTILIZATION_DB ?= $(BUILD_DIR)/final.odb
+PORT_TIMING_DB ?= $(BUILD_DIR)/final.odb
 
-.PHONY: checks check-insertion check-tm2 check-power check-xprop check-scan check-bist check-utilization test-records
+.PHONY: checks check-insertion port-timing check-tm2 check-power check-xprop check-scan check-bist check-utilization test-records
 
 checks: check-insertion check-tm2 check-power check-xprop check-scan check-bist check-utilization
 
@@ -59,6 +60,24 @@ check-insertion:
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-insertion: FAIL on $(INSERTION_DB)"; exit 1; fi; \
 	echo "check-insertion: PASS at slow, typ and fast on $(INSERTION_DB)"
+
+# Delays, transitions and slacks at the pads, one session per corner
+port-timing:
+	$(call need_input,port-timing,$(PORT_TIMING_DB))
+	@status=0; \
+	for corner in slow typ fast; do \
+	  log=$(CHECKS_DIR)/port-timing/$$corner.log; \
+	  echo "port-timing: corner $$corner, log in $$log"; \
+	  if ! CHECK_DB=$(PORT_TIMING_DB) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/port-timing $(CHECK_OPENROAD) scripts/port_timing.tcl \
+	    > $$log 2>&1; then \
+	    status=1; \
+	    grep -q '^port_timing: FAIL' $$log || tail -n 5 $$log; \
+	  fi; \
+	  grep '^port_timing:' $$log || status=1; \
+	  [ -f $(CHECKS_DIR)/port-timing/$$corner.txt ] || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "port-timing: FAIL on $(PORT_TIMING_DB)"; exit 1; fi; \
+	echo "port-timing: slow, typ and fast of $(PORT_TIMING_DB) in $(CHECKS_DIR)/port-timing"
 
 # TopMetal2 spacing beside wide lines (TM2.bR)
 check-tm2:

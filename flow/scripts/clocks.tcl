@@ -950,3 +950,45 @@ proc free_gate_nets {} {
   }
   return $nets
 }
+
+# Hang the loads of a clock net whose slew on the extracted wires is over the target behind a
+# buffer at their centre. A route round a macro can take a tree net three times past its
+# estimate, and the far end of that wire sees the slew.
+proc split_slow_clock_nets {target buffer} {
+  global cts
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets {}
+  foreach port $cts(clocks) {
+    lappend nets {*}[clock_nets [pad_core_net $port]]
+  }
+  set count 0
+  foreach net $nets {
+    set slow {}
+    set worst 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isPad]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > $target} {
+        lappend slow $pin
+        set worst [expr {max($worst, $slew)}]
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+    set location [list [expr {$sum_x / [llength $slow] / $dbu}] [expr {$sum_y / [llength $slow] / $dbu}]]
+    incr count
+    insert_buffer -load_pins $slow -buffer_cell $buffer -buffer_name clock_split_$count -location $location
+    puts [format "eco: %d loads of %s at up to %.3f ns hung on clock_split_%d at (%.1f, %.1f) um" \
+      [llength $slow] [$net getName] $worst $count {*}$location]
+  }
+  return $count
+}

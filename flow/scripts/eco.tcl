@@ -71,6 +71,7 @@ global_route -start_incremental
 # within the window of its latest register.
 set balance_count 0
 if {$round == 1} {
+  puts "eco: [split_slow_clock_nets $eco(clock_slew_ns) $eco(clock_split_buffer)] clock nets split for slew"
   set balance_count 0
   set arrivals [register_arrivals]
   foreach port $cts(balanced_clocks) {
@@ -732,6 +733,7 @@ write_db $build/$output.odb
 extract_routes $build/$output.spef
 read_routes $build/$output.spef
 report_clock_arrivals eco
+report_clock_slews eco $eco(clock_slew_ns)
 set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]
 puts [format "eco: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" \
   [expr {1e9 * [sta::worst_slack_scene slow max]}] $tns \

@@ -307,6 +307,10 @@ set eco(late_trim_window_ns) 0.5
 set eco(late_trim_cell) sg13g2_buf_2
 set eco(late_trim_passes) 3
 set eco(slew_buffer) sg13g2_buf_8
+# Clock-tree pins over this slew on the extracted wires go behind a buffer at their centre:
+# the constraints' 0.35 ns clock transition limit, less room for the reroute
+set eco(clock_slew_ns) 0.30
+set eco(clock_split_buffer) sg13g2_buf_8
 set eco(macro_buffer) sg13g2_buf_4
 
 # Repair design on the routed chip keeps margins below the limits, since the nets that it
