@@ -63,6 +63,10 @@ routed chip in ``build/pnr`` without touching its folder::
      - ``build/ctc/final.v``
      - Icarus Verilog
 
+``make signoff`` runs the seven checks and ``make port-timing`` beside the whole sign-off
+run, ``CHECK_JOBS`` targets at a time (default 4), and prints their log
+(``CHECKS_DIR/checks.log``) when they end.
+
 The simulation checks take a Verilog netlist or a database. The flow's
 ``final.v`` holds the clock tree, the hold delay cells and the antenna diodes,
 and leaves out only the fill. From a database the checks first write its
@@ -176,6 +180,32 @@ the flow does. It reads the functional constraints. No clock passes a
 multiplexer, so the transitions are the same in every mode; run by hand with
 the BIST, shift and capture constraints on the release 1.1 clock-tree
 database at slow, it wrote the same transitions.
+
+Port timing
+-----------
+
+``make port-timing`` is a report rather than a check: it gives the figures of the integration
+notes' port timing table for the database in ``PORT_TIMING_DB`` (default
+``build/ctc/final.odb``). ``scripts/port_timing.tcl`` runs once per corner in a session of
+its own, reads the corner's Liberty, the functional constraints and the corner's SPEF beside
+the database (``final_slow.spef``, ``final.spef`` at typical, ``final_fast.spef``), and
+prints lines that begin with ``port_timing:``, also written to
+``CHECKS_DIR/port-timing/<corner>.txt``:
+
+- the earliest and latest delay of ``rec_d[15:0]`` with ``rec_frame``, of ``spi_miso`` and
+  of ``tdo``, each from the clock edge at the clock's pad pin to the output's pad pin;
+- the worst transition at the output pads, ``tdo`` apart;
+- the worst setup and hold slack of the TDC inputs and of the SPI inputs, and the setup
+  slack of ``tms`` and ``tdi``.
+
+Delays are counted from the edge at the clock pad, after the driving cell that the
+constraints put on the clock ports, so they are 0.05 to 0.15 ns shorter than delays counted
+from the ideal edge. The report fails on a missing database or SPEF, a SPEF whose
+capacitance scale does not match the corner, a net without parasitics other than the 58
+nets from the pad cells to the bond pads, a missing port, a port without a path and an
+output whose worst path starts at another clock edge than expected. With the record
+outputs' ``set_output_delay`` removed from a copy of the constraints it failed with 34 lines
+such as ``port_timing: FAIL no max path from the rise edge of clk_bunch to rec_d[0]``.
 
 TopMetal2 spacing
 -----------------

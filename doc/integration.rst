@@ -283,11 +283,12 @@ limits of the SPI section.
 Port timing of run 26
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the port timing of run 26, reported by OpenSTA on the routed
-database with the functional constraints and the extracted wires of each
-corner, with the 5 % derates and the clock uncertainty of the constraints.
-Delays run from the clock edge at the pad to the output at its pad with 10 pF,
-and slacks are those against the budgets above.
+The table gives the port timing of run 26, written by ``make port-timing``
+(see :doc:`checks`, Port timing) from the routed database with the functional
+constraints and the extracted wires of each corner, with the 5 % derates and
+the clock uncertainty of the constraints. Delays run from the clock edge at the
+clock's pad to the output at its pad with 10 pF, and slacks are those against
+the budgets above.
 
 .. list-table:: Port timing of run 26
    :header-rows: 1
@@ -296,14 +297,14 @@ and slacks are those against the budgets above.
      - Slow corner
      - Fast corner
    * - ``rec_d[15:0]``, ``rec_frame``, delay
-     - 6.38 ns to 8.38 ns
-     - 2.57 ns to 3.61 ns
+     - 6.27 ns to 8.23 ns
+     - 2.52 ns to 3.55 ns
    * - ``spi_miso``, delay
-     - 7.00 ns to 8.19 ns
-     - 2.71 ns to 3.45 ns
+     - 6.88 ns to 8.04 ns
+     - 2.67 ns to 3.39 ns
    * - ``tdo``, delay from the falling edge
-     - 5.42 ns to 8.72 ns
-     - 2.13 ns to 3.62 ns
+     - 5.32 ns to 8.59 ns
+     - 2.09 ns to 3.56 ns
    * - output transition at the pad
      - 3.75 ns (``tdo`` 3.83 ns)
      - 1.73 ns (``tdo`` 1.77 ns)
@@ -317,8 +318,10 @@ and slacks are those against the budgets above.
      - 0.80 ns, 0.35 ns
      - 1.50 ns, 1.31 ns
 
-Over all corners the records and ``spi_miso`` change between 2.5 ns and 8.4 ns
-after the ``clk_bunch`` edge at the pad. Two input margins are small. The hold
+Over all corners the records and ``spi_miso`` change between 2.5 ns and 8.2 ns
+after the ``clk_bunch`` edge at the pad. An earlier edition of this table
+counted the delays from the ideal clock edge, before the driving cell that the
+constraints put on the clock ports, which made them 0.05 to 0.15 ns longer. Two input margins are small. The hold
 of the SPI inputs leaves 0.11 ns at the fast corner with an input delay of
 0 ns. Because these inputs pass synchronizers, an input that changes at the
 edge itself is taken in that cycle or the next, and the margin sets no limit

@@ -1,6 +1,129 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1, the power recovery of release 1.0, is not made yet. Its candidate, run 31, was
+built on 2026-12-27 by the release command in a clean clone of commit ``6ddd2de`` from an
+empty build folder::
+
+   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record
+
+It meets both power ratios, and its whole sign-off run ended as release 1.0's did::
+
+   SIGNOFF OPEN ctc (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+with only ``tdo`` open under electrical. It misses the ``clk_core`` skew limit at
+slow in ``make check-insertion`` (0.655 ns against 0.6 ns), so it is not released, and
+release 1.0 below stays the chip of this project. ``runs/release_candidate.rst`` records the
+run, and a second clean clone built the same database through the clock tree (run 31b).
+
+What changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes follow the idle power budget by group in the specification (Power, Idle power
+budget), which was reviewed against the requirements (design review rows P1 to P10).
+
+- RTL: the readout slot and pointer copies to the ring banks are held at zero while no bank
+  is busy, and the registers themselves are closed with an exact reload. The BIST select and
+  port-B flags sit behind the BIST engine's gate. The pointer synchronizers of the TDC FIFOs
+  and the derandomizer are clocked only while their FIFO is in use, the TDC pad data
+  registers only around a frame. The bank phase decodes are isolated, and the TAP's shift
+  registers are gated.
+- Clock trees: a transition limit of 0.35 ns on every tree pin in every mode, held by
+  ``make check-insertion``, a trunk buffer between the pad buffer and the root tree, root
+  and always-open trees sized for their loads, one delay chain per root-tree net placed
+  after the tree is legalized, the inverters of falling-edge registers sized, and the BIST
+  collars' read captures led 0.3 ns after their macro pin in the tree stage.
+- ECO: tree pins over 0.30 ns on the extracted wires are split behind a buffer at their
+  centre before the trees are balanced again.
+- Build: the tree stage mirrors cells only on a database just read from disk, so that a
+  clean build of one commit repeats at a fixed thread count. ``make signoff`` runs the own
+  checks and the new ``make port-timing`` beside the sign-off run.
+
+The interface, the pads, the floorplan, the constraints' budgets and the testbench are
+those of release 1.0.
+
+Run 31 beside release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 26)
+     - Run 31 (candidate)
+   * - cells at synthesis
+     - 45,999
+     - 46,532
+   * - utilization (``make check-utilization``)
+     - 58.2 %
+     - 58.3 %
+   * - idle cell power, share of full load (``make check-power``)
+     - 4.370 mW, 24.1 % (fails 15 %)
+     - 2.386 mW, 13.7 % (passes)
+   * - full-load cell power
+     - 18.130 mW
+     - 17.387 mW
+   * - quarter load, cells and macros (estimate)
+     - 45.9 % (fails 45 %)
+     - 41.5 % (passes)
+   * - flops behind a gate that can close
+     - 96.8 %
+     - 98.3 %
+   * - ``clk_core`` insertion / skew at slow (``make check-insertion``)
+     - 3.419 ns / 0.470 ns
+     - 3.382 ns / 0.655 ns (fails 0.6 ns)
+   * - ``clk_bunch`` insertion / skew at slow
+     - 2.326 ns / 0.325 ns
+     - 2.542 ns / 0.389 ns
+   * - worst clock tree transition at slow, limit 0.35 ns
+     - not limited in release 1.0 (0.963 ns at the root buffers)
+     - 0.344 ns
+   * - flow's final setup / hold WNS
+     - 0.043 ns at slow / 0.049 ns at fast
+     - -0.131 ns at slow / 0.049 ns at fast
+   * - whole sign-off run
+     - SIGNOFF OPEN, only ``tdo`` (electrical)
+     - SIGNOFF OPEN, only ``tdo`` (electrical)
+   * - sign-off setup, worst of every mode and corner
+     - 0.107 ns at slow
+     - 0.057 ns at slow
+   * - sign-off hold, worst of every mode and corner
+     - 0.066 ns at fast
+     - 0.068 ns at fast
+   * - power of the full-load run, sign-off
+     - 35.23 mW
+     - 34.49 mW
+   * - static IR drop, worst rail
+     - 0.18 % (2.10 mV)
+     - 0.14 % (1.71 mV)
+   * - DRC, LVS, routing
+     - no marker, clean, no router violation
+     - no marker, clean, no router violation
+   * - placed cells without fill (logic cells)
+     - 62,979 (44,915)
+     - 63,493 (45,452)
+   * - coverage, lines and branches
+     - 99.8 %, 99.8 %
+     - 99.8 %, 99.5 %
+   * - mutants, general and control
+     - 27 of 30, 19 of 20
+     - 26 of 30, 18 of 20
+   * - hit rate, readout
+     - 9 cycles, 6 cycles
+     - 9 cycles, 6 cycles
+   * - scan, memory BIST, four-state reset on the final netlist
+     - pass
+     - pass (chains of 1,349 to 1,405 flops)
+   * - TM2.bR
+     - pass
+     - pass
+   * - repeat of a clean build
+     - not repeatable (two builds gave 0.107 and 0.021 ns of sign-off setup)
+     - same DEF through the clock tree in runs 31 and 31b
+
 Release 1.0
 -----------
 
@@ -18,7 +141,7 @@ change only documents, records, the figures in ``signoff/pending`` and one line 
 flow or the sign-off configuration.
 
 Contents
---------
+~~~~~~~~
 
 In the repository, at commit ``3afad3c``:
 
@@ -49,7 +172,7 @@ from the commit (a rebuild may differ slightly, as the next section says):
   and the SDC of each mode.
 
 How run 26 was built
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The clone lay beside the main checkout, so that the sign-off run compared the locked limits.
 On eight threads the stages took 90.7 minutes in all: synthesis 54 s, floorplan 13 s, scan
@@ -67,7 +190,7 @@ steps in another clone: run 26's ECO left the flow's own setup figure at +0.043 
 25's was -0.011 ns, and sign-off's setup slack at 0.107 ns where run 25's was 0.015 ns.
 
 Sign-off verdict
-----------------
+~~~~~~~~~~~~~~~~
 
 The whole sign-off run with ``--record``::
 
@@ -113,7 +236,7 @@ Main figures of run 26 at sign-off:
      - 27 of 30, 19 of 20 in control
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make -k checks`` on run 26, within ``make signoff``:
 
@@ -174,7 +297,7 @@ the netlist came out byte for byte as in the release's folder.
 its header, which names the build folder, differed, and was not committed.
 
 Open items
-----------
+~~~~~~~~~~
 
 Each stands in ``signoff/pending`` with its figure and cause.
 

@@ -1070,7 +1070,19 @@ estimate. The loads that a cell drives within 0.35 ns at slow are about
 ``sg13g2_buf_16`` trunk buffers over groups of at most four root-tree
 buffers. Each root-tree buffer sits at the centre of up to eight first gates
 and is the smaller of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that keeps
-0.25 ns there. ``tck`` has a pad buffer too.
+0.25 ns there. ``tck`` has a pad buffer too. The tree is legalized before the
+delay chains are placed beside their drivers, since a root buffer at the
+centre of its loads may stand off the legal sites.
+
+A route round a macro can exceed its estimate by far more than 1.3 times. The
+data gate of ring bank 2 stands above the bank's macro and its eight buffers
+below it, and in run 28 the routed net reached 0.651 ns at slow where the
+estimate gave 0.218 ns. The first ECO round therefore reads every tree pin on
+the extracted wires and hangs the pins over 0.30 ns behind an
+``sg13g2_buf_8`` at their centre before it balances the trees again. That
+balance still times the new net by estimate, straight over the macro, and in
+run 31 the bank's data registers came back 0.2 ns later than it planned, for
+a ``clk_core`` skew of 0.655 ns at slow against the 0.6 ns limit. This is open.
 
 The timer applies a clock-path transition limit only while the clocks are
 ideal. With propagated clocks the flow's repair and sign-off's electrical

@@ -342,6 +342,68 @@ the SRAMs.
      -
      - 2.177 (58 %)
      - `cts_tree.rst`_
+   * - 28c
+     - 46,532
+     - GDS: run 28 continued with ``make gds`` in its clone (ECO as in release 1.0)
+     - -0.214
+     - -0.3
+     - 0.047
+     - 0
+     - 0
+     - 2.195 (58 %)
+     - `cts_tree.rst`_, `idle_power.rst`_
+   * - 30
+     - 46,532
+     - clock tree on run 28's placement, four threads: tree legalized before the chains
+     - -0.051
+     - -0.1
+     - 0.048
+     -
+     -
+     - 2.177 (58 %)
+     - `cts_tree.rst`_
+   * - 30b
+     - 46,532
+     - first ECO round on run 28's routed chip, six threads: tree pins over 0.30 ns split
+     - -1.200
+     - -27.0
+     - -0.125
+     -
+     - 0
+     -
+     - `cts_tree.rst`_
+   * - 31
+     - 46,532
+     - GDS, release 1.1 candidate: ``make signoff`` in a clean clone of ``6ddd2de`` from an
+       empty build folder
+     - -0.131
+     - -0.6
+     - 0.049
+     - 0
+     - 0
+     - 2.192 (58 %)
+     - `release_candidate.rst`_
+   * - 31b
+     - 46,532
+     - clock tree, ``6ddd2de`` in a second clean clone: the same DEF at every stage as run 31
+     - -0.051
+     - -0.1
+     - 0.048
+     -
+     -
+     -
+     - `repeatable_build.rst`_
+   * - 32
+     - 46,532
+     - first ECO round on run 28's placement: branches across a macro keep their root buffer
+       (not kept)
+     - -0.879
+     - -5.8
+     - -0.098
+     -
+     -
+     -
+     - `cts_tree.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -457,5 +519,12 @@ stages after the tree from one clock-tree database of release 1.0's RTL, with
 the mirroring moved, also gave the same DEF at every stage through the final
 database (`repeatable_build.rst`_).
 
+Run 31 is the release 1.1 candidate, built by the release command in a clean clone of
+``6ddd2de``. It meets both power ratios (idle 13.7 % at 2.386 mW, quarter load 41.5 %) and
+misses ``clk_core`` skew at slow in ``make check-insertion`` (0.655 ns), so it is not
+released (`release_candidate.rst`_). Runs 30 and 32 are tree-stage changes tried on run 28's
+placement; run 30's was kept and is part of run 31, run 32's was not.
+
 .. _release notes: ../doc/release_notes.rst
+.. _release_candidate.rst: release_candidate.rst
 .. _repeatable_build.rst: repeatable_build.rst

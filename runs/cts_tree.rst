@@ -272,13 +272,110 @@ pins for the build target. Run 29 (run 28's placement, the tree stage again
 with this change) sized that inverter to ``sg13g2_inv_4`` and brought ``tck``
 to 0.242 ns on estimated wires.
 
-The ``clk_core`` miss stays open. The tree was balanced at 3.155 ns, and the
-first legalization after it put one delay cell of the chain in front of
-``u_regs``' always-open gate 100 um from the rest of its chain, whose spot
-beside its root buffer was full. That cell then drives the wire back
+In run 28 the tree was balanced at 3.155 ns, and the first legalization after
+it put one delay cell of the chain in front of ``u_regs``' always-open gate
+100 um from the rest of its chain. That cell then drives the wire back
 (0.42 ns instead of 0.22 ns), and so does the cell before it, and that gate's
 registers arrive 0.4 ns after the rest (3.568 ns in the tree stage's own
 report). Holding the chains in place after one early legalization did not
 help in run 29, since that legalization already moved the cell; the change was
-not kept. The chain needs legal sites chosen beside its driver, or a balance
-on the legalized tree, before release 1.1 can be routed.
+not kept.
+
+Legalization of the chain
+-------------------------
+
+A copy of the tree stage that listed every cell moved more than 20 um by that
+legalization found the cause one level up. The root-tree buffer
+``clk_core_root_1_2`` stood at the centre of its loads, off the legal sites, and
+legalization moved it 75.6 um. Its chain had been put at that unlegalized
+place, so legalization scattered the chain's seven cells around it by 73 to
+82 um, one of them 80 um straight down. Placing the same seven cells beside
+the legalized buffer and legalizing again moved none further than 14 um.
+
+The tree stage now legalizes the tree before the chains and the balancing take
+their drivers' places. Run 30 is the tree stage of this change on run 28's
+placement at four threads:
+
+.. list-table:: Clock-tree stage on run 28's placement
+   :header-rows: 1
+
+   * - Figure
+     - Run 28
+     - Run 30
+   * - largest move at the legalization after balancing (um)
+     - 82.5
+     - 52.4
+   * - ``clk_core`` insertion / skew, flow's report (ns)
+     - 3.568 / 0.797
+     - 3.229 / 0.458
+   * - ``make check-insertion`` at slow, ``clk_core`` (ns)
+     - 3.517 / 0.809, FAIL
+     - 3.170 / 0.461, PASS
+   * - worst tree transition at slow, ``clk_core`` / ``clk_bunch`` / ``tck`` (ns)
+     - 0.289 / 0.226 / 0.534
+     - 0.289 / 0.226 / 0.242
+   * - setup WNS at slow; hold WNS at slow, fast (ns)
+     - -0.105; 0.166, 0.049
+     - -0.051; 0.137, 0.048
+
+``make check-insertion`` passed at every corner on run 30's tree database.
+
+Routed transition
+-----------------
+
+Run 28 was routed to the GDS in its own clone (its tree as above, ECO as in
+release 1.0). ``make check-insertion`` on its final database passed insertion
+and skew (``clk_core`` 3.440 ns and 0.446 ns at slow) but failed the transition
+limit at every corner::
+
+    check_insertion: clk_core corner slow worst clock slew 0.651 ns (limit 0.35) at clkbuf_3_5_0_u_core.u_ring2.data_clock/A, 8 of 15501 tree pins over
+    check_insertion: tck corner slow worst clock slew 0.489 ns (limit 0.35) at u_core.mbist_select\[2\]$_DFFE_NN0P_/CLK, 15 of 122 tree pins over
+
+``tck`` is the unsized inverter of run 28 (run 29's change). The ``clk_core``
+pins are the eight buffers below ring bank 2's data gate. The tree stage moves
+a gated branch's root buffer to its gate, and that gate stands 280 um above its
+eight buffers with the bank's macro between. The estimate at the tree stage gave
+0.218 ns there, the routed net went round the macro and its extracted
+capacitance was 0.328 pF, against 0.065 to 0.142 pF for the same net of the
+other three banks.
+
+The first ECO round now reads the slew of every tree pin on the extracted wires
+and hangs the pins over 0.30 ns (the 0.35 ns limit less room for the reroute)
+behind an ``sg13g2_buf_8`` at their centre, before the trees are balanced
+again. On run 28's routed database it split three nets::
+
+    eco: 8 loads of clknet_0_u_core.u_ring2.data_clock at up to 0.646 ns hung on clock_split_1 at (1935.4, 1616.9) um
+    eco: 2 loads of clknet_0_u_core.u_mbist.gclk at up to 0.319 ns hung on clock_split_2 at (1173.1, 1415.6) um
+    eco: 14 loads of _01066_ at up to 0.490 ns hung on clock_split_3 at (1477.1, 1274.7) um
+
+The same split in run 31, the release 1.1 candidate, moved the skew instead. The first ECO
+round balanced the tree after the split on an estimate of the new net from the gate's
+buffer to the split buffer, which runs straight over ring bank 2's macro, while the route
+went round it again. The bank's data registers came back at 3.382 ns after the reroute,
+and the skew stayed at 0.655 ns at slow, over the 0.6 ns limit
+(`release_candidate.rst`_).
+
+Branches across a macro
+-----------------------
+
+Run 32 tried to take the long route into the tree before routing. A copy of the tree stage
+tested the straight line from each gate to its branch's root buffer against the macros,
+and where the line crossed a macro it left the root buffer at the centre of its branch and
+put an ``sg13g2_buf_16`` beside the gate. On run 28's placement (six threads for the tree
+stage, four after it) 8 of 791 gates crossed a macro, and the tree stage passed ``make
+check-insertion`` (``clk_core`` 3.197 ns and 0.423 ns at slow, ``clk_bunch`` 2.792 ns and
+0.457 ns). Routed, the ``sg13g2_buf_16`` still gave 0.409 ns at its one load, ring bank 2's
+root buffer, because the route round the macro is long and resistive, not heavily loaded.
+The first ECO round split that pin too and ended worse than run 31::
+
+    eco: 1 loads of u_core.u_ring2.data_clock at up to 0.409 ns hung on clock_split_1 at (1928.2, 1614.1) um
+    eco: clock clk_core, 8099 registers, insertion 3.537 ns, skew 0.736 ns (2.801 to 3.537, mean 3.012)
+    eco: clock clk_core, worst clock slew 0.369 ns at clock_split_229781/A, 3 of 15275 pins over 0.30 ns
+
+The change was not kept, and run 32 was stopped in its second ECO round. A buffer at the
+end of a long route does not shorten the route. What is left to try: a buffer part way
+along the route round the macro (at the macro's corner), a route of that net on a wider or
+higher layer, or the gate placed below the macro beside its branch, with the ECO's second
+round balancing on its own extracted wires.
+
+.. _release_candidate.rst: release_candidate.rst

@@ -336,11 +336,25 @@ the BIST engine 0.033 mW (0.191 mW). The clock distribution, about 1.0 mW in
 idle in every run, is now the largest group: the pad buffers, the trunk and
 the root trees that reach every gate in every cycle.
 
-Run 28 is not routed or signed off, and its clock-tree stage misses ``make
-check-insertion`` at slow (``clk_core`` 3.517 ns, skew 0.809 ns; see
-`cts_tree.rst`_), so these figures come from a tree that is not yet
-acceptable. Fixing the late chain moves about 40 registers and their delay
-cells, which should change the power little, but that is to be measured.
+Run 28's clock-tree stage misses ``make check-insertion`` at slow (``clk_core``
+3.517 ns, skew 0.809 ns; see `cts_tree.rst`_), so these figures come from a
+tree that is not acceptable. Run 28 was then routed to the GDS in its own
+clone (run 28c, with release 1.0's ECO and an unsized ``tck`` inverter), and
+``make check-power`` on its final database measured the routed figures::
+
+    check_power: idle         cells    2.439 mW  macros    0.010 mW (estimate)  pads    0.015 mW
+    check_power: quarter_load cells    7.564 mW  macros    0.046 mW (estimate)  pads    4.816 mW
+    check_power: full_load    cells   17.750 mW  macros    0.566 mW (estimate)  pads   16.760 mW
+    check_power: idle cells / full-load cells             13.7 %  at most 15 %  pass
+    check_power: quarter / full load, cells and macros*   41.5 %  at most 45 %  pass
+    check_power: flops behind a clock gate                98.3 %  at least 90 %  pass
+
+Routing added 5.0 % in idle and 4.4 % at full load, so the ratio stayed at 13.7 %
+and idle came to 2.439 mW against 2.71 mW. By kind the routed idle is clock
+tree and gates 1.664 mW, registers 0.664 mW and logic 0.111 mW, and the clock
+distribution 1.134 mW. Run 28c misses setup by 0.214 ns and the transition
+limit at routed tree pins (`cts_tree.rst`_), so it is not a release either;
+release 1.1's own figures are in the release notes.
 
 Next
 ----

@@ -1,5 +1,67 @@
-Power of run 26 (release 1.0)
-=============================
+Power reports
+=============
+
+Release 1.0 (run 26) is the released chip and its figures below are those that integration
+receives. Run 31 is the release 1.1 candidate, which meets both power ratios but is not
+released (`release_candidate.rst`_).
+
+Run 31, release 1.1 candidate
+-----------------------------
+
+``make check-power`` on run 31's final database, within ``make signoff`` in the clean
+clone of ``6ddd2de`` that built it, with the same windows, corner and method as release 1.0
+below. Macro power is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - Macros (mW, estimate)
+     - Pads (mW)
+     - Cells, release 1.0 (mW)
+   * - idle, run bit set, no hits
+     - 2.386
+     - 0.010
+     - 0.015
+     - 4.370
+   * - quarter load
+     - 7.398
+     - 0.046
+     - 4.816
+     - 8.538
+   * - full load
+     - 17.387
+     - 0.566
+     - 16.760
+     - 18.130
+
+By kind and by the largest units, in mW::
+
+    check_power: power by kind in mW              idle  quarter_load     full_load
+    check_power:   clock tree and gates           1.616         3.682         7.975
+    check_power:   registers                      0.662         2.246         5.657
+    check_power:   logic                          0.108         1.470         3.755
+    check_power:   clock distribution                         1.086         1.524         2.396
+    check_power:   u_regs                                     0.325         0.543         1.043
+    check_power:   u_cluster                                  0.213         0.691         1.286
+    check_power:   u_pair1                                    0.058         0.791         2.910
+
+The limits of the specification (Power)::
+
+    check_power: idle cells / full-load cells             13.7 %  at most 15 %  pass
+    check_power: quarter / full load, cells and macros*   41.5 %  at most 45 %  pass
+    check_power: flops behind a clock gate                98.3 %  at least 90 %  pass
+    check_power: pass no macro enabled in the idle window
+
+Idle cell power is 2.386 mW against 2.71 mW (15 % of the 18.05 mW full load of the clean
+rebuild of release 1.0), and full load fell by 0.74 mW, so the ratio did not gain from a
+higher full load. The sign-off run's own
+``power`` check on run 31 passed at 34.49 mW for the full-load run (35.23 mW on run 26), and
+``ir`` at 0.14 % (1.71 mV) of static drop on the worse rail.
+
+Run 26, release 1.0
+-------------------
 
 These figures are the power reports that integration receives with the layout. They come
 from ``make check-power`` on run 26, the chip of release 1.0, within ``make signoff`` in the
@@ -73,3 +135,4 @@ Not measured: power at the slow and fast corners, and the pads' power with a boa
 other than 10 pF.
 
 .. _idle_power.rst: idle_power.rst
+.. _release_candidate.rst: release_candidate.rst

@@ -113,3 +113,31 @@ through the clock-tree stage shows that a release repeats. The thread count
 still changes the result: the chip is built on eight threads (``THREADS``).
 Not checked: the GDS streams of the two routed builds were not compared byte by
 byte, since their DEF, netlist and SPEF already agree.
+
+Release 1.1
+-----------
+
+Commit ``6ddd2de``, the commit of release 1.1, was built from an empty build folder in a
+second clean clone on eight threads to the clock-tree stage (run 31b), while run 31 built
+the release in its own clone. Both gave the same ``synth.v`` (SHA-256 ``68f300118b1eca95``)
+and the same DEF at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - DEF hash (first 16 digits) in runs 31 and 31b
+   * - floorplan
+     - ``c88813bee72f43e7``
+   * - scan
+     - ``e85bde7466e8b456``
+   * - power grid
+     - ``da0db3f0b2358b21``
+   * - placement
+     - ``1c2fbbd5e52c4b7d``
+   * - clock tree
+     - ``a46406a8a57b91e6``
+
+The stages up to placement repeat those of runs 28 and 28b, since the RTL and their scripts
+are the same. Run 31b stopped after the clock tree, and the stages after it were not
+repeated for this commit.

@@ -30,28 +30,34 @@ and the goals, and only electrical is open, on `tdo` alone. A second run with
 release bars let nothing stay open. Release 1.0 stays buildable from its
 commit.
 
-**Main is on its way to release 1.1** (power recovery), which is not made yet.
-From commit `9856d5d` on, main changes the RTL and the clock-tree stage, so a
-build of main is not release 1.0 and its figures are not those below. The
-changes follow an idle power budget by group in the specification (Power,
-Idle power budget), reviewed against the requirements (design review rows P1
-to P10): the readout slot and pointer held while no ring bank is busy, the
-pointer synchronizers of the TDC FIFOs and the derandomizer clocked only while
-their FIFO is in use, the BIST select behind the BIST gate, trees below the
-always-open gates sized for their loads, a trunk buffer and a 0.35 ns
-transition limit on every clock tree pin (held by `make check-insertion`, since
-the timer applies it only to ideal clocks), and the collar compare captures
-led after their macro pin in the tree stage. The function checks pass on
-`ccfc651` (lock, design, bench, coverage, mutants 26 of 30 and 18 of 20).
-Release 1.1 has been built only to the clock-tree stage so far. There, run 28
-(`ccfc651`) draws 2.322 mW of cell power in idle against 17.009 mW at full load
-(13.7 %, against 23.4 % for release 1.0's tree measured the same way), and
-quarter load is 40.8 %; these are estimates on placement wires
-(`runs/idle_power.rst`). Its tree misses the `clk_core` insertion limit at
-slow (3.517 ns), because legalization pulled one delay chain apart
-(`runs/cts_tree.rst`). Routing, sign-off and the own checks on a routed
-release 1.1 chip are still to do. Two clean builds of `ccfc651` gave the same
-database at every stage through the tree (`runs/repeatable_build.rst`).
+**Release 1.1 (power recovery) is not made yet.** From commit `9856d5d` on,
+main changes the RTL, the clock-tree stage and the ECO, so a build of main is
+not release 1.0 and its figures are not those below. The changes follow an
+idle power budget by group in the specification (Power, Idle power budget),
+reviewed against the requirements (design review rows P1 to P10): the readout
+slot and pointer held while no ring bank is busy, the pointer synchronizers of
+the TDC FIFOs and the derandomizer clocked only while their FIFO is in use,
+the BIST select behind the BIST gate, trees below the always-open gates sized
+for their loads, a trunk buffer and a 0.35 ns transition limit on every clock
+tree pin (held by `make check-insertion`, since the timer applies it only to
+ideal clocks), and the collar compare captures led after their macro pin in
+the tree stage.
+
+Run 31 built commit `6ddd2de` as a release 1.1 candidate with the release
+command from a clean clone, and a second clean clone gave the same database
+through the clock tree (`runs/release_candidate.rst`,
+`runs/repeatable_build.rst`). It draws 2.386 mW of cell power in idle
+against 17.387 mW at full load (13.7 %), and quarter load is 41.5 %
+(estimates); scan, BIST, four-state reset, TM2.bR, utilization and every
+tree pin's transition pass on its final netlist and layout. Its whole sign-off run ended in SIGNOFF OPEN with only
+`tdo` open, as release 1.0's, with 0.057 ns of setup slack at slow and
+0.068 ns of hold slack at fast. It misses the `clk_core` skew limit at
+slow (0.655 ns against 0.6 ns, typical and fast met): the first ECO round
+split ring bank 2's data-clock net, which a route round the bank's macro had
+taken to 0.665 ns of transition, and balanced the tree on an estimate of the
+new net that ignored the same detour. Keeping that branch's root buffer at its
+centre with a strong buffer at the gate (run 32) made it worse and was not
+kept (`runs/cts_tree.rst`).
 
 The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs and one RTL
 change for idle power (each ring bank counts the frame phase itself, commit
@@ -59,10 +65,12 @@ change for idle power (each ring bank counts the frame phase itself, commit
 message and a record in `runs/`.
 
 Open, each in `signoff/pending` with its figure and cause: the `tdo` pad load
-against the kit's tri-state pad tables, and idle and quarter-load power
-(24.1 % and 45.9 %), which three changes (runs 19, 21 and 25) have not brought
-under their limits. Every other own check passes on run 26. Figures below
-come from run 26, the whole sign-off run on it and `make checks` on it.
+against the kit's tri-state pad tables (runs 26 and 31); idle and quarter-load
+power in release 1.0 (24.1 % and 45.9 %), which main meets in run 31; and the
+`clk_core` skew of run 31. Every other own check passes on run 26. The
+figures below are release 1.0's: run 26, the whole sign-off run on it and
+`make checks` on it. Run 31's are in `runs/release_candidate.rst` and beside
+release 1.0's in the release notes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -155,13 +163,17 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 ## Known weaknesses
 
 - Release 1.0 misses the idle (24.1 %) and quarter-load (45.9 %) power
-  limits. The release 1.1 changes meet both at the clock-tree stage (13.7 % and
-  40.8 % in run 28), which is not yet a routed or signed-off figure; the clock
-  distribution (about 1.0 mW in idle) is now the largest idle group
-  (`runs/idle_power.rst`).
-- The release 1.1 tree misses the `clk_core` insertion limit at slow in the
-  clock-tree stage (3.517 ns, skew 0.809 ns), from one delay chain that
-  legalization pulled apart (`runs/cts_tree.rst`).
+  limits. The release 1.1 candidate (run 31) meets both (idle 13.7 % at 2.386 mW, quarter load 41.5 %, estimates), but misses
+  the `clk_core` skew limit at slow, so release 1.1 is not made
+  (`runs/release_candidate.rst`).
+- The flow's final setup figure of run 31 is -0.131 ns at slow, on a path
+  from the readout hold register through a net at 1.058 ns of transition,
+  which the ECO's 1.2 ns slew limit leaves alone; sign-off's own setup check
+  passed on the same chip.
+- A clock route round a macro can run far past its estimate: ring bank 2's
+  data-clock net reached 0.665 ns routed against 0.218 ns estimated. The ECO
+  splits such nets on the extracted wires, but then balances on an estimate of
+  the new net, which is what breaks the skew in run 31.
 - The clock-path transition limit of 0.35 ns is held only by `make
   check-insertion`: the timer applies it to ideal clocks alone, so neither the
   flow's repair nor sign-off's electrical check sees it on a built tree.
