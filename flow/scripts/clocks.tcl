@@ -425,8 +425,9 @@ proc band_of {y rows} {
 }
 
 # Give each clock gate whose loads lie in several bands a copy in each further band, placed
-# at the centre of that band's loads, so that no gated branch crosses a row of macros. Metal4
-# is blocked over the macros, and a branch that crosses one is routed round its end.
+# at the centre of that band's loads, and move a gate whose loads all lie in another band to
+# their centre, so that no gated branch crosses a row of macros. Metal4 is blocked over the
+# macros, and a branch that crosses one is routed round its end.
 # Gates below other gates come first, so that the gates above see the copies as loads.
 proc clone_gates_by_band {} {
   set block [ord::get_db_block]
@@ -453,12 +454,15 @@ proc clone_gates_by_band {} {
         dict lappend bands [band_of [expr {([$box yMin] + [$box yMax]) / 2}] $rows] $iterm
       }
     }
-    if {[dict size $bands] < 2} {
+    # A gate whose loads all lie in its own band stays; one whose loads all lie in another
+    # band moves to their centre (run 31: ring bank 2's data gate stood above the bank's macro
+    # with its 64 registers below it, and its branch was routed round the macro)
+    lassign [$gate getLocation] x y
+    if {[dict size $bands] < 2 && [dict exists $bands [band_of $y $rows]]} {
       continue
     }
 
     # Keep the gate for its own band, or for the band with the most loads
-    lassign [$gate getLocation] x y
     set home [band_of $y $rows]
     if {![dict exists $bands $home]} {
       set most 0
@@ -482,6 +486,7 @@ proc clone_gates_by_band {} {
       if {$band == $home} {
         if {[band_of $y $rows] != $home} {
           $gate setLocation $centre_x $centre_y
+          puts "cts: [$gate getName] moved to the centre of its loads in band $home"
         }
         continue
       }

@@ -32,7 +32,11 @@ foreach cell $synth(dont_use) {
   set_dont_use [get_lib_cells */$cell]
 }
 
-# Time the routed wires as sign-off extracts them
+# Time the routed wires as sign-off extracts them. The placement estimate is made first, so
+# that a net that the ECO changes is timed by its estimate until it is routed; without one
+# the changed nets were timed with no wire (run 31: the first round's split of ring bank 2's
+# data-clock net was balanced at 3.176 ns and routed at 3.383 ns)
+estimate_parasitics -placement
 read_routes $build/$input.spef
 report_clock_arrivals eco_before
 report_wns
