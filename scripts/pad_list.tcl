@@ -10,6 +10,11 @@ set output doc/pads.rst
 if {[info exists ::env(PADS_OUT)]} {
   set output $::env(PADS_OUT)
 }
+# The build that the list is made from, in words (make pads PADS_RELEASE="..."), if given
+set release ""
+if {[info exists ::env(PADS_RELEASE)]} {
+  set release [string trim $::env(PADS_RELEASE)]
+}
 set interface doc/interface.rst
 if {[info exists ::env(PADS_INTERFACE)]} {
   set interface $::env(PADS_INTERFACE)
@@ -320,6 +325,9 @@ puts $file "The interface page gives the timing and protocol of each port."
 puts $file ""
 puts $file "This page is generated from the final database by ``scripts/pad_list.tcl``"
 puts $file "(``make pads``), which also checks each pad's side and direction against the interface page."
+if {$release ne ""} {
+  puts $file "This list was made from the final database of $release."
+}
 puts $file ""
 puts $file ".. list-table::"
 puts $file "   :header-rows: 1"

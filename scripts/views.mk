@@ -115,7 +115,7 @@ views: $(VIEW_SCRIPTS)
 .PHONY: pads
 pads:
 	@if [ ! -f $(BUILD_DIR)/final.odb ]; then echo "pad_list: FAIL $(BUILD_DIR)/final.odb does not exist"; exit 1; fi
-	@$(VIEWS_OPENROAD) scripts/pad_list.tcl 2>&1 | grep -E '^(pad_list|\[ERROR|Error)'
+	@PADS_RELEASE="$(PADS_RELEASE)" $(VIEWS_OPENROAD) scripts/pad_list.tcl 2>&1 | grep -E '^(pad_list|\[ERROR|Error)'
 
 # Read back the views of an existing folder
 views-check:
