@@ -32,7 +32,11 @@ foreach cell $synth(dont_use) {
   set_dont_use [get_lib_cells */$cell]
 }
 
-# Time the routed wires as sign-off extracts them
+# Time the routed wires as sign-off extracts them. The placement estimate is made first, so
+# that a net that the ECO changes is timed by its estimate until it is routed; without one
+# the changed nets were timed with no wire (run 31: the first round's split of ring bank 2's
+# data-clock net was balanced at 3.176 ns and routed at 3.383 ns)
+estimate_parasitics -placement
 read_routes $build/$input.spef
 report_clock_arrivals eco_before
 report_wns
@@ -54,6 +58,29 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     set pins([$net getName]) [net_pins $net]
   }
+}
+
+# Time the nets again after cells were swapped outside the resizer's own commands. A swap
+# leaves its nets marked as changed, and the next resizer command stops on them (EST-0104,
+# run 33's second round after its late branches were trimmed). The estimate is made again,
+# the extracted wires read again, and every net whose pins differ from the routed chip's is
+# estimated again, so that it is not timed on the routes of its old pins.
+proc time_nets_again {} {
+  global build input pins
+  estimate_parasitics -placement
+  read_routes $build/$input.spef
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists pins($name)] || $pins($name) ne [net_pins $net]} {
+      est::estimate_parasitic_net [get_nets $name]
+      incr changed
+    }
+  }
+  puts "eco: nets timed again on the extracted wires, $changed changed nets by estimate"
 }
 
 # Repair on the extracted parasitics. The global routes are rebuilt so that the repair can
@@ -163,6 +190,7 @@ if {$round == 2} {
   foreach port $cts(balanced_clocks) {
     puts "eco: $port: [trim_late_branches $port $eco(late_target_ns) $eco(late_trim_window_ns)] delay cells above late registers swapped for buffers"
   }
+  time_nets_again
   report_clock_arrivals eco_trimmed
 }
 
@@ -597,6 +625,7 @@ proc trim_hold_delays {} {
 # cells that it shortened would be routed with no round after it.
 if {$round == 1} {
   puts "eco: [trim_hold_delays] hold delay cells shortened on paths that miss setup"
+  time_nets_again
 }
 set clock_before [register_arrivals]
 puts "eco: [skew_macro_clocks $clock_before] buffers move macro clock pins later for their writes"
@@ -615,6 +644,7 @@ repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_pa
 repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
 if {$round == 1} {
   puts "eco: [trim_hold_delays] hold delay cells shortened after the hold repair"
+  time_nets_again
   repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
   repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
 }
