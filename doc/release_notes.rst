@@ -19,6 +19,17 @@ slow in ``make check-insertion`` (0.655 ns against 0.6 ns), so it is not release
 release 1.0 below stays the chip of this project. ``runs/release_candidate.rst`` records the
 run, and a second clean clone built the same database through the clock tree (run 31b).
 
+Runs 33 to 35 followed. The skew of run 31 came from ring bank 2's data gate, which stood
+above the bank's macro with all its registers below it; the tree stage now moves such a
+gate to the centre of its loads, and after routing no tree net goes round a macro. The
+ECO's timing of the nets that it changes then decided between the skew and the setup
+figure: timed with no wire, as in run 31, the
+balancing missed and the skew came back (0.649 ns in run 33d); timed by the placement
+estimate, the skew met its limit (0.531 ns in run 33c, 0.547 ns in run 35), but setup ended
+negative (-0.506 ns and -0.768 ns in the flow, -0.612 ns in sign-off's slack check on run
+35), and in run 35 one split clock net reached 0.424 ns against the 0.35 ns limit. ``runs/cts_tree.rst`` records the runs. No build since run 31 has been
+through the whole sign-off run.
+
 What changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -35,9 +46,12 @@ budget), which was reviewed against the requirements (design review rows P1 to P
   ``make check-insertion``, a trunk buffer between the pad buffer and the root tree, root
   and always-open trees sized for their loads, one delay chain per root-tree net placed
   after the tree is legalized, the inverters of falling-edge registers sized, and the BIST
-  collars' read captures led 0.3 ns after their macro pin in the tree stage.
+  collars' read captures led 0.3 ns after their macro pin in the tree stage. A clock gate
+  whose loads all lie in another band between macro rows moves to their centre before the
+  trees are built, so that no gated branch is routed round a macro.
 - ECO: tree pins over 0.30 ns on the extracted wires are split behind a buffer at their
-  centre before the trees are balanced again.
+  centre before the trees are balanced again, and the nets that a round changes are timed
+  by the placement estimate until they are routed (run 31 timed them with no wire).
 - Build: the tree stage mirrors cells only on a database just read from disk, so that a
   clean build of one commit repeats at a fixed thread count. ``make signoff`` runs the own
   checks and the new ``make port-timing`` beside the sign-off run.

@@ -1002,7 +1002,8 @@ each buffer at the centre of the gates that it drives. Every gate drives a
 ``sg13g2_buf_8`` buffers, whose leaves drive at most 8 sinks within 100 um. A
 second-level gate hangs on its unit's branch in the same way. A gate whose
 loads lie on both sides of a row of macros is copied into each band between
-the rows, next to its loads in that band. Metal4 is blocked over the macros,
+the rows, next to its loads in that band, and a gate whose loads all lie in
+another band than its own moves to their centre. Metal4 is blocked over the macros,
 so a gated branch that crosses a row is routed round the row's end: on the
 routed chip of the RTL freeze such nets were 2 to 3.3 times their direct
 length and made up most of the 0.64 ns by which the latest register arrived

@@ -404,6 +404,82 @@ the SRAMs.
      -
      -
      - `cts_tree.rst`_
+   * - 33
+     - 46,532
+     - first ECO round: ``make signoff`` in a clean clone of ``9db192e`` (clock gates moved to
+       their loads, ECO with the placement estimate); the second round stopped on EST-0104
+     - -1.009
+     - -14.1
+     - -0.005
+     - 0
+     - 0
+     - 2.177 (58 %) at the tree
+     - `cts_tree.rst`_, `repeatable_build.rst`_
+   * - 33b
+     - 46,532
+     - clock tree, ``9db192e`` in a second clean clone: the same DEF at every stage as run 33
+     - -0.039
+     - -0.0
+     - 0.041
+     -
+     -
+     - 2.177 (58 %)
+     - `repeatable_build.rst`_
+   * - 33c
+     - 46,532
+     - second ECO round of ``46558d0`` on run 33's first, eight threads: passes ``make
+       check-insertion`` and ``make check-power``, misses setup
+     - -0.506
+     - -3.1
+     - 0.041
+     -
+     - 0
+     -
+     - `cts_tree.rst`_
+   * - 33d
+     - 46,532
+     - both ECO rounds of ``8f4a714`` (changed nets timed with no wire) on run 33's detailed
+       route, six threads (not kept)
+     - -0.694
+     - -1.8
+     - 0.036
+     -
+     - 0
+     -
+     - `cts_tree.rst`_
+   * - 33e
+     - 46,532
+     - first ECO round of ``46558d0`` with a 0.8 ns transition limit on data nets, on run 33's
+       detailed route, eight threads (not kept, stopped in the second round)
+     - -1.869
+     - -33.4
+     - -0.063
+     -
+     - 0
+     -
+     - `cts_tree.rst`_
+   * - 34
+     - 46,532
+     - detailed route: ``make signoff`` in a clean clone of ``8f4a714``, stopped in the first
+       ECO round; clock-tree and routed databases byte for byte those of run 33
+     -
+     -
+     -
+     - 0
+     - 0
+     - 2.177 (58 %) at the tree
+     - `repeatable_build.rst`_
+   * - 35
+     - 46,532
+     - GDS: ECO, final database and GDS of ``3481058`` (main) on run 33's detailed route,
+       eight threads
+     - -0.768
+     - -2.6
+     - 0.040
+     -
+     - 0
+     - 2.193 (58 %)
+     - `cts_tree.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,

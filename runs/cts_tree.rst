@@ -378,4 +378,100 @@ along the route round the macro (at the macro's corner), a route of that net on 
 higher layer, or the gate placed below the macro beside its branch, with the ECO's second
 round balancing on its own extracted wires.
 
+Gates away from their loads
+---------------------------
+
+Run 31's late branch came from where its gate stood, not from the split itself. The tree
+stage gives each clock gate whose loads lie on both sides of a row of macros a copy on each
+side, but it left alone a gate whose loads all lay in one band. Ring bank 2's data gate
+stood above the bank's macro, at (1,882 um, 1,901 um), with all 64 of its registers below
+it, so the branch root buffer beside it drove a net round the macro to the branch's eight
+buffers. On run 31's placement seven gates stood in a band that held none of their loads.
+
+From ``9db192e`` the tree stage moves such a gate to the centre of its loads before the
+trees are built. Run 33 built that commit from a clean clone (same netlist and placement
+as run 31)::
+
+    cts: u_core.u_cluster.u_issue_gate.u_cell moved to the centre of its loads in band 3
+    cts: u_core.u_pair0.u_output_gate.u_cell moved to the centre of its loads in band 2
+    cts: u_core.u_pair1.u_output_gate.u_cell moved to the centre of its loads in band 2
+    cts: u_core.u_regs.g_unit\[1\].g_offset\[29\].u_gate.u_cell moved to the centre of its loads in band 0
+    cts: u_core.u_ring2.u_data_gate.u_cell moved to the centre of its loads in band 2
+    cts: u_core.u_tdc_rx1.u_write_ptr_gate.u_cell moved to the centre of its loads in band 2
+    cts: u_core.u_ring0.u_address_gate.u_cell moved to the centre of its loads in band 3
+    cts: clock clk_core, 8099 registers, insertion 3.237 ns, skew 0.468 ns (2.769 to 3.237, mean 2.957)
+
+After routing, no tree net went round a macro: the first ECO round split three nets of one
+or two loads each, between 0.309 and 0.331 ns, where run 31 had split ring bank 2's eight
+buffers at 0.665 ns::
+
+    eco: 1 loads of clknet_0_u_core.u_mbist.gclk at up to 0.309 ns hung on clock_split_1 at (978.7, 1353.2) um
+    eco: 2 loads of net26027 at up to 0.331 ns hung on clock_split_2 at (1623.4, 1623.5) um
+    eco: 2 loads of net26024 at up to 0.315 ns hung on clock_split_3 at (884.2, 1893.8) um
+
+``make check-insertion`` on run 33's first ECO round passed at every corner: ``clk_core``
+3.458 ns and 0.581 ns at slow, 2.220 ns and 0.401 ns at typical, 1.509 ns and 0.293 ns at
+fast, with the worst tree pin at 0.334 ns. The latest registers are the BIST compare
+captures of ring bank 2's collar, which the tree stage sets after their macro pin. A second
+clean clone built the same netlist and the same DEF at every stage through the tree (run
+33b, `repeatable_build.rst`_).
+
+Estimated wires in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 31's ECO timed every net that a round changed with no wire at all: it reads the
+extracted wires, and the timer finds no estimate for a changed net (warning EST-0027). That
+is how its first round balanced the split net at 3.176 ns, and why its setup repair could
+not rebuffer a net (RSZ-0075). ``9db192e`` also made the placement estimate before the
+extracted wires were read, so that changed nets were timed by estimate. In run 33 this had
+two results:
+
+- The second round stopped with EST-0104 (inconsistent parasitics state). With an estimate
+  in place, the cells that the round swaps itself (the late-branch trim) leave their nets
+  marked as changed, and the next repair command refuses to start.
+- Run 33c ran the second round on run 33's first round with the nets timed again after the
+  swaps (``46558d0``). It passed, and kept ``clk_core`` at 3.409 ns and 0.531 ns, but its
+  setup repair, which reached -0.041 ns by estimate, ended at -0.506 ns on the routed
+  wires (run 31: -0.131 ns). The worst path runs from the cluster finder's readout hold
+  to ring bank 2 through a ``sg13g2_nand2_2`` that drives 0.24 pF at 1.16 ns.
+
+Commit ``8f4a714`` went back to timing changed nets with no wire, as in run 31, and kept
+the tree-stage change. Both of its ECO rounds on run 33's detailed route (run 33d, six
+threads) ended worse on both counts: ``clk_core`` at 3.394 ns and 0.649 ns, setup at
+-0.694 ns. Its first round balanced the tree to 0.449 ns of skew on its no-wire view of the
+changed nets, and the reroute gave 0.701 ns; its worst setup path runs through a
+``sg13g2_buf_1`` fanout buffer that the repair sized for no wire and that drives 0.17 pF at
+1.10 ns. Run 34, the release command on ``8f4a714``, was stopped in its first ECO round.
+
+A tighter transition limit on data nets in the ECO (0.8 ns instead of placement's 1.2 ns,
+run 33e) did not help either: its first round added 640 cells where run 33 added 387, and
+after its reroute ``clk_core`` stood at 3.505 ns and 0.651 ns and setup at -1.869 ns.
+
+Commit ``3481058`` therefore keeps the placement estimate in the ECO, with the nets timed
+again after the round's own swaps. Run 35 is that commit's ECO, final database and GDS on
+run 33's detailed route at eight threads, which a clean build of the commit repeats up to
+the ECO (run 34). Its second round
+ended with ``clk_core`` at 3.428 ns and 0.547 ns at slow, and ``make check-insertion``
+met insertion and skew at every corner (typical 2.195 ns and 0.375 ns, fast 1.488 ns and
+0.270 ns). It fails at slow on one pin: the input of the buffer of one of the first round's
+three splits, whose net from its driver was routed to 0.424 ns (0.334 ns in run 33),
+against the 0.35 ns limit. The flow's final setup figure is -0.768 ns, on a path from ring
+bank 2's ``flag_address`` to the cluster finder's ``advance`` through a ``sg13g2_buf_2``
+that drives 0.29 pF at 0.92 ns, and sign-off's slack check alone (``signoff run --only
+slack`` on run 35) gave -0.612 ns of setup and 0.062 ns of hold. ``make check-power`` on run 35's
+final database passed: idle 2.522 mW of 17.645 mW (14.3 %), quarter load 41.9 %, 98.3 %
+of flops gated (estimates for the macros; `idle_power.rst`_).
+
+Run 35's first round differs from run 33's only by the re-timing step after the hold-cell
+trim, which swapped no cell but estimated 620 changed nets again; that was enough to move
+the repair's later choices. The chip after the ECO therefore depends on small differences
+in how the changed nets are timed, and every variant so far misses one limit. The paths
+that miss run between the cluster finder, in the channel between the rows of ring banks,
+and the banks across the macro rows, on nets driven by small cells whose estimates run
+straight over the macros. What is left to try: estimates of the changed nets from their
+global routes, which follow the detour, or buffers for that detour on these nets before
+routing, and a split buffer placed where the split net's route turns.
+
 .. _release_candidate.rst: release_candidate.rst
+.. _repeatable_build.rst: repeatable_build.rst
+.. _idle_power.rst: idle_power.rst

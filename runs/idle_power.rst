@@ -356,6 +356,38 @@ distribution 1.134 mW. Run 28c misses setup by 0.214 ns and the transition
 limit at routed tree pins (`cts_tree.rst`_), so it is not a release either;
 release 1.1's own figures are in the release notes.
 
+Runs 33c and 35
+---------------
+
+``make check-power`` on the routed databases of the tree-stage change of ``9db192e`` (clock
+gates moved to their loads) with the ECO that times changed nets by the placement estimate
+(`cts_tree.rst`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Idle cells (mW)
+     - Full-load cells (mW)
+     - Idle share
+     - Quarter load, cells and macros
+   * - 33c, after the second ECO round
+     - 2.508
+     - 17.624
+     - 14.2 %
+     - 41.8 %
+   * - 35, final database (main)
+     - 2.522
+     - 17.645
+     - 14.3 %
+     - 41.9 %
+
+Both pass, with 98.3 % of flops gated, but idle is 0.12 to 0.14 mW above run 31's
+2.386 mW. The first ECO round of these runs delayed five always-open gates in
+front and added 95 balancing cells on register branches (run 31: none and 40), and the
+always-open branches switch in every idle cycle. Not measured: the split of that rise by
+group.
+
 Next
 ----
 

@@ -182,6 +182,16 @@ failure line, since ``check-insertion`` failed. Not run on run 31: a second sign
 and ``make test-records``; ``make pads`` was not rerun, since the pad ring
 and its script are those of release 1.0.
 
+After run 31
+------------
+
+The skew of run 31 came from ring bank 2's data gate, which stood above the bank's macro
+with its registers below it. Runs 33 to 35 (`cts_tree.rst`_, Gates away from their loads)
+move such gates to their loads in the tree stage and change how the ECO times the nets that
+it changes. None of them is a release: run 35, main's chip, meets the skew and the power
+ratios, and misses setup (-0.612 ns in sign-off's slack check) and the transition limit at
+one split clock buffer (0.424 ns).
+
 .. _repeatable_build.rst: repeatable_build.rst
 .. _cts_tree.rst: cts_tree.rst
 .. _power_reports.rst: power_reports.rst

@@ -114,12 +114,12 @@ still changes the result: the chip is built on eight threads (``THREADS``).
 Not checked: the GDS streams of the two routed builds were not compared byte by
 byte, since their DEF, netlist and SPEF already agree.
 
-Release 1.1
------------
+Release 1.1 candidate, runs 31 and 31b
+--------------------------------------
 
-Commit ``6ddd2de``, the commit of release 1.1, was built from an empty build folder in a
-second clean clone on eight threads to the clock-tree stage (run 31b), while run 31 built
-the release in its own clone. Both gave the same ``synth.v`` (SHA-256 ``68f300118b1eca95``)
+Commit ``6ddd2de``, the commit of the release 1.1 candidate, was built from an empty build
+folder in a second clean clone on eight threads to the clock-tree stage (run 31b), while run
+31 built the candidate in its own clone. Both gave the same ``synth.v`` (SHA-256 ``68f300118b1eca95``)
 and the same DEF at every stage:
 
 .. list-table::
@@ -141,3 +141,33 @@ and the same DEF at every stage:
 The stages up to placement repeat those of runs 28 and 28b, since the RTL and their scripts
 are the same. Run 31b stopped after the clock tree, and the stages after it were not
 repeated for this commit.
+
+Runs 33, 33b and 34
+-------------------
+
+Commit ``9db192e`` (the tree stage moves clock gates that stand away from their loads) was
+built from empty build folders in two clean clones on eight threads: run 33 to the first ECO
+round, run 33b to the clock tree. Both gave the same ``synth.v`` as runs 31 and 31b
+(``68f300118b1eca95``), and the same DEF at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - DEF hash (first 16 digits) in runs 33 and 33b
+   * - floorplan
+     - ``c88813bee72f43e7``
+   * - scan
+     - ``e85bde7466e8b456``
+   * - power grid
+     - ``da0db3f0b2358b21``
+   * - placement
+     - ``1c2fbbd5e52c4b7d``
+   * - clock tree
+     - ``d919049d72306b9b``
+
+The placement is that of runs 31 and 31b, and the clock tree differs from theirs by the
+moved gates. Run 34 built commit ``8f4a714``, which changes only the ECO script, from a
+third clean clone; it was stopped in its first ECO round. Its clock-tree and detailed-route
+databases are byte for byte those of run 33 (compared with ``cmp``), so a clean build of
+these stages repeats through the detailed route.

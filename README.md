@@ -59,6 +59,25 @@ new net that ignored the same detour. Keeping that branch's root buffer at its
 centre with a strong buffer at the gate (run 32) made it worse and was not
 kept (`runs/cts_tree.rst`).
 
+The cause of that skew was the gate's place: ring bank 2's data gate stood
+above the bank's macro with all its registers below it, and the tree stage
+copied only gates whose loads lie on both sides of a macro row. From
+`9db192e` a gate whose loads all lie in another band moves to their centre
+(seven gates on this placement), and no tree net goes round a macro after
+routing. The ECO now times the nets that it changes by the placement
+estimate instead of with no wire, and times them again after its own cell
+swaps (`3481058`). Run 35, main's ECO, final database and GDS on the detailed
+route of run 33 (a clean build of `9db192e`, which a clean build of main
+repeats byte for byte through the detailed route in run 34), gives
+`clk_core` 3.428 ns and 0.547 ns at slow and meets both power ratios (idle 14.3 % at 2.522 mW, quarter load 41.9 %, estimates), but misses the
+0.35 ns transition limit at one split clock buffer (0.424 ns at slow) and
+setup: the flow reads -0.768 ns, and sign-off's slack check alone -0.612 ns,
+on paths between the cluster finder and the ring banks that cross the macro
+rows. Timing the changed nets with no wire, as in run 31, did worse on the
+same routed chip (0.649 ns of skew and -0.694 ns, run 33d).
+Main's chip has not been through the whole sign-off run, and release 1.1 is
+not made (`runs/cts_tree.rst`, `runs/repeatable_build.rst`).
+
 The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs and one RTL
 change for idle power (each ring bank counts the frame phase itself, commit
 `18feeb6`), each with its reason from a report or a review row in its commit
@@ -66,8 +85,9 @@ message and a record in `runs/`.
 
 Open, each in `signoff/pending` with its figure and cause: the `tdo` pad load
 against the kit's tri-state pad tables (runs 26 and 31); idle and quarter-load
-power in release 1.0 (24.1 % and 45.9 %), which main meets in run 31; and the
-`clk_core` skew of run 31. Every other own check passes on run 26. The
+power in release 1.0 (24.1 % and 45.9 %), which main meets (runs 31 and 35);
+and, on main's chip (run 35), sign-off setup and the transition of one split
+clock buffer. Every other own check passes on run 26. The
 figures below are release 1.0's: run 26, the whole sign-off run on it and
 `make checks` on it. Run 31's are in `runs/release_candidate.rst` and beside
 release 1.0's in the release notes.
@@ -163,17 +183,24 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 ## Known weaknesses
 
 - Release 1.0 misses the idle (24.1 %) and quarter-load (45.9 %) power
-  limits. The release 1.1 candidate (run 31) meets both (idle 13.7 % at 2.386 mW, quarter load 41.5 %, estimates), but misses
-  the `clk_core` skew limit at slow, so release 1.1 is not made
-  (`runs/release_candidate.rst`).
-- The flow's final setup figure of run 31 is -0.131 ns at slow, on a path
-  from the readout hold register through a net at 1.058 ns of transition,
-  which the ECO's 1.2 ns slew limit leaves alone; sign-off's own setup check
-  passed on the same chip.
+  limits. Main's builds meet both (run 31: 13.7 % at 2.386 mW, quarter load
+  41.5 %; run 35: 14.3 % at 2.522 mW, quarter load 41.9 %; estimates), but none has yet held every
+  other figure of release 1.0 at once: run 31 missed the `clk_core` skew
+  limit, and run 35 misses setup and one clock pin's transition, so release
+  1.1 is not made (`runs/release_candidate.rst`, `runs/cts_tree.rst`).
+- The chip after the ECO depends on how the ECO times the nets that it
+  changes. Timed with no wire, the repair sizes buffers for no wire and the
+  balancing misses (run 33d); timed by the placement estimate, which runs
+  straight over the macros, the repair's buffers are routed round them and
+  setup ends negative (runs 33c and 35). The worst paths run between the
+  cluster finder and the ring banks across the macro rows, on nets driven by
+  small cells.
 - A clock route round a macro can run far past its estimate: ring bank 2's
-  data-clock net reached 0.665 ns routed against 0.218 ns estimated. The ECO
-  splits such nets on the extracted wires, but then balances on an estimate of
-  the new net, which is what breaks the skew in run 31.
+  data-clock net reached 0.665 ns routed against 0.218 ns estimated in run 31,
+  since its gate stood above the macro and its registers below. The tree
+  stage now moves such gates to their loads; the ECO still splits a tree net
+  over 0.30 ns behind a buffer at its loads' centre, and the route of the
+  split net can still pass the 0.35 ns limit (0.424 ns in run 35).
 - The clock-path transition limit of 0.35 ns is held only by `make
   check-insertion`: the timer applies it to ideal clocks alone, so neither the
   flow's repair nor sign-off's electrical check sees it on a built tree.
