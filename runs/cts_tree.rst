@@ -449,8 +449,9 @@ after its reroute ``clk_core`` stood at 3.505 ns and 0.651 ns and setup at -1.86
 
 Commit ``3481058`` therefore keeps the placement estimate in the ECO, with the nets timed
 again after the round's own swaps. Run 35 is that commit's ECO, final database and GDS on
-run 33's detailed route at eight threads, which a clean build of the commit repeats up to
-the ECO (run 34). Its second round
+run 33's detailed route at eight threads. The commit differs from ``9db192e`` and
+``8f4a714`` only in the ECO script, and clean builds of those two (runs 33 and 34) gave the
+same databases byte for byte through the detailed route. Its second round
 ended with ``clk_core`` at 3.428 ns and 0.547 ns at slow, and ``make check-insertion``
 met insertion and skew at every corner (typical 2.195 ns and 0.375 ns, fast 1.488 ns and
 0.270 ns). It fails at slow on one pin: the input of the buffer of one of the first round's

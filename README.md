@@ -67,8 +67,9 @@ copied only gates whose loads lie on both sides of a macro row. From
 routing. The ECO now times the nets that it changes by the placement
 estimate instead of with no wire, and times them again after its own cell
 swaps (`3481058`). Run 35, main's ECO, final database and GDS on the detailed
-route of run 33 (a clean build of `9db192e`, which a clean build of main
-repeats byte for byte through the detailed route in run 34), gives
+route of run 33 (a clean build of `9db192e`; run 34, a clean build of
+`8f4a714`, gave the same databases byte for byte through the detailed route,
+and main differs from both only in the ECO script), gives
 `clk_core` 3.428 ns and 0.547 ns at slow and meets both power ratios (idle 14.3 % at 2.522 mW, quarter load 41.9 %, estimates), but misses the
 0.35 ns transition limit at one split clock buffer (0.424 ns at slow) and
 setup: the flow reads -0.768 ns, and sign-off's slack check alone -0.612 ns,
