@@ -471,7 +471,10 @@ that miss run between the cluster finder, in the channel between the rows of rin
 and the banks across the macro rows, on nets driven by small cells whose estimates run
 straight over the macros. What is left to try: estimates of the changed nets from their
 global routes, which follow the detour, or buffers for that detour on these nets before
-routing, and a split buffer placed where the split net's route turns.
+routing, and a split buffer placed where the split net's route turns. A probe of the first
+on run 33's routed chip, with ``estimate_parasitics -global_routing`` inside the ECO's
+incremental route, ended the tool with a floating-point exception at the first inserted
+buffer, so that route needs the ECO's incremental routing arranged differently.
 
 .. _release_candidate.rst: release_candidate.rst
 .. _repeatable_build.rst: repeatable_build.rst
