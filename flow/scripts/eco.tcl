@@ -1,7 +1,9 @@
 # Timing ECO on the routed chip, in two rounds of their own sessions. The first works on the
 # routed chip and balances its clock trees again; the second repairs what the routes of the
 # first left, since every net that a round changes is timed by estimate until it is routed
-# and extracted.
+# and extracted. The second round changes no net's pins in its setup repair: it sizes cells
+# and times their nets again on the extracted wires, so that its figures hold after the
+# reroute.
 
 source flow/scripts/settings.tcl
 source flow/scripts/timing.tcl
@@ -192,6 +194,49 @@ if {$round == 2} {
   }
   time_nets_again
   report_clock_arrivals eco_trimmed
+}
+
+# Size up the driver of a clock net whose pins still arrive slower than the limit on the
+# extracted wires of the first round. Sizing keeps the net's pins and wires.
+proc size_slow_clock_drivers {target} {
+  global cts eco
+  set nets {}
+  foreach port $cts(clocks) {
+    lappend nets {*}[clock_nets [pad_core_net $port]]
+  }
+  set count 0
+  foreach net $nets {
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![[[$iterm getInst] getMaster] isPad]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $target} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set step [lsearch $eco(clock_size_ladder) $master]
+    if {$step < 0 || $step == [llength $eco(clock_size_ladder)] - 1} {
+      puts [format "eco: %s at up to %.3f ns, its driver %s (%s) has no larger size" \
+        [$net getName] $worst [$driver getName] $master]
+      continue
+    }
+    set larger [lindex $eco(clock_size_ladder) [expr {$step + 1}]]
+    replace_cell [$driver getName] $larger
+    incr count
+    puts [format "eco: %s at up to %.3f ns, its driver %s sized from %s to %s" \
+      [$net getName] $worst [$driver getName] $master $larger]
+  }
+  return $count
+}
+if {$round == 2} {
+  puts "eco: [size_slow_clock_drivers $eco(clock_slew_ns)] clock drivers sized up for slew"
+  time_nets_again
 }
 
 # Latest register below one load of a clock net: the load's own arrival for a register or
@@ -627,6 +672,7 @@ if {$round == 1} {
   puts "eco: [trim_hold_delays] hold delay cells shortened on paths that miss setup"
   time_nets_again
 }
+
 set clock_before [register_arrivals]
 puts "eco: [skew_macro_clocks $clock_before] buffers move macro clock pins later for their writes"
 puts "eco: [align_read_captures [register_arrivals]] read capture registers delayed"
@@ -640,8 +686,32 @@ foreach port $cts(balanced_clocks) {
   }
 }
 
-repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
+# The second round sizes cells only, and times the sized nets again on their extracted wires
+# after each pass, until a pass changes nothing
+proc size_for_setup {} {
+  global eco
+  for {set pass 1} {$pass <= $eco(size_passes)} {incr pass} {
+    set before [expr {1e9 * [sta::worst_slack_scene slow max]}]
+    repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes) \
+      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    time_nets_again
+    set after [expr {1e9 * [sta::worst_slack_scene slow max]}]
+    puts [format "eco: sizing pass %d: setup WNS %.3f to %.3f ns on the extracted wires" $pass $before $after]
+    if {$after >= $eco(setup_margin_ns) || abs($after - $before) < 0.001} {
+      break
+    }
+  }
+}
+if {$round == 1} {
+  repair_timing -setup -setup_margin $eco(setup_margin_ns) -skip_last_gasp -max_passes $eco(repair_passes)
+} else {
+  size_for_setup
+}
 repair_timing -hold -hold_margin $eco(hold_margin_ns) -max_buffer_percent $cts(hold_buffer_percent)
+if {$round == 2} {
+  time_nets_again
+  size_for_setup
+}
 if {$round == 1} {
   puts "eco: [trim_hold_delays] hold delay cells shortened after the hold repair"
   time_nets_again

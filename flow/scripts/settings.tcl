@@ -307,10 +307,18 @@ set eco(late_trim_window_ns) 0.5
 set eco(late_trim_cell) sg13g2_buf_2
 set eco(late_trim_passes) 3
 set eco(slew_buffer) sg13g2_buf_8
-# Clock-tree pins over this slew on the extracted wires go behind a buffer at their centre:
-# the constraints' 0.35 ns clock transition limit, less room for the reroute
+# Clock-tree pins over this slew on the extracted wires go behind a buffer at their centre in
+# the first round, and their driver is sized up in the second: the constraints' 0.35 ns
+# clock transition limit, less room for the reroute
 set eco(clock_slew_ns) 0.30
 set eco(clock_split_buffer) sg13g2_buf_8
+set eco(clock_size_ladder) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The second round's setup repair only sizes cells, so that no net changes its pins, and
+# times the sized nets again on their extracted wires after each pass, since the repair
+# times every net of a sized cell by its placement estimate, which runs straight over a
+# macro where the route goes round it (run 35: a pin swap in the second round timed a
+# 0.23 pF route round ring bank 2 by a 333 um estimate, and the path missed by 0.768 ns)
+set eco(size_passes) 4
 set eco(macro_buffer) sg13g2_buf_4
 
 # Repair design on the routed chip keeps margins below the limits, since the nets that it
