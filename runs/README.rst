@@ -480,6 +480,38 @@ the SRAMs.
      - 0
      - 2.193 (58 %)
      - `cts_tree.rst`_
+   * - 36
+     - 46,532
+     - second ECO round of ``acf43c9`` (sizing only) on run 35's first round, six threads;
+       passes ``make check-insertion``
+     - 0.047
+     - 0.0
+     - 0.031
+     -
+     - 0
+     -
+     - `cts_tree.rst`_
+   * - 36b
+     - 46,532
+     - run 36 at eight threads: the same eco database byte for byte
+     - 0.047
+     - 0.0
+     - 0.031
+     -
+     - 0
+     -
+     - `cts_tree.rst`_
+   * - 37
+     - 46,532
+     - first ECO round with each split buffer beside its net's driver, on run 33's detailed
+       route, eight threads (not kept)
+     - -0.731
+     - -5.7
+     - -0.049
+     -
+     - 0
+     -
+     - `cts_tree.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,

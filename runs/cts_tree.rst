@@ -476,6 +476,46 @@ on run 33's routed chip, with ``estimate_parasitics -global_routing`` inside the
 incremental route, ended the tool with a floating-point exception at the first inserted
 buffer, so that route needs the ECO's incremental routing arranged differently.
 
+Sizing-only second round
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 35's worst path was read on its final database with the extracted wires. The
+``sg13g2_buf_2`` that drives 0.29 pF sits 333 um above the ``sg13g2_nand3_1`` that it
+drives, on the far side of ring bank 2's macro row, and the route goes round the macro; it
+was 0.229 pF already after the detailed route. The second round's setup repair swapped the
+two inputs of that gate, which gave the net new pins, so the repair timed it by its
+placement estimate, straight over the macro, and reported +0.054 ns; the reroute gave
+-0.768 ns. Any move of the repair that touches a net has the same effect, since the resizer
+times every net of a changed cell by its estimate. The same read found the second-worst
+group, ring bank 2's write data, on a pair of the first round's far-side buffers joined by
+a 0.459 pF route round the same macro.
+
+Commit ``acf43c9`` changes the second round only:
+
+- Its setup repair sizes cells and nothing else (no buffers, pin swaps, clones or buffer
+  removal), so that no net changes its pins. After each pass the nets are timed again on
+  the extracted wires, which undoes the repair's estimates for the sized cells' nets, and
+  the repair runs again until a pass gains nothing or four passes are done. The hold repair
+  that follows is timed again and sized for setup once more.
+- Before the repair, the driver of any clock net whose pins exceed 0.30 ns on the first
+  round's extracted wires is sized up one step (``sg13g2_buf_2`` to ``sg13g2_buf_16``).
+
+Run 36 is that round on run 35's first round (six threads), and run 36b the same at eight
+threads: the two eco databases are byte for byte the same. On the extracted wires the
+passes took setup from -0.862 ns to -0.419, -0.074, +0.003 and +0.051 ns. The one clock
+driver sized was run 35's: the root buffer whose net reaches the split buffer at 0.424 ns
+went from ``sg13g2_buf_8`` to ``sg13g2_buf_16``. After the reroute of 162 nets the flow reads
+setup +0.047 ns at slow, hold 0.152 ns at slow and 0.031 ns at fast, ``clk_core`` at
+3.418 ns and 0.538 ns, and a worst tree-pin transition of 0.255 ns; ``make
+check-insertion`` on run 36 passed at every corner (skew 0.538, 0.376 and 0.280 ns for
+``clk_core`` at slow, typical and fast; worst transition 0.255 ns at slow).
+
+Run 37 tried a split buffer beside the split net's driver instead of among its slow loads,
+in the first round on run 33's detailed route (eight threads). It met the transition
+limit in that round (0.254 ns), but its balancing ended at 0.590 ns of ``clk_core`` skew and
+-0.731 ns of setup, against run 35's first round at 0.555 ns and -0.862 ns; it was not
+kept, and its second round was not run.
+
 .. _release_candidate.rst: release_candidate.rst
 .. _repeatable_build.rst: repeatable_build.rst
 .. _idle_power.rst: idle_power.rst
