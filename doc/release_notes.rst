@@ -51,7 +51,10 @@ budget), which was reviewed against the requirements (design review rows P1 to P
   trees are built, so that no gated branch is routed round a macro.
 - ECO: tree pins over 0.30 ns on the extracted wires are split behind a buffer at their
   centre before the trees are balanced again, and the nets that a round changes are timed
-  by the placement estimate until they are routed (run 31 timed them with no wire).
+  by the placement estimate until they are routed (run 31 timed them with no wire). The
+  second round sizes up the driver of a clock net that is still over 0.30 ns, and its
+  setup repair only sizes cells, with the sized nets timed again on their extracted wires
+  after each pass, so that no net that goes round a macro is timed by an estimate across it.
 - Build: the tree stage mirrors cells only on a database just read from disk, so that a
   clean build of one commit repeats at a fixed thread count. ``make signoff`` runs the own
   checks and the new ``make port-timing`` beside the sign-off run.

@@ -1083,7 +1083,13 @@ the extracted wires and hangs the pins over 0.30 ns behind an
 ``sg13g2_buf_8`` at their centre before it balances the trees again. That
 balance still times the new net by estimate, straight over the macro, and in
 run 31 the bank's data registers came back 0.2 ns later than it planned, for
-a ``clk_core`` skew of 0.655 ns at slow against the 0.6 ns limit. This is open.
+a ``clk_core`` skew of 0.655 ns at slow against the 0.6 ns limit. Since then a
+clock gate whose loads all lie in another band moves to their centre in the
+tree stage, and no tree net goes round a macro after routing. A split net that
+still comes out over 0.30 ns on the first round's extracted wires has its
+driver sized up one step in the second round (run 36: a root buffer from
+``sg13g2_buf_8`` to ``sg13g2_buf_16``, which took its split buffer's input from
+0.424 ns to under 0.26 ns).
 
 The timer applies a clock-path transition limit only while the clocks are
 ideal. With propagated clocks the flow's repair and sign-off's electrical
@@ -1205,7 +1211,12 @@ aligned after that, against the pins where they end.
 A second ECO round, in a session of its own, repairs slew, capacitance, setup
 and hold on the routes and extraction of the first, since every net that a
 round changes is timed by estimate until it is routed. It does not shorten hold
-cells. Macro inputs whose driver sits on the far side of the macro, where the
+cells. Its setup repair only sizes cells, so that no net changes its pins, and
+after each pass the sized cells' nets are timed again on their extracted
+wires, since the repair times every net of a changed cell by its estimate: a
+pin swap in run 35's second round timed a route of 0.23 pF round ring bank 2's
+macro as a 333 um wire across it, and the path that the repair closed by
+estimate missed setup by 0.768 ns after the reroute. Macro inputs whose driver sits on the far side of the macro, where the
 route goes round the macro's end while every estimate runs straight across it,
 get an ``sg13g2_buf_8`` beside the driver and an ``sg13g2_buf_4`` beside the
 pin.
