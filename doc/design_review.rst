@@ -312,7 +312,7 @@ that covers it.
      - The crossing counter and the TDC write pointers stay on every core
        cycle. The pointer synchronizers are instead closed while their FIFO
        is unused, behind a level that leads the first pointer change by more
-       than its own synchronizer delay (planned, not built).
+       than its own synchronizer delay (built; release 1.1, run 38).
      - ``+test=late`` and ``+test=clock_ratio`` on the changed RTL; the
        assertion that no source pointer differs from its copy while the
        gate is closed
@@ -367,8 +367,8 @@ that covers it.
        hit is corrupted.
      - medium
      - The enable is the frame pad, the registered frame bit or a held beat,
-       and the pad-to-gate path is constrained as an input (planned, not
-       built).
+       and the pad-to-gate path is constrained as an input (built;
+       release 1.1, run 38).
      - ``+test=full_load``, ``+test=resets``; sign-off ``slack`` from
        ``tdc*_frame`` to the new gate
    * - P7
@@ -388,7 +388,7 @@ that covers it.
      - medium
      - The level is decoded from the current queue count, flags and the
        arriving pair, with an assertion on the first merge-read phase after
-       a push (planned, not built).
+       a push (built; release 1.1, run 38).
      - ``+test=late``, ``+test=clock_ratio``; the new assertion
    * - P9
      - The quarter-load figure assumed the readout changes save half their

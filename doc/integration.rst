@@ -10,8 +10,8 @@ ports need and give, how to bring it up and test it, and how to read the views
 that are handed over with the layout. Pad functions, formats and registers are
 in :doc:`interface`, and the position and number of every pad in :doc:`pads`.
 
-The figures below are measurements of run 26, the chip of release 1.0 and of
-its views. Each table names its run. Run 26 is not signed off, and its open items are listed
+The figures below are measurements of run 38, the chip of release 1.1 and of
+its views. Each table names its run. Run 38 is not signed off, and its open items are listed
 at the end of this page.
 
 Board connections
@@ -65,13 +65,14 @@ and the static drop given below was computed with all four in place. Timing is c
 and 125 C (slow corner) to 1.32 V, 3.6 V and -40 C (fast corner), so hold VDD
 and IOVDD within those limits at the chip.
 
-Power of run 26
+Power of run 38
 ~~~~~~~~~~~~~~~
 
-The figures below are the run 26 figures of the design check ``check-power``
+The figures below are the run 38 figures of the design check ``check-power``
 (see :doc:`checks`, Power), at the typical corner with the activity of the
 testbench's ``idle``, ``quarter_load`` and ``full_load`` runs. The macro power
-comes from the power model of the kit's SRAM views and is an estimate.
+comes from the power model of the kit's SRAM views, which give one energy per
+access, and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -82,28 +83,28 @@ comes from the power model of the kit's SRAM views and is an estimate.
      - Pads (mW)
      - Total (mW)
    * - idle
-     - 4.370
+     - 2.513
      - 0.010
-     - 0.017
-     - 4.397
+     - 0.015
+     - 2.538
    * - quarter of the peak hit rate
-     - 8.538
+     - 7.573
      - 0.046
-     - 4.818
-     - 13.402
+     - 4.816
+     - 12.435
    * - full load
-     - 18.130
+     - 17.635
      - 0.566
-     - 16.762
-     - 35.458
+     - 16.760
+     - 34.961
 
-At full load the cells and macros draw about 16 mA from VDD. Most of the pad
+At full load the cells and macros draw about 15 mA from VDD. Most of the pad
 figure is the output pads charging the 10 pF board load of the record lines,
-so it follows the record rate and the load that you put on those lines. The
-sign-off run of run 26 gave 35.2 mW at full load, and at that power a static
-drop of 0.18 % (2.10 mV) on VDD and 0.14 % (1.66 mV) on VSS, against a limit
-of 1.6 % (2 % at 1.25 times full-load power, where the drop scales to 0.22 %
-and 0.17 %).
+so it follows the record rate and the load that you put on those lines.
+The sign-off run of run 38 gave 34.7 mW at full load, and at that power a
+static drop of 0.15 % (1.81 mV) on VDD and 0.12 % (1.40 mV) on VSS, against a
+limit of 1.6 % (2 % at 1.25 times full-load power, where the drop scales to
+0.19 % and 0.15 %).
 
 Clocks
 ------
@@ -138,12 +139,14 @@ timed on ``clk_bunch`` or ``tck``, so the TDCs and the trigger FPGA see only the
 The specification allows both main clocks at most 3.5 ns from the pad to every
 flop and macro clock pin, with at most 0.6 ns of skew over these pins, at every
 corner. The table gives what the design check ``check-insertion`` measured on
-run 26 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
+run 38 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
 derate, with the extracted wires and their capacitance scaled by 1.12 at the
-slow corner and 0.88 at the fast one. ``clk_core`` reaches 8,088 flops and 18
-macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
+slow corner and 0.88 at the fast one. ``clk_core`` reaches 8,099 flops and 18
+macro clock pins, ``clk_bunch`` 2,810 flops and 2 macro clock pins. Every clock
+tree pin stays within the 0.35 ns transition limit at every corner (0.255 ns
+at worst, at slow).
 
-.. list-table:: Clock insertion delay and skew of run 26
+.. list-table:: Clock insertion delay and skew of run 38
    :header-rows: 1
 
    * - Corner
@@ -154,44 +157,44 @@ macro clock pins, ``clk_bunch`` 2,805 flops and 2 macro clock pins.
      - Limits met
    * - slow
      - ``clk_core``
-     - 3.419
-     - 2.948
-     - 0.470
+     - 3.418
+     - 2.881
+     - 0.538
      - both
    * - slow
      - ``clk_bunch``
-     - 2.326
-     - 2.001
-     - 0.325
+     - 2.517
+     - 2.120
+     - 0.398
      - both
    * - typical
      - ``clk_core``
-     - 2.284
-     - 1.887
-     - 0.396
+     - 2.190
+     - 1.815
+     - 0.376
      - both
    * - typical
      - ``clk_bunch``
-     - 1.532
-     - 1.295
-     - 0.236
+     - 1.582
+     - 1.356
+     - 0.225
      - both
    * - fast
      - ``clk_core``
-     - 1.630
-     - 1.289
-     - 0.342
+     - 1.484
+     - 1.204
+     - 0.280
      - both
    * - fast
      - ``clk_bunch``
-     - 1.062
-     - 0.879
-     - 0.182
+     - 1.052
+     - 0.901
+     - 0.152
      - both
 
 Every register that samples a TDC input sees the ``clk_bunch`` edge between
-2.00 ns and 2.33 ns after the pad at the slow corner, the spread of all
-``clk_bunch`` sinks of run 26. ``tck`` is not measured by the check.
+2.12 ns and 2.52 ns after the pad at the slow corner, the spread of all
+``clk_bunch`` sinks of run 38. ``tck`` is not measured by the check.
 
 Port timing
 -----------
@@ -280,52 +283,52 @@ of ``clk_bunch`` until 2 ns after the next. The SPI inputs pass synchronizers,
 so the master needs no phase relation to ``clk_bunch`` as long as it keeps the
 limits of the SPI section.
 
-Port timing of run 26
+Port timing of run 38
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the port timing of run 26, written by ``make port-timing``
+The table gives the port timing of run 38, written by ``make port-timing``
 (see :doc:`checks`, Port timing) from the routed database with the functional
 constraints and the extracted wires of each corner, with the 5 % derates and
 the clock uncertainty of the constraints. Delays run from the clock edge at the
 clock's pad to the output at its pad with 10 pF, and slacks are those against
 the budgets above.
 
-.. list-table:: Port timing of run 26
+.. list-table:: Port timing of run 38
    :header-rows: 1
 
    * - Ports
      - Slow corner
      - Fast corner
    * - ``rec_d[15:0]``, ``rec_frame``, delay
-     - 6.27 ns to 8.23 ns
-     - 2.52 ns to 3.55 ns
+     - 6.36 ns to 8.37 ns
+     - 2.48 ns to 3.52 ns
    * - ``spi_miso``, delay
-     - 6.88 ns to 8.04 ns
-     - 2.67 ns to 3.39 ns
+     - 7.15 ns to 8.31 ns
+     - 2.73 ns to 3.45 ns
    * - ``tdo``, delay from the falling edge
-     - 5.32 ns to 8.59 ns
-     - 2.09 ns to 3.56 ns
+     - 5.24 ns to 8.61 ns
+     - 2.06 ns to 3.57 ns
    * - output transition at the pad
      - 3.75 ns (``tdo`` 3.83 ns)
      - 1.73 ns (``tdo`` 1.77 ns)
    * - TDC inputs, setup and hold slack
-     - 11.27 ns, 0.49 ns
-     - 11.94 ns, 1.31 ns
+     - 9.85 ns, 0.36 ns
+     - 11.35 ns, 1.25 ns
    * - SPI inputs, setup and hold slack
-     - 8.84 ns, 0.50 ns
-     - 10.29 ns, 0.11 ns
+     - 8.91 ns, 0.37 ns
+     - 10.30 ns, 0.08 ns
    * - ``tms``, ``tdi``, setup slack
-     - 0.80 ns, 0.35 ns
-     - 1.50 ns, 1.31 ns
+     - 0.64 ns, 0.49 ns
+     - 1.46 ns, 1.44 ns
 
-Over all corners the records and ``spi_miso`` change between 2.5 ns and 8.2 ns
+Over all corners the records and ``spi_miso`` change between 2.5 ns and 8.4 ns
 after the ``clk_bunch`` edge at the pad. An earlier edition of this table
 counted the delays from the ideal clock edge, before the driving cell that the
 constraints put on the clock ports, which made them 0.05 to 0.15 ns longer. Two input margins are small. The hold
-of the SPI inputs leaves 0.11 ns at the fast corner with an input delay of
+of the SPI inputs leaves 0.08 ns at the fast corner with an input delay of
 0 ns. Because these inputs pass synchronizers, an input that changes at the
 edge itself is taken in that cycle or the next, and the margin sets no limit
-for the master. The setup of ``tdi`` leaves 0.35 ns at the slow corner, so
+for the master. The setup of ``tdi`` leaves 0.49 ns at the slow corner, so
 ``tms`` and ``tdi`` must reach their pads within 45 ns of the falling edge of
 ``tck``.
 
@@ -776,13 +779,13 @@ Open items
 ----------
 
 The current list of open items is ``signoff/pending``, and the table repeats
-it for run 26, the chip of release 1.0.
+it for run 38, the chip of release 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 26
+     - Run 38
      - What it means for you
    * - electrical (``ctc:electrical``)
      - ``u_pad_tdo`` at 10.25 pF, where every tri-state pad's tables end at
@@ -790,10 +793,8 @@ it for run 26, the chip of release 1.0.
      - Keep the load of the TDO line at 10 pF or less. The pad's own metal
        already takes the net past the end of the pad tables, so the ``tdo``
        timing is extrapolated.
-   * - idle and quarter-load power (``check-power``)
-     - idle cell power 24.1 % of full load against 15 %, quarter load 45.9 %
-       against 45 %, estimates
-     - Budget the power of the table above.
 
-Setup, open on run 21, is met on run 26 at every corner and in every mode,
-the memory test's compare paths included.
+Setup and hold are met on run 38 at every corner and in every mode, the
+memory test's compare paths included. Idle and quarter-load power, open in
+release 1.0 (24.1 % and 45.9 % of full load), are met in release 1.1 (14.3 %
+and 41.9 %, estimates).

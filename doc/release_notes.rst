@@ -4,31 +4,33 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1, the power recovery of release 1.0, is not made yet. Its candidate, run 31, was
-built on 2026-12-27 by the release command in a clean clone of commit ``6ddd2de`` from an
-empty build folder::
+Release 1.1 of the Lazurite-CTC is the chip of commit ``5449ee5``, built as run 38 on
+2026-12-27. A clean clone of commit ``acf43c9``, with an empty build folder, ran::
 
    make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record
 
-It meets both power ratios, and its whole sign-off run ended as release 1.0's did::
+Before its sign-off run began, the clone was fast-forwarded to ``5449ee5``, which changes
+only records, documents and the pending list, none of them an input of a stage, so that the
+sign-off run read the release commit's pending list. The command built the chip from
+synthesis to the GDS with seal ring and fill, ran the whole sign-off run with ``--record``,
+the project's own checks and ``make port-timing`` beside it, and wrote the hand-off views.
+The chip is **not signed off**: the whole sign-off run ended as release 1.0's did::
 
    SIGNOFF OPEN ctc (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-with only ``tdo`` open under electrical. It misses the ``clk_core`` skew limit at
-slow in ``make check-insertion`` (0.655 ns against 0.6 ns), so it is not released, and
-release 1.0 below stays the chip of this project. ``runs/release_candidate.rst`` records the
-run, and a second clean clone built the same database through the clock tree (run 31b).
+with only ``tdo`` open under electrical. Release 1.1 is the power recovery of release 1.0:
+idle cell power is 14.3 % of full load (2.513 of 17.635 mW) and quarter load 41.9 %, both
+within the specification (Power), and every figure that release 1.0 meets is held. A second
+clean clone built the same netlist and the same DEF at every stage through the clock tree
+(run 38b), so a clean build repeats at a fixed thread count. ``runs/release_1_1.rst``
+records the run.
 
-Runs 33 to 35 followed. The skew of run 31 came from ring bank 2's data gate, which stood
-above the bank's macro with all its registers below it; the tree stage now moves such a
-gate to the centre of its loads, and after routing no tree net goes round a macro. The
-ECO's timing of the nets that it changes then decided between the skew and the setup
-figure: timed with no wire, as in run 31, the
-balancing missed and the skew came back (0.649 ns in run 33d); timed by the placement
-estimate, the skew met its limit (0.531 ns in run 33c, 0.547 ns in run 35), but setup ended
-negative (-0.506 ns and -0.768 ns in the flow, -0.612 ns in sign-off's slack check on run
-35), and in run 35 one split clock net reached 0.424 ns against the 0.35 ns limit. ``runs/cts_tree.rst`` records the runs. No build since run 31 has been
-through the whole sign-off run.
+Run 31, the first release 1.1 candidate (commit ``6ddd2de``), met both power ratios but
+missed the ``clk_core`` skew limit at slow (0.655 ns): ring bank 2's data gate stood above
+the bank's macro with its registers below it. Runs 33 to 36 moved such gates to their loads
+in the tree stage and found that the ECO's second round closed setup on estimates of nets
+that the routes take round the macros; the round now only sizes cells and times them on
+the extracted wires (``runs/release_candidate.rst``, ``runs/cts_tree.rst``).
 
 What changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,7 +56,8 @@ budget), which was reviewed against the requirements (design review rows P1 to P
   by the placement estimate until they are routed (run 31 timed them with no wire). The
   second round sizes up the driver of a clock net that is still over 0.30 ns, and its
   setup repair only sizes cells, with the sized nets timed again on their extracted wires
-  after each pass, so that no net that goes round a macro is timed by an estimate across it.
+  after each pass, so that the nets of the cells that it sizes are timed on their routed
+  wires rather than on estimates straight across the macros.
 - Build: the tree stage mirrors cells only on a database just read from disk, so that a
   clean build of one commit repeats at a fixed thread count. ``make signoff`` runs the own
   checks and the new ``make port-timing`` beside the sign-off run.
@@ -62,15 +65,15 @@ budget), which was reviewed against the requirements (design review rows P1 to P
 The interface, the pads, the floorplan, the constraints' budgets and the testbench are
 those of release 1.0.
 
-Run 31 beside release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1 beside release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run 26)
-     - Run 31 (candidate)
+     - Release 1.1 (run 38)
    * - cells at synthesis
      - 45,999
      - 46,532
@@ -79,49 +82,52 @@ Run 31 beside release 1.0
      - 58.3 %
    * - idle cell power, share of full load (``make check-power``)
      - 4.370 mW, 24.1 % (fails 15 %)
-     - 2.386 mW, 13.7 % (passes)
+     - 2.513 mW, 14.3 % (passes)
    * - full-load cell power
      - 18.130 mW
-     - 17.387 mW
+     - 17.635 mW
    * - quarter load, cells and macros (estimate)
      - 45.9 % (fails 45 %)
-     - 41.5 % (passes)
+     - 41.9 % (passes)
    * - flops behind a gate that can close
      - 96.8 %
      - 98.3 %
    * - ``clk_core`` insertion / skew at slow (``make check-insertion``)
      - 3.419 ns / 0.470 ns
-     - 3.382 ns / 0.655 ns (fails 0.6 ns)
+     - 3.418 ns / 0.538 ns
+   * - ``clk_core`` skew at typical / fast
+     - 0.396 ns / 0.342 ns
+     - 0.376 ns / 0.280 ns
    * - ``clk_bunch`` insertion / skew at slow
      - 2.326 ns / 0.325 ns
-     - 2.542 ns / 0.389 ns
+     - 2.517 ns / 0.398 ns
    * - worst clock tree transition at slow, limit 0.35 ns
      - not limited in release 1.0 (0.963 ns at the root buffers)
-     - 0.344 ns
+     - 0.255 ns
    * - flow's final setup / hold WNS
      - 0.043 ns at slow / 0.049 ns at fast
-     - -0.131 ns at slow / 0.049 ns at fast
+     - 0.047 ns at slow / 0.031 ns at fast
    * - whole sign-off run
      - SIGNOFF OPEN, only ``tdo`` (electrical)
      - SIGNOFF OPEN, only ``tdo`` (electrical)
    * - sign-off setup, worst of every mode and corner
      - 0.107 ns at slow
-     - 0.057 ns at slow
+     - 0.143 ns at slow
    * - sign-off hold, worst of every mode and corner
      - 0.066 ns at fast
-     - 0.068 ns at fast
+     - 0.056 ns at fast
    * - power of the full-load run, sign-off
      - 35.23 mW
-     - 34.49 mW
+     - 34.73 mW
    * - static IR drop, worst rail
      - 0.18 % (2.10 mV)
-     - 0.14 % (1.71 mV)
+     - 0.15 % (1.81 mV)
    * - DRC, LVS, routing
      - no marker, clean, no router violation
      - no marker, clean, no router violation
    * - placed cells without fill (logic cells)
      - 62,979 (44,915)
-     - 63,493 (45,452)
+     - 63,566 (45,452)
    * - coverage, lines and branches
      - 99.8 %, 99.8 %
      - 99.8 %, 99.5 %
@@ -137,9 +143,14 @@ Run 31 beside release 1.0
    * - TM2.bR
      - pass
      - pass
+   * - ``tdo`` load (electrical, open)
+     - 10.25 pF against 10 pF tables
+     - 10.25 pF against 10 pF tables
    * - repeat of a clean build
      - not repeatable (two builds gave 0.107 and 0.021 ns of sign-off setup)
-     - same DEF through the clock tree in runs 31 and 31b
+     - same netlist and DEF through the clock tree in runs 38 and 38b; detailed route byte for byte that of run 33
+
+The figures of run 31, the first release 1.1 candidate, are in ``runs/release_candidate.rst``.
 
 Release 1.0
 -----------

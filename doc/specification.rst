@@ -917,7 +917,9 @@ clock-tree database of run 28 measured 2.322 mW in idle against 17.009 mW at
 full load (13.7 %), and 40.8 % at quarter load, on placement wires with the
 bench's activity; release 1.0's clock-tree database measured the same way gave
 4.069 mW and 17.423 mW (23.4 %). Routing added 7 % in idle and 4 % at full load
-on release 1.0. The routed figure of release 1.1 is still to be measured.
+on release 1.0. Release 1.1 (run 38) measured on its final routed layout
+2.513 mW in idle against 17.635 mW at full load (14.3 %), and 41.9 % at
+quarter load (``make check-power``).
 
 Two groups carry most of the saving. The readout slot and pointer step once
 per frame and reach all four ring banks through about 190 buffers into

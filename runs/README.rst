@@ -512,6 +512,27 @@ the SRAMs.
      - 0
      -
      - `cts_tree.rst`_
+   * - 38
+     - 46,532
+     - release 1.1: ``make signoff`` in a clean clone of ``acf43c9``, fast-forwarded to
+       ``5449ee5`` before its sign-off run; SIGNOFF OPEN with only ``tdo``
+     - 0.047
+     - 0.0
+     - 0.031
+     - 0
+     - 0
+     - 2.192 (58 %)
+     - `release_1_1.rst`_, `repeatable_build.rst`_
+   * - 38b
+     - 46,532
+     - clock tree, ``acf43c9`` in a second clean clone: the same DEF at every stage as run 38
+     - -0.039
+     - -0.0
+     - 0.041
+     -
+     -
+     - 2.177 (58 %)
+     - `repeatable_build.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -633,6 +654,12 @@ misses ``clk_core`` skew at slow in ``make check-insertion`` (0.655 ns), so it i
 released (`release_candidate.rst`_). Runs 30 and 32 are tree-stage changes tried on run 28's
 placement; run 30's was kept and is part of run 31, run 32's was not.
 
+Run 38 is release 1.1, built by the release command in a clean clone of ``acf43c9`` and
+fast-forwarded to ``5449ee5`` before its sign-off run, which ended in SIGNOFF OPEN with only
+``tdo`` open (setup 0.143 ns, hold 0.056 ns); idle cell power is 14.3 % of full load and
+quarter load 41.9 % (`release_1_1.rst`_). Runs 33 to 37 led to it (`cts_tree.rst`_).
+
 .. _release notes: ../doc/release_notes.rst
+.. _release_1_1.rst: release_1_1.rst
 .. _release_candidate.rst: release_candidate.rst
 .. _repeatable_build.rst: repeatable_build.rst

@@ -1,9 +1,72 @@
 Power reports
 =============
 
-Release 1.0 (run 26) is the released chip and its figures below are those that integration
-receives. Run 31 is the release 1.1 candidate, which meets both power ratios but is not
-released (`release_candidate.rst`_).
+Release 1.1 (run 38) is the released chip, and its figures below are those that integration
+receives. Release 1.0 (run 26) and the release 1.1 candidate run 31 follow for comparison
+(`release_1_1.rst`_, `release_candidate.rst`_).
+
+Run 38, release 1.1
+-------------------
+
+``make check-power`` on run 38's final database, within ``make signoff`` in the clean clone
+that built release 1.1, with the windows, corner and method of release 1.0 below: the final
+routed netlist with the typical extraction of the final layout, at the typical corner, each
+workload averaged over the steady window of its bench run (idle 34.207 to 54.155 us,
+quarter load 38.598 to 73.342 us, full load 38.598 to 73.491 us). Macro power rests on the
+SRAMs' Liberty views, which give one energy per access, and is an estimate. Pad power is the
+pads' own, with the board's 10 pF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - Macros (mW, estimate)
+     - Pads (mW)
+     - Cells, release 1.0 (mW)
+   * - idle, run bit set, no hits
+     - 2.513
+     - 0.010
+     - 0.015
+     - 4.370
+   * - quarter load
+     - 7.573
+     - 0.046
+     - 4.816
+     - 8.538
+   * - full load
+     - 17.635
+     - 0.566
+     - 16.760
+     - 18.130
+
+By kind and by the largest units, in mW::
+
+    check_power: power by kind in mW              idle  quarter_load     full_load
+    check_power:   clock tree and gates           1.740         3.855         8.211
+    check_power:   registers                      0.664         2.247         5.658
+    check_power:   logic                          0.109         1.471         3.765
+    check_power:   clock distribution                         1.209         1.674         2.580
+    check_power:   u_regs                                     0.323         0.542         1.044
+    check_power:   u_cluster                                  0.213         0.713         1.321
+    check_power:   u_pair1                                    0.058         0.792         2.912
+
+The limits of the specification (Power)::
+
+    check_power: idle cells / full-load cells             14.3 %  at most 15 %  pass
+    check_power: quarter / full load, cells and macros*   41.9 %  at most 45 %  pass
+    check_power: flops behind a clock gate                98.3 %  at least 90 %  pass
+    check_power: pass no macro enabled in the idle window
+
+Idle cell power is 2.513 mW against 2.71 mW (15 % of the 18.05 mW full load of the clean
+rebuild of release 1.0), and full load is 0.50 mW below release 1.0's, so the ratio did not
+gain from a higher full load. Against run 31, idle rose by 0.127 mW, of which 0.123 mW is in
+the clock distribution group (1.086 to 1.209 mW), the root trees and the cells hung on them.
+Run 38's trees differ from run 31's by the moved clock gates and by the ECO's balancing and
+sizing; how much each adds was not measured. The largest single cells in idle are the root
+buffers of ``clk_core`` (``sg13g2_buf_16``, 0.063 to 0.083 mW each).The sign-off run's own
+``power`` check on run 38 passed at 34.73 mW for the full-load run (35.23 mW on run 26), and
+``ir`` at 0.15 % (1.81 mV) of static drop on the worse rail.
 
 Run 31, release 1.1 candidate
 -----------------------------
@@ -135,4 +198,5 @@ Not measured: power at the slow and fast corners, and the pads' power with a boa
 other than 10 pF.
 
 .. _idle_power.rst: idle_power.rst
+.. _release_1_1.rst: release_1_1.rst
 .. _release_candidate.rst: release_candidate.rst

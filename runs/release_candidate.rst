@@ -10,7 +10,8 @@ built the chip to the GDS, ran the whole sign-off run with ``--record`` and, bes
 own checks and ``make port-timing``. A second clean clone of the same commit built the chip
 to the clock-tree stage (run 31b) and gave the same netlist and the same DEF at every stage
 (`repeatable_build.rst`_). Run 31 misses the ``clk_core`` skew limit and the flow's own
-setup figure, so it is not release 1.1. Release 1.0 stays the chip of commit ``3afad3c``.
+setup figure, so it is not release 1.1, and release 1.0 (commit ``3afad3c``) stayed the chip
+until release 1.1, run 38 (`release_1_1.rst`_).
 
 Build
 -----
@@ -188,10 +189,12 @@ After run 31
 The skew of run 31 came from ring bank 2's data gate, which stood above the bank's macro
 with its registers below it. Runs 33 to 35 (`cts_tree.rst`_, Gates away from their loads)
 move such gates to their loads in the tree stage and change how the ECO times the nets that
-it changes. None of them is a release: run 35, main's chip, meets the skew and the power
+it changes. None of them is a release: run 35, main's chip at the time, meets the skew and the power
 ratios, and misses setup (-0.612 ns in sign-off's slack check) and the transition limit at
-one split clock buffer (0.424 ns).
+one split clock buffer (0.424 ns). Run 38, built from ``acf43c9``, whose second ECO round only sizes
+cells and times them on the extracted wires, is release 1.1 (`release_1_1.rst`_).
 
+.. _release_1_1.rst: release_1_1.rst
 .. _repeatable_build.rst: repeatable_build.rst
 .. _cts_tree.rst: cts_tree.rst
 .. _power_reports.rst: power_reports.rst

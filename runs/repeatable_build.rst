@@ -171,3 +171,17 @@ moved gates. Run 34 built commit ``8f4a714``, which changes only the ECO script,
 third clean clone; it was stopped in its first ECO round. Its clock-tree and detailed-route
 databases are byte for byte those of run 33 (compared with ``cmp``), so a clean build of
 these stages repeats through the detailed route.
+
+Release 1.1, runs 38 and 38b
+----------------------------
+
+Run 38 is the release command in a clean clone of ``acf43c9`` on eight threads. Before its
+sign-off run began, the clone was fast-forwarded to ``5449ee5``, which changes only records,
+documents and the pending list, none of them an input of a stage, so that the sign-off run
+read the pending list of the release commit. Run 38b built ``acf43c9`` to the clock tree in
+a second clean clone at the same time, also on eight threads. Both gave the ``synth.v`` of
+runs 31 to 33 (``68f300118b1eca95``) and, at every stage through the clock tree, the DEF
+hashes of runs 33 and 33b in the table above, so a clean build of the release repeats
+through the tree. Run 38's clock-tree and detailed-route databases are byte for byte those
+of run 33 (``cmp``): between ``9db192e`` and ``acf43c9`` only the ECO script, the ECO's
+settings, the pad-list script and files that no stage reads changed.

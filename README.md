@@ -11,116 +11,87 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of run 26, release 1.0 (2,701 um square): the derandomizer
+The picture shows the routed chip of run 38, release 1.1 (2,701 um square; `make signoff` draws it from the final database): the derandomizer
 at the top, the two rows of ring banks with the cluster finder in the channel
 between them, the pairing memories at the bottom, and the pad ring.
 
 ## Status
 
-**Release 1.0 is the chip of commit `3afad3c`, built as run 26** by `make
-signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean clone of
-that commit from an empty build folder: the flow to the GDS, the whole
-sign-off run, the own checks and the hand-off views
-([release notes](doc/release_notes.rst)). The chip is **not signed off**. The
-whole sign-off run ended in SIGNOFF OPEN: 28 checks passed, among them the
-lock, slack (setup and hold at every corner and mode), DRC, LVS, IR drop,
-equivalence, rtl, crossings, clocks, gate-level simulation, coverage, mutants
-and the goals, and only electrical is open, on `tdo` alone. A second run with
-`--release` on the same chip ended in SIGNOFF FAIL on that item alone, as the
-release bars let nothing stay open. Release 1.0 stays buildable from its
-commit.
+**Release 1.1 is the chip of commit `5449ee5`, built as run 38** by `make
+signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` from an empty build
+folder in a clean clone of `acf43c9`, which was fast-forwarded to `5449ee5`
+before its sign-off run began (the commits between change only records,
+documents and the pending list, none of them an input of a stage): the flow
+to the GDS, the whole sign-off run, the own checks, the port timing and the
+hand-off views ([release notes](doc/release_notes.rst),
+`runs/release_1_1.rst`). The chip is **not signed off**. The whole sign-off
+run ended in SIGNOFF OPEN: 28 checks passed, among them the lock, slack (setup
+and hold at every corner and mode), DRC, LVS, IR drop, equivalence, rtl,
+crossings, clocks, gate-level simulation, coverage, mutants and the goals,
+and only electrical is open, on `tdo` alone, as in release 1.0. A second
+clean clone built the same netlist and the same DEF at every stage through
+the clock tree (run 38b), and the detailed route is byte for byte that of
+run 33 (`runs/repeatable_build.rst`).
 
-**Release 1.1 (power recovery) is not made yet.** From commit `9856d5d` on,
-main changes the RTL, the clock-tree stage and the ECO, so a build of main is
-not release 1.0 and its figures are not those below. The changes follow an
-idle power budget by group in the specification (Power, Idle power budget),
-reviewed against the requirements (design review rows P1 to P10): the readout
-slot and pointer held while no ring bank is busy, the pointer synchronizers of
-the TDC FIFOs and the derandomizer clocked only while their FIFO is in use,
-the BIST select behind the BIST gate, trees below the always-open gates sized
-for their loads, a trunk buffer and a 0.35 ns transition limit on every clock
-tree pin (held by `make check-insertion`, since the timer applies it only to
-ideal clocks), and the collar compare captures led after their macro pin in
-the tree stage.
+Release 1.1 is the power recovery of release 1.0. Idle cell power is 14.3 %
+of full load (2.513 of 17.635 mW, against 15 % and 2.71 mW) and quarter load
+41.9 % (against 45 %), estimates, where release 1.0 drew 24.1 % and 45.9 %.
+Every figure that release 1.0 meets is held. The changes follow an idle
+power budget by group in the specification (Power, Idle power budget),
+reviewed against the requirements (design review rows P1 to P10): the
+readout slot and pointer held while no ring bank is busy, the pointer
+synchronizers of the TDC FIFOs and the derandomizer clocked only while their
+FIFO is in use, the BIST select behind the BIST gate, trees below the
+always-open gates sized for their loads, a trunk buffer and a 0.35 ns
+transition limit on every clock tree pin (held by `make check-insertion`,
+since the timer applies it only to ideal clocks), clock gates moved to their
+loads when these lie beyond a macro row, the collar compare captures led
+after their macro pin in the tree stage, and a second ECO round that only
+sizes cells, timed on the extracted wires. A clean build now repeats exactly
+at a fixed thread count. Release 1.0 (commit `3afad3c`, run 26) stays
+buildable from its commit; its figures are beside release 1.1's in the
+release notes.
 
-Run 31 built commit `6ddd2de` as a release 1.1 candidate with the release
-command from a clean clone, and a second clean clone gave the same database
-through the clock tree (`runs/release_candidate.rst`,
-`runs/repeatable_build.rst`). It draws 2.386 mW of cell power in idle
-against 17.387 mW at full load (13.7 %), and quarter load is 41.5 %
-(estimates); scan, BIST, four-state reset, TM2.bR, utilization and every
-tree pin's transition pass on its final netlist and layout. Its whole sign-off run ended in SIGNOFF OPEN with only
-`tdo` open, as release 1.0's, with 0.057 ns of setup slack at slow and
-0.068 ns of hold slack at fast. It misses the `clk_core` skew limit at
-slow (0.655 ns against 0.6 ns, typical and fast met): the first ECO round
-split ring bank 2's data-clock net, which a route round the bank's macro had
-taken to 0.665 ns of transition, and balanced the tree on an estimate of the
-new net that ignored the same detour. Keeping that branch's root buffer at its
-centre with a strong buffer at the gate (run 32) made it worse and was not
-kept (`runs/cts_tree.rst`).
+The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs, one RTL
+change for idle power in release 1.0 (each ring bank counts the frame phase
+itself, commit `18feeb6`) and the RTL changes of release 1.1 above, each with
+its reason from a report or a review row in its commit message and a record
+in `runs/`.
 
-The cause of that skew was the gate's place: ring bank 2's data gate stood
-above the bank's macro with all its registers below it, and the tree stage
-copied only gates whose loads lie on both sides of a macro row. From
-`9db192e` a gate whose loads all lie in another band moves to their centre
-(seven gates on this placement), and no tree net goes round a macro after
-routing. The ECO now times the nets that it changes by the placement
-estimate instead of with no wire, and times them again after its own cell
-swaps (`3481058`). Run 35, main's ECO, final database and GDS on the detailed
-route of run 33 (a clean build of `9db192e`; run 34, a clean build of
-`8f4a714`, gave the same databases byte for byte through the detailed route,
-and main differs from both only in the ECO script), gives
-`clk_core` 3.428 ns and 0.547 ns at slow and meets both power ratios (idle 14.3 % at 2.522 mW, quarter load 41.9 %, estimates), but misses the
-0.35 ns transition limit at one split clock buffer (0.424 ns at slow) and
-setup: the flow reads -0.768 ns, and sign-off's slack check alone -0.612 ns,
-on paths between the cluster finder and the ring banks that cross the macro
-rows. Timing the changed nets with no wire, as in run 31, did worse on the
-same routed chip (0.649 ns of skew and -0.694 ns, run 33d).
-Main's chip has not been through the whole sign-off run, and release 1.1 is
-not made (`runs/cts_tree.rst`, `runs/repeatable_build.rst`).
-
-The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs and one RTL
-change for idle power (each ring bank counts the frame phase itself, commit
-`18feeb6`), each with its reason from a report or a review row in its commit
-message and a record in `runs/`.
-
-Open, each in `signoff/pending` with its figure and cause: the `tdo` pad load
-against the kit's tri-state pad tables (runs 26 and 31); idle and quarter-load
-power in release 1.0 (24.1 % and 45.9 %), which main meets (runs 31 and 35);
-and, on main's chip (run 35), sign-off setup and the transition of one split
-clock buffer. Every other own check passes on run 26. The
-figures below are release 1.0's: run 26, the whole sign-off run on it and
-`make checks` on it. Run 31's are in `runs/release_candidate.rst` and beside
-release 1.0's in the release notes.
+Open, in `signoff/pending` with its figure and cause: the `tdo` pad load
+against the kit's tri-state pad tables (runs 26 and 38). Every own check
+passes on run 38. The figures below are release 1.1's: run 38, the whole
+sign-off run on it and the own checks beside it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 45,999 at synthesis (44,914 without buffers and ties); 62,979 placed in the final layout without fill | run 26, `CLUSTERS_PER_CROSSING` = 2, sign-off `placement`; specification, Units |
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,532 at synthesis (45,451 without buffers and ties); 63,566 placed in the final layout without fill | run 38, `CLUSTERS_PER_CROSSING` = 2, synthesis log, sign-off `placement`; specification, Units |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
-| TDC hit rate | at most 9 core cycles per hit | 9.00 | run 26 sign-off `bench` (`+test=full_load`) |
-| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 26 sign-off `bench` (`READOUT_MAX`) |
-| Bench runs | all pass, RTL and netlists | every run on the RTL; 24 of 24 gate-level runs | run 26 sign-off `bench`, `gatesim` |
-| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.8 % of branches | run 26 sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 26 sign-off `mutants` |
-| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 26, sign-off `placement`, `goals` |
-| Utilization | 52 % at the floorplan | 52.2 % at the floorplan, 58.2 % final | run 26, `make check-utilization` |
-| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight, shifted through and four capture patterns on the final netlist | run 26, `make check-scan` |
-| Setup at sign-off | no negative slack | met, worst 0.107 ns at slow | run 26, sign-off `slack` |
-| Hold at sign-off | no negative slack | met, worst 0.066 ns at fast | run 26, sign-off `slack` |
-| Clock-pin slew at typical | 150 ps | met | run 26, sign-off `clocks` |
-| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.419 ns and 0.470 ns at slow; skew 0.396 ns at typical, 0.342 ns at fast | run 26, `make check-insertion` |
-| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.326 ns and 0.325 ns at slow; skew 0.236 ns at typical, 0.182 ns at fast | run 26, `make check-insertion` |
-| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 26, sign-off `routing`, `goals` |
-| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 26, sign-off `electrical` (open) |
-| Idle cell power | 15 % of full load | 24.1 % (4.370 of 18.130 mW) | run 26, `make check-power` (fails) |
-| Quarter-load power, cells and macros | 45 % of full load | 45.9 % (estimate) | run 26, `make check-power` (fails) |
-| Gated flops | at least 90 %, gates that can close | 96.8 % | run 26, `make check-power` |
-| Macro enabled in an idle crossing | never | none in the idle window | run 26, `make check-power` |
-| Static IR drop | 2 % at 1.25 times full load (1.6 % at full load) | 0.18 % (2.10 mV) on VDD, 0.14 % on VSS, at the 35.2 mW of the full-load simulation (0.22 % and 0.17 % scaled to 1.25 times) | run 26, sign-off `ir` |
-| DRC, LVS | no marker, clean | no marker over the kit's rules and density (863 rules); LVS clean | run 26, sign-off `drc`, `lvs` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | run 26, `make check-tm2` |
-| Four-state reset | no control output unknown | none unknown after reset | run 26, `make check-xprop` |
-| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 26, `make check-bist` |
+| TDC hit rate | at most 9 core cycles per hit | 9.00 | run 38 sign-off `bench` (`+test=full_load`) |
+| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | run 38 sign-off `bench` (`READOUT_MAX`) |
+| Bench runs | all pass, RTL and netlists | every run on the RTL; 24 of 24 gate-level runs | run 38 sign-off `bench`, `gatesim` |
+| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.5 % of branches | run 38 sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run 38 sign-off `mutants` |
+| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 38, sign-off `placement`, `goals` |
+| Utilization | 52 % at the floorplan | 52.3 % at the floorplan, 58.3 % final | run 38, floorplan log, `make check-utilization` |
+| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight of 1,349 to 1,405 flops, shifted through and four capture patterns on the final netlist | run 38, `make check-scan` |
+| Setup at sign-off | no negative slack | met, worst 0.143 ns at slow | run 38, sign-off `slack` |
+| Hold at sign-off | no negative slack | met, worst 0.056 ns at fast | run 38, sign-off `slack` |
+| Clock-pin slew at typical | 150 ps | met | run 38, sign-off `clocks` |
+| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.418 ns and 0.538 ns at slow; skew 0.376 ns at typical, 0.280 ns at fast | run 38, `make check-insertion` |
+| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.517 ns and 0.398 ns at slow; skew 0.225 ns at typical, 0.152 ns at fast | run 38, `make check-insertion` |
+| Clock tree transition | 0.35 ns on every tree pin, every corner | 0.255 ns at worst, at slow | run 38, `make check-insertion` |
+| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 38, sign-off `routing`, `goals` |
+| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 38, sign-off `electrical` (open) |
+| Idle cell power | 15 % of full load, 2.71 mW | 14.3 % (2.513 of 17.635 mW) | run 38, `make check-power` |
+| Quarter-load power, cells and macros | 45 % of full load | 41.9 % (estimate) | run 38, `make check-power` |
+| Gated flops | at least 90 %, gates that can close | 98.3 % | run 38, `make check-power` |
+| Macro enabled in an idle crossing | never | none in the idle window | run 38, `make check-power` |
+| Static IR drop | 2 % at 1.25 times full load (1.6 % at full load) | 0.15 % (1.81 mV) on VDD, 0.12 % on VSS, at the 34.7 mW of the full-load simulation (0.19 % and 0.15 % scaled to 1.25 times) | run 38, sign-off `ir` |
+| DRC, LVS | no marker, clean | no marker over the kit's rules and density (863 rules); LVS clean | run 38, sign-off `drc`, `lvs` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | run 38, `make check-tm2` |
+| Four-state reset | no control output unknown | none unknown after reset | run 38, `make check-xprop` |
+| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 38, `make check-bist` |
 
 Power rests on the kit's Liberty views of the SRAMs, so the macro figures are
 estimates. The level is flat, so sign-off's timing is its flat timing.
@@ -153,13 +124,13 @@ clock-tree stage's last cell mirroring broke ties differently from one build
 to the next, and two clean builds of its commit gave 0.107 ns and 0.021 ns of
 setup slack at sign-off. Since `cc89ff4` the mirroring runs only on a database
 just read from disk, and a build repeats exactly at a fixed thread count
-(`runs/repeatable_build.rst`). On eight threads the stages of run 26 took 91 minutes in
-all: synthesis 54 s, placement 543 s, clock tree 424 s, global route 156 s,
-detailed route 1,422 s, the two ECO rounds 1,387 s and 791 s, the final
-database and its report 89 s, GDS and fill 489 s. The whole sign-off run took
-80 minutes more on eight jobs, most of it in DRC, while a second run with
-`--release` and `make test-records` ran beside it; `make -k checks`
-then took 57 minutes and `make views` 5.
+(`runs/repeatable_build.rst`; release 1.1 in runs 38 and 38b). On eight
+threads the stages of run 38 took 86 minutes in all: synthesis 28 s,
+placement 285 s, clock tree 417 s, global route 115 s, detailed route
+1,103 s, the two ECO rounds 1,316 s and 1,313 s, the final database and its
+report 87 s, GDS and fill 443 s, partly beside a second build. The whole
+sign-off run took 79 minutes more on eight jobs, most of it in DRC, with the own checks
+and `make port-timing` beside it, four at a time, and `make views` 5 minutes after it.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
 which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -183,30 +154,29 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- Release 1.0 misses the idle (24.1 %) and quarter-load (45.9 %) power
-  limits. Main's builds meet both (run 31: 13.7 % at 2.386 mW, quarter load
-  41.5 %; run 35: 14.3 % at 2.522 mW, quarter load 41.9 %; estimates), but none has yet held every
-  other figure of release 1.0 at once: run 31 missed the `clk_core` skew
-  limit, and run 35 misses setup and one clock pin's transition, so release
-  1.1 is not made (`runs/release_candidate.rst`, `runs/cts_tree.rst`).
-- The chip after the ECO depends on how the ECO times the nets that it
-  changes. Timed with no wire, the repair sizes buffers for no wire and the
-  balancing misses (run 33d); timed by the placement estimate, which runs
-  straight over the macros, the repair's buffers are routed round them and
-  setup ends negative (runs 33c and 35). The worst paths run between the
-  cluster finder and the ring banks across the macro rows, on nets driven by
-  small cells.
+- Release 1.1 meets the idle ratio with little room: 14.3 % against 15 %
+  (2.513 mW against 2.71 mW), and the quarter-load ratio rests on the SRAMs'
+  Liberty power, one energy per access (an estimate).
+- The ECO's first round repairs and balances on placement estimates of the
+  nets that it changes, which run straight over the macros where the routes
+  go round them: run 38's first round left -0.862 ns of setup after its
+  reroute. The second round closes this by sizing alone, timed on the
+  extracted wires (+0.047 ns), and would need another round where sizing
+  cannot close it. A macro input driven from the far side of its macro gets a
+  buffer at each end, and the route between them goes round the macro
+  (0.459 pF on one of ring bank 2's data inputs in run 35).
 - A clock route round a macro can run far past its estimate: ring bank 2's
   data-clock net reached 0.665 ns routed against 0.218 ns estimated in run 31,
   since its gate stood above the macro and its registers below. The tree
   stage now moves such gates to their loads; the ECO still splits a tree net
-  over 0.30 ns behind a buffer at its loads' centre, and the route of the
-  split net can still pass the 0.35 ns limit (0.424 ns in run 35).
+  over 0.30 ns behind a buffer at its loads' centre, and the net from the
+  driver to that buffer can still pass the 0.35 ns limit (0.424 ns in run 35).
+  The second round then sizes up that driver (run 38: 0.255 ns at worst).
 - The clock-path transition limit of 0.35 ns is held only by `make
   check-insertion`: the timer applies it to ideal clocks alone, so neither the
   flow's repair nor sign-off's electrical check sees it on a built tree.
-- `clk_core` meets its insertion limit with 81 ps to spare at slow, and its skew
-  is 0.47 ns of the 0.6 ns allowed.
+- `clk_core` meets its insertion limit with 82 ps to spare at slow, and its skew
+  is 0.538 ns of the 0.6 ns allowed (run 38).
 - The flow's final report counts nine loads on one `clk_bunch` root-tree
   buffer, since the ECO's antenna repair adds a diode after the fanout split;
   sign-off counts the diode as capacitance only (`runs/electrical.rst`).
@@ -223,11 +193,12 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 - Global route does not repair: the incremental router stopped with GRT-0183
   inside `repair_design` on a net round a pairing memory in run 19, so every
   routed repair happens in the ECO stage.
-- Three of 30 mutants survive in the general draw and one of 20 in control:
-  a clock gate's test enable that shows only in scan, and three registers whose
-  lost reset no output shows (`read_context` of a pairing unit, a pending-table
-  flag and a ring bank's `merge_dropped_q`). The specification's verification
-  section argues each.
+- Four of 30 mutants survive in the general draw and two of 20 in control
+  (run 38): a clock gate's test enable that shows only in scan, a
+  pointer synchronizer's gate enable stuck open, and four registers whose
+  lost reset no output shows (`read_context` of a pairing unit, a
+  pending-table flag, a TDC receiver's pad data register and a ring bank's
+  `merge_dropped_q`). The specification's verification section argues each.
 - The `FUTURE` counters cannot count within the specified clocks: an extended
   crossing is never later than the crossing counter, and offsets and the
   window move a pair by at most eight crossings. The bench reaches them only
