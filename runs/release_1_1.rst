@@ -23,8 +23,8 @@ grid 6 s, placement 285 s and its report 16 s, clock tree 417 s and its report 2
 route 115 s, detailed route 1,103 s, the two ECO rounds 1,316 s and 1,313 s, the final
 database 11 s and its report 76 s, the GDS 187 s and fill 256 s. Run 38b ran beside it
 until its clock tree, and the ECO rounds shared the machine with other runs. Synthesis gave
-46,532 cells, as in runs 31 to 35. The clock-tree, detailed-route and first-ECO databases
-are byte for byte those of runs 33 and 35, and the second ECO round's database that of
+46,532 cells, as in runs 31 to 35. The clock-tree and detailed-route databases are byte for
+byte those of run 33, the first ECO round's that of run 35, and the second round's that of
 run 36b (``cmp``).
 
 .. list-table:: Flow figures, slow corner for setup, fast for hold
