@@ -12,8 +12,10 @@ requirements, which added the cases C1 to C6. A further change after run 19
 was read the same way and added the cases C7 to C12. The idle power plan of
 release 1.1 (Idle power budget, and the changes listed at the end of Clock
 gating and in Clock tree) was read the same way by a reviewer who had no part
-in it, and added the cases P1 to P10. Where a fix is not yet built, its row
-says so. The specification carries every
+in it, and added the cases P1 to P10. The channel mask of release 1.2 and
+its ECO plan (Channel mask, and Channel-mask ECO) were read the same way by a
+reviewer who had no part in them, and added the cases M1 to M10. Where a fix is
+not yet built, its row says so. The specification carries every
 fix, and each row names the testbench run (``+test=NAME``), check or flow run
 that covers it.
 
@@ -407,3 +409,84 @@ that covers it.
        change; every mode sources the same clock constraints, which the
        checks page says.
      - sign-off ``crossings``; ``make check-insertion``
+   * - M1
+     - Masking a whole gate enable with the held channel's mask bit blocks
+       the datapath clear and the counter reset: the first-beat register keeps
+       the last hit's channel through both, so after a run whose last hit on
+       a port is masked, the write pointer keeps its value over a clear and
+       eight stale words reach the pairing unit, and ``TDC_OVERFLOW`` survives
+       a counter reset.
+     - high
+     - The write pointer and ``TDC_OVERFLOW`` gates take the mask bit only
+       outside ``clear_bunch`` and ``count_reset_bunch`` (Channel-mask ECO).
+     - sign-off ``equiv`` of the ECO's netlist against the patched RTL; the
+       patched bench's mask run (a masked last hit, then a counter reset and
+       a run set)
+   * - M2
+     - A mask read-back ORed onto the SPI read-data flops without its own
+       read-edge, read-frame and address terms corrupts every other read and
+       can drive MISO while ``spi_cs_n`` is high.
+     - medium
+     - The read-back term carries the read edge, the read frame and
+       0xC8 to 0xCF.
+     - sign-off ``equiv``; the mask run reads every mapped register with
+       every ``MASK`` register non-zero
+   * - M3
+     - The plan placed the mask beside receivers on the west and east edges
+       and the decode in the south band, but release 1.1's placer put every
+       receiver's FIFO and gates, the SPI slave and the register file within
+       about 600 um of the die centre. Ports 0 and 2 are neighbours, as are 1
+       and 3, and chain 6 holds the flops of receivers 0 and 2.
+     - medium
+     - The patch is placed by its frozen pins, port by port, and ports 0 and
+       2 join chain 6, ports 1 and 3 chain 7 (both 1,469 flops). The
+       specification gives the built placement.
+     - ECO stage log (group places, chain lengths); ``make check-scan``
+   * - M4
+     - New gates on the buffered net named ``free_clk_bunch`` put the new
+       flops at up to 2.735 ns at the slow corner, where 2.720 ns keeps
+       ``clk_bunch`` within 0.6 ns of skew.
+     - medium
+     - The new gates take the always-open gate's own output net, with
+       ``sg13g2_buf_4`` leaf buffers.
+     - ``make check-insertion`` on the ECO's chip at every corner
+   * - M5
+     - A ``[frozen]`` table that keeps the clock tree fails by construction,
+       since the ECO adds gates, leaf buffers and 128 sinks.
+     - medium
+     - The added sinks, gates and leaf buffers are listed under ``except``
+       with their reason, and the clock limits are held by
+       ``make check-insertion``.
+     - sign-off ``frozen`` on ``ctc_eco1``
+   * - M6
+     - No test writes a ``MASK`` register, so mutants of the mask logic
+       survive and coverage misses the new lines.
+     - medium
+     - The patched bench gains a mask run, written from the specification.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` on ``ctc_eco1``
+   * - M7
+     - The stated time at which a written mask takes effect was one
+       ``clk_bunch`` edge early.
+     - low
+     - The interface counts from the first edge that sees the 32nd SCK rise
+       at the pad: the register takes the value on edge 3.
+     - the mask run (``TDC_SKEW`` around a ``MASK`` write while the run bit
+       is 0)
+   * - M8
+     - With every mask bit 0 the chip is not release 1.1 in one case: a write
+       to 0xC8 to 0xCF while running sets ``STATUS.refused``, where release
+       1.1 ignored it.
+     - low
+     - The exception is stated in the interface.
+     - the mask run (refused write)
+   * - M9
+     - ``TDC_SKEW`` was still described as following every hit.
+     - low
+     - The interface gives the rule once and the register table follows it.
+     - the mask run (``TDC_SKEW``)
+   * - M10
+     - ``make eco1`` already builds release 1.1's first timing-ECO round.
+     - low
+     - The mask ECO's targets are ``mask-source``, ``mask-synth``,
+       ``mask-eco`` and ``mask-gds``.
+     - ``make signoff`` builds both

@@ -154,7 +154,8 @@ third beat::
     c12 = {n[11:8] - 1, c8}     otherwise (modulo 4096)
 
 The signed eight-bit difference ``c8 - n[7:0]`` of the last complete hit of each
-port is readable in ``TDC_SKEW``, so that the counter can be aligned with the
+port, of a channel that was not masked when it completed (release 1.2), is
+readable in ``TDC_SKEW``, so that the counter can be aligned with the
 TDCs by ``XING_LOAD`` and the load command. ``TDC_SKEW`` and ``TDC_FRAMING``
 follow the port while the run bit is 0 too, so that the counter can be aligned
 before a run, but not during a datapath clear. A hit's time is
@@ -164,6 +165,34 @@ Hits are taken only while the run bit is 1 and no datapath clear is in
 progress. Hits that complete at other times are ignored and not counted. Each
 port has an eight-entry FIFO into the core clock; a hit that finds it full is
 dropped and counted in ``TDC_OVERFLOW``.
+
+Channel mask
+~~~~~~~~~~~~
+
+From release 1.2 each channel of each port can be masked through the ``MASK``
+registers. A hit of a masked channel is dropped when its third beat has been
+sampled, before it is written into the port's FIFO, so it reaches neither the
+pairing unit nor ``HITS``, pairs, records or any other counter. It is not
+counted in ``TDC_OVERFLOW`` when the FIFO is full, and it leaves ``TDC_SKEW``
+as it was. ``TDC_FRAMING`` still counts a partial hit of a masked channel that a
+new frame bit abandons, because framing belongs to the port's link. A masked
+channel takes no FIFO entry, so the hits of the other channels of its port
+are taken as they would be without it.
+
+The mask bit is that of the hit's channel in the ``clk_bunch`` cycle after the
+edge that samples the third beat. The ``MASK`` registers can be written only
+while the run bit is 0, when no hit is taken, so every hit taken in a run is
+masked by the values written before the run bit was set. Counting as edge 0
+the first ``clk_bunch`` edge that sees the frame's 32nd rising SCK edge at the
+pad, the register takes the written value on edge 3, and a hit whose third
+beat is sampled on edge 3 or later is masked by it. This matters only for
+``TDC_SKEW``, which follows hits while the run bit is 0. A hit whose beats are
+in the receiver when the run bit is set is abandoned by the datapath clear
+that the set starts, masked or not.
+
+With every mask bit at 0 the chip behaves as release 1.1 did, cycle for cycle,
+with one exception: a write to 0xC8 to 0xCF while the run bit is 1 is refused
+and sets ``STATUS.refused``, where release 1.1 ignored it as unmapped.
 
 Pairing
 -------
@@ -425,7 +454,8 @@ of ``CTRL``.
      - ``TDC_SKEW[k]``
      - read
      - 0
-     - bits 7:0: ``c8 - n[7:0]`` of the last hit of port k, signed
+     - bits 7:0: ``c8 - n[7:0]`` of the last complete hit of port k, signed.
+       From release 1.2 a masked hit leaves it unchanged.
    * - 0x10 + k
      - ``HITS[k]``
      - snapshot
@@ -513,6 +543,11 @@ of ``CTRL``.
      - read, write
      - 0
      - the same for unit 1 (strip 32 + s)
+   * - 0xC8 + 2k + h
+     - ``MASK[k][h]``
+     - read, write
+     - 0
+     - bit i: 1 masks channel 16h + i of TDC port k (release 1.2)
 
 Counters are 16 bits and stop at 0xFFFF. Counters marked "snapshot" run in the
 core clock and read the value that the last snapshot command copied. The
@@ -602,7 +637,7 @@ Resets
      - clear command, a set of the run bit, the end of a memory test
      - FIFOs, pairing units, ring flags and merge queues, readout and cluster
        finder, record queue, derandomizer pointers, record output
-     - settings, counters, crossing counter, SPI slave, TAP
+     - settings and channel masks, counters, crossing counter, SPI slave, TAP
    * - TAP reset
      - TMS high for five TCK rising edges
      - TAP state, instruction (to ``IDCODE``), ``MBIST_CTRL``
@@ -632,8 +667,11 @@ Meeting requests
      - dropped and counted (``LATE``, ``FUTURE``)
    * - a full FIFO, merge queue, record queue or derandomizer
      - the new hit or record is dropped and counted; queued ones are kept
-   * - a settings write while running
+   * - a settings or ``MASK`` write while running
      - refused, ``STATUS.refused`` set
+   * - a hit of a masked channel and hits of other channels of its port
+     - the masked hit is dropped before the FIFO and takes no entry; the
+       others are taken as without it
    * - a counter snapshot while counting
      - the snapshot holds every counter's value of one ``clk_core`` cycle;
        counting goes on

@@ -159,6 +159,37 @@ crossing counter and writes ``{channel, crossing, fine}`` (22 bits) into an
 eight-entry FIFO. The FIFO's read side is in ``clk_core``. One hit per three
 crossings is the port's peak, which is one hit per nine core cycles.
 
+Channel mask
+~~~~~~~~~~~~
+
+From release 1.2 each receiver holds a 32-bit channel mask, written through
+the ``MASK`` registers (see :doc:`interface`, Registers). A hit whose channel
+bit is 1 is dropped at the FIFO's write, in the bunch domain: the entry gates,
+the write pointer, ``TDC_OVERFLOW`` and ``TDC_SKEW`` see it as if it had never
+arrived. The channel is the first beat's top five bits, held in the first-beat
+register, and the mask bit is read in the cycle in which the third beat is held
+and the FIFO's write is decided, so a dropped hit costs no cycle and the
+FIFO's write timing is that of release 1.1. With every mask bit at 0 the chip
+is release 1.1, cycle for cycle.
+
+The mask is used only by the receiver's bunch-side logic and written only from
+the SPI slave, which is also in the bunch domain, so it adds no crossing. It is
+a setting: written only while the run bit is 0, cleared by the chip reset and
+kept through a datapath clear. Because no hit enters a FIFO while the run bit
+is 0, every hit taken in a run sees the mask as it was written before the run
+started. A hit whose beats are in the receiver when the run bit is set is
+abandoned by the datapath clear that the set starts, as in release 1.1.
+
+Each port's 32 mask bits are held beside their receiver, in two 16-bit
+registers behind two gates of their own. The gates take the receiver's
+always-open ``clk_bunch`` branch and open only for a write of their register,
+so the mask flops see no clock edge between writes. The register file decodes
+the write. Each port reads back its two registers through a 16-bit
+multiplexer beside them, so 16 read-back wires per port, rather than 32, run
+to the SPI slave. ``TDC_FRAMING`` counts a partial hit of a masked channel,
+because a framing error is a fault of the port's link rather than of the
+channel.
+
 Pairing unit
 ~~~~~~~~~~~~
 
@@ -316,7 +347,8 @@ SPI slave and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SPI slave and the settings are in the bunch domain, so a read never waits
-for the core. The counters count in the core. A snapshot copies them in one
+for the core. The channel masks are settings too, but are held beside the
+receivers that use them. The counters count in the core. A snapshot copies them in one
 core cycle into a shadow and then into bunch-domain holding registers, which
 the SPI reads.
 
@@ -612,8 +644,9 @@ only once the clear has reached the core.
 The chip reset acts on all three domains at once. It is asserted
 asynchronously, so it needs no clock, and each domain leaves reset on the
 second rising edge of its own clock after ``rst_n`` rises. Both main clocks
-must run for the release. There is no reset of the ``clk_core`` or
-``clk_bunch`` domain alone: the datapath clear is the only way to reset the
+must run for the release. The chip reset clears the channel masks with the
+other settings. There is no reset of the ``clk_core`` or ``clk_bunch`` domain
+alone: the datapath clear is the only way to reset the
 datapath, and it always clears both sides of every crossing together. The TAP
 reset acts on the ``tck`` domain alone. It clears ``MBIST_CTRL``, so a running
 memory test ends, and the datapath clear that follows the end of every memory
@@ -1229,3 +1262,65 @@ the enable, about 1.5 ns at the slow corner. An enable path therefore has
 about 6.5 ns. The flag lookup of the ring banks, a 512-to-1 multiplexer whose
 address comes from a one-level group, does not fit in that, so no unit gate's
 enable depends on it (see Clock gating).
+
+Channel-mask ECO
+----------------
+
+Release 1.2 adds the channel mask to the routed chip of release 1.1 as an
+ECO, so that the placement, the clock trees and the routes that release 1.1
+signed off stay as they are. Release 1.1's RTL, bench, cases, model,
+constraints and flow scripts are not changed: ``make`` still builds its
+database, and the change is kept in ``eco/`` as patches that ``make
+mask-source`` applies to a copy of the sources in ``build/eco1/src``.
+
+The patched RTL is synthesized in full by the flow's own synthesis script.
+That netlist is the reference that sign-off compares the ECO's netlist with,
+but its cells are not copied into the chip. The RTL change touches the
+fan-in of 48 gate enables, 16 SPI read-data flops and one register-file
+gate, and the read-data flops' fan-in is the whole register read
+multiplexer, about 1,900 inputs wide. The ECO therefore keeps each changed
+pin's present net as an input and adds only what the patched RTL adds to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed pins
+     - Patch
+   * - enables of the eight FIFO entry gates and of the ``TDC_SKEW`` gate of
+       each port
+     - the present enable AND NOT the held channel's mask bit
+   * - enable of each port's write pointer gate
+     - the present enable AND NOT (mask bit AND NOT ``clear_bunch``)
+   * - enable of each port's ``TDC_OVERFLOW`` gate
+     - the present enable AND NOT (mask bit AND NOT ``count_reset_bunch``)
+   * - enable of the ``CTRL``/``STATUS.refused`` gate
+     - the present enable OR a ``MASK`` write while the run bit is 1
+   * - D of the 15 SPI data-out flops and of the MISO flop
+     - the present D OR the mask read-back at the read edge, since the
+       release's read multiplexer gives 0 for 0xC8 to 0xCF
+
+The patch is written in ``eco/mask_patch.sv`` against these nets, with the
+128 mask flops, their eight gates, the channel lookup and the read-back, and is
+synthesized on its own for area, since it runs in the bunch domain. One
+module per port and one for the SPI slave keep each cell's group in its name.
+Registers and gates take the names that the patched RTL's synthesis gives
+them (``u_core.tdc_mask[n]``, ``u_core.u_tdc_rxk.g_mask[h].u_mask_gate``),
+so sign-off compares them by name. The release's placement put each
+receiver's FIFO and gates in the middle of the die, near the pairing logic
+and the SPI slave, rather than at the pads, so no part of the patch is more
+than about 400 um from the frozen pins that it serves.
+
+The ECO stage, ``eco/scripts/eco1.tcl``, reads release 1.1's final
+database, removes the fill and builds the patch. Each new cell starts at the
+middle of its group's frozen pins and moves to the mean of its nets' other
+pins, and the detailed placer then legalizes the new cells with every frozen
+cell locked, so no start cell moves. Each new gate's 16 flops hang below two
+leaf buffers, within the kit's fanout limit of 8, on the receiver's
+always-open gate, which keeps the new sinks off the trunks of both clock
+trees. The mask flops become scan flops and join the two ``clk_bunch``
+chains, two ports to a chain. Slew, capacitance and fanout are repaired on the
+changed nets only, with every frozen cell and unchanged net kept. The changed
+nets lose their wires and are routed again incrementally, the antennas are
+repaired, and the chip is filled again. The stage times with the Liberty
+views that sign-off reads, and times every changed net by estimate and the
+others on release 1.1's extracted wires until the new routes are extracted.
