@@ -190,24 +190,36 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 # CHECK_JOBS at a time, with their output in one log that is printed when they end. The views
 # follow both, since they compare the GDS that sign-off judged.
 SIGNOFF_OUT ?= build/signoff/ctc
+ECO_SIGNOFF_OUT ?= build/signoff/ctc_eco1
 SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 
-.PHONY: signoff signoff-run
-signoff: gds $(BUILD_DIR)/final.png
-	@mkdir -p $(CHECKS_DIR)
+.PHONY: signoff signoff-run signoff-eco1-run
+signoff: gds $(BUILD_DIR)/final.png mask-gds $(ECO_DIR)/final.png
+	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR)
 	@status=0; \
-	echo "make: own checks run beside the sign-off run, log in $(CHECKS_DIR)/checks.log"; \
+	echo "make: own checks of release 1.1 run beside the sign-off runs, log in $(CHECKS_DIR)/checks.log"; \
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks port-timing > $(CHECKS_DIR)/checks.log 2>&1 & checks=$$!; \
+	echo "make: own checks of the ECO's chip run beside them, log in $(ECO_CHECKS_DIR)/checks.log"; \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks port-timing BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  > $(ECO_CHECKS_DIR)/checks.log 2>&1 & eco_checks=$$!; \
+	$(MAKE) --no-print-directory signoff-eco1-run > $(ECO_DIR)/logs/signoff.log 2>&1 & eco_signoff=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	wait $$eco_signoff || status=1; \
+	cat $(ECO_DIR)/logs/signoff.log; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_DIR)/checks.log; \
-	$(MAKE) --no-print-directory views || status=1; \
-	if [ $$status -ne 0 ]; then echo "make: signoff found misses, see $(SIGNOFF_OUT)/report.json and $(CHECKS_DIR)"; exit 1; fi; \
+	wait $$eco_checks || status=1; \
+	cat $(ECO_CHECKS_DIR)/checks.log; \
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make: signoff found misses, see $(SIGNOFF_OUT)/report.json, $(ECO_SIGNOFF_OUT)/report.json, $(CHECKS_DIR) and $(ECO_CHECKS_DIR)"; exit 1; fi; \
 	echo "make: signoff passed"
 
 signoff-run:
 	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+signoff-eco1-run:
+	$(SIGNOFF) run signoff/ctc_eco1.toml -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Continuous integration: the model and cases, the function checks, the flow
 # through placement with its floorplan checks, and the early sign-off run
@@ -236,6 +248,72 @@ ci-place: place check-floorplan
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Channel-mask ECO on release 1.1: a patched copy of the sources in ECO_DIR/src.
+# Release 1.1's RTL, bench, cases and model stay as they are.
+ECO_DIR ?= build/eco1
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_ORIGINALS := design.json $(wildcard rtl/*.sv tb/*.sv tests/*.sv tests/cases/* model/*.py)
+
+.PHONY: mask-source
+mask-source: $(ECO_SOURCE)/applied
+
+.PHONY: eco1-source
+eco1-source: mask-source
+
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(ECO_ORIGINALS)
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r design.json rtl tb tests model $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "make: applying $$patch to $(ECO_SOURCE)"; \
+	  patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch; \
+	done
+	@python3 eco/source_paths.py $(ECO_SOURCE)
+	@sha256sum $(ECO_PATCHES) > $@
+
+# Synthesize the patched RTL, which sign-off compares with the ECO's netlist, and the patch
+# that the ECO adds to release 1.1's netlist. The ECO starts from the final database of
+# ECO_START, release 1.1 built in BUILD_DIR.
+ECO_START ?= $(BUILD_DIR)
+ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_RUN = BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START)
+
+.PHONY: mask-synth mask-eco mask-gds
+mask-synth: $(ECO_DIR)/synth.v
+mask-eco: $(ECO_DIR)/final.odb
+mask-gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/synth.v: $(ECO_SOURCE)/applied flow/scripts/synth.tcl $(SETTINGS)
+	@mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
+	@echo "make: eco1 synthesis of the patched RTL, log in $(ECO_LOGS)/synth.log"
+	@$(ECO_RUN) RTL_DIR=$(ECO_SOURCE)/rtl $(YOSYS) -c flow/scripts/synth.tcl > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+	@grep '^synth:' $(ECO_LOGS)/synth.log
+
+$(ECO_DIR)/patch_cells.tcl: eco/mask_patch.sv eco/scripts/patch_synth.tcl eco/scripts/patch_tcl.py $(SETTINGS)
+	@mkdir -p $(ECO_LOGS)
+	@$(ECO_RUN) $(YOSYS) -c eco/scripts/patch_synth.tcl > $(ECO_LOGS)/patch_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/patch_synth.log; exit 1; }
+	python3 eco/scripts/patch_tcl.py $(ECO_DIR)/patch.json $@
+
+$(ECO_DIR)/final.odb: $(ECO_START)/final.odb $(ECO_DIR)/patch_cells.tcl $(ECO_DIR)/synth.v eco/scripts/eco1.tcl $(SETTINGS) $(SDC_FILE)
+	@echo "make: eco1 on $(ECO_START)/final.odb started, log in $(ECO_LOGS)/eco1.log"
+	@start=$$(date +%s); \
+	$(ECO_RUN) $(OPENROAD) eco/scripts/eco1.tcl > $(ECO_LOGS)/eco1.log 2>&1 || { tail -30 $(ECO_LOGS)/eco1.log; exit 1; }; \
+	echo "make: eco1 took $$(( $$(date +%s) - start )) s"
+	@if grep -E '^(\[ERROR|Error)' $(ECO_LOGS)/eco1.log; then exit 1; fi
+	@grep '^eco1:' $(ECO_LOGS)/eco1.log
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.odb scripts/layout_picture.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(ECO_DIR)/final.def -rd png_file=$@ -rd routed=1 \
+	  -r scripts/layout_picture.py > $(ECO_LOGS)/final_picture.log 2>&1 || { cat $(ECO_LOGS)/final_picture.log; exit 1; }
+	@tail -n 1 $(ECO_LOGS)/final_picture.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/scripts/gds.py
+	@$(KLAYOUT_KIT) -rd build=$(ECO_DIR) -r flow/scripts/gds.py > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@grep '^gds:' $(ECO_LOGS)/gds.log
+	@$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $(ECO_DIR)/final_unfilled.gds > $(ECO_LOGS)/fill.log 2>&1 || { tail -20 $(ECO_LOGS)/fill.log; exit 1; }
 
 FORCE:
 
