@@ -465,7 +465,8 @@ of ``CTRL``.
      - ``TDC_OVERFLOW[k]``
      - read
      - 0
-     - hits of port k dropped at a full FIFO
+     - hits of port k dropped at a full FIFO; a masked hit is not counted
+       (release 1.2)
    * - 0x18 + k
      - ``TDC_FRAMING[k]``
      - read
