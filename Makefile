@@ -26,7 +26,7 @@ LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 SETTINGS := flow/scripts/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco1 eco final gds picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco1 eco final gds picture ci ci-model ci-function ci-place ci-early ci-eco1 check-floorplan FORCE
 all: place
 
 # Flow stages
@@ -226,7 +226,7 @@ signoff-eco1-run:
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-ci: ci-model ci-function ci-place ci-early
+ci: ci-model ci-function ci-place ci-early ci-eco1
 
 ci-model:
 	python3 model/test_model.py
@@ -237,6 +237,14 @@ ci-function:
 
 ci-early: ci-place
 	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# The channel-mask ECO: its patched model and cases, its bench and the release's bench on
+# the patched RTL, and the early run on its synthesized netlist. Its coverage and mutants run
+# in make signoff, to keep CI near 20 minutes.
+ci-eco1: mask-synth
+	cd $(ECO_SOURCE) && python3 model/test_model.py && python3 model/make_cases.py --check
+	$(SIGNOFF) run signoff/ctc_eco1.toml -D eco=$(ECO_DIR) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-eco1-function
+	$(SIGNOFF) run signoff/ctc_eco1.toml -D eco=$(ECO_DIR) --early $(ECO_DIR)/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci-eco1-early
 
 ci-place: place check-floorplan
 	@echo "make: checking the constraints in $(LOGS)/place_report.log"

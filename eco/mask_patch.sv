@@ -83,7 +83,7 @@ module ctc_mask_spi (
   input  logic [7:0]  read_address,
   input  logic        sck,
   input  logic        sck_last,
-  input  logic        cs_n,
+  input  logic        selected,
   input  logic [5:0]  edges,
   input  logic [1:0]  frame_type,
   input  logic [3:0][15:0] port_read_data,
@@ -115,7 +115,7 @@ module ctc_mask_spi (
   logic        mask_read;
   logic [15:0] mask_data;
 
-  assign read_edge = sck && !sck_last && !cs_n && (edges == 6'd15);
+  assign read_edge = sck && !sck_last && selected && (edges == 6'd15);
   assign mask_read = read_edge && (frame_type == 2'b00) && (read_address[7:3] == 5'b11001);
   assign mask_data = port_read_data[read_address[2:1]] & {16{mask_read}};
   assign data_out_d = data_out_next | mask_data[14:0];
@@ -146,7 +146,7 @@ module ctc_mask_patch (
   input  logic [7:0]       read_address,
   input  logic             sck,
   input  logic             sck_last,
-  input  logic             cs_n,
+  input  logic             selected,
   input  logic [5:0]       edges,
   input  logic [1:0]       frame_type,
   input  logic             ctrl_enable,
@@ -167,7 +167,7 @@ module ctc_mask_patch (
     .read_address   (read_address),
     .sck            (sck),
     .sck_last       (sck_last),
-    .cs_n           (cs_n),
+    .selected       (selected),
     .edges          (edges),
     .frame_type     (frame_type),
     .port_read_data (port_read_data),

@@ -38,6 +38,11 @@ foreach cell $synth(dont_use) {
   set_dont_use [get_lib_cells */$cell]
 }
 
+# Count the electrical misses of release 1.1 in these views, to compare with the ECO's
+estimate_parasitics -placement
+read_routes $start/eco.spef
+puts "eco1: release 1.1 has [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations in these views"
+
 # Take out the fill, which is placed again at the end
 remove_fillers
 puts "eco1: [llength [$block getInsts]] instances in release 1.1 without fill"
@@ -133,7 +138,9 @@ proc gate_pins {name} {
 for {set k 0} {$k < 4} {incr k} {
   set rx u_core.u_tdc_rx$k
   set free_gate [frozen_inst $rx.u_free_bunch_gate.u_cell]
-  bind_input free_clk_bunch\[$k\] [[$free_gate findITerm GCLK] getNet]
+  # The mask gates take the clock of the port's always-open gate, beside that gate. Below it
+  # they came 0.8 ns late at the slow corner, with 0.42 ns to the skew limit (run 4 of the ECO).
+  bind_input free_clk_bunch\[$k\] [[$free_gate findITerm CLK] getNet]
   bind_input rst_bunch_n\[$k\] [pin_net "$rx.pad_frame\$_DFF_PN0_" RESET_B]
   bind_input scan_en [[$free_gate findITerm SCE] getNet] port$k
   for {set bit 0} {$bit < 5} {incr bit} {
@@ -175,7 +182,9 @@ bind_input write_strobe [pin_net "u_core.spi_write_strobe\$_DFF_PN0_" Q]
 bind_input run [pin_net "u_core.u_regs.run\$_DFFE_PN0P_" Q]
 bind_input sck [pin_net "u_core.u_spi.sck\$_DFF_PN0_" Q]
 bind_input sck_last [pin_net "u_core.u_spi.sck_last\$_DFF_PN0_" Q]
-bind_input cs_n [pin_net "u_core.u_spi.cs_n\$_DFF_PN1_" Q]
+# The kit's flops have no set, so synthesis keeps a register whose reset value is 1 inverted:
+# the chip-select synchronizer's last stage holds 1 while the SPI slave is selected.
+bind_input selected [pin_net "u_core.u_spi.cs_n\$_DFF_PN1_" Q]
 for {set bit 0} {$bit < 6} {incr bit} {
   bind_input edges\[$bit\] [pin_net "u_core.u_spi.edges\[$bit\]\$_DFFE_PN0P_" Q]
 }
@@ -296,16 +305,108 @@ foreach inst $new_insts {
   set position([$inst getName]) $middle($group_of([$inst getName]))
 }
 
-# Hold each port's mask gates and flops at the port's always-open gate, so that the new clock
-# branches stay short and their sinks close together
-for {set k 0} {$k < 4} {incr k} {
-  set root($k) [inst_center [frozen_inst u_core.u_tdc_rx$k.u_free_bunch_gate.u_cell]]
+# Place each mask gate beside the port's always-open gate and its sixteen flops in the free
+# sites nearest to it, so that the new clock branches stay short. The rows round the gates are
+# full, and the detailed placer scattered flops started at a gate over 150 um (run 4 of the
+# ECO: 0.55 to 0.80 ns from the gate's clock to the flops at the slow corner). The gaps
+# between the frozen cells of each row are listed, and each cell takes the gap nearest to
+# its target.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set row_of([[$row getBBox] yMin]) $row
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+
+proc note_taken_sites {} {
+  global row_of taken row_height row_base
+  foreach row_y [array names row_of] {
+    set taken($row_y) {}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first [expr {max(0, ([$box yMin] - $row_base) / $row_height)}]
+    set last [expr {([$box yMax] - $row_base - 1) / $row_height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set row_y [expr {$row_base + $index * $row_height}]
+      if {[info exists taken($row_y)]} {
+        lappend taken($row_y) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+note_taken_sites
+
+proc place_in_gap {inst x y reach} {
+  global row_of taken site_width
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_cost 0
+  foreach row_y [array names row_of] {
+    if {abs($row_y - $y) > $reach} {
+      continue
+    }
+    set row $row_of($row_y)
+    set box [$row getBBox]
+    set origin [lindex [$row getOrigin] 0]
+    set edges [lsort -integer -index 0 $taken($row_y)]
+    set start [$box xMin]
+    foreach interval [concat $edges [list [list [$box xMax] [$box xMax]]]] {
+      lassign $interval low high
+      if {$low - $start >= $width} {
+        set wanted [expr {min(max($x - $width / 2, $start), $low - $width)}]
+        set wanted [expr {$origin + (($wanted - $origin + $site_width - 1) / $site_width) * $site_width}]
+        if {$wanted + $width <= $low && $wanted >= $start} {
+          set cost [expr {abs($wanted + $width / 2 - $x) + abs($row_y - $y)}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best [list $wanted $row_y $row]
+            set best_cost $cost
+          }
+        }
+      }
+      set start [expr {max($start, $high)}]
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no free site within reach for [$inst getName]"
+  }
+  lassign $best left bottom row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  lappend taken($bottom) [list $left [expr {$left + $width}]]
+  return [inst_center $inst]
+}
+
+set gap_reach [expr {150 * $dbu}]
+foreach inst $new_insts {
+  if {![regexp {u_tdc_rx(\d)\.g_mask} [$inst getName] -> k]} {
+    continue
+  }
+  lassign [inst_center [frozen_inst u_core.u_tdc_rx$k.u_free_bunch_gate.u_cell]] x y
+  set flops {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  lassign [place_in_gap $inst $x $y $gap_reach] gx gy
+  set pinned([$inst getName]) 1
+  set far 0
+  foreach flop $flops {
+    lassign [place_in_gap $flop $gx $gy $gap_reach] fx fy
+    set pinned([$flop getName]) 1
+    set far [expr {max($far, abs($fx - $gx) + abs($fy - $gy))}]
+  }
+  puts [format "eco1: mask gate %s %.0f um from the always-open gate, its %d flops within %.0f um of it" \
+    [$inst getName] [expr {(abs($gx - $x) + abs($gy - $y)) / $dbu}] [llength $flops] [expr {$far / $dbu}]]
 }
 foreach inst $new_insts {
-  set name [$inst getName]
-  if {[regexp {u_tdc_rx(\d)\.g_mask} $name -> k] || ([$inst findITerm SCD] ne "NULL" && [regexp {port(\d)} $group_of($name) -> k])} {
-    set position($name) $root($k)
-    set pinned($name) 1
+  if {[info exists pinned([$inst getName])]} {
+    set position([$inst getName]) [inst_center $inst]
   }
 }
 for {set pass 0} {$pass < 30} {incr pass} {
@@ -343,6 +444,9 @@ for {set pass 0} {$pass < 30} {incr pass} {
   }
 }
 foreach inst $new_insts {
+  if {[info exists pinned([$inst getName])]} {
+    continue
+  }
   lassign $position([$inst getName]) x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -369,6 +473,9 @@ legalize_new
 
 # Hang at most eight flops on each new gate's clock, the kit's fanout limit, behind leaf
 # buffers at their middle
+# Estimate again before the buffer insertion, since the patch changed the netlist after
+# release 1.1's wires were read (EST-0104, inconsistent parasitics state)
+estimate_parasitics -placement
 set leaf_buffers 0
 set leaf_buffer sg13g2_buf_4
 set gates 0
@@ -380,7 +487,19 @@ foreach inst $new_insts {
     incr gates
   }
 }
-puts "eco1: $leaf_buffers clock leaf buffers below the mask gates"
+note_taken_sites
+foreach inst [$block getInsts] {
+  if {[string match eco1_leaf_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    lassign [inst_center $gate] x y
+    place_in_gap $inst $x $y $gap_reach
+  }
+}
+puts "eco1: $leaf_buffers clock leaf buffers below the mask gates, beside their gates"
 legalize_new
 
 # Return the scan inputs that a net reaches directly or through repair buffers and inverters
@@ -620,9 +739,17 @@ proc split_evenly {loads size} {
     [split_evenly [lrange $sorted $first end] $size]]
 }
 
+# A buffer on a net that a frozen cell drives stands beside that cell, so that the frozen
+# net gains no wire; any other stands at the middle of its loads.
 proc limit_fanout {net limit buffer prefix} {
-  global dbu
+  global dbu cells
   set count 0
+  set beside ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [info exists cells([[$iterm getInst] getName])]} {
+      set beside [inst_center [$iterm getInst]]
+    }
+  }
   while {1} {
     lassign [net_loads_split $net] frozen movable
     set loads [expr {[llength $frozen] + [llength $movable]}]
@@ -658,8 +785,14 @@ proc limit_fanout {net limit buffer prefix} {
         set sum_y [expr {$sum_y + $y}]
       }
       incr count
+      if {$beside ne ""} {
+        lassign $beside x y
+      } else {
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+      }
       insert_buffer -load_pins $pins -buffer_cell $buffer -buffer_name ${prefix}_$count \
-        -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
   }
 }
@@ -712,6 +845,15 @@ legalize_new
 time_changed_nets
 report_worst_slack -max
 report_worst_slack -min
+report_clock_arrivals eco1_placed
+report_latest_clock_path eco1_placed clk_bunch
+
+# Stop here to judge a change at placement, before the routes are stripped
+if {[info exists ::env(ECO_PLACE_ONLY)]} {
+  write_db $eco_dir/eco_placed.odb
+  puts "eco1: placed database written, stopped before routing"
+  exit
+}
 
 # Strip the wires of every changed net and route them again
 set touched 0
