@@ -447,8 +447,10 @@ that covers it.
        flops at up to 2.735 ns at the slow corner, where 2.720 ns keeps
        ``clk_bunch`` within 0.6 ns of skew.
      - medium
-     - The new gates take the always-open gate's own output net, with
-       ``sg13g2_buf_4`` leaf buffers.
+     - Below the always-open gate's own output the new flops still came 0.5
+       to 0.8 ns late (ECO trial runs 4 and 5), so the new gates take the
+       always-open gate's clock beside it, with ``sg13g2_buf_4`` leaf
+       buffers beside each gate.
      - ``make check-insertion`` on the ECO's chip at every corner
    * - M5
      - A ``[frozen]`` table that keeps the clock tree fails by construction,

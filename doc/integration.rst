@@ -381,7 +381,8 @@ Power-up and start
    run 17 is built for two, so its ``ID`` reads 0x2001. You can also shift
    ``IDCODE`` out of the TAP and compare it with 0x1C7C0001.
 5. Write ``LATENCY``, ``WINDOW``, ``CLUSTER_LIMIT`` and the 128 ``OFFSET``
-   registers while the run bit is 0.
+   registers while the run bit is 0. From release 1.2, write the eight
+   ``MASK`` registers too if a channel must be masked (see Channel masks).
 6. Align the crossing counter with the TDCs. Read ``TDC_SKEW`` of a port that
    receives hits. It shows the crossing of the last hit minus the chip's count,
    and it follows the port while the run bit is 0. Write the corrected count
@@ -455,6 +456,34 @@ been sampled, and a frame cut short by ``spi_cs_n`` has no effect.
      - counter reset
    * - 0x80040000
      - crossing-counter load from ``XING_LOAD``
+
+Channel masks
+-------------
+
+Release 1.2 adds eight ``MASK`` registers, 0xC8 + 2k + h, in which bit i
+masks channel 16h + i of TDC port k. They reset to 0 and, like every setting,
+can be written only while the run bit is 0. A masked channel's hits are
+dropped before its port's FIFO, so they take no FIFO entry and show in no
+record and no counter, and they leave ``TDC_SKEW`` unchanged. Use a mask for a
+noisy front-end channel whose unpaired hits take pending entries from good
+hits (``PENDING_REPLACED``) and pair by chance with real hits of the other
+strip end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Action
+   * - 0x40C80020
+     - mask channel 5 of port 0 (``MASK[0][0]`` = 0x0020)
+   * - 0x40CF8000
+     - mask channel 31 of port 3 (``MASK[3][1]`` = 0x8000)
+   * - 0x00C80000
+     - read ``MASK[0][0]``
+
+A chip reset clears the masks. A datapath clear keeps them. With every mask
+bit at 0 the chip behaves as release 1.1 did, except that a write to 0xC8 to
+0xCF while the run bit is 1 is refused and sets ``STATUS`` bit 3.
 
 Monitoring
 ----------

@@ -181,9 +181,12 @@ started. A hit whose beats are in the receiver when the run bit is set is
 abandoned by the datapath clear that the set starts, as in release 1.1.
 
 Each port's 32 mask bits are held beside their receiver, in two 16-bit
-registers behind two gates of their own. The gates take the receiver's
-always-open ``clk_bunch`` branch and open only for a write of their register,
-so the mask flops see no clock edge between writes. The register file decodes
+registers behind two gates of their own. The gates open only for a write of
+their register, so the mask flops see no clock edge between writes. In the
+RTL they hang below the receiver's always-open gate. In the ECO they take the
+same ``clk_bunch`` branch as that gate, beside it, because below it the new
+flops' clock came 0.5 to 0.8 ns late at the slow corner, against 0.42 ns left
+to the skew limit. The register file decodes
 the write. Each port reads back its two registers through a 16-bit
 multiplexer beside them, so 16 read-back wires per port, rather than 32, run
 to the SPI slave. ``TDC_FRAMING`` counts a partial hit of a masked channel,
@@ -1311,16 +1314,24 @@ and the SPI slave, rather than at the pads, so no part of the patch is more
 than about 400 um from the frozen pins that it serves.
 
 The ECO stage, ``eco/scripts/eco1.tcl``, reads release 1.1's final
-database, removes the fill and builds the patch. Each new cell starts at the
-middle of its group's frozen pins and moves to the mean of its nets' other
-pins, and the detailed placer then legalizes the new cells with every frozen
-cell locked, so no start cell moves. Each new gate's 16 flops hang below two
-leaf buffers, within the kit's fanout limit of 8, on the receiver's
-always-open gate, which keeps the new sinks off the trunks of both clock
-trees. The mask flops become scan flops and join the two ``clk_bunch``
-chains, two ports to a chain. Slew, capacitance and fanout are repaired on the
-changed nets only, with every frozen cell and unchanged net kept. The changed
-nets lose their wires and are routed again incrementally, the antennas are
-repaired, and the chip is filled again. The stage times with the Liberty
-views that sign-off reads, and times every changed net by estimate and the
-others on release 1.1's extracted wires until the new routes are extracted.
+database, removes the fill and builds the patch. Each mask gate goes into the
+free sites nearest to its port's always-open gate, on the same clock net, and
+its 16 flops into the free sites nearest to the gate, below two leaf buffers
+beside it, within the kit's fanout limit of 8. The rows round the receivers
+are full, so the flops of one gate spread over 90 to 180 um. Every other new
+cell starts at the middle of its group's frozen pins and moves to the mean of
+its nets' other pins, and the detailed placer then legalizes the new cells
+with every frozen cell locked, so no start cell moves. The mask flops become
+scan flops and join the two ``clk_bunch`` chains, ports 0 and 2 in one and
+ports 1 and 3 in the other, which leaves both at 1,469 flops. No net that the
+ECO changes drives more than 8 loads: new loads go behind buffers, and a net
+that already drives 8 frozen loads hands the nearest of them to the buffers.
+A buffer on a frozen net stands beside its frozen driver. Hold is repaired on
+the changed nets only, with every frozen cell and unchanged net kept, because
+the SPI frame register that feeds the mask flops is clocked earlier than they
+are. The changed nets lose their wires and are routed again incrementally,
+the antennas are repaired, and the chip is filled again. The stage times with
+the Liberty views that sign-off reads, and times every changed net by
+estimate and the others on release 1.1's extracted wires until the new routes
+are extracted. ``ECO_PLACE_ONLY=1`` stops it after placement, to judge a
+change there.

@@ -32,7 +32,17 @@ layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 except = ["u_core.tdc_mask*", "u_core.u_tdc_rx*.g_mask*", "eco1_leaf_*"]
 reason = "the ECO adds the 128 mask flops as clk_bunch sinks, their eight gates on the receivers' always-open branches and the leaf buffers below the gates"
 
-# the ECO's own targets
+# The ECO's own targets: no start cell moved, and ceilings from the patch's synthesis. The
+# patch has 608 cells and changes 909 nets; each ceiling allows 30 % more for the leaf,
+# fanout and hold buffers and their nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 790
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1180
