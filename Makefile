@@ -191,6 +191,7 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 # follow both, since they compare the GDS that sign-off judged.
 SIGNOFF_OUT ?= build/signoff/ctc
 ECO_SIGNOFF_OUT ?= build/signoff/ctc_eco1
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 
@@ -219,7 +220,7 @@ signoff-run:
 	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-eco1-run:
-	$(SIGNOFF) run signoff/ctc_eco1.toml -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/ctc_eco1.toml -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 
 # Continuous integration: the model and cases, the function checks, the flow
 # through placement with its floorplan checks, and the early sign-off run
