@@ -19,7 +19,7 @@ def main():
     bench["data"] = [prefix + name for name in bench["data"]]
 
     # tell the patched bench where its cases are
-    bench["plusargs"] = [f"{entry} +cases={prefix}tests/cases/" for entry in bench["plusargs"]]
+    bench["defines"] = [f'CASES_DIR="{prefix}tests/cases/"']
 
     path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"source_paths: {path} names {len(design['files'])} RTL files under {prefix}")

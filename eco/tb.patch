@@ -1,24 +1,4 @@
---- a/tb/ctc_tb_pkg.sv
-+++ b/tb/ctc_tb_pkg.sv
-@@ -40,10 +40,18 @@
-   localparam logic [7:0] REG_READOUT_MAX = 8'h38;
-   localparam logic [7:0] REG_OFFSET0 = 8'h40;
-   localparam logic [7:0] REG_OFFSET1 = 8'h80;
-+  localparam logic [7:0] REG_MASK = 8'hC8;
-+  localparam int MASK_REGISTERS = 8;
- 
-   localparam int COUNTER_FIRST = 'h10;
-   localparam int COUNTER_COUNT = 41;
- 
-+  // Counters that a case run reads back: HITS to PAIRS, all of them, or those of the
-+  // hits and pairs alone (HITS, TDC_OVERFLOW, PAIRS, PENDING_REPLACED and RECORDS).
-+  localparam int COUNTERS_PORTS = 0;
-+  localparam int COUNTERS_ALL = 1;
-+  localparam int COUNTERS_PAIRING = 2;
-+
-   // STATUS bits
-   localparam int STATUS_RUN = 0;
-   localparam int STATUS_CLEARING = 1;
+diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
 --- a/tb/ctc_tb.sv
 +++ b/tb/ctc_tb.sv
 @@ -71,6 +71,7 @@
@@ -29,13 +9,18 @@
    bit shadow_run;
  
    // cleared by a chip reset: the first configuration after it writes every setting, so that a wrong
-@@ -78,8 +79,12 @@
+@@ -78,8 +79,17 @@
    bit settings_written = 0;
    logic [3:0] current_ir = IR_IDCODE;
  
 -  // case files
-+  // case files, from tests/cases/ unless +cases= names another directory
++  // Case files, from tests/cases/ unless CASES_DIR names another directory. A define rather
++  // than a plusarg keeps the run names, by which sign-off picks the power workload.
++`ifdef CASES_DIR
++  string case_directory = `CASES_DIR;
++`else
 +  string case_directory = "tests/cases/";
++`endif
    logic [15:0] case_cfg[0:133];
 +  logic [15:0] case_mask[0:MASK_REGISTERS-1];
 +  logic [15:0] case_skew[0:3];
@@ -43,7 +28,7 @@
    logic [39:0] case_hits[0:MAX_HITS-1];
    logic [31:0] case_recs[0:MAX_RECORDS-1];
    logic [15:0] case_cnts[0:COUNTER_COUNT-1];
-@@ -239,6 +244,8 @@
+@@ -239,6 +249,8 @@
      shadow_xing_load = 16'h0000;
      for (int index = 0; index < 128; index++)
        shadow_offset[index] = 8'h00;
@@ -52,7 +37,7 @@
      shadow_run = 0;
      settings_written = 0;
      current_ir = IR_IDCODE;
-@@ -281,6 +288,24 @@
+@@ -281,6 +293,24 @@
      end
    endtask
  
@@ -77,7 +62,7 @@
    // align the bench's crossing count with the chip's counter n
    task automatic sync_crossing();
      logic [15:0] value;
-@@ -504,12 +529,15 @@
+@@ -504,12 +534,15 @@
  
    task automatic load_case(input string name, output bit ok);
      string base;
@@ -94,7 +79,7 @@
      if (!file_exists({base, ".cfg"}) || !file_exists({base, ".hits"}) || !file_exists({base, ".recs"}) ||
          !file_exists({base, ".cnts"})) begin
        fail($sformatf("case %s: files %s.{cfg,hits,recs,cnts} missing", name, base));
-@@ -529,6 +557,14 @@
+@@ -529,6 +562,14 @@
      if (case_record_count > 0)
        $readmemh({base, ".recs"}, case_recs, 0, case_record_count - 1);
      $readmemh({base, ".cnts"}, case_cnts);
@@ -109,7 +94,7 @@
    endtask
  
    // configure, start and send a case; records are checked as they arrive
-@@ -545,6 +581,8 @@
+@@ -545,6 +586,8 @@
      configure(int'(case_cfg[0]), int'(case_cfg[1]), int'(case_cfg[2]), 1);
      for (int index = 0; index < 128; index++)
        set_offset(index, case_cfg[4 + index][7:0]);
@@ -118,7 +103,7 @@
      reg_command(CMD_COUNTER_RESET);
  
      // load early enough that the set-up frames end before the first hit
-@@ -577,9 +615,19 @@
+@@ -577,9 +620,19 @@
        $display("FIGURE idle_to_ns %0d", $time);
    endtask
  
@@ -140,7 +125,7 @@
      wait_drivers(MAX_HITS * 4 + 5000);
      if (name inside {"quarter_load", "full_load"})
        $display("FIGURE %s_to_ns %0d", name, $time);
-@@ -593,9 +641,10 @@
+@@ -593,9 +646,10 @@
      u_checker.bound_check = 0;
      u_checker.start(u_checker.NONE_ALLOWED);
      snapshot();
@@ -153,7 +138,7 @@
        reg_read(8'(COUNTER_FIRST + index), value);
        counters[index] = int'(value);
        expected = int'(case_cnts[index]);
-@@ -610,22 +659,34 @@
+@@ -610,22 +664,34 @@
          fail($sformatf("case %s: %s is %0d, expected %0d", name, counter_name(COUNTER_FIRST + index),
                         value, expected));
      end
@@ -191,7 +176,7 @@
      case_requests = case_requests + 1;
      -> case_requested;
      while (case_runs != case_requests)
-@@ -639,7 +700,7 @@
+@@ -639,7 +705,7 @@
          @(case_requested);
        start_case(case_name, case_bound, ok);
        if (ok)
@@ -200,7 +185,7 @@
        case_runs = case_runs + 1;
        -> case_done;
      end
-@@ -1373,7 +1434,7 @@
+@@ -1373,7 +1439,7 @@
      sweep_clear_over_record();
  
      // the model's short case at the end
@@ -209,7 +194,7 @@
    endtask
    // ------------------------------------------------------------------
    // SPI and registers
-@@ -1849,7 +1910,7 @@
+@@ -1849,7 +1915,7 @@
      if (previous !== 8'h00)
        fail($sformatf("MBIST_CTRL holds %h after the TAP reset", previous));
      wait_crossings(100);
@@ -218,7 +203,7 @@
  
      // leave by a chip reset in mid-test
      note("bist: chip reset in mid-test");
-@@ -1996,7 +2057,7 @@
+@@ -1996,7 +2062,7 @@
    task automatic test_clock_ratio();
      set_bunch_phase(4.5);
      note("clock ratio: clk_bunch 3 x clk_core, edges 4.5 ns after clk_core");
@@ -227,7 +212,7 @@
      bunch_period = 3.0 * core_period * 1.005;
      note($sformatf("clock ratio: clk_core 0.5%% fast, clk_bunch %0.4f ns", bunch_period));
      run_case("clusters");
-@@ -2286,23 +2347,197 @@
+@@ -2286,23 +2352,196 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -414,7 +399,6 @@
 +    if (!$value$plusargs("test=%s", test_list))
 +      test_list = "full_load";
 +    split_tests(test_list);
-+    void'($value$plusargs("cases=%s", case_directory));
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
      shadow_reset();
@@ -432,7 +416,7 @@
                     bunch_period, tck_period));
  
      // Pull rst_n low before the first clock edge, as a power-up reset would, so
-@@ -2324,17 +2559,24 @@
+@@ -2324,17 +2563,24 @@
      wait_crossings(4);
      u_monitor.enabled = 1;
      u_spi.idle_check = 1;
@@ -461,7 +445,7 @@
                 u_monitor.frames_seen, u_monitor.cut_records, u_spi.frames);
        $display("BENCH PASS");
      end
-@@ -2344,90 +2586,115 @@
+@@ -2344,90 +2590,115 @@
    // each test runs in its own process, so that no process holds every test's steps
    event tests_started;
    event tests_finished;
@@ -637,3 +621,25 @@
      $finish;
    end
  
+diff -ruN a/tb/ctc_tb_pkg.sv b/tb/ctc_tb_pkg.sv
+--- a/tb/ctc_tb_pkg.sv
++++ b/tb/ctc_tb_pkg.sv
+@@ -40,10 +40,18 @@
+   localparam logic [7:0] REG_READOUT_MAX = 8'h38;
+   localparam logic [7:0] REG_OFFSET0 = 8'h40;
+   localparam logic [7:0] REG_OFFSET1 = 8'h80;
++  localparam logic [7:0] REG_MASK = 8'hC8;
++  localparam int MASK_REGISTERS = 8;
+ 
+   localparam int COUNTER_FIRST = 'h10;
+   localparam int COUNTER_COUNT = 41;
+ 
++  // Counters that a case run reads back: HITS to PAIRS, all of them, or those of the
++  // hits and pairs alone (HITS, TDC_OVERFLOW, PAIRS, PENDING_REPLACED and RECORDS).
++  localparam int COUNTERS_PORTS = 0;
++  localparam int COUNTERS_ALL = 1;
++  localparam int COUNTERS_PAIRING = 2;
++
+   // STATUS bits
+   localparam int STATUS_RUN = 0;
+   localparam int STATUS_CLEARING = 1;
