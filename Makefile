@@ -7,6 +7,8 @@ THREADS ?= 8
 CLUSTERS_PER_CROSSING ?= 2
 FUNC_SDC := constraints/ctc_func.sdc
 SDC_FILE ?= $(FUNC_SDC)
+ECO_DIR ?= build/eco1
+ECO_SOURCE := $(ECO_DIR)/src
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -190,6 +192,7 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 # CHECK_JOBS at a time, with their output in one log that is printed when they end. The views
 # follow both, since they compare the GDS that sign-off judged.
 SIGNOFF_OUT ?= build/signoff/ctc
+ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
 ECO_SIGNOFF_OUT ?= build/signoff/ctc_eco1
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS ?=
@@ -260,8 +263,6 @@ check-floorplan: $(BUILD_DIR)/place.odb
 
 # Channel-mask ECO on release 1.1: a patched copy of the sources in ECO_DIR/src.
 # Release 1.1's RTL, bench, cases and model stay as they are.
-ECO_DIR ?= build/eco1
-ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_ORIGINALS := design.json $(wildcard rtl/*.sv tb/*.sv tests/*.sv tests/cases/* model/*.py)
 
@@ -286,7 +287,6 @@ $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(ECO_ORIGINALS)
 # that the ECO adds to release 1.1's netlist. The ECO starts from the final database of
 # ECO_START, release 1.1 built in BUILD_DIR.
 ECO_START ?= $(BUILD_DIR)
-ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_RUN = BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START)
 
