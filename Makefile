@@ -187,7 +187,8 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 	@tail -n 1 $(LOGS)/final_picture.log
 
 # Sign-off: the flow from the checkout to GDS, the whole sign-off run on it, the own
-# checks and the hand-off views. Every part runs before the target fails, so that one report
+# checks and the hand-off views. The sign-off runs of the chip and of its ECO run one after
+# the other, since side by side, with the own checks, they ran out of memory (run 45). Every part runs before the target fails, so that one report
 # shows every miss. The own checks and the port timing report run beside the sign-off run,
 # CHECK_JOBS at a time, with their output in one log that is printed when they end. The views
 # follow both, since they compare the GDS that sign-off judged.
@@ -207,10 +208,8 @@ signoff: gds $(BUILD_DIR)/final.png mask-gds $(ECO_DIR)/final.png
 	echo "make: own checks of the ECO's chip run beside them, log in $(ECO_CHECKS_DIR)/checks.log"; \
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks port-timing BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  > $(ECO_CHECKS_DIR)/checks.log 2>&1 & eco_checks=$$!; \
-	$(MAKE) --no-print-directory signoff-eco1-run > $(ECO_DIR)/logs/signoff.log 2>&1 & eco_signoff=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	wait $$eco_signoff || status=1; \
-	cat $(ECO_DIR)/logs/signoff.log; \
+	$(MAKE) --no-print-directory signoff-eco1-run || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_DIR)/checks.log; \
 	wait $$eco_checks || status=1; \

@@ -448,7 +448,7 @@ that covers it.
        ``clk_bunch`` within 0.6 ns of skew.
      - medium
      - Below the always-open gate's own output the new flops still came 0.5
-       to 0.8 ns late (ECO trial runs 4 and 5), so the new gates take the
+       to 0.8 ns late (ECO trial runs 42 and 43), so the new gates take the
        always-open gate's clock beside it, with ``sg13g2_buf_4`` leaf
        buffers beside each gate.
      - ``make check-insertion`` on the ECO's chip at every corner

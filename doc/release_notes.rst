@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of the Lazurite-CTC will be release 1.1 with a hit mask for each TDC channel,
+made as an ECO on release 1.1's routed chip (specification, Channel mask and Channel-mask
+ECO). It is not made yet. Its candidate, run 45, was built in a clean clone: release 1.1's
+database from an empty build folder at commit ``6bb202b`` (byte for byte run 38's final
+DEF), then, fast-forwarded to ``d3e2918``, the ECO and the sign-off runs of ``make
+signoff``. Every own check passes on the ECO's chip, but the ECO's sign-off run ran out of
+memory beside the chip's and was killed after 15 checks (``runs/eco1.rst``). Release 1.2
+will be the first whole ``make signoff`` of the ECO, which now runs the two sign-off runs
+one after the other.
+
+What changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Registers: eight ``MASK`` registers at 0xC8 + 2k + h, bit i masking channel 16h + i of
+  TDC port k, reset 0, writable only while the run bit is 0 (see the interface, Registers).
+- Behaviour: a masked channel's hits are dropped before their port's FIFO and reach no
+  pairing, counter or record, and leave ``TDC_SKEW`` unchanged. With every mask bit 0 the
+  chip is release 1.1 cycle for cycle, except that a write to 0xC8 to 0xCF while the run
+  bit is 1 now sets ``STATUS.refused``.
+- Layout: 766 cells added beside the receivers and the SPI slave (the 607-cell patch, its
+  leaf, fanout and hold buffers), no cell of release 1.1 moved, removed or resized. The 128
+  mask flops join the two ``clk_bunch`` scan chains, now 1,469 flops each.
+- Frozen: release 1.1's RTL, bench, cases, model, constraints and flow scripts; the changes
+  are patches in ``eco/`` that ``make mask-source`` applies to a copy.
+
 Release 1.1
 -----------
 

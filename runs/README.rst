@@ -533,6 +533,76 @@ the SRAMs.
      -
      - 2.177 (58 %)
      - `repeatable_build.rst`_
+   * - 39
+     - 46,410 and a 608-cell patch
+     - ECO on run 38's database, first build (release 1.2 trial)
+     - 0.143
+     - 0.0
+     - -0.174
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
+   * - 40
+     - 46,410 and a 608-cell patch
+     - ECO: frozen loads handed to new buffers, hold repair on changed nets
+     - 0.143
+     - 0.0
+     - 0.026
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
+   * - 41
+     - 46,410 and a 607-cell patch
+     - ECO: chip select as the netlist holds it; ``equiv`` passes
+     - 0.143
+     - 0.0
+     - 0.049
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
+   * - 42
+     - 46,410 and a 607-cell patch
+     - ECO placement only: mask gates below and beside the always-open gates
+     - 
+     - 
+     - 
+     - 
+     - 
+     -
+     - `eco1.rst`_
+   * - 43
+     - 46,410 and a 607-cell patch
+     - ECO placement only: gates beside the always-open gate, flops in the nearest free sites
+     - 0.14
+     - 
+     - 0.05
+     - 
+     - 
+     -
+     - `eco1.rst`_
+   * - 44
+     - 46,410 and a 607-cell patch
+     - ECO routed with run 43's placement; ``frozen`` passes
+     - 0.143
+     - 0.0
+     - 0.043
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
+   * - 45
+     - 46,410 and a 607-cell patch
+     - release 1.2 candidate: ``make signoff`` in a clean clone, the ECO on release 1.1 rebuilt from scratch; the ECO's sign-off run killed for memory
+     - 0.143
+     - 0.0
+     - 0.043
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -659,6 +729,12 @@ fast-forwarded to ``5449ee5`` before its sign-off run, which ended in SIGNOFF OP
 ``tdo`` open (setup 0.143 ns, hold 0.056 ns); idle cell power is 14.3 % of full load and
 quarter load 41.9 % (`release_1_1.rst`_). Runs 33 to 37 led to it (`cts_tree.rst`_).
 
+Runs 39 to 45 are the channel-mask ECO of release 1.2 on run 38's final database: setup and
+hold are the ECO stage's own figures on the extracted wires of its routes, with the Liberty
+views that sign-off reads. Runs 42 and 43 stopped after placement. Run 45 is the release 1.2
+candidate (`eco1.rst`_).
+
+.. _eco1.rst: eco1.rst
 .. _release notes: ../doc/release_notes.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _release_candidate.rst: release_candidate.rst

@@ -3,10 +3,10 @@ Channel-mask ECO
 
 Release 1.2 adds the channel mask (see the specification, Channel mask and
 Channel-mask ECO) to release 1.1's routed chip. Runs 39 to 44 built the ECO on
-the final database of run 38, release 1.1, from
-``/var/cache``-style build folders outside the checkout, each with ``make
-mask-eco ECO_START=<run 38's build>``. Runs 42 and 43 stopped after placement
-(``ECO_PLACE_ONLY=1``) to judge the clock of the new flops there.
+the final database of run 38, release 1.1, each in a build folder of its own
+with ``make mask-eco ECO_START=<run 38's build folder>`` at six threads. Runs
+42 and 43 stopped after placement (``ECO_PLACE_ONLY=1``) to judge the clock
+of the new flops there. Run 45 is the release 1.2 candidate.
 
 Sizing
 ------
@@ -17,8 +17,9 @@ gates, and 46,410 cells against 46,532, since ABC maps the whole design
 afresh. That netlist is sign-off's reference, but the ECO does not copy it:
 the cones of the SPI read-data flops hold the whole register read
 multiplexer. The patch that the ECO adds, ``eco/mask_patch.sv`` mapped for
-area, has 608 cells: 128 flops, 8 gates and 472 gates of logic, 117 cells for
-each port and 139 for the SPI slave and register file.
+area, has 607 cells: 128 flops, 8 gates and 471 gates of logic, 117 cells for
+each port and 139 for the SPI slave and register file (608 in runs 39 and 40,
+before the chip-select fix below).
 
 Release 1.1's placer put each receiver's FIFO and gates, the SPI slave and the
 register file within about 600 um of the die centre (groups of frozen pins of
@@ -76,10 +77,11 @@ Trials
      - kept
    * - 44
      - the kept placement, routed
-     - @ADDED@
-     - @CLOCK44@
-     - @TIMING44@
-     - @RESULT44@
+     - 766
+     - 2.591 / 0.454
+     - 0.143 / 0.043
+     - ``frozen`` passes; ``clk_core`` 3.414 / 0.531 ns; no router or
+       antenna violation; 47,283 nets rerouted
 
 Run 39's ``equiv`` failure came from the chip select. The kit's flops have no
 set, so synthesis keeps a register whose reset value is 1 inverted, and the
@@ -102,4 +104,83 @@ gate in the free sites next to it and the two leaf buffers next to the gate,
 and lets each buffer drive its eight flops in the nearest free sites: 2.539 ns
 at placement.
 
-@RELEASE@
+Run 45, the release 1.2 candidate
+---------------------------------
+
+A clean clone built release 1.1's database from an empty build folder with ``make gds
+THREADS=8`` at commit ``6bb202b``; its synthesized netlist and final DEF are byte for byte
+those of run 38. Fast-forwarded to ``d3e2918``, it ran ``make signoff THREADS=8
+SIGNOFF_JOBS=5 CHECK_JOBS=2 SIGNOFF_ARGS= ECO_SIGNOFF_ARGS=--record``. The ECO stage gave
+the same DEF as run 44 at six threads::
+
+   eco1: clock clk_bunch, 2938 registers, insertion 2.591 ns, skew 0.454 ns (2.137 to 2.591, mean 2.379)
+   eco1: clock clk_core, 8099 registers, insertion 3.414 ns, skew 0.531 ns (2.883 to 3.414, mean 3.073)
+   eco1: setup WNS 0.143 ns, TNS 0.0 ns at slow; hold WNS 0.172 ns at slow, 0.043 ns at fast
+   eco1: 773 cells added, 0 release 1.1 cells moved or resized
+
+Every own check passed on the ECO's chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 (run 38)
+     - ECO (run 45)
+   * - idle cells / full-load cells
+     - 14.3 % (2.513 of 17.635 mW)
+     - 14.3 % (2.536 of 17.713 mW)
+   * - quarter load, cells and macros (estimate)
+     - 41.9 %
+     - 41.9 %
+   * - flops behind a gate
+     - 98.3 %
+     - 98.3 %
+   * - ``clk_core`` insertion, skew at slow
+     - 3.418, 0.538 ns
+     - 3.438, 0.537 ns
+   * - ``clk_bunch`` insertion, skew at slow
+     - 2.517, 0.398 ns
+     - 2.611, 0.452 ns
+   * - worst clock-tree pin transition, slow
+     - 0.255 ns
+     - 0.255 ns
+   * - scan chains
+     - 1,349 to 1,405 flops
+     - 1,349 to 1,469 flops
+   * - utilization
+     - 58.3 %
+     - 58.7 % (64,339 cells)
+   * - BIST, four-state reset, TM2.bR, port timing
+     - pass
+     - pass
+
+``clk_core``'s tree is frozen, but its insertion moved by 20 ps, because the detailed router
+redrew its routes with the others (below). The idle figure rests on release 1.1's RTL and
+bench, whose activity the check maps onto the netlist; with every mask bit at 0 the patched
+RTL is cycle for cycle the same, and the mask flops hold 0.
+
+The two sign-off runs ran side by side with the own checks, and the kernel killed the ECO's
+run for want of memory (``Out of memory: Killed process ... (python3) ... anon-rss:8439000kB``)
+after these checks had ended::
+
+   PASS  frozen       11 of 11 items passed
+   PASS  crossings    33 of 33 items passed
+   PASS  bench        17 of 17 items passed
+   OPEN  electrical   25 of 37 items passed      (u_pad_tdo, 10.25 pF, as in release 1.1)
+   PASS  slack        78 of 78 items passed
+   PASS  coverage     7 of 7 items passed
+
+with lock, design, size, structure, antenna, placement, grid, parasitics and corners passing
+too. ``make signoff`` now runs the two sign-off runs one after the other. Not run on run 45 at
+this point: the ECO's DRC, LVS, IR drop, power, equivalence, rtl, gate-level simulation,
+mutants, clocks, the SDC checks, goals and record, and the hand-off views of the ECO's chip
+read back after a passing sign-off. Equivalence with the resynthesized patched RTL and
+``frozen`` passed on trial run 41, and ``frozen`` and the goals on run 44 (``cells_added``
+766 within 790, ``cells_moved`` 0, ``nets_rerouted`` 47,283 over 1,180).
+
+The rerouted nets are the open item of the ECO's own targets. The ECO strips the wires of
+the 904 nets that the patch changes and routes them incrementally, but the detailed router
+then redraws every net, with its patches and paths, and 47,283 of 63,861 nets come out
+different from release 1.1's. Routing the changed nets alone, with every other net held as
+special wires in a session of its own and the result spliced into the database, is the next
+step.

@@ -33,7 +33,7 @@ except = ["u_core.tdc_mask*", "u_core.u_tdc_rx*.g_mask*", "eco1_leaf_*"]
 reason = "the ECO adds the 128 mask flops as clk_bunch sinks, their eight gates on the receivers' always-open branches and the leaf buffers below the gates"
 
 # The ECO's own targets: no start cell moved, and ceilings from the patch's synthesis. The
-# patch has 608 cells and changes 909 nets; each ceiling allows 30 % more for the leaf,
+# patch has 607 cells and changes about 900 nets; each ceiling allows 30 % more for the leaf,
 # fanout and hold buffers and their nets.
 [[goal]]
 figure = "cells_moved"

@@ -139,7 +139,7 @@ for {set k 0} {$k < 4} {incr k} {
   set rx u_core.u_tdc_rx$k
   set free_gate [frozen_inst $rx.u_free_bunch_gate.u_cell]
   # The mask gates take the clock of the port's always-open gate, beside that gate. Below it
-  # they came 0.8 ns late at the slow corner, with 0.42 ns to the skew limit (run 4 of the ECO).
+  # they came 0.8 ns late at the slow corner, with 0.42 ns to the skew limit (ECO trial run 42).
   bind_input free_clk_bunch\[$k\] [[$free_gate findITerm CLK] getNet]
   bind_input rst_bunch_n\[$k\] [pin_net "$rx.pad_frame\$_DFF_PN0_" RESET_B]
   bind_input scan_en [[$free_gate findITerm SCE] getNet] port$k
@@ -307,8 +307,8 @@ foreach inst $new_insts {
 
 # Place each mask gate beside the port's always-open gate and its sixteen flops in the free
 # sites nearest to it, so that the new clock branches stay short. The rows round the gates are
-# full, and the detailed placer scattered flops started at a gate over 150 um (run 4 of the
-# ECO: 0.55 to 0.80 ns from the gate's clock to the flops at the slow corner). The gaps
+# full, and the detailed placer scattered flops started at a gate over 150 um (ECO trial run
+# 42: 0.55 to 0.80 ns from the gate's clock to the flops at the slow corner). The gaps
 # between the frozen cells of each row are listed, and each cell takes the gap nearest to
 # its target.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

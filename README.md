@@ -11,11 +11,41 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of run 38, release 1.1 (2,701 um square; `make signoff` draws it from the final database): the derandomizer
+The picture shows the routed chip of run 45, the release 1.2 candidate (2,701 um square; `make signoff` draws it from the ECO's final database): the derandomizer
 at the top, the two rows of ring banks with the cluster finder in the channel
 between them, the pairing memories at the bottom, and the pad ring.
 
 ## Status
+
+**Release 1.2 is not made yet.** It is release 1.1 with a hit mask for each
+TDC channel (eight `MASK` registers at 0xC8 + 2k + h), made as an ECO on
+release 1.1's routed chip (specification, Channel mask and Channel-mask ECO;
+`runs/eco1.rst`). Its candidate is run 45: a clean clone built release 1.1's
+database from an empty build folder with `make gds THREADS=8` at commit
+`6bb202b` (its final DEF is byte for byte run 38's), was fast-forwarded to
+`d3e2918` (the commits between change no input of release 1.1's stages), and
+ran `make signoff THREADS=8 SIGNOFF_JOBS=5 CHECK_JOBS=2 SIGNOFF_ARGS=
+ECO_SIGNOFF_ARGS=--record`. The ECO adds 766 cells and moves, removes or
+resizes none of release 1.1's. Every own check passes on the ECO's chip:
+idle cell power 14.3 % of full load (2.536 of 17.713 mW), quarter load
+41.9 %, 98.3 % of flops gated, no macro enabled while idle; `clk_core`
+3.438/0.537 ns and `clk_bunch` 2.611/0.452 ns insertion and skew at slow,
+every corner within 3.5 and 0.6 ns; scan (two `clk_bunch` chains of 1,469
+flops), BIST, four-state reset, TM2.bR, utilization 58.7 % and port timing.
+The ECO's sign-off run beside the chip's ran out of memory and was killed
+after 15 checks, all of which passed or are open as listed (lock, design,
+size, structure, antenna, placement, frozen, crossings, grid, bench,
+parasitics, corners, slack and coverage pass; electrical is open on `tdo`
+alone). Its equivalence with the resynthesized patched RTL passed on trial
+run 41. `make signoff` now runs the two sign-off runs one after the other,
+and release 1.2 waits for a whole run of it. The chip is **not signed off**.
+
+The ECO keeps release 1.1's RTL, bench, cases, model, constraints and flow
+scripts as they are; its changes are patches in `eco/` applied to a copy. A
+second ECO build at six threads (run 44) gave the same DEF as run 45's at
+eight. Open for the ECO, in `signoff/pending`: `tdo`, as in release 1.1, and
+47,283 rerouted nets against the ceiling of 1,180, since the detailed router
+redraws every net.
 
 **Release 1.1 is the chip of commit `5449ee5`, built as run 38** by `make
 signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` from an empty build
@@ -100,23 +130,28 @@ estimates. The level is flat, so sign-off's timing is its flat timing.
 
 The test command is `make ci`. It checks the reference model and its cases,
 runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants),
-runs the flow through placement with its floorplan and constraint checks, and
-runs the early sign-off on the placed database. It took 30 minutes from a clean
-clone of commit `2d58984` on four threads while another sign-off run shared the
-machine (17 minutes from one of `47f1b91` on eight threads with the machine to
-itself).
+mutants), runs the flow through placement with its floorplan and constraint
+checks, and runs the early sign-off on the placed database. For the
+channel-mask ECO it also applies the patches to a copy, runs the patched
+model's tests and case check, the ECO configuration's lock, design and bench
+(the patched bench and release 1.1's bench on the patched RTL) and its early
+run on the patched RTL's synthesized netlist; the ECO's coverage and mutants
+run in `make signoff`. A clean clone of commit `ea41e38` passed it in 31
+minutes on eight threads beside the ECO's build, and one of `d3e2918` in 52
+minutes on four threads beside two sign-off runs (21 minutes for release
+1.1's checks alone on eight threads).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages through placement, each with a database in `build/ctc/` |
 | `make cts`, `grt`, `route`, `eco1`, `eco`, `final`, `gds` | clock tree, global and detailed routing, the two rounds of the timing ECO on the routed chip, fill, final database and GDS |
-| `make signoff` | everything from an empty build folder to GDS, then the whole sign-off run, the own checks and the hand-off views |
+| `make signoff` | everything from an empty build folder to GDS, the channel-mask ECO on it, then the whole sign-off runs of `ctc` and `ctc_eco1`, the own checks on both chips and the hand-off views of the ECO's chip |
+| `make mask-source`, `mask-synth`, `mask-eco`, `mask-gds` | the channel-mask ECO of release 1.2: the patched copy of the sources in `build/eco1/src`, its synthesis, the ECO on `build/ctc/final.odb` and its GDS, in `build/eco1/` |
 | `make views`, `make pads` | the hand-off views of the final database with their read-back, and the generated pad list `doc/pads.rst` |
 | `make test-records` | scan shift and capture, memory BIST and four-state reset on the final netlist, each timed |
 | `make signoff-run`, `make checks` | the whole sign-off run, or the project's own checks (`doc/checks.rst`), on the built chip |
-| `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
+| `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` (the patched copy's generator writes the mask case) |
 
 Each stage is redone only when the content of its inputs changes. The flow
 runs on 8 threads (`THREADS`). Release 1.0 did not repeat exactly: the
@@ -149,10 +184,27 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 | `constraints/` | SDC of the modes `func`, `bist`, `shift` and `capture` |
 | `flow/scripts/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | the channel-mask ECO of release 1.2: patches of the RTL, bench, cases, model and `design.json`, the netlist patch `mask_patch.sv` and the ECO scripts |
+| `signoff/` | sign-off configurations of the chip (`ctc`) and of the ECO (`ctc_eco1`), their shared settings, locked limits, open items |
 | `runs/` | run table and run records |
 
 ## Known weaknesses
+
+- The channel-mask ECO's detailed route redraws the wires of almost every net
+  while it routes the 904 nets that the patch changes: sign-off counts 47,283
+  rerouted nets against the ceiling of 1,180 set from the patch (open in
+  `signoff/pending`). Routing the changed nets alone, with every other net
+  held as special wires, is the next step.
+- The mask flops are clocked beside each receiver's always-open gate, and the
+  rows round those gates are full, so each gate's flops spread over 90 to
+  180 um. `clk_bunch` skew is 0.454 ns of the 0.6 ns allowed at slow in the
+  ECO's own report (run 45).
+- The ECO's patch reuses the frozen nets of the cones it changes and adds
+  only the mask terms (specification, Channel-mask ECO), so it is a second
+  description of the RTL change. Sign-off's `equiv` against the resynthesized
+  patched RTL is what ties the two together.
+- The patched bench's runs take about 48 s together where sign-off asks for
+  40 s, and the release bench about 40 s on a loaded machine.
 
 - Release 1.1 meets the idle ratio with little room: 14.3 % against 15 %
   (2.513 mW against 2.71 mW), and the quarter-load ratio rests on the SRAMs'
