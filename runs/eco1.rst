@@ -178,6 +178,22 @@ read back after a passing sign-off. Equivalence with the resynthesized patched R
 ``frozen`` passed on trial run 41, and ``frozen`` and the goals on run 44 (``cells_added``
 766 within 790, ``cells_moved`` 0, ``nets_rerouted`` 47,283 over 1,180).
 
+A whole sign-off run of the ECO alone was then started on run 45. Its routing check failed::
+
+   FAIL  routing      4 of 9 items passed
+         fail rules/Min_Area/Metal2: 15729 ... _00000_ at 1398.720 1222.620 um ...
+         fail rules/Min_Area/Metal3: 2528 ...
+         fail rules/Min_Area/Metal4: 931 ...
+         fail rules/Metal_Spacing/Metal2: 9 ...
+         fail rules/NS_Metal/Metal2: 1 ...
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage wrote its databases after extracting the routed wires for its timing report,
+and the extraction drops the detailed router's patches, which fill the minimum areas. The
+stage now writes the routed and the final database, DEF and netlist before it extracts
+(commit after ``151a85d``). The same loss explains part of the rerouted-net count: release
+1.1's net ``_00000_`` kept its route but lost its Metal2 patch.
+
 The rerouted nets are the open item of the ECO's own targets. The ECO strips the wires of
 the 904 nets that the patch changes and routes them incrementally, but the detailed router
 then redraws every net, with its patches and paths, and 47,283 of 63,861 nets come out

@@ -906,21 +906,11 @@ if {[llength $unrouted] > 0} {
   error "[llength $unrouted] nets have no wires, such as [lrange $unrouted 0 4]"
 }
 
-# Time the routed chip on its extracted wires
-extract_routes $eco_dir/eco.spef
-read_routes $eco_dir/eco.spef
-report_clock_arrivals eco1
-report_clock_slews eco1 $eco(clock_slew_ns)
-set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]
-puts [format "eco1: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" \
-  [expr {1e9 * [sta::worst_slack_scene slow max]}] $tns \
-  [expr {1e9 * [sta::worst_slack_scene slow min]}] [expr {1e9 * [sta::worst_slack_scene fast min]}]]
-puts "eco1: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco1_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco1_hold.rpt
 write_db $eco_dir/eco.odb
 
-# Fill the rows again and write the final views
+# Fill the rows again and write the final views. Extraction drops the router's patches from
+# the wires, so the databases are written before it (run 45: 19,188 minimum-area markers in
+# sign-off's routing check where the patches were lost).
 filler_placement $finish(fill_cells)
 check_placement -verbose
 global_connect
@@ -948,6 +938,19 @@ if {$moved > 0} {
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
 write_verilog -remove_cells $finish(fill_cells) $eco_dir/final.v
+
+# Time the routed chip on its extracted wires
+extract_routes $eco_dir/eco.spef
+read_routes $eco_dir/eco.spef
+report_clock_arrivals eco1
+report_clock_slews eco1 $eco(clock_slew_ns)
+set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]
+puts [format "eco1: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" \
+  [expr {1e9 * [sta::worst_slack_scene slow max]}] $tns \
+  [expr {1e9 * [sta::worst_slack_scene slow min]}] [expr {1e9 * [sta::worst_slack_scene fast min]}]]
+puts "eco1: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco1_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco1_hold.rpt
 
 # Fill has no wires, so the routed chip's extraction serves the final views
 foreach suffix {"" _slow _fast} {
