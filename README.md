@@ -37,8 +37,13 @@ after 15 checks, all of which passed or are open as listed (lock, design,
 size, structure, antenna, placement, frozen, crossings, grid, bench,
 parasitics, corners, slack and coverage pass; electrical is open on `tdo`
 alone). Its equivalence with the resynthesized patched RTL passed on trial
-run 41. `make signoff` now runs the two sign-off runs one after the other,
-and release 1.2 waits for a whole run of it. The chip is **not signed off**.
+run 41. A whole sign-off run of the ECO alone, started afterwards on run
+45, failed routing with 19,188 minimum-area markers on Metal2 to Metal4: the
+ECO stage wrote its databases after the extraction for its timing report,
+which drops the detailed router's patches. The stage now writes them before
+it (commit `1cfb231`), which no ECO build had verified at this point. `make
+signoff` now runs the two sign-off runs one after the other, and release 1.2
+waits for a whole run of it. The chip is **not signed off**.
 
 The ECO keeps release 1.1's RTL, bench, cases, model, constraints and flow
 scripts as they are; its changes are patches in `eco/` applied to a copy. A
