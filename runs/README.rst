@@ -603,6 +603,16 @@ the SRAMs.
      - 0
      -
      - `eco1.rst`_
+   * - 46
+     - 46,410 and a 607-cell patch
+     - ECO on run 38's database with the databases written before extraction; router patches kept
+     - 0.143
+     - 0.0
+     - 0.043
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,

@@ -194,6 +194,12 @@ stage now writes the routed and the final database, DEF and netlist before it ex
 (commit after ``151a85d``). The same loss explains part of the rerouted-net count: release
 1.1's net ``_00000_`` kept its route but lost its Metal2 patch.
 
+Run 46 repeated the ECO of run 44 on run 38's database with the fixed order. Its final DEF
+holds 125,486 patch rectangles, against 123,304 in release 1.1's and 76 in run 45's, and a
+comparison of the DEF's routes (text of each net's ``ROUTED`` statement, not sign-off's
+figure) finds 602 of release 1.1's 63,871 nets routed differently, besides the new nets. No
+sign-off run had judged run 46 at this point.
+
 The rerouted nets are the open item of the ECO's own targets. The ECO strips the wires of
 the 904 nets that the patch changes and routes them incrementally, but the detailed router
 then redraws every net, with its patches and paths, and 47,283 of 63,861 nets come out

@@ -41,7 +41,9 @@ run 41. A whole sign-off run of the ECO alone, started afterwards on run
 45, failed routing with 19,188 minimum-area markers on Metal2 to Metal4: the
 ECO stage wrote its databases after the extraction for its timing report,
 which drops the detailed router's patches. The stage now writes them before
-it (commit `1cfb231`), which no ECO build had verified at this point. `make
+it (commit `1cfb231`). Run 46, the ECO on run 38's database with that
+order, keeps the patches, and only 602 of release 1.1's 63,871 nets are
+routed differently in its DEF (an own count, not yet sign-off's). `make
 signoff` now runs the two sign-off runs one after the other, and release 1.2
 waits for a whole run of it. The chip is **not signed off**.
 
