@@ -197,11 +197,11 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- The channel-mask ECO's detailed route redraws the wires of almost every net
-  while it routes the 904 nets that the patch changes: sign-off counts 47,283
-  rerouted nets against the ceiling of 1,180 set from the patch (open in
-  `signoff/pending`). Routing the changed nets alone, with every other net
-  held as special wires, is the next step.
+- Sign-off counted 47,283 rerouted nets on the ECO of run 44 against the
+  ceiling of 1,180 set from the patch (open in `signoff/pending`). Most of
+  them had lost the router's patches when the ECO wrote its database after
+  extraction; run 46, with the order fixed, differs from release 1.1 in 602
+  nets by an own comparison of the DEF, which sign-off has not yet judged.
 - The mask flops are clocked beside each receiver's always-open gate, and the
   rows round those gates are full, so each gate's flops spread over 90 to
   180 um. `clk_bunch` skew is 0.454 ns of the 0.6 ns allowed at slow in the
