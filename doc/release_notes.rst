@@ -4,15 +4,28 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of the Lazurite-CTC will be release 1.1 with a hit mask for each TDC channel,
-made as an ECO on release 1.1's routed chip (specification, Channel mask and Channel-mask
-ECO). It is not made yet. Its candidate, run 45, was built in a clean clone: release 1.1's
-database from an empty build folder at commit ``6bb202b`` (byte for byte run 38's final
-DEF), then, fast-forwarded to ``d3e2918``, the ECO and the sign-off runs of ``make
-signoff``. Every own check passes on the ECO's chip, but the ECO's sign-off run ran out of
-memory beside the chip's and was killed after 15 checks (``runs/eco1.rst``). Release 1.2
-will be the first whole ``make signoff`` of the ECO, which now runs the two sign-off runs
-one after the other.
+Release 1.2 of the Lazurite-CTC is release 1.1 with a hit mask for each TDC channel, made
+as an ECO on release 1.1's routed chip (specification, Channel mask and Channel-mask ECO).
+It is built as run 47 on 2026-12-28 from commit ``da70184``, and is not made yet, since the
+ECO's sign-off run had not ended when this was written. A clean clone of that
+commit, with an empty build folder, ran::
+
+   make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS= ECO_SIGNOFF_ARGS=--record
+
+The command built release 1.1's chip from synthesis to the GDS (its final DEF byte for byte run 38's), applied the
+channel-mask ECO to its final database and wrote the ECO's GDS, ran the whole sign-off run
+of the chip (``ctc``) and then of the ECO (``ctc_eco1``, with ``--record``), the own checks
+and ``make port-timing`` on both chips beside them, and wrote the hand-off views of the
+ECO's chip. The chip is **not signed off**. In the ECO's sign-off run, 24 checks passed and electrical was open on ``tdo`` alone when this record was written
+(lock, design, size, structure, antenna, bench, placement, parasitics, slack, corners,
+coverage, frozen, crossings, grid, routing, exceptions, clocks, sdc, constrained, gatesim,
+power, macros, equiv, ir, rtl, mutants); DRC, LVS, the goals and the record had not ended. The ECO's final DEF is byte for byte that of run 46, whose sign-off runs passed
+DRC and LVS and left open only ``tdo`` and the ECO's own goal on rerouted nets (1,363
+against a ceiling of 1,180). The chip's own run gave release 1.1's verdict::
+
+   SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
+``runs/eco1.rst`` records the run, with the ECO's trials.
 
 What changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -28,6 +41,88 @@ What changes from release 1.1
   mask flops join the two ``clk_bunch`` scan chains, now 1,469 flops each.
 - Frozen: release 1.1's RTL, bench, cases, model, constraints and flow scripts; the changes
   are patches in ``eco/`` that ``make mask-source`` applies to a copy.
+
+Release 1.2 beside release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 38)
+     - Release 1.2 (run 47; DRC, LVS, goals from run 46, the same DEF)
+   * - cells at synthesis
+     - 46,532
+     - 46,410 (patched RTL, sign-off's reference); the ECO adds a 607-cell patch
+   * - cells added, removed, resized, moved (sign-off ``frozen``, ``goals``)
+     - none (no ECO)
+     - 766 added (the 607-cell patch with its leaf, fanout and hold buffers); none removed, resized or moved
+   * - nets rerouted (ECO goal, at most 1,180)
+     - none (no ECO)
+     - 1,363 (open)
+   * - utilization (``make check-utilization``)
+     - 58.3 %
+     - 58.7 %
+   * - idle cell power, share of full load (``make check-power``)
+     - 2.513 mW, 14.3 %
+     - 2.536 mW, 14.3 % (passes)
+   * - full-load cell power
+     - 17.635 mW
+     - 17.713 mW
+   * - quarter load, cells and macros (estimate)
+     - 41.9 %
+     - 41.9 % (passes)
+   * - flops behind a gate that can close
+     - 98.3 %
+     - 98.3 %
+   * - ``clk_core`` insertion / skew at slow (``make check-insertion``)
+     - 3.418 ns / 0.538 ns
+     - 3.438 ns / 0.537 ns
+   * - ``clk_bunch`` insertion / skew at slow
+     - 2.517 ns / 0.398 ns
+     - 2.611 ns / 0.452 ns
+   * - worst clock tree transition at slow, limit 0.35 ns
+     - 0.255 ns
+     - 0.255 ns
+   * - whole sign-off run
+     - SIGNOFF OPEN, only ``tdo`` (electrical)
+     - not ended (run 46: OPEN, only ``tdo`` and the rerouted-net goal)
+   * - sign-off setup, worst of every mode and corner
+     - 0.143 ns at slow
+     - 0.143 ns at slow
+   * - sign-off hold, worst of every mode and corner
+     - 0.056 ns at fast
+     - 0.043 ns at fast
+   * - power of the full-load run, sign-off
+     - 34.73 mW
+     - 34.81 mW
+   * - static IR drop, worst rail
+     - 0.15 % (1.81 mV)
+     - 0.15 % (1.74 mV)
+   * - DRC, LVS, routing
+     - no marker, clean, no router violation
+     - no marker, clean, no router violation
+   * - equivalence with the synthesized netlist
+     - proved (sign-off ``equiv``)
+     - proved: 19 outputs, 11,121 registers, 2,064 macro inputs
+   * - coverage, lines and branches
+     - 99.8 %, 99.5 %
+     - 99.8 %, 99.5 %
+   * - mutants, general and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - hit rate, readout
+     - 9 cycles, 6 cycles
+     - 9 cycles, 6 cycles
+   * - scan, memory BIST, four-state reset on the final netlist
+     - pass (chains of 1,349 to 1,405 flops)
+     - pass (chains of 1,349 to 1,469 flops)
+   * - TM2.bR
+     - pass
+     - pass
+   * - ``tdo`` load (electrical, open)
+     - 10.25 pF against 10 pF tables
+     - 10.25 pF against 10 pF tables
 
 Release 1.1
 -----------

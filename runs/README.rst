@@ -613,6 +613,16 @@ the SRAMs.
      - 0
      -
      - `eco1.rst`_
+   * - 47
+     - 46,410 and a 607-cell patch
+     - release 1.2: ``make signoff`` in a clean clone of ``da70184``, release 1.1's DEF byte for byte run 38's, the ECO's DEF byte for byte run 46's; sign-off of both (the ECO's not ended at this record), own checks
+     - 0.143
+     - 0.0
+     - 0.043
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,

@@ -6,7 +6,8 @@ Channel-mask ECO) to release 1.1's routed chip. Runs 39 to 44 built the ECO on
 the final database of run 38, release 1.1, each in a build folder of its own
 with ``make mask-eco ECO_START=<run 38's build folder>`` at six threads. Runs
 42 and 43 stopped after placement (``ECO_PLACE_ONLY=1``) to judge the clock
-of the new flops there. Run 45 is the release 1.2 candidate.
+of the new flops there. Run 45 was the first release 1.2 candidate, run 46 the ECO with the
+router's patches kept, and run 47 is release 1.2.
 
 Sizing
 ------
@@ -197,12 +198,156 @@ stage now writes the routed and the final database, DEF and netlist before it ex
 Run 46 repeated the ECO of run 44 on run 38's database with the fixed order. Its final DEF
 holds 125,486 patch rectangles, against 123,304 in release 1.1's and 76 in run 45's, and a
 comparison of the DEF's routes (text of each net's ``ROUTED`` statement, not sign-off's
-figure) finds 602 of release 1.1's 63,871 nets routed differently, besides the new nets. No
-sign-off run had judged run 46 at this point.
+figure) finds 602 of release 1.1's 63,871 nets routed differently, besides the new nets.
+Sign-off's routing, frozen and goals checks on run 46 (``--only routing,frozen,goals``,
+release 1.1's database of run 38 as the start)::
+
+   PASS  frozen       11 of 11 items passed
+   PASS  routing      5 of 5 items passed
+   fail nets_rerouted: 1363 (at most 1180)
+
+with ``cells_added`` 766, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0 and no
+router violation. The goals check's bench and die figures come from checks that this
+partial run left out. The minimum-area markers are gone with the patches kept.
 
 The rerouted nets are the open item of the ECO's own targets. The ECO strips the wires of
 the 904 nets that the patch changes and routes them incrementally, but the detailed router
-then redraws every net, with its patches and paths, and 47,283 of 63,861 nets come out
-different from release 1.1's. Routing the changed nets alone, with every other net held as
+also redraws nets beside them: 1,363 nets rerouted in run 46 by sign-off's count against the
+ceiling of 1,180 (47,283 on run 44, where the patches were lost as well). Routing the changed nets alone, with every other net held as
 special wires in a session of its own and the result spliced into the database, is the next
 step.
+
+Run 46's whole sign-off run
+---------------------------
+
+A whole sign-off run of ``ctc_eco1`` on run 46, at four jobs, passed every check but DRC
+and LVS, which found no GDS, and the record, which had no row yet; electrical was open on
+``tdo`` and the goals on the rerouted nets, both as listed in ``signoff/pending``. After
+``make mask-gds`` wrote run 46's GDS, ``--only drc,lvs`` passed LVS (27 of 27 items) and DRC (3 of 3 items, no marker over the kit's rules and density). Among the
+figures: setup 0.143 ns at slow and hold 0.043 ns at fast, equivalence of 11,121 registers,
+19 outputs and 2,064 macro inputs with the resynthesized patched RTL, coverage 99.8 % of
+lines and 99.5 % of branches, mutants 26 of 30 and 18 of 20 (the survivors are release
+1.1's kinds: four registers without reset, a gate's test enable and a synchronizer enable),
+24 of 24 gate-level runs, IR drop 0.15 % (1.74 mV) and 34.81 mW in the full-load run.
+
+Run 47, release 1.2
+-------------------
+
+A clean clone of commit ``da70184``, with an empty build folder, ran ``make signoff
+THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS= ECO_SIGNOFF_ARGS=--record``.
+It rebuilt release 1.1's database from an empty build folder: its final DEF is byte for byte
+run 38's. The ECO stage (1,722 s on eight threads) gave byte for byte run 46's final DEF and
+netlist::
+
+   eco1: 607 patch cells built, 61 frozen pins moved onto them
+   eco1: 143 buffers keep the changed nets within a fanout of 8
+   eco1: 904 nets to route
+   eco1: 0 router violations, 0 nets with antenna violations
+   eco1: 773 cells added, 0 release 1.1 cells moved or resized
+   eco1: clock clk_bunch, 2938 registers, insertion 2.591 ns, skew 0.454 ns (2.137 to 2.591, mean 2.379)
+   eco1: clock clk_core, 8099 registers, insertion 3.414 ns, skew 0.531 ns (2.883 to 3.414, mean 3.073)
+   eco1: setup WNS 0.143 ns, TNS 0.0 ns at slow; hold WNS 0.172 ns at slow, 0.043 ns at fast
+
+The stage counts 773 cells added where sign-off's ``frozen`` counts 766; where the seven
+differ was not traced.
+
+The chip's sign-off run (``ctc``) ended::
+
+   SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
+In the ECO's (``ctc_eco1``, with ``--record``), 24 checks passed and electrical was open on ``tdo`` alone when this record was written
+(lock, design, size, structure, antenna, bench, placement, parasitics, slack, corners,
+coverage, frozen, crossings, grid, routing, exceptions, clocks, sdc, constrained, gatesim,
+power, macros, equiv, ir, rtl, mutants); DRC, LVS, the goals and the record had not ended. Its verdict and record row are therefore not here.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off ``frozen`` and ``goals``)
+     - Run 47
+     - Bound
+   * - cells added
+     - 766
+     - at most 790 (goal)
+   * - cells removed
+     - 0
+     - listed under ``except`` only
+   * - cells resized
+     - 0
+     - none
+   * - release 1.1 cells moved
+     - 0
+     - 0 (goal)
+   * - nets rerouted
+     - 1,363
+     - at most 1,180 (goal; open)
+   * - ports, pins, pin order, outline, placement, clock tree
+     - kept, but for the added sinks, gates and leaf buffers under ``except``
+     - ``frozen`` passes (11 of 11 items)
+   * - TopMetal1, TopMetal2 and their vias (ring and grid)
+     - unchanged
+     - ``frozen`` layers
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 38)
+     - Release 1.2 (run 47)
+   * - idle cells / full-load cells (``make check-power``)
+     - 14.3 % (2.513 of 17.635 mW)
+     - 14.3 % (2.536 of 17.713 mW)
+   * - quarter load, cells and macros (estimate)
+     - 41.9 %
+     - 41.9 %
+   * - flops behind a gate
+     - 98.3 %
+     - 98.3 % (10,925 of 11,109)
+   * - ``clk_core`` insertion, skew at slow (``make check-insertion``)
+     - 3.418, 0.538 ns
+     - 3.438, 0.537 ns
+   * - ``clk_core`` skew at typical, fast
+     - 0.376, 0.280 ns
+     - 0.376, 0.280 ns
+   * - ``clk_bunch`` insertion, skew at slow
+     - 2.517, 0.398 ns
+     - 2.611, 0.452 ns
+   * - ``clk_bunch`` skew at typical, fast
+     - 0.225, 0.152 ns
+     - 0.280, 0.195 ns
+   * - worst clock-tree pin transition, slow
+     - 0.255 ns
+     - 0.255 ns
+   * - sign-off setup, hold (worst of every mode and corner)
+     - 0.143 ns at slow, 0.056 ns at fast
+     - 0.143 ns at slow, 0.043 ns at fast
+   * - sign-off full-load power, IR drop
+     - 34.73 mW, 0.15 % (1.81 mV)
+     - 34.81 mW, 0.15 % (1.74 mV) (run 46; run 47's power and ir passed)
+   * - scan chains
+     - 1,349 to 1,405 flops
+     - 1,349 to 1,469 flops
+   * - utilization, standard cells placed without fill
+     - 58.3 %, 63,566
+     - 58.7 %, 64,339
+   * - BIST, four-state reset, TM2.bR, port timing
+     - pass
+     - pass
+   * - DRC, LVS, routing
+     - pass
+     - routing passes; DRC and LVS pass on run 46, the same DEF
+   * - coverage, mutants
+     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
+     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20 (run 46)
+
+``clk_core``'s tree is frozen, but its insertion at slow moved by 20 ps, because the detailed
+router redrew some of its routes with the changed nets' neighbours. ``clk_bunch``'s skew rose
+by 54 ps at slow, since the mask flops sit at the end of the receivers' branches (2.611 ns at
+``u_core.tdc_mask[20]``).
+

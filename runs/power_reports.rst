@@ -1,9 +1,67 @@
 Power reports
 =============
 
-Release 1.1 (run 38) is the released chip, and its figures below are those that integration
-receives. Release 1.0 (run 26) and the release 1.1 candidate run 31 follow for comparison
-(`release_1_1.rst`_, `release_candidate.rst`_).
+Release 1.2 (run 47) is the released chip, and its figures below are those that integration
+receives. Release 1.1 (run 38), release 1.0 (run 26) and the release 1.1 candidate run 31
+follow for comparison (`eco1.rst`_, `release_1_1.rst`_, `release_candidate.rst`_).
+
+Run 47, release 1.2
+-------------------
+
+``make check-power`` on the ECO's final database of run 47 (``build/eco1/final.odb``), within
+``make signoff`` in the clean clone that built release 1.2, with release 1.1's windows,
+corner and method below. The check runs release 1.1's RTL and bench to find the windows and
+its bench on the ECO's final netlist for the activity; with every mask bit at 0 the patched
+RTL is release 1.1 cycle for cycle, and the 128 mask flops hold 0. Macro power is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Cells (mW)
+     - Macros (mW, estimate)
+     - Pads (mW)
+     - Cells, release 1.1 (mW)
+   * - idle, run bit set, no hits
+     - 2.536
+     - 0.010
+     - 0.015
+     - 2.513
+   * - quarter load
+     - 7.610
+     - 0.046
+     - 4.816
+     - 7.573
+   * - full load
+     - 17.713
+     - 0.566
+     - 16.760
+     - 17.635
+
+By kind and by the largest units, in mW::
+
+    check_power: power by kind in mW              idle  quarter_load     full_load
+    check_power:   clock tree and gates           1.761         3.879         8.244
+    check_power:   registers                      0.664         2.249         5.664
+    check_power:   logic                          0.110         1.482         3.805
+    check_power:   clock distribution                         1.220         1.685         2.591
+    check_power:   u_regs                                     0.325         0.545         1.048
+    check_power:   u_cluster                                  0.213         0.713         1.321
+    check_power:   u_pair1                                    0.059         0.793         2.916
+
+The limits of the specification (Power)::
+
+    check_power: idle cells / full-load cells             14.3 %  at most 15 %  pass
+    check_power: quarter / full load, cells and macros*   41.9 %  at most 45 %  pass
+    check_power: flops behind a clock gate                98.3 %  at least 90 %  pass
+    check_power: pass no macro enabled in the idle window
+
+The ECO adds 0.023 mW in idle against release 1.1, 0.021 mW of it in the clock trees and
+gates (1.740 to 1.761 mW), where it adds the eight mask gates and their leaf buffers on the
+always-open branches; by unit, the clock distribution group rises from 1.209 to 1.220 mW. 10,925 of 11,109 flops are behind a clock gate. The
+sign-off run's ``power`` check on the same layout (run 46) gave 34.81 mW for the full-load
+run and ``ir`` 0.15 % (1.74 mV) of static drop on VDD.
 
 Run 38, release 1.1
 -------------------
@@ -197,6 +255,7 @@ two figures are the sign-off figures scaled by 1.25, not a run of their own.
 Not measured: power at the slow and fast corners, and the pads' power with a board load
 other than 10 pF.
 
+.. _eco1.rst: eco1.rst
 .. _idle_power.rst: idle_power.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _release_candidate.rst: release_candidate.rst
