@@ -6,8 +6,7 @@ Release 1.2
 
 Release 1.2 of the Lazurite-CTC is release 1.1 with a hit mask for each TDC channel, made
 as an ECO on release 1.1's routed chip (specification, Channel mask and Channel-mask ECO).
-It is built as run 47 on 2026-12-28 from commit ``da70184``, and is not made yet, since the
-ECO's sign-off run had not ended when this was written. A clean clone of that
+It is the chip of commit ``da70184``, built as run 47 on 2026-12-28. A clean clone of that
 commit, with an empty build folder, ran::
 
    make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS= ECO_SIGNOFF_ARGS=--record
@@ -15,15 +14,22 @@ commit, with an empty build folder, ran::
 The command built release 1.1's chip from synthesis to the GDS (its final DEF byte for byte run 38's), applied the
 channel-mask ECO to its final database and wrote the ECO's GDS, ran the whole sign-off run
 of the chip (``ctc``) and then of the ECO (``ctc_eco1``, with ``--record``), the own checks
-and ``make port-timing`` on both chips beside them, and wrote the hand-off views of the
-ECO's chip. The chip is **not signed off**. In the ECO's sign-off run, 24 checks passed and electrical was open on ``tdo`` alone when this record was written
-(lock, design, size, structure, antenna, bench, placement, parasitics, slack, corners,
-coverage, frozen, crossings, grid, routing, exceptions, clocks, sdc, constrained, gatesim,
-power, macros, equiv, ir, rtl, mutants); DRC, LVS, the goals and the record had not ended. The ECO's final DEF is byte for byte that of run 46, whose sign-off runs passed
-DRC and LVS and left open only ``tdo`` and the ECO's own goal on rerouted nets (1,363
-against a ceiling of 1,180). The chip's own run gave release 1.1's verdict::
+and ``make port-timing`` on both chips beside them. Its process was killed after the ECO's
+sign-off run had passed LVS and while DRC still ran, before the hand-off views. In the same
+clone and build folder, ``make signoff-eco1-run SIGNOFF_JOBS=8 ECO_SIGNOFF_ARGS=--record``
+then ran the ECO's whole sign-off run again, and ``make views BUILD_DIR=build/eco1`` wrote
+the views; no stage input changed between them. The chip is **not signed off**. The two
+verdicts::
 
    SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN ctc_eco1 (not signed off): 28 passed; open: electrical, goals; not applicable: rebuilt, levels, faults, record
+
+Both pending items are listed in ``signoff/pending`` with figure and cause: ``tdo``'s pad
+load, as in release 1.1, and the ECO's own goal on rerouted nets, 1,363 against the ceiling
+of 1,180 set from the patch, since the detailed router redraws 464 release 1.1 nets beside
+the 904 that the patch changes. The ECO's DRC (3 of 3) and LVS (27 of 27) passed in this run.
+The issue's bar of an ECO sign-off open on ``tdo`` alone is therefore **not met** by release
+1.2; routing the changed nets alone is the open work (``runs/eco1.rst``).
 
 ``runs/eco1.rst`` records the run, with the ECO's trials.
 
@@ -50,7 +56,7 @@ Release 1.2 beside release 1.1
 
    * - Figure
      - Release 1.1 (run 38)
-     - Release 1.2 (run 47; DRC, LVS, goals from run 46, the same DEF)
+     - Release 1.2 (run 47)
    * - cells at synthesis
      - 46,532
      - 46,410 (patched RTL, sign-off's reference); the ECO adds a 607-cell patch
@@ -86,7 +92,7 @@ Release 1.2 beside release 1.1
      - 0.255 ns
    * - whole sign-off run
      - SIGNOFF OPEN, only ``tdo`` (electrical)
-     - not ended (run 46: OPEN, only ``tdo`` and the rerouted-net goal)
+     - SIGNOFF OPEN, ``tdo`` (electrical) and the rerouted-net goal (1,363, at most 1,180)
    * - sign-off setup, worst of every mode and corner
      - 0.143 ns at slow
      - 0.143 ns at slow

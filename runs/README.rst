@@ -615,7 +615,7 @@ the SRAMs.
      - `eco1.rst`_
    * - 47
      - 46,410 and a 607-cell patch
-     - release 1.2: ``make signoff`` in a clean clone of ``da70184``, release 1.1's DEF byte for byte run 38's, the ECO's DEF byte for byte run 46's; sign-off of both (the ECO's not ended at this record), own checks
+     - release 1.2: ``make signoff`` in a clean clone of ``da70184``, release 1.1's DEF byte for byte run 38's, the ECO's DEF byte for byte run 46's; sign-off of both, the ECO's made again whole in the same build after the first was killed during DRC: ``ctc`` OPEN on ``tdo``, ``ctc_eco1`` OPEN on ``tdo`` and the rerouted-net goal (1,363 of at most 1,180); own checks and views pass
      - 0.143
      - 0.0
      - 0.043

@@ -255,10 +255,18 @@ The chip's sign-off run (``ctc``) ended::
 
    SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
 
-In the ECO's (``ctc_eco1``, with ``--record``), 24 checks passed and electrical was open on ``tdo`` alone when this record was written
-(lock, design, size, structure, antenna, bench, placement, parasitics, slack, corners,
-coverage, frozen, crossings, grid, routing, exceptions, clocks, sdc, constrained, gatesim,
-power, macros, equiv, ir, rtl, mutants); DRC, LVS, the goals and the record had not ended. Its verdict and record row are therefore not here.
+The process of ``make signoff`` was killed while the ECO's sign-off run (``ctc_eco1``, with
+``--record``) ran DRC, after LVS had passed and before ``make views``. In the same clone
+and build folder, ``make signoff-eco1-run SIGNOFF_JOBS=8 ECO_SIGNOFF_ARGS=--record`` then
+ran the ECO's whole sign-off run again (DRC 4,086 s, LVS 1,719 s) and ended::
+
+   SIGNOFF OPEN ctc_eco1 (not signed off): 28 passed; open: electrical, goals; not applicable: rebuilt, levels, faults, record
+
+Electrical is open on ``tdo`` at every mode and corner (10.25 pF against the tables' 10 pF)
+and the goals on ``nets_rerouted`` (1,363, at most 1,180), both as listed in
+``signoff/pending``. DRC passed 3 of 3 items and LVS 27 of 27; its record rows are in
+``runs/signoff.csv``. ``make views BUILD_DIR=build/eco1`` then wrote the 14 hand-off views
+(``views: PASS``).
 
 Frozen figures
 ~~~~~~~~~~~~~~
@@ -329,7 +337,7 @@ Before and after
      - 0.143 ns at slow, 0.043 ns at fast
    * - sign-off full-load power, IR drop
      - 34.73 mW, 0.15 % (1.81 mV)
-     - 34.81 mW, 0.15 % (1.74 mV) (run 46; run 47's power and ir passed)
+     - 34.81 mW, 0.15 % (1.74 mV)
    * - scan chains
      - 1,349 to 1,405 flops
      - 1,349 to 1,469 flops
@@ -341,7 +349,7 @@ Before and after
      - pass
    * - DRC, LVS, routing
      - pass
-     - routing passes; DRC and LVS pass on run 46, the same DEF
+     - pass
    * - coverage, mutants
      - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
      - 99.8 % / 99.5 %, 26 of 30 and 18 of 20 (run 46)

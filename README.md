@@ -17,7 +17,7 @@ between them, the pairing memories at the bottom, and the pad ring.
 
 ## Status
 
-**Release 1.2 is built as run 47 from commit `da70184`, but not yet made**, since its ECO sign-off run had not ended at this stop. The run is `make
+**Release 1.2 is the chip of commit `da70184`, built as run 47** by `make
 signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=
 ECO_SIGNOFF_ARGS=--record` from an empty build folder in a clean clone of
 that commit ([release notes](doc/release_notes.rst), `runs/eco1.rst`). It is
@@ -25,21 +25,23 @@ release 1.1 with a hit mask for each TDC channel (eight `MASK` registers at
 0xC8 + 2k + h), made as an ECO on release 1.1's routed chip (specification,
 Channel mask and Channel-mask ECO): the run rebuilt release 1.1's database
 (byte for byte run 38's final DEF), applied the ECO to it, ran the whole
-sign-off runs of `ctc` and `ctc_eco1` one after the other, the own checks on
-both chips and the hand-off views of the ECO's chip. The chip is **not
+sign-off runs of `ctc` and `ctc_eco1` one after the other and the own checks on
+both chips. Its process was killed during the ECO's DRC, after LVS had passed;
+the ECO's whole sign-off run was then made again in the same clone and build
+folder (`make signoff-eco1-run SIGNOFF_JOBS=8 ECO_SIGNOFF_ARGS=--record`), and
+`make views BUILD_DIR=build/eco1` wrote the hand-off views. The chip is **not
 signed off**. The chip's sign-off run ended as release 1.1's: SIGNOFF OPEN, 29
-passed, only electrical (`tdo`) open. In the ECO's sign-off run, every check
-that had ended by this stop passed but electrical, open on `tdo`; DRC, LVS,
-the goals and the record were still running. The ECO's final DEF and netlist
-are byte for byte those of run 46, whose whole sign-off run passed DRC and
-LVS too and failed only the two listed items. Open for the ECO, in `signoff/pending`
-with figure and cause: `tdo`, as in release 1.1, and the ECO's own goal on
-rerouted nets, 1,363 against the ceiling of 1,180 set from the patch, since
-the detailed router redraws release 1.1 nets beside the patch's.
+passed, only electrical (`tdo`) open. The ECO's ended SIGNOFF OPEN, 28 passed
+(DRC and LVS among them), with electrical (`tdo`) and the goals open: the ECO's
+own goal on rerouted nets is at 1,363 against the ceiling of 1,180 set from the
+patch, since the detailed router redraws 464 release 1.1 nets beside the 904
+that the patch changes. Both are in `signoff/pending` with figure and cause.
+Release 1.2 therefore **misses** the bar of an ECO sign-off open on `tdo`
+alone.
 
 The ECO adds 766 cells and moves, removes or resizes none of release
-1.1's (sign-off `frozen` and `goals`). Every hold of release 1.1 that has been judged holds on
-the ECO's chip (DRC and LVS from run 46, the same layout): setup and hold at
+1.1's (sign-off `frozen` and `goals`). Every other hold of release 1.1 holds on
+the ECO's chip: setup and hold at
 every mode and corner at sign-off (0.143 ns at slow, 0.043 ns at fast),
 equivalence with the resynthesized patched RTL, `rtl`, crossings, 24 of 24
 gate-level runs, DRC, LVS, antenna, density and IR drop (0.15 %), coverage
@@ -104,7 +106,7 @@ release 1.2's figures, from the whole `ctc_eco1` sign-off run of run 47 and
 the own checks on its ECO chip (`build/eco1`), beside release 1.1's from run
 38, with the source of each.
 
-| Target | Limit | Release 1.2 (run 47; DRC, LVS and goals from run 46, the same DEF) | Release 1.1 (run 38) | Source of release 1.1's figure |
+| Target | Limit | Release 1.2 (run 47) | Release 1.1 (run 38) | Source of release 1.1's figure |
 |---|---|---|---|---|
 | Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,410 at synthesis of the patched RTL, and a 607-cell patch in the ECO; 64,339 placed without fill | 46,532 at synthesis (45,451 without buffers and ties); 63,566 placed in the final layout without fill | run 38, `CLUSTERS_PER_CROSSING` = 2, synthesis log, sign-off `placement`; specification, Units |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (release 1.1's netlist) | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
