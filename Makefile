@@ -305,13 +305,42 @@ $(ECO_DIR)/patch_cells.tcl: eco/mask_patch.sv eco/scripts/patch_synth.tcl eco/sc
 	@$(ECO_RUN) $(YOSYS) -c eco/scripts/patch_synth.tcl > $(ECO_LOGS)/patch_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/patch_synth.log; exit 1; }
 	python3 eco/scripts/patch_tcl.py $(ECO_DIR)/patch.json $@
 
-$(ECO_DIR)/final.odb: $(ECO_START)/final.odb $(ECO_DIR)/patch_cells.tcl $(ECO_DIR)/synth.v eco/scripts/eco1.tcl $(SETTINGS) $(SDC_FILE)
+# The ECO in three stages: the patch placed with its changed nets stripped; those nets routed
+# alone in a scratch session where every other net is held as special wires; and the routes
+# spliced into the first stage's DEF, filled and timed.
+ECO_SCRIPTS := eco/scripts/eco1_setup.tcl $(SETTINGS) $(SDC_FILE)
+
+$(ECO_DIR)/eco_stripped.def: $(ECO_START)/final.odb $(ECO_DIR)/patch_cells.tcl $(ECO_DIR)/synth.v eco/scripts/eco1.tcl $(ECO_SCRIPTS)
 	@echo "make: eco1 on $(ECO_START)/final.odb started, log in $(ECO_LOGS)/eco1.log"
 	@start=$$(date +%s); \
 	$(ECO_RUN) $(OPENROAD) eco/scripts/eco1.tcl > $(ECO_LOGS)/eco1.log 2>&1 || { tail -30 $(ECO_LOGS)/eco1.log; exit 1; }; \
 	echo "make: eco1 took $$(( $$(date +%s) - start )) s"
 	@if grep -E '^(\[ERROR|Error)' $(ECO_LOGS)/eco1.log; then exit 1; fi
 	@grep '^eco1:' $(ECO_LOGS)/eco1.log
+
+ECO_ROUTE_ROUNDS ?= 5
+$(ECO_DIR)/eco_routed_changed.def: $(ECO_DIR)/eco_stripped.def eco/scripts/eco1_route.tcl eco/scripts/held_nets.py $(SETTINGS)
+	@rm -f $@
+	python3 eco/scripts/held_nets.py shapes $< $(ECO_DIR)/eco_stripped_shapes.txt
+	@rm -f $(ECO_DIR)/eco_released_nets.txt $(ECO_DIR)/eco_released_round_*.txt
+	@start=$$(date +%s); \
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  log=$(ECO_LOGS)/eco1_route_$$round.log; \
+	  echo "make: eco1 routing of the changed nets, round $$round, log in $$log"; \
+	  $(ECO_RUN) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) $(OPENROAD) eco/scripts/eco1_route.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	  if grep -E '^(\[ERROR|Error)' $$log; then exit 1; fi; \
+	  grep '^eco1_route:' $$log; \
+	  if grep -q '^eco1_route: changed nets routed' $$log; then break; fi; \
+	  if ! grep -q '^eco1_route: round .* to route again' $$log; then echo "make: eco1 routing ended without a result"; exit 1; fi; \
+	done; \
+	test -f $@ || { echo "make: eco1 routing wrote no $@"; exit 1; }; \
+	echo "make: eco1 routing took $$(( $$(date +%s) - start )) s"
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_routed_changed.def $(ECO_DIR)/eco_stripped.def eco/scripts/held_nets.py eco/scripts/eco1_finish.tcl $(ECO_SCRIPTS)
+	python3 eco/scripts/held_nets.py splice $(ECO_DIR)/eco_stripped.def $< $(ECO_DIR)/eco_changed_nets.txt $(ECO_DIR)/eco_routed.def
+	@$(ECO_RUN) $(OPENROAD) eco/scripts/eco1_finish.tcl > $(ECO_LOGS)/eco1_finish.log 2>&1 || { tail -30 $(ECO_LOGS)/eco1_finish.log; exit 1; }
+	@if grep -E '^(\[ERROR|Error)' $(ECO_LOGS)/eco1_finish.log; then exit 1; fi
+	@grep '^eco1:' $(ECO_LOGS)/eco1_finish.log
 
 $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb scripts/layout_picture.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_file=$(ECO_DIR)/final.def -rd png_file=$@ -rd routed=1 \

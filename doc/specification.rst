@@ -1329,8 +1329,15 @@ that already drives 8 frozen loads hands the nearest of them to the buffers.
 A buffer on a frozen net stands beside its frozen driver. Hold is repaired on
 the changed nets only, with every frozen cell and unchanged net kept, because
 the SPI frame register that feeds the mask flops is clocked earlier than they
-are. The changed nets lose their wires and are routed again incrementally,
-the antennas are repaired, and the chip is filled again. The stage times with
+are. Each new cell whose signal pins release 1.1's Metal2 covers, so that no
+Via1 could reach them, then moves to the nearest free sites within 30 um
+where every pin can be reached. The changed nets lose their wires and are
+routed alone: in a scratch session read from the stage's DEF, every other
+routed net becomes a special net with the same metal, so that the detailed
+router cannot move it. Where the router is left with markers against a held
+net, that net is released and routed with the changed nets in a new round, up
+to five rounds. The antennas are repaired, the changed and released nets'
+routes are spliced into the stage's DEF, and the chip is filled again. The stage times with
 the Liberty views that sign-off reads, and times every changed net by
 estimate and the others on release 1.1's extracted wires until the new routes
 are extracted. ``ECO_PLACE_ONLY=1`` stops it after placement, to judge a

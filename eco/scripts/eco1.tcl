@@ -1,42 +1,14 @@
-# Channel-mask ECO on the release 1.1 chip
+# Channel-mask ECO on the release 1.1 chip, first stage: the patch, placed, with the wires of
+# every net that it changes stripped. eco1_route.tcl routes those nets alone and
+# eco1_finish.tcl fills and writes the final views.
 
-source flow/scripts/settings.tcl
-source flow/scripts/timing.tcl
-source flow/scripts/netlist.tcl
-source flow/scripts/clocks.tcl
-set eco_dir $::env(ECO_DIR)
-set start $::env(ECO_START)
-set reports $eco_dir/reports
-file mkdir $reports
-set_thread_count $design(threads)
-
-# Time with the views that sign-off reads: the platform's standard cells and 512x64 SRAM,
-# the kit's pads and two-port SRAMs
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-foreach corner $kit(corners) {
-  set libs {}
-  foreach lib $kit(lib,$corner) {
-    set name [file tail $lib]
-    if {[string match sg13g2_stdcell_* $name] || [string match RM_IHPSG13_1P_512x64_* $name]} {
-      set lib $platform_lib/$name
-    }
-    if {![file exists $lib]} {
-      error "eco1: no Liberty view $lib"
-    }
-    lappend libs $lib
-  }
-  set kit(lib,$corner) $libs
-}
+source eco/scripts/eco1_setup.tcl
+source eco/scripts/eco1_access.tcl
 
 read_db $start/final.odb
-read_libraries
-set ::clock_tree_built 1
-read_constraints
+eco1_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach cell $synth(dont_use) {
-  set_dont_use [get_lib_cells */$cell]
-}
 
 # Count the electrical misses of release 1.1 in these views, to compare with the ECO's
 estimate_parasitics -placement
@@ -64,13 +36,6 @@ foreach net [$block getNets] {
     set pins([$net getName]) [net_pins $net]
   }
 }
-
-# Open the incremental global route, so that the new and changed nets are routed alone
-set_routing_layers -signal [join $route(signal_layers) -] -clock [join $global_route(clock_layers) -]
-foreach {layer adjustment} $global_route(layer_adjustments) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # Find the frozen netlist's registers and gates by name. The database keeps a bracket of a
 # flattened name escaped.
@@ -848,6 +813,36 @@ report_worst_slack -min
 report_clock_arrivals eco1_placed
 report_latest_clock_path eco1_placed clk_bunch
 
+# Move each new cell whose pins release 1.1's wires cover to the nearest free sites where
+# they can be reached (eco1_access.tcl), within 30 um so that a mask flop stays near its gate
+set access_reach [expr {30 * $dbu}]
+proc repair_access {} {
+  global cells access_reach dbu
+  set new {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![info exists cells([$inst getName])]} {
+      lappend new $inst
+    }
+  }
+  eco_access::note_held_metal2 [changed_nets]
+  note_taken_sites
+  lassign [eco_access::repair $new $access_reach] moved far
+  set left 0
+  foreach inst $new {
+    set box [$inst getBBox]
+    if {![eco_access::cell_free $inst [$box xMin] [$box yMin] [$inst getOrient]]} {
+      incr left
+    }
+  }
+  puts [format "eco1: %d new cells moved to reachable sites, at most %.1f um; %d of %d new cells left with a covered pin" \
+    $moved [expr {double($far) / $dbu}] $left [llength $new]]
+}
+repair_access
+check_placement -verbose
+time_changed_nets
+report_worst_slack -max
+report_worst_slack -min
+
 # Stop here to judge a change at placement, before the routes are stripped
 if {[info exists ::env(ECO_PLACE_ONLY)]} {
   write_db $eco_dir/eco_placed.odb
@@ -855,105 +850,30 @@ if {[info exists ::env(ECO_PLACE_ONLY)]} {
   exit
 }
 
-# Strip the wires of every changed net and route them again
-set touched 0
+# Strip the wires of every changed net, which the next stage routes with all others held
+set touched {}
 foreach net [changed_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr touched
+  lappend touched [$net getName]
 }
-puts "eco1: $touched nets to route"
-if {[catch {global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt} message]} {
-  puts "eco1: incremental global route stopped: $message"
-  puts "handled: GRT-0183"
-  global_route -congestion_iterations 50 -congestion_report_file $reports/eco1_congestion.rpt
-}
+puts "eco1: [llength $touched] nets to route"
 global_connect
 set open [unconnected_supply_pins]
 if {$open > 0} {
   error "$open supply pins are unconnected"
 }
-detailed_route -output_drc $reports/eco1_drc.rpt \
-  -droute_end_iter $detail_route(end_iteration) -drc_report_iter_step 5 -verbose 1
+write_db $eco_dir/eco_stripped.odb
+write_def $eco_dir/eco_stripped.def
 
-# Repair the antennas that the new routes left
-set violations [check_antennas -report_file $reports/eco1_antennas.rpt]
-for {set round 1} {$violations > 0 && $round <= $detail_route(antenna_rounds)} {incr round} {
-  repair_antennas $global_route(diode) -iterations 1 -ratio_margin $global_route(antenna_margin_pct)
-  global_connect
-  detailed_route -output_drc $reports/eco1_drc.rpt \
-    -droute_end_iter $detail_route(end_iteration) -drc_report_iter_step 5 -verbose 1
-  set violations [check_antennas -report_file $reports/eco1_antennas.rpt]
-  puts "eco1: antenna round $round leaves $violations nets"
+# The changed nets, and release 1.1's cells with their masters and places, for the next stages
+set file [open $eco_dir/eco_changed_nets.txt w]
+puts $file [join $touched \n]
+close $file
+set file [open $eco_dir/eco_start_cells.txt w]
+foreach name [lsort [array names cells]] {
+  puts $file "$name $cells($name)"
 }
-set markers 0
-if {[file exists $reports/eco1_drc.rpt]} {
-  set file [open $reports/eco1_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
-puts "eco1: $markers router violations, $violations nets with antenna violations"
-
-# Refuse a database with a net that has pins but no wires
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "[llength $unrouted] nets have no wires, such as [lrange $unrouted 0 4]"
-}
-
-write_db $eco_dir/eco.odb
-
-# Fill the rows again and write the final views. Extraction drops the router's patches from
-# the wires, so the databases are written before it (run 45: 19,188 minimum-area markers in
-# sign-off's routing check where the patches were lost).
-filler_placement $finish(fill_cells)
-check_placement -verbose
-global_connect
-set open [unconnected_supply_pins]
-if {$open > 0} {
-  error "$open supply pins are unconnected"
-}
-set added 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] in $finish(fill_cells)} {
-    continue
-  }
-  if {![info exists cells($name)]} {
-    incr added
-  } elseif {$cells($name) ne "[[$inst getMaster] getName] [$inst getLocation]"} {
-    incr moved
-  }
-}
-puts "eco1: $added cells added, $moved release 1.1 cells moved or resized"
-if {$moved > 0} {
-  error "eco1: $moved release 1.1 cells moved or resized"
-}
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog -remove_cells $finish(fill_cells) $eco_dir/final.v
-
-# Time the routed chip on its extracted wires
-extract_routes $eco_dir/eco.spef
-read_routes $eco_dir/eco.spef
-report_clock_arrivals eco1
-report_clock_slews eco1 $eco(clock_slew_ns)
-set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]
-puts [format "eco1: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at slow, %.3f ns at fast" \
-  [expr {1e9 * [sta::worst_slack_scene slow max]}] $tns \
-  [expr {1e9 * [sta::worst_slack_scene slow min]}] [expr {1e9 * [sta::worst_slack_scene fast min]}]]
-puts "eco1: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco1_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco1_hold.rpt
-
-# Fill has no wires, so the routed chip's extraction serves the final views
-foreach suffix {"" _slow _fast} {
-  file copy -force $eco_dir/eco$suffix.spef $eco_dir/final$suffix.spef
-}
-puts "eco1: final database written, [llength [$block getInsts]] instances in all"
+close $file
+puts "eco1: stripped database written"
