@@ -29,7 +29,8 @@ load, as in release 1.1, and the ECO's own goal on rerouted nets, 1,363 against 
 of 1,180 set from the patch, since the detailed router redraws 464 release 1.1 nets beside
 the 904 that the patch changes. The ECO's DRC (3 of 3) and LVS (27 of 27) passed in this run.
 The issue's bar of an ECO sign-off open on ``tdo`` alone is therefore **not met** by release
-1.2; routing the changed nets alone is the open work (``runs/eco1.rst``).
+1.2. The ECO stage on main since ``05b7d46`` routes the changed nets alone and meets the
+ceiling on run 51, which is not a release run (``runs/eco1.rst``).
 
 ``runs/eco1.rst`` records the run, with the ECO's trials.
 

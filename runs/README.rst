@@ -623,6 +623,46 @@ the SRAMs.
      - 0
      -
      - `eco1.rst`_
+   * - 48
+     - run 46's
+     - held-net routing trial on run 46's routed chip with its 904 changed nets stripped: 46 markers after the first round, three rounds, 3 markers left (routing stage only)
+     -
+     -
+     -
+     -
+     - 3
+     -
+     - `eco1.rst`_
+   * - 49
+     - run 46's
+     - ECO first stage on run 38's database, held-net routing: 1,261 markers after 20 iterations, 1,248 over new cells, 375 held nets named; stopped
+     -
+     -
+     -
+     -
+     - 1,261
+     -
+     - `eco1.rst`_
+   * - 50
+     - run 46's
+     - access check trials on run 49's stripped DEF: 256 and 232 markers after 10 and 15 iterations; stopped after the first round
+     -
+     -
+     -
+     -
+     - 232
+     -
+     - `eco1.rst`_
+   * - 51
+     - run 46's
+     - whole ECO on run 38's database with the access pass and held-net routing (``05b7d46``): 904 changed and 133 released nets routed in four rounds; whole ECO sign-off run: 1,031 rerouted nets (at most 1,180), DRC and LVS pass, only ``tdo`` open but for the removed pending row
+     - 0.143
+     - 0.0
+     - 0.050
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -752,7 +792,8 @@ quarter load 41.9 % (`release_1_1.rst`_). Runs 33 to 37 led to it (`cts_tree.rst
 Runs 39 to 45 are the channel-mask ECO of release 1.2 on run 38's final database: setup and
 hold are the ECO stage's own figures on the extracted wires of its routes, with the Liberty
 views that sign-off reads. Runs 42 and 43 stopped after placement. Run 45 is the release 1.2
-candidate (`eco1.rst`_).
+candidate (`eco1.rst`_). Runs 48 to 51 route the changed nets alone, after release 1.2
+(run 47); their DRC column gives the router's markers.
 
 .. _eco1.rst: eco1.rst
 .. _release notes: ../doc/release_notes.rst

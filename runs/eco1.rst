@@ -352,10 +352,89 @@ Before and after
      - pass
    * - coverage, mutants
      - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
-     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20 (run 46)
+     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
 
 ``clk_core``'s tree is frozen, but its insertion at slow moved by 20 ps, because the detailed
 router redrew some of its routes with the changed nets' neighbours. ``clk_bunch``'s skew rose
 by 54 ps at slow, since the mask flops sit at the end of the receivers' branches (2.611 ns at
 ``u_core.tdc_mask[20]``).
 
+
+Routing the changed nets alone (runs 48 to 51, after release 1.2)
+-----------------------------------------------------------------
+
+Release 1.2 misses the ECO's own ceiling on rerouted nets: the ECO changes 904 nets (766
+new and 138 whose pins changed), and the detailed router, given those, redrew 464 more of
+release 1.1's (an own comparison of the DEFs that sign-off's ``frozen`` writes; sign-off
+counts 1,363). The ECO stage is therefore split in three, each a make target with its own
+output: ``eco1.tcl`` places the patch and strips the changed nets' wires
+(``eco_stripped.def``); ``eco1_route.tcl`` reads that DEF in a scratch session, turns every
+other routed net into a special net with the same segments, vias and patches, and routes
+the changed nets alone; ``held_nets.py splice`` puts their routes into the first DEF, and
+``eco1_finish.tcl`` fills, writes the final views and times them. ``held_nets.py shapes``
+lists each held net's segments, vias and patches from the DEF, and the scratch session
+stops unless its database gives the same count for every net, since the database's path
+iterator returns no patches.
+
+Run 48 tried the scratch session on run 46's routed database with the 904 changed nets
+stripped, so with the 464 neighbours already moved out of the way. After 20 iterations 46
+markers were left, each between a changed and a held net; the detailed router cannot move
+held metal. The stage therefore releases the held nets that the markers name and routes
+again from the DEF with them stripped (a second global route in the same session left the
+released nets without guides, DRT-0218): 36 released in the first round, 4 in the second,
+and the third ended with 3 markers against a net released in the second, which is why the
+stage allows five rounds.
+
+Run 49 ran the new first stage on run 38's database, release 1.1's wires unmoved. After 20
+iterations 1,261 markers were left, and 1,248 of them lay over new cells: the new cells sit
+in free sites under release 1.1's Metal2, and the router's pin access picks its access
+points without regard to other nets' wires. The first round named 375 held nets, which
+with the 904 changed would have been 1,279, over the ceiling; the run was stopped.
+
+The first stage now moves each new cell whose pins are covered to the nearest free sites
+within 30 um where each connected signal pin has a free access point (``eco1_access.tcl``):
+a place on a Metal2 track over the pin, or off the tracks at the middle of a pin shape, where
+the Metal1 shape holds a Via1 pad and no held Metal2 comes within the spacing of the pad.
+Run 50 tried two forms of that check on run 49's stripped DEF. The first took any track
+over any pin shape: it found 363 of 766 new cells covered and left 46, but the router still
+had 256 markers after 10 iterations, many at Metal1 strips too thin for a Via1 pad. The
+second, as built, found 373 covered and left 55 within 20 um; the router had 232 markers
+after 15 iterations, naming 104 held nets, since its pin access can still pick a covered
+access point where a free one exists.
+
+Run 51 is the whole ECO with this stage, on run 38's database in a build folder of its
+own at six threads (``make ECO_DIR=<folder> ECO_START=<run 38's build folder> THREADS=6
+<folder>/final.odb``, with the patch and the patched synthesis copied from run 46, whose
+sources are the same)::
+
+   eco1: 340 new cells moved to reachable sites, at most 56.2 um; 33 of 766 new cells left with a covered pin
+   eco1: 904 nets to route
+   eco1_route: round 1: 247 markers, 112 held nets released, to route again
+   eco1_route: round 2: 23 markers, 18 held nets released, to route again
+   eco1_route: round 3: 3 markers, 3 held nets released, to route again
+   eco1_route: round 4, 133 held nets released in all
+   eco1_route: 0 router violations, 0 nets with antenna violations
+   held_nets: 1037 nets spliced, 904 of them changed and 133 released; 6 components and 0 vias added
+   eco1: 772 cells added, 0 release 1.1 cells moved or resized
+   eco1: clock clk_bunch, 2938 registers, insertion 2.571 ns, skew 0.455 ns (2.116 to 2.571, mean 2.357)
+   eco1: clock clk_core, 8099 registers, insertion 3.403 ns, skew 0.532 ns (2.871 to 3.403, mean 3.062)
+   eco1: setup WNS 0.143 ns, TNS 0.0 ns at slow; hold WNS 0.150 ns at slow, 0.050 ns at fast
+
+The first stage took 292 s and the four routing rounds 4,104 s (21, 23, 13 and 12 minutes).
+An own comparison of the final DEF with run 38's finds 766 new nets and 265 routed
+differently, 138 of them with changed pins: 127 of release 1.1's nets whose pins did not
+change have new wires, against 464 in run 46.
+
+After ``make mask-gds`` wrote its GDS, sign-off's whole ECO run on it (``signoff run
+signoff/ctc_eco1.toml -D build=<run 38's build folder> -D eco=<run 51's> -j 6``, from
+``05b7d46``) counted 1,031 rerouted nets (at most 1,180), 766 cells added and none moved,
+removed or resized. DRC (3 of 3 items, 4,948 s), LVS (27 of 27), slack (setup 0.143 ns at
+slow, hold 0.050 ns at fast), equiv, rtl, gatesim (24 of 24), IR drop (0.15 %, 1.74 mV),
+power (34.80 mW), coverage and mutants passed, and electrical was open on ``tdo`` as
+listed. The run read the pending list before the rerouted-net row was removed, so its goals
+check failed on that row alone ("nothing fails under the pending row ... remove the row")
+and the verdict was SIGNOFF FAIL with 29 passed; every goal itself passed (8 of 8). The own
+``make check-insertion`` on run 51 passed at every corner (``clk_core`` 3.427 ns and 0.537
+ns at slow, 0.376 and 0.280 ns skew at typical and fast; ``clk_bunch`` 2.592 and 0.453 ns,
+0.274 and 0.190 ns; worst tree-pin transition 0.255 ns), as did ``make check-scan`` and
+``make check-utilization`` (58.7 %). Power, xprop, BIST and TM2 were not run on it.

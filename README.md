@@ -37,7 +37,9 @@ own goal on rerouted nets is at 1,363 against the ceiling of 1,180 set from the
 patch, since the detailed router redraws 464 release 1.1 nets beside the 904
 that the patch changes. Both are in `signoff/pending` with figure and cause.
 Release 1.2 therefore **misses** the bar of an ECO sign-off open on `tdo`
-alone.
+alone. The ECO stage on main since `05b7d46` routes the changed nets alone
+and meets the ceiling on run 51, which is not a release run (Known
+weaknesses, `runs/eco1.rst`).
 
 The ECO adds 766 cells and moves, removes or resizes none of release
 1.1's (sign-off `frozen` and `goals`). Every other hold of release 1.1 holds on
@@ -206,12 +208,19 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- The ECO's detailed routing redraws release 1.1 nets beside the patch's:
-  sign-off counts 1,363 rerouted nets against the ceiling of 1,180 set from
-  the patch (open in `signoff/pending`; 1,363 on run 46, where an own DEF
-  comparison finds 602 of release 1.1's nets routed differently). Routing
-  the changed nets alone, with every other net held as special wires, is not
-  built.
+- Release 1.2's ECO (commit `da70184`, run 47) redraws release 1.1 nets
+  beside the patch's: sign-off counts 1,363 rerouted nets against the ceiling
+  of 1,180 set from the patch, open in that commit's `signoff/pending`. The
+  ECO stage on main since `05b7d46` routes the changed nets alone, with every
+  other net held as special wires and the held nets in the router's way
+  released round by round, and first moves new cells whose pins release 1.1's
+  Metal2 covers. Its run 51 on run 38's database rerouted the 904 changed nets
+  and 133 released ones, and sign-off counts 1,031 rerouted nets (at
+  most 1,180) with DRC, LVS and every goal passing and `tdo` open; its
+  verdict was SIGNOFF FAIL on one item only, the rerouted-net pending row,
+  which the run read before the row was removed from main. It is not yet released: release 1.2 is
+  still run 47's chip, and a release run of the new stage (`make signoff`
+  from a clean clone) has not been made.
 - The mask flops are clocked beside each receiver's always-open gate, and the
   rows round those gates are full, so each gate's flops spread over 90 to
   180 um. `clk_bunch` skew is 0.452 ns of the 0.6 ns allowed at slow
