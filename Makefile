@@ -187,11 +187,13 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 	@tail -n 1 $(LOGS)/final_picture.log
 
 # Sign-off: the flow from the checkout to GDS, the whole sign-off run on it, the own
-# checks and the hand-off views. The sign-off runs of the chip and of its ECO run one after
-# the other, since side by side, with the own checks, they ran out of memory (run 45). Every part runs before the target fails, so that one report
-# shows every miss. The own checks and the port timing report run beside the sign-off run,
-# CHECK_JOBS at a time, with their output in one log that is printed when they end. The views
-# follow both, since they compare the GDS that sign-off judged.
+# checks and the hand-off views, then the same for the ECO's chip. The sign-off run of
+# release 1.1 runs beside the ECO stage, which needs only release 1.1's database; the ECO's
+# sign-off run follows it, since two sign-off runs side by side, with the own checks, ran
+# out of memory (run 45). Every part runs before the target fails, so that one report shows
+# every miss. The own checks and the port timing report run beside the sign-off runs,
+# CHECK_JOBS at a time, with their output in one log that is printed when they end. The
+# views follow, since they compare the GDS that sign-off judged.
 SIGNOFF_OUT ?= build/signoff/ctc
 ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
 ECO_SIGNOFF_OUT ?= build/signoff/ctc_eco1
@@ -200,21 +202,29 @@ SIGNOFF_ARGS ?=
 CHECK_JOBS ?= 4
 
 .PHONY: signoff signoff-run signoff-eco1-run
-signoff: gds $(BUILD_DIR)/final.png mask-gds $(ECO_DIR)/final.png
-	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR)
+signoff: gds $(BUILD_DIR)/final.png
+	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR) $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	echo "make: own checks of release 1.1 run beside the sign-off runs, log in $(CHECKS_DIR)/checks.log"; \
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks port-timing > $(CHECKS_DIR)/checks.log 2>&1 & checks=$$!; \
-	echo "make: own checks of the ECO's chip run beside them, log in $(ECO_CHECKS_DIR)/checks.log"; \
-	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks port-timing BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	  > $(ECO_CHECKS_DIR)/checks.log 2>&1 & eco_checks=$$!; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1-run || status=1; \
+	echo "make: sign-off run of release 1.1 runs beside the ECO stage, log in $(SIGNOFF_OUT).log"; \
+	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_OUT).log 2>&1 & ctc=$$!; \
+	eco=1; $(MAKE) --no-print-directory mask-gds $(ECO_DIR)/final.png || { status=1; eco=0; }; \
+	if [ $$eco -eq 1 ]; then \
+	  echo "make: own checks of the ECO's chip run beside the sign-off runs, log in $(ECO_CHECKS_DIR)/checks.log"; \
+	  $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks port-timing BUILD_DIR=$(ECO_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    > $(ECO_CHECKS_DIR)/checks.log 2>&1 & eco_checks=$$!; \
+	fi; \
+	wait $$ctc || status=1; \
+	cat $(SIGNOFF_OUT).log; \
+	if [ $$eco -eq 1 ]; then $(MAKE) --no-print-directory signoff-eco1-run || status=1; fi; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_DIR)/checks.log; \
-	wait $$eco_checks || status=1; \
-	cat $(ECO_CHECKS_DIR)/checks.log; \
-	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR) || status=1; \
+	if [ $$eco -eq 1 ]; then \
+	  wait $$eco_checks || status=1; \
+	  cat $(ECO_CHECKS_DIR)/checks.log; \
+	  $(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR) || status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "make: signoff found misses, see $(SIGNOFF_OUT)/report.json, $(ECO_SIGNOFF_OUT)/report.json, $(CHECKS_DIR) and $(ECO_CHECKS_DIR)"; exit 1; fi; \
 	echo "make: signoff passed"
 
@@ -287,7 +297,10 @@ $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(ECO_ORIGINALS)
 # ECO_START, release 1.1 built in BUILD_DIR.
 ECO_START ?= $(BUILD_DIR)
 ECO_LOGS := $(ECO_DIR)/logs
-ECO_RUN = BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START)
+# The ECO's thread count is pinned apart from the flow's, since the router's result depends
+# on it: six threads made run 51, and leave cores to the sign-off run beside it.
+ECO_THREADS ?= 6
+ECO_RUN = BUILD_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START) FLOW_THREADS=$(ECO_THREADS)
 
 .PHONY: mask-synth mask-eco mask-gds
 mask-synth: $(ECO_DIR)/synth.v
