@@ -418,7 +418,7 @@ that covers it.
        a counter reset.
      - high
      - The write pointer and ``TDC_OVERFLOW`` gates take the mask bit only
-       outside ``clear_bunch`` and ``count_reset_bunch`` (Channel-mask ECO; built in release 1.2, run 47).
+       outside ``clear_bunch`` and ``count_reset_bunch`` (Channel-mask ECO; built in release 1.2, run 52).
      - sign-off ``equiv`` of the ECO's netlist against the patched RTL; the
        patched bench's mask run (a masked last hit, then a counter reset and
        a run set)
@@ -428,7 +428,7 @@ that covers it.
        can drive MISO while ``spi_cs_n`` is high.
      - medium
      - The read-back term carries the read edge, the read frame and
-       0xC8 to 0xCF (built; release 1.2, run 47).
+       0xC8 to 0xCF (built; release 1.2, run 52).
      - sign-off ``equiv``; the mask run reads every mapped register with
        every ``MASK`` register non-zero
    * - M3
@@ -440,7 +440,7 @@ that covers it.
      - medium
      - The patch is placed by its frozen pins, port by port, and ports 0 and
        2 join chain 6, ports 1 and 3 chain 7 (both 1,469 flops). The
-       specification gives the built placement (built; release 1.2, run 47).
+       specification gives the built placement (built; release 1.2, run 52).
      - ECO stage log (group places, chain lengths); ``make check-scan``
    * - M4
      - New gates on the buffered net named ``free_clk_bunch`` put the new
@@ -450,7 +450,7 @@ that covers it.
      - Below the always-open gate's own output the new flops still came 0.5
        to 0.8 ns late (ECO trial runs 42 and 43), so the new gates take the
        always-open gate's clock beside it, with ``sg13g2_buf_4`` leaf
-       buffers beside each gate (built; release 1.2, run 47).
+       buffers beside each gate (built; release 1.2, run 52).
      - ``make check-insertion`` on the ECO's chip at every corner
    * - M5
      - A ``[frozen]`` table that keeps the clock tree fails by construction,
@@ -458,20 +458,20 @@ that covers it.
      - medium
      - The added sinks, gates and leaf buffers are listed under ``except``
        with their reason, and the clock limits are held by
-       ``make check-insertion`` (built; release 1.2, run 47).
+       ``make check-insertion`` (built; release 1.2, run 52).
      - sign-off ``frozen`` on ``ctc_eco1``
    * - M6
      - No test writes a ``MASK`` register, so mutants of the mask logic
        survive and coverage misses the new lines.
      - medium
-     - The patched bench gains a mask run, written from the specification (built; release 1.2, run 47).
+     - The patched bench gains a mask run, written from the specification (built; release 1.2, run 52).
      - sign-off ``bench``, ``coverage`` and ``mutants`` on ``ctc_eco1``
    * - M7
      - The stated time at which a written mask takes effect was one
        ``clk_bunch`` edge early.
      - low
      - The interface counts from the first edge that sees the 32nd SCK rise
-       at the pad: the register takes the value on edge 3 (built; release 1.2, run 47).
+       at the pad: the register takes the value on edge 3 (built; release 1.2, run 52).
      - the mask run (``TDC_SKEW`` around a ``MASK`` write while the run bit
        is 0)
    * - M8
@@ -479,16 +479,16 @@ that covers it.
        to 0xC8 to 0xCF while running sets ``STATUS.refused``, where release
        1.1 ignored it.
      - low
-     - The exception is stated in the interface (built; release 1.2, run 47).
+     - The exception is stated in the interface (built; release 1.2, run 52).
      - the mask run (refused write)
    * - M9
      - ``TDC_SKEW`` was still described as following every hit.
      - low
-     - The interface gives the rule once and the register table follows it (built; release 1.2, run 47).
+     - The interface gives the rule once and the register table follows it (built; release 1.2, run 52).
      - the mask run (``TDC_SKEW``)
    * - M10
      - ``make eco1`` already builds release 1.1's first timing-ECO round.
      - low
      - The mask ECO's targets are ``mask-source``, ``mask-synth``,
-       ``mask-eco`` and ``mask-gds`` (built; release 1.2, run 47).
+       ``mask-eco`` and ``mask-gds`` (built; release 1.2, run 52).
      - ``make signoff`` builds both

@@ -6,33 +6,30 @@ Release 1.2
 
 Release 1.2 of the Lazurite-CTC is release 1.1 with a hit mask for each TDC channel, made
 as an ECO on release 1.1's routed chip (specification, Channel mask and Channel-mask ECO).
-It is the chip of commit ``da70184``, built as run 47 on 2026-12-28. A clean clone of that
+It is the chip of commit ``99d1a3f``, built as run 52 on 2026-12-28. A clean clone of that
 commit, with an empty build folder, ran::
 
    make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS= ECO_SIGNOFF_ARGS=--record
 
-The command built release 1.1's chip from synthesis to the GDS (its final DEF byte for byte run 38's), applied the
-channel-mask ECO to its final database and wrote the ECO's GDS, ran the whole sign-off run
-of the chip (``ctc``) and then of the ECO (``ctc_eco1``, with ``--record``), the own checks
-and ``make port-timing`` on both chips beside them. Its process was killed after the ECO's
-sign-off run had passed LVS and while DRC still ran, before the hand-off views. In the same
-clone and build folder, ``make signoff-eco1-run SIGNOFF_JOBS=8 ECO_SIGNOFF_ARGS=--record``
-then ran the ECO's whole sign-off run again, and ``make views BUILD_DIR=build/eco1`` wrote
-the views; no stage input changed between them. The chip is **not signed off**. The two
-verdicts::
+The command built release 1.1's chip from synthesis to the GDS (its final DEF byte for byte
+run 38's), ran the whole sign-off run of the chip (``ctc``) beside the channel-mask ECO on
+its final database, then the whole sign-off run of the ECO (``ctc_eco1``, with
+``--record``), the own checks and ``make port-timing`` on both chips, and the hand-off views
+of the ECO's chip. The chip is **not signed off**. The two verdicts::
 
    SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF OPEN ctc_eco1 (not signed off): 28 passed; open: electrical, goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN ctc_eco1 (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
 
-Both pending items are listed in ``signoff/pending`` with figure and cause: ``tdo``'s pad
-load, as in release 1.1, and the ECO's own goal on rerouted nets, 1,363 against the ceiling
-of 1,180 set from the patch, since the detailed router redraws 464 release 1.1 nets beside
-the 904 that the patch changes. The ECO's DRC (3 of 3) and LVS (27 of 27) passed in this run.
-The issue's bar of an ECO sign-off open on ``tdo`` alone is therefore **not met** by release
-1.2. The ECO stage on main since ``05b7d46`` routes the changed nets alone and meets the
-ceiling on run 51, which is not a release run (``runs/eco1.rst``).
+The one open item of both is ``tdo``'s pad load, as in release 1.1, listed in
+``signoff/pending`` with figure and cause. The ECO adds 766 cells, moves, removes or resizes
+none of release 1.1's and reroutes 1,031 nets against the ceiling of 1,180 set from the patch.
 
-``runs/eco1.rst`` records the run, with the ECO's trials.
+The first release 1.2 run, run 47 (commit ``da70184``), ended the ECO's sign-off run open on
+the rerouted-net goal as well (1,363 nets), since its ECO stage let the detailed router redraw
+464 release 1.1 nets beside the 904 that the patch changes. Release 1.2 is now run 52; its
+ECO stage routes the changed nets alone with every other net held as special wires and
+releases, round by round, only the held nets that the router's markers name (133 of them).
+``runs/eco1.rst`` records both runs, with the ECO's trials.
 
 What changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,7 +54,7 @@ Release 1.2 beside release 1.1
 
    * - Figure
      - Release 1.1 (run 38)
-     - Release 1.2 (run 47)
+     - Release 1.2 (run 52)
    * - cells at synthesis
      - 46,532
      - 46,410 (patched RTL, sign-off's reference); the ECO adds a 607-cell patch
@@ -66,16 +63,16 @@ Release 1.2 beside release 1.1
      - 766 added (the 607-cell patch with its leaf, fanout and hold buffers); none removed, resized or moved
    * - nets rerouted (ECO goal, at most 1,180)
      - none (no ECO)
-     - 1,363 (open)
+     - 1,031
    * - utilization (``make check-utilization``)
      - 58.3 %
      - 58.7 %
    * - idle cell power, share of full load (``make check-power``)
      - 2.513 mW, 14.3 %
-     - 2.536 mW, 14.3 % (passes)
+     - 2.532 mW, 14.3 % (passes)
    * - full-load cell power
      - 17.635 mW
-     - 17.713 mW
+     - 17.707 mW
    * - quarter load, cells and macros (estimate)
      - 41.9 %
      - 41.9 % (passes)
@@ -84,25 +81,25 @@ Release 1.2 beside release 1.1
      - 98.3 %
    * - ``clk_core`` insertion / skew at slow (``make check-insertion``)
      - 3.418 ns / 0.538 ns
-     - 3.438 ns / 0.537 ns
+     - 3.427 ns / 0.537 ns
    * - ``clk_bunch`` insertion / skew at slow
      - 2.517 ns / 0.398 ns
-     - 2.611 ns / 0.452 ns
+     - 2.592 ns / 0.453 ns
    * - worst clock tree transition at slow, limit 0.35 ns
      - 0.255 ns
      - 0.255 ns
    * - whole sign-off run
      - SIGNOFF OPEN, only ``tdo`` (electrical)
-     - SIGNOFF OPEN, ``tdo`` (electrical) and the rerouted-net goal (1,363, at most 1,180)
+     - SIGNOFF OPEN, only ``tdo`` (electrical)
    * - sign-off setup, worst of every mode and corner
      - 0.143 ns at slow
      - 0.143 ns at slow
    * - sign-off hold, worst of every mode and corner
      - 0.056 ns at fast
-     - 0.043 ns at fast
+     - 0.050 ns at fast
    * - power of the full-load run, sign-off
      - 34.73 mW
-     - 34.81 mW
+     - 34.80 mW
    * - static IR drop, worst rail
      - 0.15 % (1.81 mV)
      - 0.15 % (1.74 mV)

@@ -663,6 +663,16 @@ the SRAMs.
      - 0
      -
      - `eco1.rst`_
+   * - 52
+     - 46,410 and a 607-cell patch
+     - release 1.2: ``make signoff`` in a clean clone of ``99d1a3f``, release 1.1's DEF byte for byte run 38's, the ECO's DEF byte for byte run 51's; ``ctc`` OPEN on ``tdo`` (its sign-off run beside the ECO stage), ``ctc_eco1`` OPEN on ``tdo`` alone (29 passed; 1,031 rerouted nets of at most 1,180; DRC, LVS pass); own checks on both chips and views pass
+     - 0.143
+     - 0.0
+     - 0.050
+     - 0
+     - 0
+     -
+     - `eco1.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,

@@ -7,7 +7,9 @@ the final database of run 38, release 1.1, each in a build folder of its own
 with ``make mask-eco ECO_START=<run 38's build folder>`` at six threads. Runs
 42 and 43 stopped after placement (``ECO_PLACE_ONLY=1``) to judge the clock
 of the new flops there. Run 45 was the first release 1.2 candidate, run 46 the ECO with the
-router's patches kept, and run 47 is release 1.2.
+router's patches kept, and run 47 the first release 1.2 run, which missed the ECO's own
+ceiling on rerouted nets. Runs 48 to 51 routed the changed nets alone, and run 52, a clean
+build of commit ``99d1a3f``, is release 1.2.
 
 Sizing
 ------
@@ -230,8 +232,8 @@ lines and 99.5 % of branches, mutants 26 of 30 and 18 of 20 (the survivors are r
 1.1's kinds: four registers without reset, a gate's test enable and a synchronizer enable),
 24 of 24 gate-level runs, IR drop 0.15 % (1.74 mV) and 34.81 mW in the full-load run.
 
-Run 47, release 1.2
--------------------
+Run 47, the first release 1.2 run
+---------------------------------
 
 A clean clone of commit ``da70184``, with an empty build folder, ran ``make signoff
 THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS= ECO_SIGNOFF_ARGS=--record``.
@@ -264,106 +266,15 @@ ran the ECO's whole sign-off run again (DRC 4,086 s, LVS 1,719 s) and ended::
 
 Electrical is open on ``tdo`` at every mode and corner (10.25 pF against the tables' 10 pF)
 and the goals on ``nets_rerouted`` (1,363, at most 1,180), both as listed in
-``signoff/pending``. DRC passed 3 of 3 items and LVS 27 of 27; its record rows are in
-``runs/signoff.csv``. ``make views BUILD_DIR=build/eco1`` then wrote the 14 hand-off views
+``signoff/pending``. DRC passed 3 of 3 items and LVS 27 of 27; its record rows were in
+``runs/signoff.csv`` (commit ``08348dd``) until run 52 wrote its own. ``make views BUILD_DIR=build/eco1`` then wrote the 14 hand-off views
 (``views: PASS``).
 
-Frozen figures
-~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+Routing the changed nets alone (runs 48 to 51, after run 47)
+------------------------------------------------------------
 
-   * - Figure (sign-off ``frozen`` and ``goals``)
-     - Run 47
-     - Bound
-   * - cells added
-     - 766
-     - at most 790 (goal)
-   * - cells removed
-     - 0
-     - listed under ``except`` only
-   * - cells resized
-     - 0
-     - none
-   * - release 1.1 cells moved
-     - 0
-     - 0 (goal)
-   * - nets rerouted
-     - 1,363
-     - at most 1,180 (goal; open)
-   * - ports, pins, pin order, outline, placement, clock tree
-     - kept, but for the added sinks, gates and leaf buffers under ``except``
-     - ``frozen`` passes (11 of 11 items)
-   * - TopMetal1, TopMetal2 and their vias (ring and grid)
-     - unchanged
-     - ``frozen`` layers
-
-Before and after
-~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1 (run 38)
-     - Release 1.2 (run 47)
-   * - idle cells / full-load cells (``make check-power``)
-     - 14.3 % (2.513 of 17.635 mW)
-     - 14.3 % (2.536 of 17.713 mW)
-   * - quarter load, cells and macros (estimate)
-     - 41.9 %
-     - 41.9 %
-   * - flops behind a gate
-     - 98.3 %
-     - 98.3 % (10,925 of 11,109)
-   * - ``clk_core`` insertion, skew at slow (``make check-insertion``)
-     - 3.418, 0.538 ns
-     - 3.438, 0.537 ns
-   * - ``clk_core`` skew at typical, fast
-     - 0.376, 0.280 ns
-     - 0.376, 0.280 ns
-   * - ``clk_bunch`` insertion, skew at slow
-     - 2.517, 0.398 ns
-     - 2.611, 0.452 ns
-   * - ``clk_bunch`` skew at typical, fast
-     - 0.225, 0.152 ns
-     - 0.280, 0.195 ns
-   * - worst clock-tree pin transition, slow
-     - 0.255 ns
-     - 0.255 ns
-   * - sign-off setup, hold (worst of every mode and corner)
-     - 0.143 ns at slow, 0.056 ns at fast
-     - 0.143 ns at slow, 0.043 ns at fast
-   * - sign-off full-load power, IR drop
-     - 34.73 mW, 0.15 % (1.81 mV)
-     - 34.81 mW, 0.15 % (1.74 mV)
-   * - scan chains
-     - 1,349 to 1,405 flops
-     - 1,349 to 1,469 flops
-   * - utilization, standard cells placed without fill
-     - 58.3 %, 63,566
-     - 58.7 %, 64,339
-   * - BIST, four-state reset, TM2.bR, port timing
-     - pass
-     - pass
-   * - DRC, LVS, routing
-     - pass
-     - pass
-   * - coverage, mutants
-     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
-     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
-
-``clk_core``'s tree is frozen, but its insertion at slow moved by 20 ps, because the detailed
-router redrew some of its routes with the changed nets' neighbours. ``clk_bunch``'s skew rose
-by 54 ps at slow, since the mask flops sit at the end of the receivers' branches (2.611 ns at
-``u_core.tdc_mask[20]``).
-
-
-Routing the changed nets alone (runs 48 to 51, after release 1.2)
------------------------------------------------------------------
-
-Release 1.2 misses the ECO's own ceiling on rerouted nets: the ECO changes 904 nets (766
+Run 47 misses the ECO's own ceiling on rerouted nets: the ECO changes 904 nets (766
 new and 138 whose pins changed), and the detailed router, given those, redrew 464 more of
 release 1.1's (an own comparison of the DEFs that sign-off's ``frozen`` writes; sign-off
 counts 1,363). The ECO stage is therefore split in three, each a make target with its own
@@ -438,3 +349,173 @@ and the verdict was SIGNOFF FAIL with 29 passed; every goal itself passed (8 of 
 ns at slow, 0.376 and 0.280 ns skew at typical and fast; ``clk_bunch`` 2.592 and 0.453 ns,
 0.274 and 0.190 ns; worst tree-pin transition 0.255 ns), as did ``make check-scan`` and
 ``make check-utilization`` (58.7 %). Power, xprop, BIST and TM2 were not run on it.
+
+
+Run 52, release 1.2
+-------------------
+
+A clean clone of commit ``99d1a3f``, with an empty build folder, ran ``make signoff
+THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS= ECO_SIGNOFF_ARGS=--record`` on
+2026-12-28. From that commit on, ``make signoff`` runs the chip's sign-off run beside the ECO
+stage, which needs only release 1.1's database, and the ECO's sign-off run after both; the
+ECO runs at six threads (``ECO_THREADS``), as run 51 did. The flow rebuilt release 1.1's
+database in 107 minutes, its final DEF byte for byte run 38's. The ECO stage took 74 minutes
+(first stage 325 s, four routing rounds 3,497 s) and gave byte for byte run 51's stripped
+and final DEF::
+
+   eco1: 340 new cells moved to reachable sites, at most 56.2 um; 33 of 766 new cells left with a covered pin
+   eco1: 904 nets to route
+   eco1_route: round 1: 247 markers, 112 held nets released, to route again
+   eco1_route: round 2: 23 markers, 18 held nets released, to route again
+   eco1_route: round 3: 3 markers, 3 held nets released, to route again
+   eco1_route: round 4, 133 held nets released in all
+   eco1_route: 0 router violations, 0 nets with antenna violations
+   held_nets: 1037 nets spliced, 904 of them changed and 133 released; 6 components and 0 vias added
+   eco1: 772 cells added, 0 release 1.1 cells moved or resized
+   eco1: setup WNS 0.143 ns, TNS 0.0 ns at slow; hold WNS 0.150 ns at slow, 0.050 ns at fast
+
+The chip's sign-off run, beside the ECO stage (71 minutes), ended as run 38's and run 47's::
+
+   SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+
+The ECO's whole sign-off run, with ``--record``, ended::
+
+   SIGNOFF OPEN ctc_eco1 (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+Electrical is open on ``tdo`` at every mode and corner (10.25 pF at slow against the tables'
+10 pF), as listed in ``signoff/pending``, and every other check passed: ``frozen`` (11 of 11)
+and the goals (8 of 8: 766 cells added, none removed, resized or moved, 1,031 nets rerouted
+against at most 1,180), DRC (3 of 3 items, 3,792 s), LVS (27 of 27, 1,908 s), slack (setup
+0.143 ns at slow, hold 0.050 ns at fast, worst of every mode), equivalence of 11,121
+registers, 19 outputs and 2,064 macro inputs with the resynthesized patched RTL, ``rtl``,
+crossings, 24 of 24 gate-level runs, coverage 99.8 % of lines and 99.5 % of branches,
+mutants 26 of 30 and 18 of 20 (the survivors of run 51: four registers without reset, a
+gate's test enable and a synchronizer enable), IR drop 0.15 % (1.74 mV) on VDD and 0.11 %
+on VSS, and 34.80 mW in the full-load run. The record wrote its 21 figures to
+``runs/signoff.csv``. The run took 63 minutes at eight jobs, DRC the longest of its checks.
+
+Every own check passed on both chips of the run (``make checks`` and ``make port-timing``
+on ``build/ctc`` and on ``build/eco1``): on the ECO's chip, idle cells 14.3 % of full load
+(2.532 of 17.707 mW), quarter load 41.9 % (estimate), 98.3 % of flops gated and no macro
+enabled while idle; ``clk_core`` 3.427 ns and 0.537 ns at slow, ``clk_bunch`` 2.592 ns and
+0.453 ns, every corner within 3.5 ns and 0.6 ns, the worst tree-pin transition 0.255 ns;
+scan through eight chains of 1,349 to 1,469 flops, BIST of all ten macro ports with the
+injected faults flagged on their own ports, none of 213 output samples unknown after reset,
+TM2.bR, utilization 58.7 % and port timing. ``make views BUILD_DIR=build/eco1`` then wrote the 14 hand-off views (``views: PASS``), and ``make signoff`` ended ``make: signoff passed``, 4 hours 15 minutes after it began.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off ``frozen`` and ``goals``)
+     - Run 47
+     - Run 52, release 1.2
+     - Bound
+   * - cells added
+     - 766
+     - 766
+     - at most 790 (goal)
+   * - cells removed
+     - 0
+     - 0
+     - listed under ``except`` only
+   * - cells resized
+     - 0
+     - 0
+     - none
+   * - release 1.1 cells moved
+     - 0
+     - 0
+     - 0 (goal)
+   * - nets rerouted
+     - 1,363
+     - 1,031
+     - at most 1,180 (goal; open in run 47)
+   * - ports, pins, pin order, outline, placement, clock tree
+     - kept, but for the added sinks, gates and leaf buffers under ``except``
+     - the same
+     - ``frozen`` passes (11 of 11 items)
+   * - TopMetal1, TopMetal2 and their vias (ring and grid)
+     - unchanged
+     - unchanged
+     - ``frozen`` layers
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 38)
+     - Run 47
+     - Release 1.2 (run 52)
+   * - idle cells / full-load cells (``make check-power``)
+     - 14.3 % (2.513 of 17.635 mW)
+     - 14.3 % (2.536 of 17.713 mW)
+     - 14.3 % (2.532 of 17.707 mW)
+   * - quarter load, cells and macros (estimate)
+     - 41.9 %
+     - 41.9 %
+     - 41.9 %
+   * - flops behind a gate
+     - 98.3 %
+     - 98.3 % (10,925 of 11,109)
+     - 98.3 % (10,925 of 11,109)
+   * - ``clk_core`` insertion, skew at slow (``make check-insertion``)
+     - 3.418, 0.538 ns
+     - 3.438, 0.537 ns
+     - 3.427, 0.537 ns
+   * - ``clk_core`` skew at typical, fast
+     - 0.376, 0.280 ns
+     - 0.376, 0.280 ns
+     - 0.376, 0.280 ns
+   * - ``clk_bunch`` insertion, skew at slow
+     - 2.517, 0.398 ns
+     - 2.611, 0.452 ns
+     - 2.592, 0.453 ns
+   * - ``clk_bunch`` skew at typical, fast
+     - 0.225, 0.152 ns
+     - 0.280, 0.195 ns
+     - 0.274, 0.190 ns
+   * - worst clock-tree pin transition, slow
+     - 0.255 ns
+     - 0.255 ns
+     - 0.255 ns
+   * - sign-off setup, hold (worst of every mode and corner)
+     - 0.143 ns at slow, 0.056 ns at fast
+     - 0.143 ns at slow, 0.043 ns at fast
+     - 0.143 ns at slow, 0.050 ns at fast
+   * - sign-off full-load power, IR drop
+     - 34.73 mW, 0.15 % (1.81 mV)
+     - 34.81 mW, 0.15 % (1.74 mV)
+     - 34.80 mW, 0.15 % (1.74 mV)
+   * - scan chains
+     - 1,349 to 1,405 flops
+     - 1,349 to 1,469 flops
+     - 1,349 to 1,469 flops
+   * - utilization, standard cells placed without fill
+     - 58.3 %, 63,566
+     - 58.7 %, 64,339
+     - 58.7 %, 64,338
+   * - BIST, four-state reset, TM2.bR, port timing
+     - pass
+     - pass
+     - pass
+   * - DRC, LVS, routing
+     - pass
+     - pass
+     - pass
+   * - coverage, mutants
+     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
+     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
+     - 99.8 % / 99.5 %, 26 of 30 and 18 of 20
+
+``clk_core``'s tree is frozen, but its insertion at slow moved by 20 ps in run 47, because
+the detailed router redrew some of its routes with the changed nets' neighbours; in run 52,
+where only the changed nets and the 133 released ones were routed, it moved by 9 ps; which
+route moves it was not traced.
+``clk_bunch``'s skew rose by 55 ps at slow, since the mask flops sit at the end of the
+receivers' branches (2.592 ns at ``u_core.tdc_mask[18]``).

@@ -1,14 +1,14 @@
 Power reports
 =============
 
-Release 1.2 (run 47) is the released chip, and its figures below are those that integration
+Release 1.2 (run 52) is the released chip, and its figures below are those that integration
 receives. Release 1.1 (run 38), release 1.0 (run 26) and the release 1.1 candidate run 31
 follow for comparison (`eco1.rst`_, `release_1_1.rst`_, `release_candidate.rst`_).
 
-Run 47, release 1.2
+Run 52, release 1.2
 -------------------
 
-``make check-power`` on the ECO's final database of run 47 (``build/eco1/final.odb``), within
+``make check-power`` on the ECO's final database of run 52 (``build/eco1/final.odb``), within
 ``make signoff`` in the clean clone that built release 1.2, with release 1.1's windows,
 corner and method below. The check runs release 1.1's RTL and bench to find the windows and
 its bench on the ECO's final netlist for the activity; with every mask bit at 0 the patched
@@ -24,17 +24,17 @@ estimate.
      - Pads (mW)
      - Cells, release 1.1 (mW)
    * - idle, run bit set, no hits
-     - 2.536
+     - 2.532
      - 0.010
      - 0.015
      - 2.513
    * - quarter load
-     - 7.610
+     - 7.606
      - 0.046
      - 4.816
      - 7.573
    * - full load
-     - 17.713
+     - 17.707
      - 0.566
      - 16.760
      - 17.635
@@ -42,11 +42,11 @@ estimate.
 By kind and by the largest units, in mW::
 
     check_power: power by kind in mW              idle  quarter_load     full_load
-    check_power:   clock tree and gates           1.761         3.879         8.244
+    check_power:   clock tree and gates           1.757         3.875         8.238
     check_power:   registers                      0.664         2.249         5.664
-    check_power:   logic                          0.110         1.482         3.805
-    check_power:   clock distribution                         1.220         1.685         2.591
-    check_power:   u_regs                                     0.325         0.545         1.048
+    check_power:   logic                          0.111         1.482         3.805
+    check_power:   clock distribution                         1.217         1.682         2.589
+    check_power:   u_regs                                     0.326         0.546         1.048
     check_power:   u_cluster                                  0.213         0.713         1.321
     check_power:   u_pair1                                    0.059         0.793         2.916
 
@@ -57,10 +57,12 @@ The limits of the specification (Power)::
     check_power: flops behind a clock gate                98.3 %  at least 90 %  pass
     check_power: pass no macro enabled in the idle window
 
-The ECO adds 0.023 mW in idle against release 1.1, 0.021 mW of it in the clock trees and
-gates (1.740 to 1.761 mW), where it adds the eight mask gates and their leaf buffers on the
-always-open branches; by unit, the clock distribution group rises from 1.209 to 1.220 mW. 10,925 of 11,109 flops are behind a clock gate. The
-sign-off run's ``power`` check on the same layout (run 46) gave 34.81 mW for the full-load
+The ECO adds 0.019 mW in idle against release 1.1, 0.017 mW of it in the clock trees and
+gates (1.740 to 1.757 mW), where it adds the eight mask gates and their leaf buffers on the
+always-open branches; by unit, the clock distribution group rises from 1.209 to 1.217 mW.
+10,925 of 11,109 flops are behind a clock gate. The first release 1.2 run, run 47, whose
+ECO let the router redraw 464 more of release 1.1's nets, gave 2.536, 7.610 and 17.713 mW of
+cells. The sign-off run's ``power`` check on run 52's layout gave 34.80 mW for the full-load
 run and ``ir`` 0.15 % (1.74 mV) of static drop on VDD.
 
 Run 38, release 1.1

@@ -44,12 +44,12 @@ same results::
      - 9 s
      - unchanged
 
-Run 47 (release 1.2)
+Run 52 (release 1.2)
 --------------------
 
-The same three checks ran on the routed netlist of the ECO's chip of run 47, release 1.2
+The same three checks ran on the routed netlist of the ECO's chip of run 52, release 1.2
 (``build/eco1/final.v``), within ``make checks BUILD_DIR=build/eco1`` in the clean clone that
-built it, beside the chip's whole sign-off run. They were not timed one by one there, so no
+built it, beside the ECO's whole sign-off run. They were not timed one by one there, so no
 ``make test-records`` line is given. All three passed::
 
    scan_shift: PASS every chain shifts, and every captured bit matches the library's prediction
@@ -61,7 +61,8 @@ on ``tck`` outside them; the two ``clk_bunch`` chains hold the 128 mask flops) a
 46,709 unload bits of four capture patterns of 1,469 shift cycles (299 masked, none wrong)
 and 72 output strobes. The BIST check tested all ten macro ports clean in 176.5 us, and a
 read-data bit held at 0 on alternate ports was flagged on exactly those ports. The reset
-check found none of 213 output samples unknown.
+check found none of 213 output samples unknown. Run 47, the first release 1.2 run, gave the same
+figures.
 
 Run 26 (release 1.0)
 --------------------

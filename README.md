@@ -11,50 +11,49 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of release 1.2, run 47 (2,701 um square; `make signoff` draws it from the ECO's final database): the derandomizer
+The picture shows the routed chip of release 1.2, run 52 (2,701 um square; `make signoff` draws it from the ECO's final database): the derandomizer
 at the top, the two rows of ring banks with the cluster finder in the channel
 between them, the pairing memories at the bottom, and the pad ring.
 
 ## Status
 
-**Release 1.2 is the chip of commit `da70184`, built as run 47** by `make
+**Release 1.2 is the chip of commit `99d1a3f`, built as run 52** by `make
 signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=
 ECO_SIGNOFF_ARGS=--record` from an empty build folder in a clean clone of
 that commit ([release notes](doc/release_notes.rst), `runs/eco1.rst`). It is
 release 1.1 with a hit mask for each TDC channel (eight `MASK` registers at
 0xC8 + 2k + h), made as an ECO on release 1.1's routed chip (specification,
 Channel mask and Channel-mask ECO): the run rebuilt release 1.1's database
-(byte for byte run 38's final DEF), applied the ECO to it, ran the whole
-sign-off runs of `ctc` and `ctc_eco1` one after the other and the own checks on
-both chips. Its process was killed during the ECO's DRC, after LVS had passed;
-the ECO's whole sign-off run was then made again in the same clone and build
-folder (`make signoff-eco1-run SIGNOFF_JOBS=8 ECO_SIGNOFF_ARGS=--record`), and
-`make views BUILD_DIR=build/eco1` wrote the hand-off views. The chip is **not
-signed off**. The chip's sign-off run ended as release 1.1's: SIGNOFF OPEN, 29
-passed, only electrical (`tdo`) open. The ECO's ended SIGNOFF OPEN, 28 passed
-(DRC and LVS among them), with electrical (`tdo`) and the goals open: the ECO's
-own goal on rerouted nets is at 1,363 against the ceiling of 1,180 set from the
-patch, since the detailed router redraws 464 release 1.1 nets beside the 904
-that the patch changes. Both are in `signoff/pending` with figure and cause.
-Release 1.2 therefore **misses** the bar of an ECO sign-off open on `tdo`
-alone. The ECO stage on main since `05b7d46` routes the changed nets alone
-and meets the ceiling on run 51, which is not a release run (Known
-weaknesses, `runs/eco1.rst`).
+(byte for byte run 38's final DEF), applied the ECO to it (byte for byte run
+51's final DEF), ran the whole sign-off run of `ctc` beside the ECO stage and
+then that of `ctc_eco1`, the own checks on both chips, and wrote the hand-off
+views of the ECO's chip. The chip is **not signed off**. Both sign-off runs
+end as release 1.1's, with only electrical (`tdo`) open:
 
-The ECO adds 766 cells and moves, removes or resizes none of release
-1.1's (sign-off `frozen` and `goals`). Every other hold of release 1.1 holds on
-the ECO's chip: setup and hold at
-every mode and corner at sign-off (0.143 ns at slow, 0.043 ns at fast),
-equivalence with the resynthesized patched RTL, `rtl`, crossings, 24 of 24
-gate-level runs, DRC, LVS, antenna, density and IR drop (0.15 %), coverage
-99.8 % of lines and 99.5 % of branches, mutants 26 of 30 and 18 of 20, a
-hit per 9 cycles and readout in 6, the frozen outline and no wire above
-Metal5 (sign-off); and in the own checks, idle cell power 14.3 % of full
-load (2.536 of 17.713 mW), quarter load 41.9 % (estimate), 98.3 % of flops gated, no macro enabled
-while idle, `clk_core` 3.438/0.537 ns and `clk_bunch` 2.611/0.452 ns insertion
-and skew at slow with every corner within 3.5 and 0.6 ns, the worst tree-pin
-transition 0.255 ns, scan (two `clk_bunch` chains of 1,469 flops), BIST,
-four-state reset, TM2.bR, utilization 58.7 % and port timing.
+    SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN ctc_eco1 (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+`tdo`'s pad load (10.25 pF against the kit's tri-state pad tables, which end
+at 10 pF) is in `signoff/pending` with figure and cause. The first release
+1.2 run, run 47 (commit `da70184`), missed the ECO's own ceiling on rerouted
+nets (1,363 against 1,180), since the detailed router redrew 464 release 1.1
+nets beside the 904 that the patch changes; the ECO stage now routes the
+changed nets alone with every other net held, and run 52 replaces run 47.
+
+The ECO adds 766 cells, moves, removes or resizes none of release 1.1's and
+reroutes 1,031 nets (at most 1,180; sign-off `frozen` and `goals`). Every
+other hold of release 1.1 holds on the ECO's chip: setup and hold at every
+mode and corner at sign-off (0.143 ns at slow, 0.050 ns at fast), equivalence with the
+resynthesized patched RTL, `rtl`, crossings, 24 of 24 gate-level runs, DRC,
+LVS, antenna, density and IR drop (0.15 %), coverage 99.8 % of lines and 99.5 % of branches, mutants 26 of 30 and 18 of 20, a hit
+per 9 cycles and readout in 6, the frozen outline and no wire above Metal5
+(sign-off); and in the own checks, idle cell power 14.3 % of full load (2.532
+of 17.707 mW), quarter load 41.9 % (estimate), 98.3 % of flops gated, no
+macro enabled while idle, `clk_core` 3.427/0.537 ns and `clk_bunch`
+2.592/0.453 ns insertion and skew at slow with every corner within 3.5 and
+0.6 ns, the worst tree-pin transition 0.255 ns, scan (two `clk_bunch` chains
+of 1,469 flops), BIST, four-state reset, TM2.bR, utilization 58.7 % and port
+timing.
 
 The ECO keeps release 1.1's RTL, bench, cases, model, constraints and flow
 scripts as they are; its changes are patches in `eco/` applied to a copy, and
@@ -102,15 +101,15 @@ its reason from a report or a review row in its commit message and a record
 in `runs/`, and the channel mask of release 1.2, a patch in `eco/` on a copy.
 
 Open, in `signoff/pending` with its figure and cause: the `tdo` pad load
-against the kit's tri-state pad tables (runs 26, 38 and 47), and the ECO's
-rerouted nets. Every own check passes on runs 38 and 47. The table gives
-release 1.2's figures, from the whole `ctc_eco1` sign-off run of run 47 and
+against the kit's tri-state pad tables (runs 26, 38, 47 and 52). Every own
+check passes on runs 38 and 52. The table gives
+release 1.2's figures, from the whole `ctc_eco1` sign-off run of run 52 and
 the own checks on its ECO chip (`build/eco1`), beside release 1.1's from run
 38, with the source of each.
 
-| Target | Limit | Release 1.2 (run 47) | Release 1.1 (run 38) | Source of release 1.1's figure |
+| Target | Limit | Release 1.2 (run 52) | Release 1.1 (run 38) | Source of release 1.1's figure |
 |---|---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,410 at synthesis of the patched RTL, and a 607-cell patch in the ECO; 64,339 placed without fill | 46,532 at synthesis (45,451 without buffers and ties); 63,566 placed in the final layout without fill | run 38, `CLUSTERS_PER_CROSSING` = 2, synthesis log, sign-off `placement`; specification, Units |
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,410 at synthesis of the patched RTL, and a 607-cell patch in the ECO; 64,338 placed without fill | 46,532 at synthesis (45,451 without buffers and ties); 63,566 placed in the final layout without fill | run 38, `CLUSTERS_PER_CROSSING` = 2, synthesis log, sign-off `placement`; specification, Units |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (release 1.1's netlist) | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
 | TDC hit rate | at most 9 core cycles per hit | 9 | 9.00 | run 38 sign-off `bench` (`+test=full_load`) |
 | Readout, flag check to derandomizer write | at most 10 core cycles | 6 | 6 | run 38 sign-off `bench` (`READOUT_MAX`) |
@@ -121,14 +120,14 @@ the own checks on its ECO chip (`build/eco1`), beside release 1.1's from run
 | Utilization | 52 % at the floorplan | 58.7 % final | 52.3 % at the floorplan, 58.3 % final | run 38, floorplan log, `make check-utilization` |
 | Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight of 1,349 to 1,469 flops, shifted through with four capture patterns | eight of 1,349 to 1,405 flops, shifted through and four capture patterns on the final netlist | run 38, `make check-scan` |
 | Setup at sign-off | no negative slack | met, worst 0.143 ns at slow | met, worst 0.143 ns at slow | run 38, sign-off `slack` |
-| Hold at sign-off | no negative slack | met, worst 0.043 ns at fast | met, worst 0.056 ns at fast | run 38, sign-off `slack` |
+| Hold at sign-off | no negative slack | met, worst 0.050 ns at fast | met, worst 0.056 ns at fast | run 38, sign-off `slack` |
 | Clock-pin slew at typical | 150 ps | met | met | run 38, sign-off `clocks` |
-| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.438 ns and 0.537 ns at slow; skew 0.376 ns at typical, 0.280 ns at fast | 3.418 ns and 0.538 ns at slow; skew 0.376 ns at typical, 0.280 ns at fast | run 38, `make check-insertion` |
-| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.611 ns and 0.452 ns at slow; skew 0.280 ns at typical, 0.195 ns at fast | 2.517 ns and 0.398 ns at slow; skew 0.225 ns at typical, 0.152 ns at fast | run 38, `make check-insertion` |
+| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.427 ns and 0.537 ns at slow; skew 0.376 ns at typical, 0.280 ns at fast | 3.418 ns and 0.538 ns at slow; skew 0.376 ns at typical, 0.280 ns at fast | run 38, `make check-insertion` |
+| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.592 ns and 0.453 ns at slow; skew 0.274 ns at typical, 0.190 ns at fast | 2.517 ns and 0.398 ns at slow; skew 0.225 ns at typical, 0.152 ns at fast | run 38, `make check-insertion` |
 | Clock tree transition | 0.35 ns on every tree pin, every corner | 0.255 ns at worst, at slow | 0.255 ns at worst, at slow | run 38, `make check-insertion` |
 | Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no wire on TopMetal1 or TopMetal2 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 38, sign-off `routing`, `goals` |
 | Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 38, sign-off `electrical` (open) |
-| Idle cell power | 15 % of full load, 2.71 mW | 14.3 % (2.536 of 17.713 mW) | 14.3 % (2.513 of 17.635 mW) | run 38, `make check-power` |
+| Idle cell power | 15 % of full load, 2.71 mW | 14.3 % (2.532 of 17.707 mW) | 14.3 % (2.513 of 17.635 mW) | run 38, `make check-power` |
 | Quarter-load power, cells and macros | 45 % of full load | 41.9 % (estimate) | 41.9 % (estimate) | run 38, `make check-power` |
 | Gated flops | at least 90 %, gates that can close | 98.3 % | 98.3 % | run 38, `make check-power` |
 | Macro enabled in an idle crossing | never | none in the idle window | none in the idle window | run 38, `make check-power` |
@@ -139,7 +138,7 @@ the own checks on its ECO chip (`build/eco1`), beside release 1.1's from run
 | Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; injected faults flagged on their own ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 38, `make check-bist` |
 | ECO: cells added | at most 790 (goal of `ctc_eco1`) | 766 | no ECO | |
 | ECO: release 1.1 cells moved, removed, resized | none | none | no ECO | |
-| ECO: nets rerouted | at most 1,180 (goal of `ctc_eco1`) | 1,363 (open) | no ECO | |
+| ECO: nets rerouted | at most 1,180 (goal of `ctc_eco1`) | 1,031 | no ECO | |
 
 Power rests on the kit's Liberty views of the SRAMs, so the macro figures are
 estimates. The level is flat, so sign-off's timing is its flat timing.
@@ -155,16 +154,17 @@ model's tests and case check, the ECO configuration's lock, design and bench
 (the patched bench and release 1.1's bench on the patched RTL) and its early
 run on the patched RTL's synthesized netlist; the ECO's coverage and mutants
 run in `make signoff`. A clean clone of commit `ea41e38` passed it in 31
-minutes on eight threads beside the ECO's build, and one of `d3e2918` in 52
+minutes on eight threads beside the ECO's build, one of `d3e2918` in 52
 minutes on four threads beside two sign-off runs (21 minutes for release
-1.1's checks alone on eight threads).
+1.1's checks alone on eight threads), and one of `99d1a3f` in 29 minutes
+beside the flow of release 1.2's run.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages through placement, each with a database in `build/ctc/` |
 | `make cts`, `grt`, `route`, `eco1`, `eco`, `final`, `gds` | clock tree, global and detailed routing, the two rounds of the timing ECO on the routed chip, fill, final database and GDS |
-| `make signoff` | everything from an empty build folder to GDS, the channel-mask ECO on it, then the whole sign-off runs of `ctc` and `ctc_eco1`, the own checks on both chips and the hand-off views of the ECO's chip |
+| `make signoff` | everything from an empty build folder to GDS, the channel-mask ECO on it with the whole sign-off run of `ctc` beside it, then that of `ctc_eco1`, the own checks on both chips and the hand-off views of the ECO's chip |
 | `make mask-source`, `mask-synth`, `mask-eco`, `mask-gds` | the channel-mask ECO of release 1.2: the patched copy of the sources in `build/eco1/src`, its synthesis, the ECO on `build/ctc/final.odb` and its GDS, in `build/eco1/` |
 | `make views`, `make pads` | the hand-off views of the final database with their read-back, and the generated pad list `doc/pads.rst` |
 | `make test-records` | scan shift and capture, memory BIST and four-state reset on the final netlist, each timed |
@@ -172,7 +172,8 @@ minutes on four threads beside two sign-off runs (21 minutes for release
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` (the patched copy's generator writes the mask case) |
 
 Each stage is redone only when the content of its inputs changes. The flow
-runs on 8 threads (`THREADS`). Release 1.0 did not repeat exactly: the
+runs on 8 threads (`THREADS`), the channel-mask ECO on 6 (`ECO_THREADS`),
+since its router's result depends on the count. Release 1.0 did not repeat exactly: the
 clock-tree stage's last cell mirroring broke ties differently from one build
 to the next, and two clean builds of its commit gave 0.107 ns and 0.021 ns of
 setup slack at sign-off. Since `cc89ff4` the mirroring runs only on a database
@@ -184,6 +185,9 @@ placement 285 s, clock tree 417 s, global route 115 s, detailed route
 report 87 s, GDS and fill 443 s, partly beside a second build. The whole
 sign-off run took 79 minutes more on eight jobs, most of it in DRC, with the own checks
 and `make port-timing` beside it, four at a time, and `make views` 5 minutes after it.
+Release 1.2's run 52 took 107 minutes for release 1.1's flow, 74 minutes for
+the channel-mask ECO with the chip's sign-off run (71 minutes) beside it,
+and 74 minutes for the ECO's sign-off run and the views after it.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
 which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -208,23 +212,18 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- Release 1.2's ECO (commit `da70184`, run 47) redraws release 1.1 nets
-  beside the patch's: sign-off counts 1,363 rerouted nets against the ceiling
-  of 1,180 set from the patch, open in that commit's `signoff/pending`. The
-  ECO stage on main since `05b7d46` routes the changed nets alone, with every
-  other net held as special wires and the held nets in the router's way
-  released round by round, and first moves new cells whose pins release 1.1's
-  Metal2 covers. Its run 51 on run 38's database rerouted the 904 changed nets
-  and 133 released ones, and sign-off counts 1,031 rerouted nets (at
-  most 1,180) with DRC, LVS and every goal passing and `tdo` open; its
-  verdict was SIGNOFF FAIL on one item only, the rerouted-net pending row,
-  which the run read before the row was removed from main. It is not yet released: release 1.2 is
-  still run 47's chip, and a release run of the new stage (`make signoff`
-  from a clean clone) has not been made.
+- The ECO's held-net routing releases a held net only where the router's
+  markers name it, so its rerouted-net count depends on the router's first
+  pass: run 52 rerouted 904 changed and 133 released nets (1,031 by
+  sign-off's count, against the ceiling of 1,180), at six threads; another
+  thread count gives another first pass, not tried. 33 of the 766 new cells
+  keep a pin under release 1.1's Metal2, since the access pass found no
+  reachable free site within its reach (30 um, specification, Channel-mask
+  ECO).
 - The mask flops are clocked beside each receiver's always-open gate, and the
   rows round those gates are full, so each gate's flops spread over 90 to
-  180 um. `clk_bunch` skew is 0.452 ns of the 0.6 ns allowed at slow
-  (run 47, `make check-insertion`).
+  180 um. `clk_bunch` skew is 0.453 ns of the 0.6 ns allowed at slow
+  (run 52, `make check-insertion`).
 - The ECO's patch reuses the frozen nets of the cones it changes and adds
   only the mask terms (specification, Channel-mask ECO), so it is a second
   description of the RTL change. Sign-off's `equiv` against the resynthesized
