@@ -10,9 +10,10 @@ ports need and give, how to bring it up and test it, and how to read the views
 that are handed over with the layout. Pad functions, formats and registers are
 in :doc:`interface`, and the position and number of every pad in :doc:`pads`.
 
-The figures below are measurements of run 38, the chip of release 1.1 and of
-its views. Each table names its run. Run 38 is not signed off, and its open items are listed
-at the end of this page.
+The figures below are measurements of run 52, the chip of release 1.2 (the
+channel-mask ECO on run 38, the chip of release 1.1), and of its views. Each table names its
+run; release 1.1's figures are beside release 1.2's in the release notes. Run 52 is not
+signed off, and its open items are listed at the end of this page.
 
 Board connections
 -----------------
@@ -65,10 +66,10 @@ and the static drop given below was computed with all four in place. Timing is c
 and 125 C (slow corner) to 1.32 V, 3.6 V and -40 C (fast corner), so hold VDD
 and IOVDD within those limits at the chip.
 
-Power of run 38
+Power of run 52
 ~~~~~~~~~~~~~~~
 
-The figures below are the run 38 figures of the design check ``check-power``
+The figures below are the run 52 figures of the design check ``check-power``
 (see :doc:`checks`, Power), at the typical corner with the activity of the
 testbench's ``idle``, ``quarter_load`` and ``full_load`` runs. The macro power
 comes from the power model of the kit's SRAM views, which give one energy per
@@ -83,28 +84,28 @@ access, and is an estimate.
      - Pads (mW)
      - Total (mW)
    * - idle
-     - 2.513
+     - 2.532
      - 0.010
      - 0.015
-     - 2.538
+     - 2.557
    * - quarter of the peak hit rate
-     - 7.573
+     - 7.606
      - 0.046
      - 4.816
-     - 12.435
+     - 12.468
    * - full load
-     - 17.635
+     - 17.707
      - 0.566
      - 16.760
-     - 34.961
+     - 35.033
 
 At full load the cells and macros draw about 15 mA from VDD. Most of the pad
 figure is the output pads charging the 10 pF board load of the record lines,
 so it follows the record rate and the load that you put on those lines.
-The sign-off run of run 38 gave 34.7 mW at full load, and at that power a
-static drop of 0.15 % (1.81 mV) on VDD and 0.12 % (1.40 mV) on VSS, against a
+The sign-off run of run 52 gave 34.8 mW at full load, and at that power a
+static drop of 0.15 % (1.74 mV) on VDD and 0.11 % (1.33 mV) on VSS, against a
 limit of 1.6 % (2 % at 1.25 times full-load power, where the drop scales to
-0.19 % and 0.15 %).
+0.18 % and 0.14 %).
 
 Clocks
 ------
@@ -139,14 +140,15 @@ timed on ``clk_bunch`` or ``tck``, so the TDCs and the trigger FPGA see only the
 The specification allows both main clocks at most 3.5 ns from the pad to every
 flop and macro clock pin, with at most 0.6 ns of skew over these pins, at every
 corner. The table gives what the design check ``check-insertion`` measured on
-run 38 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
+run 52 (see :doc:`checks`, Clock insertion). Its arrivals carry the 5 % late
 derate, with the extracted wires and their capacitance scaled by 1.12 at the
 slow corner and 0.88 at the fast one. ``clk_core`` reaches 8,099 flops and 18
-macro clock pins, ``clk_bunch`` 2,810 flops and 2 macro clock pins. Every clock
+macro clock pins, ``clk_bunch`` 2,938 flops (the 128 mask flops among them) and 2 macro
+clock pins. Every clock
 tree pin stays within the 0.35 ns transition limit at every corner (0.255 ns
 at worst, at slow).
 
-.. list-table:: Clock insertion delay and skew of run 38
+.. list-table:: Clock insertion delay and skew of run 52
    :header-rows: 1
 
    * - Corner
@@ -157,44 +159,44 @@ at worst, at slow).
      - Limits met
    * - slow
      - ``clk_core``
-     - 3.418
-     - 2.881
-     - 0.538
+     - 3.427
+     - 2.890
+     - 0.537
      - both
    * - slow
      - ``clk_bunch``
-     - 2.517
-     - 2.120
-     - 0.398
+     - 2.592
+     - 2.139
+     - 0.453
      - both
    * - typical
      - ``clk_core``
-     - 2.190
-     - 1.815
+     - 2.196
+     - 1.821
      - 0.376
      - both
    * - typical
      - ``clk_bunch``
-     - 1.582
-     - 1.356
-     - 0.225
+     - 1.639
+     - 1.365
+     - 0.274
      - both
    * - fast
      - ``clk_core``
-     - 1.484
-     - 1.204
+     - 1.489
+     - 1.208
      - 0.280
      - both
    * - fast
      - ``clk_bunch``
-     - 1.052
-     - 0.901
-     - 0.152
+     - 1.096
+     - 0.906
+     - 0.190
      - both
 
 Every register that samples a TDC input sees the ``clk_bunch`` edge between
-2.12 ns and 2.52 ns after the pad at the slow corner, the spread of all
-``clk_bunch`` sinks of run 38. ``tck`` is not measured by the check.
+2.14 ns and 2.59 ns after the pad at the slow corner, the spread of all
+``clk_bunch`` sinks of run 52. ``tck`` is not measured by the check.
 
 Port timing
 -----------
@@ -283,28 +285,28 @@ of ``clk_bunch`` until 2 ns after the next. The SPI inputs pass synchronizers,
 so the master needs no phase relation to ``clk_bunch`` as long as it keeps the
 limits of the SPI section.
 
-Port timing of run 38
+Port timing of run 52
 ~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the port timing of run 38, written by ``make port-timing``
+The table gives the port timing of run 52, written by ``make port-timing``
 (see :doc:`checks`, Port timing) from the routed database with the functional
 constraints and the extracted wires of each corner, with the 5 % derates and
 the clock uncertainty of the constraints. Delays run from the clock edge at the
 clock's pad to the output at its pad with 10 pF, and slacks are those against
 the budgets above.
 
-.. list-table:: Port timing of run 38
+.. list-table:: Port timing of run 52
    :header-rows: 1
 
    * - Ports
      - Slow corner
      - Fast corner
    * - ``rec_d[15:0]``, ``rec_frame``, delay
-     - 6.36 ns to 8.37 ns
-     - 2.48 ns to 3.52 ns
+     - 6.37 ns to 8.38 ns
+     - 2.49 ns to 3.53 ns
    * - ``spi_miso``, delay
-     - 7.15 ns to 8.31 ns
-     - 2.73 ns to 3.45 ns
+     - 7.22 ns to 8.40 ns
+     - 2.76 ns to 3.48 ns
    * - ``tdo``, delay from the falling edge
      - 5.24 ns to 8.61 ns
      - 2.06 ns to 3.57 ns
@@ -312,11 +314,11 @@ the budgets above.
      - 3.75 ns (``tdo`` 3.83 ns)
      - 1.73 ns (``tdo`` 1.77 ns)
    * - TDC inputs, setup and hold slack
-     - 9.85 ns, 0.36 ns
-     - 11.35 ns, 1.25 ns
+     - 9.81 ns, 0.35 ns
+     - 11.34 ns, 1.24 ns
    * - SPI inputs, setup and hold slack
-     - 8.91 ns, 0.37 ns
-     - 10.30 ns, 0.08 ns
+     - 8.99 ns, 0.28 ns
+     - 10.33 ns, 0.04 ns
    * - ``tms``, ``tdi``, setup slack
      - 0.64 ns, 0.49 ns
      - 1.46 ns, 1.44 ns
@@ -325,7 +327,7 @@ Over all corners the records and ``spi_miso`` change between 2.5 ns and 8.4 ns
 after the ``clk_bunch`` edge at the pad. An earlier edition of this table
 counted the delays from the ideal clock edge, before the driving cell that the
 constraints put on the clock ports, which made them 0.05 to 0.15 ns longer. Two input margins are small. The hold
-of the SPI inputs leaves 0.08 ns at the fast corner with an input delay of
+of the SPI inputs leaves 0.04 ns at the fast corner (0.08 ns in release 1.1) with an input delay of
 0 ns. Because these inputs pass synchronizers, an input that changes at the
 edge itself is taken in that cycle or the next, and the margin sets no limit
 for the master. The setup of ``tdi`` leaves 0.49 ns at the slow corner, so
@@ -745,6 +747,9 @@ when you set it. It never rebuilds the flow. For run 17 the command is::
 
     make views BUILD_DIR=build/r17 VIEWS_DIR=build/views/r17
 
+The views of release 1.2 are those of the ECO's chip, which ``make signoff`` writes with
+``make views BUILD_DIR=build/eco1`` into ``build/eco1/views`` (14 views in run 52).
+
 The folder holds a ``MANIFEST`` with the build folder, the commit and the
 SHA-256 of ``final.odb`` and ``final.gds`` that the views were written from,
 and a ``logs`` folder with the log of every step. The abstract, the netlists,
@@ -808,22 +813,23 @@ Open items
 ----------
 
 The current list of open items is ``signoff/pending``, and the table repeats
-it for run 38, the chip of release 1.1.
+it for run 52, the chip of release 1.2, whose ECO sign-off run (``ctc_eco1``) has the same
+single open item as release 1.1's chip (``ctc``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 38
+     - Run 52
      - What it means for you
-   * - electrical (``ctc:electrical``)
+   * - electrical (``ctc:electrical``, ``ctc_eco1:electrical``)
      - ``u_pad_tdo`` at 10.25 pF, where every tri-state pad's tables end at
        10 pF
      - Keep the load of the TDO line at 10 pF or less. The pad's own metal
        already takes the net past the end of the pad tables, so the ``tdo``
        timing is extrapolated.
 
-Setup and hold are met on run 38 at every corner and in every mode, the
+Setup and hold are met on run 52 at every corner and in every mode, the
 memory test's compare paths included. Idle and quarter-load power, open in
 release 1.0 (24.1 % and 45.9 % of full load), are met in release 1.1 (14.3 %
 and 41.9 %, estimates).

@@ -615,7 +615,7 @@ the SRAMs.
      - `eco1.rst`_
    * - 47
      - 46,410 and a 607-cell patch
-     - release 1.2: ``make signoff`` in a clean clone of ``da70184``, release 1.1's DEF byte for byte run 38's, the ECO's DEF byte for byte run 46's; sign-off of both, the ECO's made again whole in the same build after the first was killed during DRC: ``ctc`` OPEN on ``tdo``, ``ctc_eco1`` OPEN on ``tdo`` and the rerouted-net goal (1,363 of at most 1,180); own checks and views pass
+     - first release 1.2 run: ``make signoff`` in a clean clone of ``da70184``, release 1.1's DEF byte for byte run 38's, the ECO's DEF byte for byte run 46's; sign-off of both, the ECO's made again whole in the same build after the first was killed during DRC: ``ctc`` OPEN on ``tdo``, ``ctc_eco1`` OPEN on ``tdo`` and the rerouted-net goal (1,363 of at most 1,180); own checks and views pass
      - 0.143
      - 0.0
      - 0.043
@@ -802,8 +802,8 @@ quarter load 41.9 % (`release_1_1.rst`_). Runs 33 to 37 led to it (`cts_tree.rst
 Runs 39 to 45 are the channel-mask ECO of release 1.2 on run 38's final database: setup and
 hold are the ECO stage's own figures on the extracted wires of its routes, with the Liberty
 views that sign-off reads. Runs 42 and 43 stopped after placement. Run 45 is the release 1.2
-candidate (`eco1.rst`_). Runs 48 to 51 route the changed nets alone, after release 1.2
-(run 47); their DRC column gives the router's markers.
+candidate and run 47 the first release 1.2 run (`eco1.rst`_). Runs 48 to 51 route the
+changed nets alone; their DRC column gives the router's markers. Run 52 is release 1.2.
 
 .. _eco1.rst: eco1.rst
 .. _release notes: ../doc/release_notes.rst
