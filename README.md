@@ -228,8 +228,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
   only the mask terms (specification, Channel-mask ECO), so it is a second
   description of the RTL change. Sign-off's `equiv` against the resynthesized
   patched RTL is what ties the two together.
-- The patched bench's runs take about 48 s together where sign-off asks for
-  40 s, and the release bench about 40 s on a loaded machine.
+- The patched bench's runs take 45 to 48 s together where sign-off asks for
+  40 s (runs 47 and 52), and the release bench about 40 s on a loaded machine.
 
 - Release 1.1 meets the idle ratio with little room: 14.3 % against 15 %
   (2.513 mW against 2.71 mW), and the quarter-load ratio rests on the SRAMs'
