@@ -200,6 +200,7 @@ signoff: gds $(BUILD_DIR)/final.png
 	echo "make: own checks run beside the sign-off run, log in $(CHECKS_DIR)/checks.log"; \
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks port-timing > $(CHECKS_DIR)/checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	python3 scripts/check_pending.py $(SIGNOFF_OUT)/report.json || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_DIR)/checks.log; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -219,6 +220,11 @@ ci: ci-model ci-function ci-place ci-early
 ci-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+	python3 scripts/check_pending.py tests/pending/open_tdo.json
+	@for report in open_data_net no_electrical; do \
+	  if python3 scripts/check_pending.py tests/pending/$$report.json; then \
+	    echo "make: check_pending passed the bad report $$report"; exit 1; fi; \
+	done
 
 ci-function:
 	$(SIGNOFF) run signoff/ctc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function

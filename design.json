@@ -76,7 +76,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=spi",
       "+test=bist",
-      "+test=clock_ratio",
+      "+test=clock_ratio,readout_lag",
       "+test=overflow",
       "+test=mask"
     ]

@@ -253,10 +253,10 @@ merge queue, ``delta = (c - T) mod 4096`` decides its fate:
    * - 512 to 2047
      - too far ahead: dropped and counted in ``FUTURE``
 
-A pair leaves its merge queue 4 to 8 crossings after ``n3``, the value of ``n``
-with which the receiver extended the crossing of the hit that completed the pair
-(see Crossing extension). Its readout slot is therefore ``T = n3 + k - LATENCY``
-for some ``k`` from 4 to 8, which depends on the clock phases and on the hits and
+A pair is judged 3 to 8 crossings after ``n3``, the value of ``n`` with which
+the receiver extended the crossing of the hit that completed the pair (see
+Crossing extension). Its readout slot is therefore ``T = n3 + k - LATENCY`` for
+some ``k`` from 3 to 8, which depends on the clock phases and on the hits and
 pairs ahead of it. With ``delta3 = (c - n3 + LATENCY) mod 4096`` the outcome is:
 
 .. list-table::
@@ -264,24 +264,23 @@ pairs ahead of it. With ``delta3 = (c - n3 + LATENCY) mod 4096`` the outcome is:
 
    * - delta3
      - Outcome
-   * - 0 to 4, or 2056 to 4095
+   * - 0 to 3, or 2056 to 4095
      - late
-   * - 9 to 515
+   * - 9 to 514
      - merged
-   * - 520 to 2051
+   * - 520 to 2050
      - too far ahead
-   * - 5 to 8, 516 to 519, 2052 to 2055
+   * - 4 to 8, 515 to 519, 2051 to 2055
      - either of the two neighbouring outcomes
 
 Whatever the outcome, a pair is either merged or counted once, in ``LATE`` or
 ``FUTURE``. At ``LATENCY`` 16, for example, a pair for crossing ``c`` is in time
 when ``n3`` of its completing hit is at most ``c + 7``, and late when it is
-``c + 12`` or more.
+``c + 13`` or more.
 
 The band holds while ``clk_core`` runs at three times the frequency of
 ``clk_bunch`` or up to 1 % below it, and no port sends more than one hit per
-three crossings. With ``clk_core`` faster than three times ``clk_bunch``, a pair
-can be judged 3 crossings after ``n3``.
+three crossings.
 
 A word holds the occupancy of the bank's 16 strips, a tag (``c[11:4]``) and two
 hit records. A merge sets the strip's occupancy bit. It then finds the run of
@@ -302,13 +301,37 @@ Readout
 -------
 
 The readout pointer ``R`` follows ``T``. In each frame in which ``R`` is at or
-before ``T``, the flags of crossing ``R`` are checked in all four banks. If any
-is set, every flagged bank's word is read and its flag cleared, and ``R``
-advances by one. If none is set, ``R`` advances by one, or by two when the next
-crossing is also due and also has no flag set. A word whose tag is not
-``R[11:4]`` is dropped and counted in ``TAG_MISMATCH``.
+before ``T``, the flags of crossings ``R`` and ``R + 1`` are checked in all four
+banks, and at most one crossing is read:
 
-The four words give the 64-strip occupancy of crossing ``R``. Runs of adjacent
+.. list-table::
+   :header-rows: 1
+
+   * - Flags
+     - Crossing read
+     - ``R`` advances by
+   * - a flag of ``R`` set
+     - ``R``
+     - 1
+   * - none of ``R``, ``R + 1`` due, ``R[3:0]`` below 15
+     - ``R + 1``, if a flag of it is set
+     - 2
+   * - none of ``R``, ``R + 1`` due, ``R[3:0]`` at 15
+     - none
+     - 1 if a flag of ``R + 1`` is set, else 2
+   * - none of ``R``, ``R + 1`` not due
+     - none
+     - 1
+
+A crossing is read from every bank that flags it, and those flags are cleared.
+A word whose tag is not bits 11:4 of the crossing read is dropped and counted
+in ``TAG_MISMATCH``.
+
+While it is behind, the readout passes at least four crossings in three
+frames for any pattern of occupied crossings, so ``R`` catches up with ``T`` at
+every specified clock ratio.
+
+The four words give the 64-strip occupancy of the crossing read. Runs of adjacent
 occupied strips across the whole panel are clusters, taken in order of their
 first strip. At most ``CLUSTER_LIMIT`` clusters are sent per crossing, and the
 rest are counted in ``CLUSTERS_DROPPED``. Each cluster's fine time and position
@@ -325,7 +348,7 @@ Records
    * - Record bits
      - Field
    * - 31:20
-     - crossing ``R``
+     - crossing read
    * - 19:14
      - first strip of the cluster
    * - 13:10

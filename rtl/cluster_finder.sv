@@ -213,25 +213,42 @@ module cluster_finder #(
   logic        issue;
   logic        check;
   logic        skip_two;
+  logic        issue_next;
+  logic        issue_any;
+  logic        read_next;
   logic [3:0]  read_request_q;
   logic [1:0]  advance;
   logic        track;
   logic [11:0] pointer;
+  logic [11:0] pointer_ahead;
 
+  // The flag check reads the flags of slots R and R + 1. Slot R is read when a
+  // bank flags it. When no bank flags R but one flags R + 1, and R + 1 is due,
+  // R + 1 is read in the same frame and the pointer moves by two, as it does
+  // across two empty slots. A frame then moves the pointer by at least 1.5 slots
+  // at the pairing units' highest occupancy (two crossings in three), so it
+  // catches up on T with clk_core down to 1 % below three times clk_bunch. Only
+  // when R is the last slot of a flag row does R + 1 wait for the next frame,
+  // since a bank clears a read slot's flag from the row of its flag check.
   assign running = run_core & ~clear_core;
   assign read_distance = readout_slot - pointer;
   assign due = ~read_distance[11];
   assign next_due = due & (read_distance != 12'd0);
   assign issue = merge_read_phase & running & due & (flag_now != 4'd0);
-  assign skip_two = next_due & (flag_now == 4'd0) & (flag_next == 4'd0);
+  assign issue_next = merge_read_phase & running & next_due & (flag_now == 4'd0) & (flag_next != 4'd0)
+                    & (pointer[3:0] != 4'hf);
+  assign issue_any = issue | issue_next;
+  assign skip_two = next_due & (flag_now == 4'd0) & ((flag_next == 4'd0) | (pointer[3:0] != 4'hf));
 
   always_ff @(posedge free_clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_request_q <= '0;
+      read_next <= 1'b0;
       advance <= '0;
       track <= 1'b1;
     end else begin
-      read_request_q <= issue ? flag_now : 4'd0;
+      read_request_q <= issue ? flag_now : (issue_next ? flag_next : 4'd0);
+      read_next <= issue_next;
       if (merge_read_phase) begin
         track <= ~running;
         if (~due) begin
@@ -260,15 +277,21 @@ module cluster_finder #(
     .gclk        (pointer_clock)
   );
 
+  // The pointer and the slot after it are both kept in registers, so that the
+  // read of R + 1 selects its address rather than adding to it.
   always_ff @(posedge pointer_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pointer <= 12'd1;
+      pointer_ahead <= 12'd2;
     end else if (track) begin
       pointer <= readout_slot + 12'd1;
+      pointer_ahead <= readout_slot + 12'd2;
     end else if (reload) begin
       pointer <= readout_slot + 12'd1 - {9'd0, catch_up};
+      pointer_ahead <= readout_slot + 12'd2 - {9'd0, catch_up};
     end else begin
       pointer <= pointer + {10'd0, advance};
+      pointer_ahead <= pointer_ahead + {10'd0, advance};
     end
   end
 
@@ -313,7 +336,7 @@ module cluster_finder #(
   assign slot_live = ring_busy & ~readout_held;
   assign xing_live = ring_busy & ~readout_held & ~reload;
   assign slot_t = readout_slot & {12{slot_live}};
-  assign read_xing = pointer & {12{xing_live}};
+  assign read_xing = (read_next ? pointer_ahead : pointer) & {12{xing_live}};
 
   // crossings in flight
   logic       read_sent;
@@ -371,7 +394,7 @@ module cluster_finder #(
 
   ctc_clock_gate u_issue_gate (
     .clk         (unit_clock),
-    .enable      (issue),
+    .enable      (issue_any),
     .test_enable (scan_en),
     .gclk        (issue_clock)
   );
@@ -380,7 +403,7 @@ module cluster_finder #(
     if (!rst_core_n) begin
       issue_crossing <= '0;
     end else begin
-      issue_crossing <= pointer;
+      issue_crossing <= issue_next ? pointer_ahead : pointer;
     end
   end
 
@@ -699,7 +722,7 @@ module cluster_finder #(
       measure_armed <= 1'b0;
       measure_cycles <= '0;
     end else if (~measuring) begin
-      if (issue & ~pipeline_busy & (queue_count == 4'd0)) begin
+      if (issue_any & ~pipeline_busy & (queue_count == 4'd0)) begin
         measuring <= 1'b1;
         measure_cycles <= 4'd1;
       end
@@ -722,8 +745,9 @@ module cluster_finder #(
 
 `ifndef SYNTHESIS
   // Release 1.0 stepped the slot and the pointer in every frame. Keep that
-  // model beside the registers and check that they agree whenever they count
-  // as up to date, and that the flag check only runs then.
+  // model, with the advance rule above, beside the registers and check that
+  // they agree whenever they count as up to date, and that the flag check only
+  // runs then.
   logic [11:0] reference_slot;
   logic [11:0] reference_pointer;
   logic [11:0] reference_distance;
@@ -740,7 +764,8 @@ module cluster_finder #(
       if (merge_read_phase) begin
         if (reference_distance[11]) begin
           reference_advance <= 2'd0;
-        end else if ((reference_distance != 12'd0) & (flag_now == 4'd0) & (flag_next == 4'd0)) begin
+        end else if ((reference_distance != 12'd0) & (flag_now == 4'd0)
+                     & ((flag_next == 4'd0) | (reference_pointer[3:0] != 4'hf))) begin
           reference_advance <= 2'd2;
         end else begin
           reference_advance <= 2'd1;

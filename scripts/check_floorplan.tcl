@@ -11,13 +11,40 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Take this check's open items from the pending list (rows floorplan:ITEM)
+set pending_file signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file $::env(CHECK_PENDING)
+}
+if {[catch {open $pending_file} handle]} {
+  puts "check_floorplan: FAIL cannot read $pending_file"
+  exit 1
+}
+array set pending {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^floorplan:(\S+)\s+(.*)$} $line -> key reason]} {
+    set pending($key) $reason
+  }
+}
+close $handle
+
 set passed 0
 set failed 0
+set open_items 0
 proc result {ok item detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed open_items pending
+  set key [string map {" " _} $item]
+  if {$ok && [info exists pending($key)]} {
+    incr failed
+    puts "check_floorplan: FAIL  $item ($detail): nothing fails under the pending row floorplan:$key"
+    unset pending($key)
+  } elseif {$ok} {
     incr passed
     puts "check_floorplan: pass  $item ($detail)"
+  } elseif {[info exists pending($key)]} {
+    incr open_items
+    puts "check_floorplan: OPEN  $item ($detail) \[pending: $pending($key)\]"
+    unset pending($key)
   } else {
     incr failed
     puts "check_floorplan: FAIL  $item ($detail)"
@@ -455,7 +482,12 @@ if {[llength $centres] > 0} {
 result [expr {[llength $centres] > 0 && $beyond == 0}] "spare reach" \
   [format "farthest logic cell %.0f um from a group (%s), %d beyond %.0f um" $farthest $far_cell $beyond $spare(reach_um)]
 
-puts "check_floorplan: $passed passed, $failed failed"
+foreach key [array names pending] {
+  incr failed
+  puts "check_floorplan: FAIL  the pending row floorplan:$key names no item of this check"
+}
+
+puts "check_floorplan: $passed passed, $open_items open, $failed failed"
 if {$failed > 0} {
   exit 1
 }

@@ -201,6 +201,7 @@ reason = "the shadow counters are written before the acknowledge leaves the core
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_regs.*count_reset"]
+to = ["u_core.u_regs.u_counters.*"]
 reason = "the counter reset flag is held with the request and read only once the request is synchronized"
 
 # memory BIST
@@ -224,8 +225,8 @@ reason = "BIST done and busy levels into the TAP"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.*"]
-to = ["u_core.u_tap.*"]
+from = ["u_core.mbist_fail*"]
+to = ["u_core.u_tap.dr_shift*"]
 reason = "BIST fail flags are stable from done until start is cleared, and the TAP captures them only while its synchronized done is 1"
 
 [[crossing]]
@@ -249,7 +250,7 @@ reason = "done and fail of the derandomizer's port B into the core; fail is set 
 # data held for the core
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_tdc_rx*"]
+from = ["u_core.u_tdc_rx*.g_entry*.word*"]
 to = ["u_core.u_pair*"]
 reason = "FIFO words, read only below the synchronized write pointer, which moves two core cycles after the word is written"
 

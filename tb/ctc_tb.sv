@@ -448,7 +448,7 @@ module ctc_tb;
     end
   endtask
 
-  // Crossings from a pair's time to the first beat of its hits. The bank judges a pair 4 to 8
+  // Crossings from a pair's time to the first beat of its hits. The bank judges a pair 3 to 8
   // crossings after n of its third beats, so at latency 16 it is certainly in time when its hits are
   // sent at most 4 crossings after its own crossing.
   int pair_back = 4;
@@ -2073,6 +2073,49 @@ module ctc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // readout pace with clk_core below three times clk_bunch
+
+  // Unit 0 pairs into every fourth crossing and unit 1 into the crossing two after it, so that no two
+  // empty crossings follow each other, with clk_core 1 % below three times clk_bunch at latency 500.
+  // The readout must keep pace with its slot: every record leaves within the checker's bound, and no
+  // ring word is dropped for a wrong tag.
+  task automatic test_readout_lag();
+    logic [11:0] send_next;
+    logic [31:0] value;
+
+    bunch_period = 3.0 * core_period * 0.99;
+    note($sformatf("readout lag: clk_core 1%% slow, clk_bunch %0.4f ns", bunch_period));
+    quick_start(500);
+    reg_command(CMD_COUNTER_RESET);
+    u_checker.start(u_checker.EXACT);
+    u_checker.latency = 500;
+    u_checker.bound_check = 1;
+    send_next = crossing_now() + 12'd8;
+    for (int step = 0; step < 1500; step++) begin
+      queue_pair(step % 32, send_next, pair_back, 5'(step % 32), 0, value);
+      queue_pair(32 + (step * 5) % 32, send_next + 12'd2, pair_back, 5'((step + 9) % 32), 0, value);
+      send_next = send_next + 12'd4;
+      if (step % 50 == 49)
+        wait_crossings(200);
+    end
+    wait_drivers(1000);
+    wait_records(500 + 200);
+    expect_all_records("readout lag");
+    note($sformatf("readout lag: %0d records received, records left %0d to %0d crossings after crossing + LATENCY",
+                   u_checker.received, u_checker.excess_min, u_checker.excess_max));
+    u_checker.bound_check = 0;
+    u_checker.start(u_checker.NONE_ALLOWED);
+    snapshot();
+    read_counters();
+    for (int bank = 0; bank < 4; bank++)
+      if (counter(REG_TAG_MISMATCH + 8'(bank)) != 0 || counter(REG_LATE + 8'(bank)) != 0)
+        fail($sformatf("readout lag: bank %0d counts %0d words with a wrong tag and %0d late pairs", bank,
+                       counter(REG_TAG_MISMATCH + 8'(bank)), counter(REG_LATE + 8'(bank))));
+    stop_run();
+    bunch_period = 3.0 * core_period;
+  endtask
+
+  // ------------------------------------------------------------------
   // restart with a shorter latency
 
   task automatic test_restart();
@@ -2687,8 +2730,17 @@ module ctc_tb;
   initial
     forever begin
       @(tests_started);
+      if (test_name == "readout_lag") begin
+        test_readout_lag();
+        test_finished();
+      end
+    end
+
+  initial
+    forever begin
+      @(tests_started);
       if (!(test_name inside {"full_load", "quarter_load", "idle", "wrap", "late", "clusters", "resets", "spi", "bist",
-                              "clock_ratio", "restart", "overflow", "mask"})) begin
+                              "clock_ratio", "restart", "overflow", "mask", "readout_lag"})) begin
         fail($sformatf("unknown test %s", test_name));
         test_finished();
       end

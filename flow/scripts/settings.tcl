@@ -2,7 +2,7 @@
 
 # Design
 set design(top) ctc_chip
-set design(clusters_per_crossing) 4
+set design(clusters_per_crossing) 2
 if {[info exists ::env(CLUSTERS_PER_CROSSING)]} {
   set design(clusters_per_crossing) $::env(CLUSTERS_PER_CROSSING)
 }
@@ -97,9 +97,7 @@ set synth(abc_script) {strash; dch; map -B 0.9; topo; stime -c; upsize -c; dnsiz
 set floorplan(utilization) 0.52
 set floorplan(die_um) 2701
 set floorplan(core_um) {1937.76 1939.14}
-# The channel mask and the spare cells add about 2,000 cells to the outline of the RTL freeze,
-# which takes placement 3.3 points above the plan
-set floorplan(utilization_tolerance) 0.04
+set floorplan(utilization_tolerance) 0.03
 set floorplan(min_core_um) 1610.0
 set floorplan(ring_space_um) 60.0
 set floorplan(pad_height_um) 180.0
