@@ -252,6 +252,18 @@ floorplan allows 3 points either way. The bound follows from that:
   typically add in this kit. Growth beyond that means that the flow was
   repairing a missed target with buffers, and the core should be sized again.
 
+Pending capacitance items
+-------------------------
+
+Sign-off keys its capacitance items by mode and corner, not by pin, so the
+pending row of ``tdo``'s pad load would also pass any other pin over its
+limit as open. ``scripts/check_pending.py``, which ``make signoff`` runs on the
+sign-off report, reads every capacitance item of the ``electrical`` check. An
+item that did not pass must read ``1 pins over; worst u_pad_tdo/pad``. Any
+other pin over, a report without the check or its capacitance items, or an
+item that cannot be read fails the check, and with it ``make signoff``.
+``make ci`` runs it on one good and two bad reports under ``tests/pending/``.
+
 Spare cells
 -----------
 
@@ -757,6 +769,17 @@ chip's files under ``build/checks-bad/``.
        60 um added at (300, 2320) um (``scripts/tm2_example.py --onto``)
      - ``violation at 306.000 2320.000 310.000 2380.000 space 4.000 um``,
        ``FAIL 1 TM2.bR violations``. The same pair alone at 5 um passes.
+   * - ``check_pending.py``
+     - ``tests/pending/open_data_net.json``, a capacitance item with
+       ``u_pad_tdo/pad`` and ``wire30284/X`` over and one with
+       ``wire30284/X`` alone
+     - ``has 2 pins over, worst u_pad_tdo/pad``, ``has 1 pins over, worst
+       wire30284/X``, ``FAIL 2 capacitance items hold a pin that the pending
+       list does not cover``
+   * - ``check_pending.py``
+     - ``tests/pending/no_electrical.json``, a report without the
+       ``electrical`` check
+     - ``FAIL tests/pending/no_electrical.json holds no electrical check``
    * - ``check-utilization``
      - the first 20 MB of ``final.odb``
      - ``FAIL cannot read ... ORD-0054``

@@ -46,9 +46,12 @@ that covers it.
        accesses and a merge or readout is lost.
      - high
      - The 12-bit crossing counter reaches the core as a Gray code. Readout
-       follows the count and passes up to two empty slots per frame.
+       follows the count, passes two slots in a frame that finds the first
+       empty, and reads the second of them if it is flagged, so it keeps pace
+       with ``clk_core`` 1 % below three times ``clk_bunch``.
      - ``clock_ratio`` (core clock off three times the bunch clock, phase
-       swept)
+       swept); ``readout_lag`` (pairs in every second crossing with
+       ``clk_core`` 1 % slow, every record and ``TAG_MISMATCH`` checked)
    * - R3
      - Lateness judged before the merge queue: at latency 16 a pair for
        crossing 985, queued while 984 is read, merges after 985 was read and

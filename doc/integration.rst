@@ -352,7 +352,9 @@ The chip has three resets. Which state each one clears is given in
      - 200 ns, with ``clk_core`` and ``clk_bunch`` running
      - SPI frames whose ``spi_cs_n`` falls at least three ``clk_bunch``
        cycles after ``rst_n`` rises, the TAP from the third rising edge of
-       ``tck``, hits once the run bit is set and its clear has ended
+       ``tck``, hits once the run bit is set and its clear has ended. The
+       outcome of a frame whose ``spi_cs_n`` fell before ``rst_n`` rose is
+       free, MISO included.
    * - datapath clear
      - clear command, a set of the run bit, the end of a memory test
      - self-timed, 6 to 8 ``clk_bunch`` cycles, with 8 to 13 ``clk_core``
@@ -432,8 +434,9 @@ input delay and the 12 ns output time use the whole period. Run ``spi_sck`` at
 A frame is 32 bits, most significant first: two bits of operation, six zero
 bits, eight bits of address or command code and 16 bits of data. During a
 read, ``spi_miso`` carries the register's bit 15 from the 16th rising edge of
-``spi_sck`` on. A write or command takes effect when the 32nd rising edge has
-been sampled, and a frame cut short by ``spi_cs_n`` has no effect.
+``spi_sck`` on. A write or command acts on the third ``clk_bunch`` edge after
+the first one that sees the 32nd rising edge of ``spi_sck`` (see
+:doc:`interface`, SPI), and a frame cut short by ``spi_cs_n`` has no effect.
 
 .. list-table::
    :header-rows: 1

@@ -182,11 +182,9 @@ are taken as they would be without it.
 The mask bit is that of the hit's channel in the ``clk_bunch`` cycle after the
 edge that samples the third beat. The ``MASK`` registers can be written only
 while the run bit is 0, when no hit is taken, so every hit taken in a run is
-masked by the values written before the run bit was set. Counting as edge 0
-the first ``clk_bunch`` edge that sees the frame's 32nd rising SCK edge at the
-pad, the register takes the written value on edge 3, and a hit whose third
-beat is sampled on edge 3 or later is masked by it. This matters only for
-``TDC_SKEW``, which follows hits while the run bit is 0. A hit whose beats are
+masked by the values written before the run bit was set. A write acts on edge
+3 of the frame's end (see SPI), which matters only for ``TDC_SKEW``, since it
+follows hits while the run bit is 0. A hit whose beats are
 in the receiver when the run bit is set is abandoned by the datapath clear
 that the set starts, masked or not.
 
@@ -226,8 +224,7 @@ lives between 1,024 and 2,048 crossings unless it pairs first, and can never
 pair with a hit 4,096 crossings later.
 
 Hits of different strips are independent. For hits of one strip, the result
-depends on the order in which the unit takes them, which follows the FIFOs: the
-two ends are taken in turn, and the hits of one end in their order of arrival.
+depends on the order in which the unit takes them (see Meeting requests).
 
 Ring
 ----
@@ -368,7 +365,11 @@ in ``DERAND_DROPPED``. Every record written into the derandomizer is counted in
 
 Records leave in the order written, one per two crossings. On the first
 ``clk_bunch`` cycle ``rec_d`` carries bits 31:16 with ``rec_frame`` at 1, on
-the second bits 15:0 with ``rec_frame`` at 0. While no record is sent,
+the second bits 15:0 with ``rec_frame`` at 0. When no record is waiting ahead
+of it, the first half of a crossing's first record leaves 9 or 10
+``clk_bunch`` edges after the edge on which ``n`` reaches ``C + LATENCY`` (``C``
+the record's crossing), with ``clk_core`` from 0.99 to 1.005 times three times
+``clk_bunch``. While no record is sent,
 ``rec_d`` and ``rec_frame`` are 0. All 17 outputs change only just after a
 rising edge of ``clk_bunch``.
 
@@ -407,8 +408,12 @@ time at SCK = ``clk_bunch`` / 4. A master that needs setup time on MISO must
 run SCK at ``clk_bunch`` / 5 or slower for reads. During
 a read, MISO carries data bit 15 from the 16th rising edge of SCK on, and bit
 ``k`` after the edge that completes bit ``k + 1``. At all other times MISO is
-0. A register is read when the 16th rising edge of SCK has been sampled, and a
-write or command takes effect when the 32nd has. A frame whose ``spi_cs_n``
+0. A register is read when the 16th rising edge of SCK has been sampled.
+Counting as edge 0 the first ``clk_bunch`` edge that sees the frame's 32nd
+rising SCK edge at the pad, a write or command is taken on edge 2 and acts on
+edge 3: a written register holds its new value from edge 3, so a hit whose
+third beat is sampled on edge 3 or later sees it, ``n`` takes ``XING_LOAD`` on
+edge 3, and a datapath clear starts on edge 3. A frame whose ``spi_cs_n``
 rises before the 32nd rising edge has no effect. Rising edges after the 32nd
 are ignored until ``spi_cs_n`` rises.
 
@@ -416,10 +421,11 @@ Registers
 ~~~~~~~~~
 
 Registers are 16 bits. Unused bits read 0. Unmapped addresses read 0 and
-ignore writes. ``CTRL`` can always be written. Every other writable register
-can be written only while the run bit is 0. A write while it is 1 is refused:
-the register keeps its value and ``STATUS.refused`` is set until the next write
-of ``CTRL``.
+ignore writes. A write to a read-only register is ignored and never refused.
+``CTRL`` can always be written. Every other writable register can be written
+only while the run bit is 0. A write while it is 1 is refused: the register
+keeps its value and ``STATUS.refused`` is set until the next write of
+``CTRL``.
 
 .. list-table::
    :header-rows: 1
@@ -434,13 +440,19 @@ of ``CTRL``.
      - read, write
      - 0
      - bit 0: run. A write that sets run while it is 0 starts a datapath
-       clear, and hits are taken once the clear has ended.
+       clear, and hits are taken once the clear has ended: after such a
+       write, a hit whose first beat is sampled on edge 12 or later is taken
+       (edges counted as in SPI). Clearing the run bit also stops the
+       readout: records already in the derandomizer are sent, and crossings
+       not yet read out are discarded by the clear that the next set of the
+       run bit starts.
    * - 0x01
      - ``LATENCY``
      - read, write
      - 100
      - bits 8:0: crossings from a hit's crossing to its readout. Written
-       values are limited to 16 to 500.
+       values are limited to 16 to 500. The whole 16-bit written value is
+       limited (0x0208 gives 500).
    * - 0x02
      - ``WINDOW``
      - read, write
@@ -451,7 +463,8 @@ of ``CTRL``.
      - read, write
      - ``CLUSTERS_PER_CROSSING``
      - bits 2:0: clusters sent per crossing. Written values are limited to 1
-       to ``CLUSTERS_PER_CROSSING``.
+       to ``CLUSTERS_PER_CROSSING``. The whole 16-bit written value is
+       limited (0x0208 gives ``CLUSTERS_PER_CROSSING``).
    * - 0x04
      - ``XING_LOAD``
      - read, write
@@ -574,7 +587,8 @@ of ``CTRL``.
      - bit i: 1 masks channel 16h + i of TDC port k (release 1.2)
 
 Counters are 16 bits and stop at 0xFFFF. Counters marked "snapshot" run in the
-core clock and read the value that the last snapshot command copied. The
+core clock and are read from holding registers, which the snapshot command
+loads. The
 others run in the bunch clock and read their present value. Counters are
 cleared by the chip reset and by the counter-reset command, and kept through a
 datapath clear.
@@ -593,11 +607,12 @@ Commands
      - counter snapshot: every snapshot counter is copied as it stood in one
        ``clk_core`` cycle. Ignored while a snapshot is in progress.
    * - 0x03
-     - counter reset: every counter is set to 0
+     - counter reset: every counter and every holding register is set to 0,
+       so snapshot counters read 0 until the next snapshot; ``TDC_SKEW`` is
+       kept.
    * - 0x04
-     - crossing-counter load: ``n`` takes the value of ``XING_LOAD`` on the
-       ``clk_bunch`` edge after the command takes effect and counts on from
-       there. Refused while the run bit is 1, which sets ``STATUS.refused``.
+     - crossing-counter load: ``n`` takes the value of ``XING_LOAD`` on edge
+       3 (see SPI) and counts on from there. Refused while the run bit is 1, which sets ``STATUS.refused``.
 
 Other codes are ignored.
 
@@ -685,8 +700,18 @@ Meeting requests
        write third.
    * - a store and a lookup on one pending entry
      - the lookup of a hit sees every store made for an earlier hit of the unit
-   * - two hits of one strip and end in one pending table
-     - taken in order of arrival at their FIFO
+   * - two hits at one port
+     - taken in order of arrival
+   * - hits at the two ports of one unit whose third beats are sampled on
+       different ``clk_bunch`` edges
+     - taken in the order of those edges
+   * - hits at the two ports of one unit whose third beats are sampled on the
+       same ``clk_bunch`` edge
+     - taken in either order
+   * - a hit whose third beat is sampled within 6 crossings of the edge on
+       which ``n`` passes a multiple of 1,024, and the aging of the pending
+       tables
+     - the hit is taken before or after the aging
    * - a late or too-early pair
      - dropped and counted (``LATE``, ``FUTURE``)
    * - a full FIFO, merge queue, record queue or derandomizer

@@ -243,20 +243,36 @@ merge read 12 to 20 ``clk_core`` cycles after that edge. ``T`` is loaded at the
 end of the frame before, from the synchronized counter, which shows the value
 that ``n`` had three cycles before the merge read. Nine ``clk_core`` cycles span
 at least three crossings when ``clk_core`` is not faster than three times
-``clk_bunch``, so ``T + LATENCY`` is at least ``n3 + 4``. In the testbench at the
-nominal clocks, with the phase of ``clk_bunch`` swept in twelve steps and with
-``clk_core`` 0.5 % slow, every pair was judged 4 to 6 crossings after ``n3``.
-The interface allows 8, which leaves one crossing for a hit of the other end
-taken first and one for a pair ahead in the merge queue. Inside the band the
-outcome follows the clock phases, so a test keeps its pairs out of it, and the
-``late`` case puts pairs on both of its edges.
+``clk_bunch``, so along this path ``T + LATENCY`` is at least ``n3 + 4``.
+
+The shortest path is a pair completed through the store bypass. When the
+partner's store commits while the completing hit's lookup waits for its reads,
+the stored entry is copied into the lookup, which then needs no read of the
+entry macro and reaches the merge read sooner. Along that path ``T + LATENCY``
+is at least ``n3 + 3``, so a pair is judged 3 to 8 crossings after ``n3``. The
+upper edge leaves one crossing for a hit of the other end taken first and one
+for a pair ahead in the merge queue. Inside the band the outcome follows the
+clock phases, so a test keeps its pairs out of it, and the ``late`` case puts
+pairs on both of its edges.
 
 Readout and cluster finder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout follows the crossing counter as the core sees it, one readout slot
-per frame, and passes up to two empty slots per frame when it is behind. The
-four words of a crossing give its 64-strip occupancy. The cluster finder finds
+The readout follows the crossing counter as the core sees it and reads at most
+one crossing per frame. The flag check looks up the flags of the pointer ``R``
+and of ``R + 1`` in every bank. A flagged ``R`` is read and the pointer moves by
+one. When no bank flags ``R`` and ``R + 1`` is due, the pointer moves by two, and
+``R + 1`` is read in the same frame if a bank flags it. A bank clears the flag
+of a read slot from the row that its flag check captured, so ``R + 1`` in the
+next row of 16 is left to the next frame and the pointer then moves by one.
+The cluster finder keeps the pointer and the slot after it in registers, so
+the read of ``R + 1`` selects its address and adds no carry chain to the macro
+address path. While behind, the readout passes at least four crossings in
+three frames, which is more than the 1.01 crossings that a frame spans with
+``clk_core`` 1 % below three times ``clk_bunch``. The ``readout_lag`` run
+(pairs in every second crossing at that ratio, ``LATENCY`` 500) checks every
+record, ``TAG_MISMATCH`` and ``LATE``. The four words of a crossing give its
+64-strip occupancy. The cluster finder finds
 runs of adjacent strips across the bank boundaries, resolves up to
 ``CLUSTERS_PER_CROSSING`` clusters in order of first strip, selects each
 cluster's earliest stored hit, and writes the records into the record queue.
@@ -591,7 +607,7 @@ Release 1.1 cuts what still switches in an idle frame (see Idle power budget):
 The crossing counter and the TDC write pointers stay on every core cycle. A
 synchronizer sampled on every second edge passes a change in three to six
 core cycles instead of two or three, which would move the lateness band below
-the four crossings that the interface fixes. The SPI slave's edge count, MISO
+the three crossings that the interface fixes. The SPI slave's edge count, MISO
 and strobes stay free-running: the edge count is cleared only while chip
 select is high, so a gate closed then would keep it at 32 and the next frame
 would be ignored.
@@ -613,7 +629,9 @@ The chip reset, the datapath clear and the TAP reset are described in
        ``clk_bunch`` running
      - SPI frames whose ``spi_cs_n`` falls at least three ``clk_bunch`` cycles
        after ``rst_n`` rises; TAP from the third rising edge of ``tck``;
-       hits once the run bit has been set and its clear has ended
+       hits once the run bit has been set and its clear has ended. The
+       outcome of a frame whose ``spi_cs_n`` fell before ``rst_n`` rose is
+       free, MISO included.
    * - datapath clear
      - self-timed: 6 to 8 ``clk_bunch`` cycles on the bunch side, and 8 to 13
        ``clk_core`` cycles on the core side, inside the bunch side

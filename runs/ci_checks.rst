@@ -26,6 +26,9 @@ macro at its planned place and orientation on the 0.005 um grid with its pins to
 middle of the core, a halo blockage and a pin-edge band at each macro with no cell inside the
 halo, signal layers within Metal1 to Metal5, and eight complete scan chains that hold every
 stitched flop, each on its planned clock and none ending on a synchronizer's first stage.
+An item that stands in ``signoff/pending`` under a row ``floorplan:ITEM`` is printed as
+open with the row's reason and does not fail the check. A row whose item passes, or that
+names no item of the check, fails it.
 
 Each check failing once
 -----------------------
@@ -39,6 +42,10 @@ Every check was run on a bad input, outside the repository, and failed.
      - Result
    * - ring bank 1 moved 100 um east and pairing SRAM 0 turned to R0 in a copy of the placed database
      - ``check_floorplan: FAIL  macro u_ring1 upper_west R0 (100.00 um from its planned west edge, status PLACED)``, the same for ``u_pair0`` with ``pins face away from the core's middle``, and both keep-out checks failed with 550 and 2,107 cells inside the halos (``30 passed, 4 failed``, exit 1)
+   * - a pending list with the row ``floorplan:die_square`` and no utilization row, read through ``CHECK_PENDING``
+     - ``check_floorplan: FAIL  die square (2701.00 x 2701.00 um): nothing fails under the pending row floorplan:die_square`` and ``check_floorplan: FAIL  utilization (55.5 %, planned 52 % within 3 points)``, exit 1
+   * - a pending list with no row
+     - ``check_floorplan: FAIL  utilization (55.5 %, planned 52 % within 3 points)``, ``37 passed, 0 open, 1 failed``, exit 1
    * - a database path that does not exist
      - ``[ERROR ORD-0007] ... does not exist``, exit 1
    * - the functional constraints with one more line, ``set_false_path -to [get_ports rec_dd]``
