@@ -388,13 +388,14 @@ module cluster_finder #(
     .gclk        (unit_clock)
   );
 
-  // crossing of the read in flight
+  // Crossing of the read in flight. It loads in every due flag check, so that
+  // the banks' flag lookup stays out of the gate's enable.
   logic        issue_clock;
   logic [11:0] issue_crossing;
 
   ctc_clock_gate u_issue_gate (
     .clk         (unit_clock),
-    .enable      (issue_any),
+    .enable      (check),
     .test_enable (scan_en),
     .gclk        (issue_clock)
   );
