@@ -763,6 +763,26 @@ the SRAMs.
      - 
      - 
      - `release_1_3.rst`_
+   * - 62
+     - 46,409
+     - whole flow of ``bfeea16`` (``make signoff``); -0.267 ns at global route, +0.013 ns after detailed route, -0.329 ns after the first ECO round; sign-off cut off with its machine
+     - 0.047
+     - 
+     - 0.070
+     - 0
+     - 0
+     - 
+     - `release_1_3.rst`_
+   * - 63
+     - 47,143
+     - ``make signoff`` of ``d97b900`` (readout reads ``R + 1``), stopped after the clock tree
+     - -0.432 (clock tree)
+     - -0.4
+     - 0.040
+     - 
+     - 
+     - 2.083
+     - `readout_pace.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -896,9 +916,12 @@ candidate and run 47 the first release 1.2 run (`eco1.rst`_). Runs 48 to 51 rout
 changed nets alone; their DRC column gives the router's markers. Run 52 is release 1.2.
 Runs 53 to 60 are trials of release 1.3's flow, timed with the platform's standard-cell
 Liberty that sign-off reads; from run 54 on, estimates at global route use the layer values
-fitted to the kit's extraction (`release_1_3.rst`_).
+fitted to the kit's extraction (`release_1_3.rst`_). Runs 61 and 62 follow them; run 62's
+machine was replaced during its sign-off run. Runs 63 and 64 are the release command on the
+readout that reads ``R + 1``; run 63 was stopped after the clock tree (`readout_pace.rst`_).
 
 .. _eco1.rst: eco1.rst
+.. _readout_pace.rst: readout_pace.rst
 .. _release_1_3.rst: release_1_3.rst
 .. _release notes: ../doc/release_notes.rst
 .. _release_1_1.rst: release_1_1.rst

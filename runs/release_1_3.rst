@@ -279,3 +279,46 @@ Its ``equiv``, ``rtl``, ``drc``, ``lvs``, ``routing``, ``ir``, ``coverage``,
 stage now splits a clock inverter's output net over the fanout limit, and the
 pending row names the capacitance items alone. Spares in the equivalence,
 DRC and LVS checks are judged first by the release run.
+
+Run 62
+------
+
+Run 62 was ``make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2
+SIGNOFF_ARGS=--record`` in a clean clone of ``bfeea16``. Its machine was
+replaced while the sign-off run was in DRC, LVS, mutants and the own checks,
+and its build folder went with it. These figures were read from its logs
+before that:
+
+.. code-block:: text
+
+   place: setup WNS -0.081 ns at slow; hold WNS -0.564 ns at slow, -0.243 ns at fast
+   cts: clock clk_bunch, insertion 2.574 ns, skew 0.342 ns
+   cts: clock clk_core, insertion 3.024 ns, skew 0.378 ns
+   cts: setup WNS +0.003 ns at slow; hold WNS 0.133 ns at slow, 0.043 ns at fast
+   grt: rounds -0.304, -1.489, -0.369, -0.176, -0.078, -0.078 ns (their own readings)
+   grt: setup WNS -0.267 ns, TNS -4.0 ns at slow (final reading); hold 0.115 / 0.049 ns
+   route: 987 s, 0 violations, 0 antenna violations
+
+On the routed database before any repair, timed with the extracted wires and
+the functional constraints, setup was +0.013 ns at slow and hold -0.000 ns at
+fast; ``clk_core`` was 3.065/0.452 ns and ``clk_bunch`` 2.575/0.389 ns
+(insertion/skew at slow), 41 ps and 74 ps from the tree stage's figures for
+``clk_core``. The ECO's first round split one clock net for slew, added two
+balancing cells and buffered 134 macro inputs (147 cells), and ended at
+-0.329 ns, on a reset recovery path from ``u_rst_core.held`` through a chain
+of placement buffers. The second round, sizing alone, ended at +0.047 ns setup
+and 0.070 ns hold at fast, with ``clk_core`` 3.099/0.460 ns, ``clk_bunch``
+2.575/0.389 ns and the worst clock-tree slew 0.289 ns.
+
+The round readings at global route come from the written SPEF read with the
+routes, and the final reading from the resizer's own estimate after the
+antenna repair. They differ by 0.19 ns, which the release run was to resolve.
+The first post-route round made worse a chip that met setup after detailed
+routing.
+
+Its sign-off run had passed lock, design, size, structure, placement,
+antenna, crossings, bench, grid, parasitics, corners, slack (78 of 78 items),
+constrained, clocks, exceptions, sdc, coverage, routing, power, macros,
+gatesim (24 of 24), ir, equiv and rtl. Electrical was open with 25 of its 37
+items passed; which of them failed was not read. DRC, LVS, mutants, the own checks, port
+timing and the views were not read.

@@ -1,0 +1,96 @@
+Readout pace, runs 63 and 64
+============================
+
+The readout fell behind its slot when ``clk_core`` ran below three times
+``clk_bunch``. The flag check moved the readout pointer ``R`` by one slot per
+three-cycle frame whenever slot ``R`` or ``R + 1`` held a flag, and by two only
+across two empty slots. At 0.99 times three a frame spans 1.01 crossings, so a
+pattern with no two empty crossings in a row left the pointer further behind
+``T`` with every frame. Once it was some 25 crossings behind, a merge for
+crossing ``c`` found slot ``c mod 512`` still holding the unread word of
+``c - 512`` and the readout dropped those words for their tags.
+
+The cluster finder now also reads ``R + 1`` in a frame that finds ``R`` empty,
+and moves the pointer by two, as it did across two empty slots. A bank clears
+a read slot's flag from the flag row that its flag check captured, so an
+``R + 1`` in the next row of 16 waits for the next frame. The pointer and the
+slot after it are both registers, so the second read selects its address and
+adds no adder to the macro address path. While behind, the readout now passes
+at least four crossings in three frames for any pattern of occupied crossings.
+
+Bench
+-----
+
+The locked testbench's ``readout_lag`` run (unit 0 pairs into every fourth
+crossing and unit 1 into the crossing two after it, ``clk_core`` 1 % slow,
+``LATENCY`` 500, 3,000 pairs) runs inside the clock-ratio run. On the RTL of
+``bfeea16``:
+
+.. code-block:: text
+
+   705.929 us ERROR: readout lag: 1793 of 3000 records missing, first missing dbb9c480
+   705.929 us readout lag: 1207 records received, records left 7 to 31 crossings after crossing + LATENCY
+   848.238 us ERROR: readout lag: bank 0 counts 448 words with a wrong tag and 0 late pairs
+   848.238 us ERROR: readout lag: bank 1 counts 448 words with a wrong tag and 0 late pairs
+   848.238 us ERROR: readout lag: bank 2 counts 449 words with a wrong tag and 0 late pairs
+   848.238 us ERROR: readout lag: bank 3 counts 448 words with a wrong tag and 0 late pairs
+
+On the RTL of ``d97b900``:
+
+.. code-block:: text
+
+   701.112 us readout lag: 3000 records received, records left 7 to 8 crossings after crossing + LATENCY
+
+``signoff run signoff/ctc.toml --only lock,design,bench,coverage,mutants`` on
+``d97b900`` passed: bench 17 of 17 items (the runs took 52 s in all against
+sign-off's 40 s), lines 99.8 %, branches 99.5 %, mutants 27 of 30 and 18 of
+20. The survivors are the kinds listed in the README.
+
+Checks narrowed
+---------------
+
+The three ``qualified`` crossing rows whose ``from`` or ``to`` was wider than
+their reasons now name the BIST fail flags (``u_core.mbist_fail*``) into the
+TAP's data shift register, the counter reset flag into the counters
+(``u_core.u_regs.u_counters.*``), and the FIFO words
+(``u_core.u_tdc_rx*.g_entry*.word*``) into the pairing units. ``signoff run
+--only crossings`` on the placed database of ``d97b900`` passed 33 of 33 items,
+with 10, 583 and 704 crossings under the three rows.
+
+The floorplan check's utilization tolerance is back at 3 points. The placed
+chip holds 55.5 %, which the check reports as open under the row
+``floorplan:utilization`` of ``signoff/pending``. By instance name on the
+placed database, the synthesized cells take 1.038 mm2, the buffers that the
+timing-driven placement keeps 0.058 mm2 (7,193 cells), the buffers of the
+slew, capacitance, fanout and wire-length repair 0.025 mm2 (1,500 cells) and
+the 1,245 spare cells 0.020 mm2, with the macros' 0.944 mm2 over a core of
+3.758 mm2.
+
+Run 63
+------
+
+Run 63 was ``make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2
+SIGNOFF_ARGS=--record`` in a clean clone of ``d97b900``. It was stopped after
+the clock-tree stage:
+
+.. code-block:: text
+
+   synth: 47143 cells, 46062 without buffers and ties, 11122 flops, 7 macros
+   place: setup WNS -0.088 ns, TNS -0.2 ns at slow; hold WNS -0.529 ns at slow, -0.232 ns at fast
+   cts: clock clk_bunch, 2938 registers, insertion 2.479 ns, skew 0.373 ns
+   cts: clock clk_core, 8112 registers, insertion 2.998 ns, skew 0.441 ns
+   cts: setup WNS -0.432 ns, TNS -0.4 ns at slow; hold WNS 0.111 ns at slow, 0.040 ns at fast
+
+The worst path runs from a flag row of ring bank 1 through the bank's flag OR
+and a 1 mm wire to a copy of the cluster finder's unit gate, whose enable
+holds the due flag check. That path is as old as the gate. Reading the
+change again showed a second gate enable, the issue-crossing register's,
+which now held the banks' lookup of the next slot's flags, against the rule
+that keeps flag lookups out of gate enables. Commit ``02e5b7a`` loads that
+register in every due flag check instead, and run 64 repeats the release
+command on it.
+
+Run 64
+------
+
+@@RUN64@@

@@ -237,8 +237,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
   only the mask terms (`runs/eco1.rst`), so it is a second
   description of the RTL change. Sign-off's `equiv` against the resynthesized
   patched RTL is what ties the two together.
-- The patched bench's runs take 45 to 48 s together where sign-off asks for
-  40 s (runs 47 and 52), and the release bench about 40 s on a loaded machine.
+- The bench's runs take 52 to 57 s together with the `readout_lag` run,
+  where sign-off asks for 40 s, which makes gatesim and mutants slow.
 
 - Release 1.1 meets the idle ratio with little room: 14.3 % against 15 %
   (2.513 mW against 2.71 mW), and the quarter-load ratio rests on the SRAMs'
@@ -294,9 +294,14 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
   by slowing `clk_core` to 8 us and loading the counter behind held pairs.
 - At SCK = `clk_bunch` / 4 the SPI master has no setup time on MISO
   (interface, SPI).
-- A pair judged 5 to 8 crossings after its completing hit may be merged or
-  counted late, depending on the clock phases (interface, Ring); tests keep
-  their pairs out of that band.
+- A pair whose `delta3` is 4 to 8 may be merged or counted late, depending
+  on the clock phases (interface, Ring); tests keep their pairs out of that
+  band.
+- When the readout pointer stands on the last slot of a flag row of 16, a
+  flagged next slot waits for the next frame, since a bank clears the flag of
+  a read slot from the row that its flag check captured. The readout still
+  passes at least four crossings in three frames while behind (interface,
+  Readout).
 - With two clusters per crossing the record queue drains faster than it fills,
   and no pairing unit fills a merge queue, so the drop logic of both queues is
   not reached by any test. Coverage excludes them with that reason. The
