@@ -95,6 +95,7 @@ puts "port-timing: read $spef at [elapsed]"
 # another database.
 sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set pad_nets 0
+set open_pins 0
 foreach name [lrange [split $annotation "\n"] 1 end] {
   set name [string map {\\ {}} [string trim $name]]
   if {$name eq "" || [string match "Found *" $name]} {
@@ -103,13 +104,15 @@ foreach name [lrange [split $annotation "\n"] 1 end] {
   set pin [get_pins -quiet $name]
   if {[get_ports -quiet $name] ne ""} {
     incr pad_nets
+  } elseif {$pin ne "" && [string match spare_* $name] && [catch {get_full_name [get_nets -of_objects $pin]}]} {
+    incr open_pins
   } elseif {$pin ne "" && [get_ports -quiet [get_full_name [get_nets -of_objects $pin]]] ne ""} {
     incr pad_nets
   } else {
     fail "no parasitics on the net driven by $name"
   }
 }
-puts "port-timing: parasitics on every net but the $pad_nets nets from pad cells to bond pads"
+puts "port-timing: parasitics on every net but the $pad_nets nets from pad cells to bond pads and $open_pins open outputs of spare cells"
 
 # Ports of each row
 set record_ports {}

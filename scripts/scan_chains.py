@@ -232,7 +232,15 @@ class Design:
         self.open_gates = {}
         logic = []
         driver = {}
+
+        # Leave the spare cells out: their inputs and clock pins are tied low and their
+        # outputs are open, so they take no part in a capture
+        spares = {name for name in instances if name.lstrip("\\").startswith("spare_")}
+        print(f"scan_chains: {len(spares)} spare cells left out of the capture model, "
+              f"{sum(1 for name in spares if library.get(instances[name][0], {}).get('ff'))} of them flops")
         for name, (cell, pins) in instances.items():
+            if name in spares:
+                continue
             if cell == "sg13g2_IOPadIn":
                 self.input_net[pins["pad"]] = pins["p2c"]
             elif cell.startswith("sg13g2_IOPadOut"):
