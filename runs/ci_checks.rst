@@ -42,7 +42,7 @@ Every check was run on a bad input, outside the repository, and failed.
      - Result
    * - ring bank 1 moved 100 um east and pairing SRAM 0 turned to R0 in a copy of the placed database
      - ``check_floorplan: FAIL  macro u_ring1 upper_west R0 (100.00 um from its planned west edge, status PLACED)``, the same for ``u_pair0`` with ``pins face away from the core's middle``, and both keep-out checks failed with 550 and 2,107 cells inside the halos (``30 passed, 4 failed``, exit 1)
-   * - a pending list with the row ``floorplan:die_square`` and no utilization row, read through ``CHECK_PENDING``
+   * - a pending list with the row ``floorplan:die_square`` and no utilization row, read through ``CHECK_PENDING``, on the placed chip of ``d97b900``
      - ``check_floorplan: FAIL  die square (2701.00 x 2701.00 um): nothing fails under the pending row floorplan:die_square`` and ``check_floorplan: FAIL  utilization (55.5 %, planned 52 % within 3 points)``, exit 1
    * - a pending list with no row
      - ``check_floorplan: FAIL  utilization (55.5 %, planned 52 % within 3 points)``, ``37 passed, 0 open, 1 failed``, exit 1

@@ -58,7 +58,7 @@ TAP's data shift register, the counter reset flag into the counters
 with 10, 583 and 704 crossings under the three rows.
 
 The floorplan check's utilization tolerance is back at 3 points. The placed
-chip holds 55.5 %, which the check reports as open under the row
+chip of ``d97b900`` holds 55.5 % (run 64: 55.4 %), which the check reports as open under the row
 ``floorplan:utilization`` of ``signoff/pending``. By instance name on the
 placed database, the synthesized cells take 1.038 mm2, the buffers that the
 timing-driven placement keeps 0.058 mm2 (7,193 cells), the buffers of the
@@ -93,4 +93,51 @@ command on it.
 Run 64
 ------
 
-@@RUN64@@
+Run 64 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2
+SIGNOFF_ARGS=--record`` in a clean clone of ``02e5b7a``, with an empty build
+folder. The flow's own figures, setup at slow and hold at fast:
+
+.. code-block:: text
+
+   synth: 47203 cells, 46122 without buffers and ties, 11122 flops, 7 macros
+   place: setup WNS -0.079 ns, TNS -0.1 ns at slow; hold WNS -0.554 ns at slow, -0.239 ns at fast
+   cts: clock clk_bunch, 2938 registers, insertion 2.516 ns, skew 0.381 ns
+   cts: clock clk_core, 8112 registers, insertion 3.012 ns, skew 0.452 ns
+   cts: setup WNS -0.170 ns, TNS -0.2 ns at slow; hold WNS 0.151 ns at slow, 0.048 ns at fast
+   grt: round 5 before repair: setup WNS 0.002 ns, TNS 0.0 ns at slow; hold WNS 0.051 ns at fast
+   grt: setup WNS -0.297 ns, TNS -3.8 ns at slow; hold WNS 0.134 ns at slow, 0.051 ns at fast
+   route: 0 router violations, 0 nets with antenna violations
+   eco_before: clock clk_core, 8112 registers, insertion 3.305 ns, skew 0.781 ns
+   eco_balanced: clock clk_core, 8112 registers, insertion 3.305 ns, skew 0.444 ns
+   eco: setup WNS 0.026 ns, TNS 0.0 ns at slow; hold WNS 0.114 ns at slow, 0.032 ns at fast   (first round)
+   eco: setup WNS 0.096 ns, TNS 0.0 ns at slow; hold WNS 0.114 ns at slow, 0.032 ns at fast   (second round)
+   final: clock clk_bunch, 2938 registers, insertion 2.505 ns, skew 0.361 ns
+   final: clock clk_core, 8112 registers, insertion 3.313 ns, skew 0.466 ns
+
+The clock tree stage's worst path is run 63's kind, from a flag row of ring
+bank 0 to a copy of the cluster finder's unit gate, now at -0.170 ns, and the
+repair at global route closes it. As in run 62, the last reading at global
+route (the resizer's estimate after the antenna repair) is 0.3 ns worse than
+the rounds' own reading on the written parasitics. After detailed routing
+``clk_core`` was 3.305/0.781 ns by the ECO's own timing, and the ECO's
+balancing (87 cells on register branches, 9 before macro pins) brought its
+skew to 0.444 ns. The first round added 310 cells, the second sized cells and
+buffered 3 macro inputs (22 cells).
+
+Detailed routing took 3,076 s, against 987 s in run 62, and the first ECO
+round 2,888 s. CI ran beside the placement, the clock tree and global route;
+nothing else ran beside the detailed routing, and the cause of its time was
+not looked into.
+
+Sign-off, as far as it had run when this record was written: every check
+judged passed, with electrical open on the 12 capacitance items of
+``u_pad_tdo/pad`` alone (each ``1 pins over``), slack 78 of 78, crossings 33
+of 33, gatesim 24 of 24, LVS 27 of 27, mutants 27 of 30 and 18 of 20. DRC,
+goals, record and the views had not ended. Own checks: clock insertion at
+slow ``clk_core`` 3.313/0.466 ns and ``clk_bunch`` 2.505/0.361 ns, worst
+tree pin 0.265 ns; idle cells 13.9 % of full load (2.504 of 18.062 mW),
+quarter load 42.4 % (estimate), 98.3 % of flops gated; utilization 59.6 %
+with 1,245 spares (1.88 %); TM2.bR, four-state reset and BIST pass.
+check-scan and port-timing failed on the spare cells' open outputs; with the
+scripts of ``ea981cd`` both pass on the same database (SPI input hold 0.119
+ns at fast).

@@ -11,152 +11,97 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of release 1.2, run 52 (2,701 um square; `make signoff` draws it from the ECO's final database): the derandomizer
-at the top, the two rows of ring banks with the cluster finder in the channel
-between them, the pairing memories at the bottom, and the pad ring.
+The picture shows the routed chip of `main`, run 64 (2,701 um square; `make
+signoff` draws it from the final database): the derandomizer at the top, the
+two rows of ring banks with the cluster finder in the channel between them,
+the pairing memories at the bottom, the spare-cell groups boxed in red, and the
+pad ring.
 
 ## Status
 
-**Release 1.3 is in progress on `main`; no chip of it has been built to GDS
-yet.** It is the next base: the channel mask of release 1.2 is now in the RTL,
-model, bench and cases (the locked bench and cases are release 1.2's), spare
-cells for metal-only changes are placed by the floorplan (specification,
-Spare cells; map in `doc/spares.rst`), and the flow times with the Liberty
-views that sign-off reads, with wire estimates fitted to the kit's extraction
-and a repair on the global routes (specification, Estimates and repair before
-routing). The figures in the table below are those of releases 1.2 and 1.1;
-the trial runs of release 1.3 are in the run table (`runs/README.rst`) and
-`runs/release_1_3.rst`.
+**The chip of `main` is built as run 64**, from commit `02e5b7a`, by `make
+signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=--record` from an
+empty build folder in a clean clone of that commit (`runs/readout_pace.rst`).
+It is not a release. It holds release 1.2's channel mask in the RTL, the
+spare cells, the flow of release 1.3's trials (specification, Spare cells,
+and Estimates and repair before routing), and the readout that reads
+crossing `R + 1` in a frame that finds `R` empty, so that it keeps pace with
+`clk_core` up to 1 % below three times `clk_bunch` (interface, Readout). The
+chip is **not signed off**:
 
-**Release 1.2 is the chip of commit `99d1a3f`, built as run 52** by `make
-signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=
-ECO_SIGNOFF_ARGS=--record` from an empty build folder in a clean clone of
-that commit ([release notes](doc/release_notes.rst), `runs/eco1.rst`). It is
-release 1.1 with a hit mask for each TDC channel (eight `MASK` registers at
-0xC8 + 2k + h), made as an ECO on release 1.1's routed chip (specification,
-Channel mask; `runs/eco1.rst`): the run rebuilt release 1.1's database
-(byte for byte run 38's final DEF), applied the ECO to it (byte for byte run
-51's final DEF), ran the whole sign-off run of `ctc` beside the ECO stage and
-then that of `ctc_eco1`, the own checks on both chips, and wrote the hand-off
-views of the ECO's chip. The chip is **not signed off**. Both sign-off runs
-end as release 1.1's, with only electrical (`tdo`) open:
+Its sign-off run had passed every check it had judged when this stop
+landed: lock, design, size, structure, placement, antenna, bench, grid,
+crossings (33 of 33), coverage, parasitics, corners, slack (78 of 78),
+macros, gatesim (24 of 24), routing, exceptions, constrained, clocks, power,
+sdc, ir, equiv, rtl, mutants and LVS (27 of 27), with electrical open on the
+12 capacitance items of `u_pad_tdo/pad` alone. DRC was still running, and
+goals, record and the verdict were not read; the hand-off views had not been
+written.
 
-    SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN ctc_eco1 (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+Of the own checks, check-insertion, check-tm2, check-power, check-xprop,
+check-bist and check-utilization passed; check-scan and port-timing failed on
+the spare cells and pass with the scripts of `ea981cd` (see Known
+weaknesses).
 
-`tdo`'s pad load (10.25 pF against the kit's tri-state pad tables, which end
-at 10 pF) is in `signoff/pending` with figure and cause. The first release
-1.2 run, run 47 (commit `da70184`), missed the ECO's own ceiling on rerouted
-nets (1,363 against 1,180), since the detailed router redrew 464 release 1.1
-nets beside the 904 that the patch changes; the ECO stage now routes the
-changed nets alone with every other net held, and run 52 replaces run 47.
+Release 1.3, planned as the next base with closure before the post-route ECO
+and more clock margin, has not been made, and its targets are not judged
+here; `runs/release_1_3.rst` holds its trial runs 53 to 62.
 
-The ECO adds 766 cells, moves, removes or resizes none of release 1.1's and
-reroutes 1,031 nets (at most 1,180; sign-off `frozen` and `goals`). Every
-other hold of release 1.1 holds on the ECO's chip: setup and hold at every
-mode and corner at sign-off (0.143 ns at slow, 0.050 ns at fast), equivalence with the
-resynthesized patched RTL, `rtl`, crossings, 24 of 24 gate-level runs, DRC,
-LVS, antenna, density and IR drop (0.15 %), coverage 99.8 % of lines and 99.5 % of branches, mutants 26 of 30 and 18 of 20, a hit
-per 9 cycles and readout in 6, the frozen outline and no wire above Metal5
-(sign-off); and in the own checks, idle cell power 14.3 % of full load (2.532
-of 17.707 mW), quarter load 41.9 % (estimate), 98.3 % of flops gated, no
-macro enabled while idle, `clk_core` 3.427/0.537 ns and `clk_bunch`
-2.592/0.453 ns insertion and skew at slow with every corner within 3.5 and
-0.6 ns, the worst tree-pin transition 0.255 ns, scan (two `clk_bunch` chains
-of 1,469 flops), BIST, four-state reset, TM2.bR, utilization 58.7 % and port
-timing.
+**Release 1.2 is the chip of commit `99d1a3f`, built as run 52**, release
+1.1 with a hit mask for each TDC channel made as an ECO on release 1.1's
+routed chip ([release notes](doc/release_notes.rst), `runs/eco1.rst`). Both
+of its sign-off runs end open on `tdo` alone. It stays buildable from its
+commit: `git checkout 99d1a3f`, then `make signoff THREADS=8 SIGNOFF_JOBS=8
+CHECK_JOBS=2 SIGNOFF_ARGS= ECO_SIGNOFF_ARGS=--record` from an empty build
+folder (about 4 h 15 min on eight threads). The ECO's first stage, patches,
+configuration and make targets are in that commit, and the stages in
+`eco/scripts/` that `main` keeps run with them there. **Release 1.1** is the
+chip of commit `5449ee5` (run 38), and release 1.0 that of `3afad3c` (run
+26); the release notes give their figures.
 
-Release 1.2 stays buildable from its commit: `git checkout 99d1a3f`, then
-`make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=
-ECO_SIGNOFF_ARGS=--record` from an empty build folder builds release 1.1's
-chip in `build/ctc`, the ECO's chip in `build/eco1`, both sign-off runs, the
-own checks on both and the ECO chip's hand-off views, in about 4 h 15 min on
-eight threads. The ECO's patches, configuration (`signoff/ctc_eco1.toml`) and
-make targets (`mask-source`, `mask-synth`, `mask-eco`, `mask-gds`) are in that
-commit; on `main` the patches are applied to the tree and the ECO's targets
-are gone.
+The pending list `signoff/pending` holds two rows. Sign-off keys its
+capacitance items by mode and corner, not by pin, so the row of `tdo`'s pad
+load covers every pin over its capacitance limit; `make signoff` therefore
+fails when any pin but `u_pad_tdo/pad` is over (`scripts/check_pending.py`).
+The row `floorplan:utilization` is the project's own: the floorplan check
+(`make check-floorplan`, run by `make ci`) prints the utilization of the
+placed chip, 55.4 % in run 64 against 52 % within 3 points, as open with its cause, and
+fails on any other miss.
 
-**Release 1.1 is the chip of commit `5449ee5`, built as run 38** by `make
-signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` from an empty build
-folder in a clean clone of `acf43c9`, which was fast-forwarded to `5449ee5`
-before its sign-off run began (the commits between change only records,
-documents and the pending list, none of them an input of a stage): the flow
-to the GDS, the whole sign-off run, the own checks, the port timing and the
-hand-off views ([release notes](doc/release_notes.rst),
-`runs/release_1_1.rst`). The chip is **not signed off**. The whole sign-off
-run ended in SIGNOFF OPEN: 28 checks passed, among them the lock, slack (setup
-and hold at every corner and mode), DRC, LVS, IR drop, equivalence, rtl,
-crossings, clocks, gate-level simulation, coverage, mutants and the goals,
-and only electrical is open, on `tdo` alone, as in release 1.0. A second
-clean clone built the same netlist and the same DEF at every stage through
-the clock tree (run 38b), and the detailed route is byte for byte that of
-run 33 (`runs/repeatable_build.rst`).
+The table gives run 64's figures, from its sign-off run and its own checks,
+beside release 1.2's from run 52.
 
-Release 1.1 is the power recovery of release 1.0. Idle cell power is 14.3 %
-of full load (2.513 of 17.635 mW, against 15 % and 2.71 mW) and quarter load
-41.9 % (against 45 %), estimates, where release 1.0 drew 24.1 % and 45.9 %.
-Every figure that release 1.0 meets is held. The changes follow an idle
-power budget by group in the specification (Power, Idle power budget),
-reviewed against the requirements (design review rows P1 to P10): the
-readout slot and pointer held while no ring bank is busy, the pointer
-synchronizers of the TDC FIFOs and the derandomizer clocked only while their
-FIFO is in use, the BIST select behind the BIST gate, trees below the
-always-open gates sized for their loads, a trunk buffer and a 0.35 ns
-transition limit on every clock tree pin (held by `make check-insertion`,
-since the timer applies it only to ideal clocks), clock gates moved to their
-loads when these lie beyond a macro row, the collar compare captures led
-after their macro pin in the tree stage, and a second ECO round that only
-sizes cells, timed on the extracted wires. A clean build now repeats exactly
-at a fixed thread count. Release 1.0 (commit `3afad3c`, run 26) stays
-buildable from its commit; its figures are beside release 1.1's in the
-release notes.
-
-The RTL was frozen at commit `6a7f7d3`. The changes since are ECOs, one RTL
-change for idle power in release 1.0 (each ring bank counts the frame phase
-itself, commit `18feeb6`), the RTL changes of release 1.1 above, each with
-its reason from a report or a review row in its commit message and a record
-in `runs/`, and the channel mask of release 1.2, an ECO whose RTL patch is
-folded into the RTL of release 1.3 as that release's one RTL change.
-
-Open, in `signoff/pending` with its figure and cause: the `tdo` pad load
-against the kit's tri-state pad tables (runs 26, 38, 47 and 52). Every own
-check passes on runs 38 and 52. The table gives
-release 1.2's figures, from the whole `ctc_eco1` sign-off run of run 52 and
-the own checks on its ECO chip (`build/eco1`), beside release 1.1's from run
-38, with the source of each.
-
-| Target | Limit | Release 1.2 (run 52) | Release 1.1 (run 38) | Source of release 1.1's figure |
-|---|---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 46,410 at synthesis of the patched RTL, and a 607-cell patch in the ECO; 64,338 placed without fill | 46,532 at synthesis (45,451 without buffers and ties); 63,566 placed in the final layout without fill | run 38, `CLUSTERS_PER_CROSSING` = 2, synthesis log, sign-off `placement`; specification, Units |
-| Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 (release 1.1's netlist) | 2 (44,932 cells; 47,752 at 4, 50,129 at 6) | synthesis of commit `83f9b61` at each value |
-| TDC hit rate | at most 9 core cycles per hit | 9 | 9.00 | run 38 sign-off `bench` (`+test=full_load`) |
-| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | 6 | run 38 sign-off `bench` (`READOUT_MAX`) |
-| Bench runs | all pass, RTL and netlists | every run of the patched bench (twelve, with the mask run) and of release 1.1's bench on the patched RTL; 24 of 24 gate-level runs | every run on the RTL; 24 of 24 gate-level runs | run 38 sign-off `bench`, `gatesim` |
-| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.5 % of branches | 99.8 % of lines, 99.5 % of branches | run 38 sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | run 38 sign-off `mutants` |
-| Die | 7,296,000 um2 at most, square | release 1.1's outline (frozen) | 2,701 um square (7,295,401 um2), core 1,938 x 1,939 um | run 38, sign-off `placement`, `goals` |
-| Utilization | 52 % at the floorplan | 58.7 % final | 52.3 % at the floorplan, 58.3 % final | run 38, floorplan log, `make check-utilization` |
-| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight of 1,349 to 1,469 flops, shifted through with four capture patterns | eight of 1,349 to 1,405 flops, shifted through and four capture patterns on the final netlist | run 38, `make check-scan` |
-| Setup at sign-off | no negative slack | met, worst 0.143 ns at slow | met, worst 0.143 ns at slow | run 38, sign-off `slack` |
-| Hold at sign-off | no negative slack | met, worst 0.050 ns at fast | met, worst 0.056 ns at fast | run 38, sign-off `slack` |
-| Clock-pin slew at typical | 150 ps | met | met | run 38, sign-off `clocks` |
-| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.427 ns and 0.537 ns at slow; skew 0.376 ns at typical, 0.280 ns at fast | 3.418 ns and 0.538 ns at slow; skew 0.376 ns at typical, 0.280 ns at fast | run 38, `make check-insertion` |
-| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.592 ns and 0.453 ns at slow; skew 0.274 ns at typical, 0.190 ns at fast | 2.517 ns and 0.398 ns at slow; skew 0.225 ns at typical, 0.152 ns at fast | run 38, `make check-insertion` |
-| Clock tree transition | 0.35 ns on every tree pin, every corner | 0.255 ns at worst, at slow | 0.255 ns at worst, at slow | run 38, `make check-insertion` |
-| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no wire on TopMetal1 or TopMetal2 | 0, 0; no signal or clock wire on TopMetal1 or TopMetal2 | run 38, sign-off `routing`, `goals` |
-| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | `tdo` 10.25 pF against 10 pF tables; nothing else over a limit | run 38, sign-off `electrical` (open) |
-| Idle cell power | 15 % of full load, 2.71 mW | 14.3 % (2.532 of 17.707 mW) | 14.3 % (2.513 of 17.635 mW) | run 38, `make check-power` |
-| Quarter-load power, cells and macros | 45 % of full load | 41.9 % (estimate) | 41.9 % (estimate) | run 38, `make check-power` |
-| Gated flops | at least 90 %, gates that can close | 98.3 % | 98.3 % | run 38, `make check-power` |
-| Macro enabled in an idle crossing | never | none in the idle window | none in the idle window | run 38, `make check-power` |
-| Static IR drop | 2 % at 1.25 times full load (1.6 % at full load) | 0.15 % (1.74 mV) on VDD, 0.11 % on VSS, at the 34.8 mW of the full-load simulation | 0.15 % (1.81 mV) on VDD, 0.12 % on VSS, at the 34.7 mW of the full-load simulation (0.19 % and 0.15 % scaled to 1.25 times) | run 38, sign-off `ir` |
-| DRC, LVS | no marker, clean | no marker; LVS clean | no marker over the kit's rules and density (863 rules); LVS clean | run 38, sign-off `drc`, `lvs` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | no violation | run 38, `make check-tm2` |
-| Four-state reset | no control output unknown | none unknown after reset | none unknown after reset | run 38, `make check-xprop` |
-| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; injected faults flagged on their own ports | all ten macro ports pass; a read-data bit held at 0 on alternate ports is flagged on exactly those ports | run 38, `make check-bist` |
-| ECO: cells added | at most 790 (goal of `ctc_eco1`) | 766 | no ECO | |
-| ECO: release 1.1 cells moved, removed, resized | none | none | no ECO | |
-| ECO: nets rerouted | at most 1,180 (goal of `ctc_eco1`) | 1,031 | no ECO | |
+| Target | Limit | `main`, run 64 | Release 1.2, run 52 |
+|---|---|---|---|
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 47,203 at synthesis (46,122 without buffers and ties); 66,137 placed without fill | 46,410 at synthesis of the patched RTL and a 607-cell patch; 64,338 placed without fill |
+| Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 | 2 |
+| TDC hit rate | at most 9 core cycles per hit | bench passed (17 of 17 items); figure not read at this stop | 9 |
+| Readout, flag check to derandomizer write | at most 10 core cycles | bench passed; figure not read at this stop | 6 |
+| Readout at `clk_core` 1 % below three times `clk_bunch` | no record lost | 3,000 of 3,000 records, 7 to 8 crossings after crossing + `LATENCY` (`readout_lag`) | not run; the same readout on `bfeea16` loses 1,793 of 3,000 |
+| Bench runs | all pass, RTL and netlists | every run on the RTL, `readout_lag` in the clock-ratio run; 24 of 24 gate-level runs | every run; 24 of 24 gate-level runs |
+| Coverage | 90 % of lines and branches | coverage passed (7 of 7 items); 99.8 % of lines and 99.5 % of branches on `d97b900` | 99.8 % of lines, 99.5 % of branches |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), the outline frozen with the RTL | the same |
+| Utilization | 52 % within 3 points at placement (floorplan check) | 55.4 % placed, open under `floorplan:utilization`; 59.6 % final | 58.7 % final |
+| Spare cells | 1 % to 2 % of the placed cells | 1,245 in 83 groups, 1.88 % of the placed cells | none |
+| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight of 1,352 to 1,469 flops, shifted through with four capture patterns, 0 wrong bits (script of `ea981cd`, see below) | eight of 1,349 to 1,469 flops |
+| Setup at sign-off | no negative slack | met: slack 78 of 78 items passed; the figure was not read at this stop (flow: 0.096 ns at slow) | 0.143 ns at slow |
+| Hold at sign-off | no negative slack | met (slack 78 of 78); flow: 0.032 ns at fast | 0.050 ns at fast |
+| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.313 ns and 0.466 ns at slow; 2.139/0.348 ns at typical, 1.457/0.274 ns at fast | 3.427 ns and 0.537 ns at slow |
+| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.505 ns and 0.361 ns at slow; skew 0.174 ns at fast | 2.592 ns and 0.453 ns at slow |
+| Clock tree transition | 0.35 ns on every tree pin, every corner | 0.265 ns at worst, at slow | 0.255 ns at slow |
+| Routing | no overflow, no marker, no signal above Metal5 | routing passed (5 of 5 items); router 0 violations | 0, 0; no wire on TopMetal1 or TopMetal2 |
+| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables (open); no other pin over a limit (`check_pending.py`) | `tdo` alone |
+| Idle cell power | 15 % of full load, 2.71 mW | 13.9 % (2.504 of 18.062 mW), spares included | 14.3 % (2.532 of 17.707 mW) |
+| Quarter-load power, cells and macros | 45 % of full load | 42.4 % (estimate) | 41.9 % (estimate) |
+| Gated flops | at least 90 % | 98.3 % (10,937 of 11,122 flops; the 166 spare flops, clocks tied low, left out) | 98.3 % |
+| Macro enabled in an idle crossing | never | none in the idle window | none |
+| Static IR drop | 2 % at 1.25 times full load | ir passed (2 of 2 items) | 0.15 % (1.74 mV) |
+| DRC, LVS | no marker, clean | LVS 27 of 27 passed; DRC still running at this stop, not judged | no marker; LVS clean |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | no violation |
+| Four-state reset | no control output unknown | none unknown after reset (213 samples) | none unknown |
+| Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; injected faults flagged on their own ports | all ten macro ports pass |
+| Port timing | hold at every input at fast | every input at fast: TDC 1.212 ns, SPI 0.119 ns (script of `ea981cd`, see below) | SPI input hold 0.04 ns |
 
 Power rests on the kit's Liberty views of the SRAMs, so the macro figures are
 estimates. The level is flat, so sign-off's timing is its flat timing.
@@ -164,11 +109,11 @@ estimates. The level is flat, so sign-off's timing is its flat timing.
 ## Building and testing
 
 The test command is `make ci`. It checks the reference model and its cases,
-runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), runs the flow through placement with its floorplan, spare-cell and
-constraint checks, and runs the early sign-off on the placed database. A clean
-clone of `99d1a3f` (release 1.2, with the ECO's CI step) passed it in 29
-minutes beside the flow of release 1.2's run.
+the pending-capacitance check on a good and two bad reports, runs the sign-off
+command's function checks (lock, design, bench, coverage, mutants), runs the
+flow through placement with its floorplan, spare-cell and constraint checks,
+and runs the early sign-off on the placed database. A clean clone of
+`02e5b7a` passed it in 40 minutes beside the flow of run 64.
 
 | Command | What it does |
 |---|---|
@@ -182,22 +127,13 @@ minutes beside the flow of release 1.2's run.
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` |
 
 Each stage is redone only when the content of its inputs changes. The flow
-runs on 8 threads (`THREADS`); release 1.2's channel-mask ECO ran on 6
-(`ECO_THREADS`), since its router's result depends on the count. Release 1.0 did not repeat exactly: the
-clock-tree stage's last cell mirroring broke ties differently from one build
-to the next, and two clean builds of its commit gave 0.107 ns and 0.021 ns of
-setup slack at sign-off. Since `cc89ff4` the mirroring runs only on a database
-just read from disk, and a build repeats exactly at a fixed thread count
-(`runs/repeatable_build.rst`; release 1.1 in runs 38 and 38b). On eight
-threads the stages of run 38 took 86 minutes in all: synthesis 28 s,
-placement 285 s, clock tree 417 s, global route 115 s, detailed route
-1,103 s, the two ECO rounds 1,316 s and 1,313 s, the final database and its
-report 87 s, GDS and fill 443 s, partly beside a second build. The whole
-sign-off run took 79 minutes more on eight jobs, most of it in DRC, with the own checks
-and `make port-timing` beside it, four at a time, and `make views` 5 minutes after it.
-Release 1.2's run 52 took 107 minutes for release 1.1's flow, 74 minutes for
-the channel-mask ECO with the chip's sign-off run (71 minutes) beside it,
-and 74 minutes for the ECO's sign-off run and the views after it.
+runs on 8 threads (`THREADS`), and a build repeats exactly at a fixed thread
+count (`runs/repeatable_build.rst`). On eight threads the stages of run 64
+took about 180 minutes: synthesis 58 s, placement 613 s, clock tree 919 s, global
+route 884 s, detailed route 3,076 s, the two ECO rounds 2,888 s and 1,343 s,
+GDS 348 s and fill. Detailed routing took three times run 62's 987 s
+for a reason not looked into. The whole sign-off run took more than 130 minutes
+more on eight jobs, with the own checks and `make port-timing` beside it.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
 which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -211,17 +147,34 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 | `doc/` | specification, interface, integration notes, pad list, spare-cell map, design checks, design review, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file; `ctc_chip` is the top |
 | `model/` | Python reference model and the case generator |
-| `tb/` | chip testbench, twelve runs |
+| `tb/` | chip testbench (the locked one), twelve runs, `readout_lag` inside the clock-ratio run |
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC of the modes `func`, `bist`, `shift` and `capture` |
 | `flow/scripts/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
-| `eco/scripts/` | stages of a post-tapeout ECO kept from release 1.2's: routing of the changed nets with every other net held, and the final stage |
+| `tests/pending/` | sign-off reports for the pending-capacitance check's test in CI |
+| `eco/scripts/` | stages of a post-tapeout ECO kept from release 1.2's: routing of the changed nets with every other net held, and the final stage. They are outside the build and CI, and run at commit `99d1a3f` with that release's first stage and make targets |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 
 ## Known weaknesses
 
+- Run 64's `make signoff` (commit `02e5b7a`) ended in failure on two own
+  checks that could not read the spare cells: `check-scan` on the spare clock
+  gates' open outputs and `make port-timing` on the spare cells' open
+  outputs. Commit `ea981cd` leaves the spares out of both, and both pass on
+  run 64's final database; no clean `make signoff` of a commit with the fix
+  has been run.
+- The final chip holds 59.6 % utilization against the utilization check's
+  bound of 60 %, and the placed chip 55.4 % against the floorplan's 52 %
+  within 3 points (open). Placement keeps 0.058 mm2 of buffers from its
+  timing-driven repair, and the outline was sized before the mask and the
+  spares came in.
+- Closure still rests on the post-route ECO. In run 64, `clk_core` skew was
+  0.781 ns after detailed routing by the ECO's own timing, and the ECO's
+  balancing brought it to 0.444 ns; the last reading at global route
+  (-0.297 ns) is 0.3 ns worse than the repair rounds' own (+0.002 ns), as in
+  run 62.
 - Release 1.2's ECO: its held-net routing releases a held net only where the router's
   markers name it, so its rerouted-net count depends on the router's first
   pass: run 52 rerouted 904 changed and 133 released nets (1,031 by
@@ -282,12 +235,12 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
   detailed routing on run 58, whose global route had no crossing buffers, and
   routed clocks 75 to 99 ps away from the clock-tree stage's figures (target
   50 ps). `runs/release_1_3.rst` gives the figures.
-- Four of 30 mutants survive in the general draw and two of 20 in control
-  (run 38): a clock gate's test enable that shows only in scan, a
-  pointer synchronizer's gate enable stuck open, and four registers whose
-  lost reset no output shows (`read_context` of a pairing unit, a
-  pending-table flag, a TDC receiver's pad data register and a ring bank's
-  `merge_dropped_q`). The specification's verification section argues each.
+- Three of 30 mutants survive in the general draw and two of 20 in control
+  (run 64): a clock gate's test enable that shows only in scan, a pointer
+  synchronizer's gate enable stuck open, and three registers whose lost reset
+  no output shows (a pending-table flag, a TDC receiver's pad data register
+  and a ring bank's `merge_dropped_q`). The specification's verification
+  section argues each.
 - The `FUTURE` counters cannot count within the specified clocks: an extended
   crossing is never later than the crossing counter, and offsets and the
   window move a pair by at most eight crossings. The bench reaches them only
