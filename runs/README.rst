@@ -783,6 +783,16 @@ the SRAMs.
      - 
      - 2.083
      - `readout_pace.rst`_
+   * - 64
+     - 47,203
+     - ``make signoff`` of ``02e5b7a``; sign-off: every check judged passed, electrical open on ``tdo`` alone, DRC not ended when recorded; check-scan and port-timing failed on the spares, pass with ``ea981cd``
+     - 0.096
+     - 0.0
+     - 0.032
+     - 0
+     - 0
+     - 2.241
+     - `readout_pace.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
