@@ -213,7 +213,11 @@ switch $check {
 
     # Only the nets from the pads to the bond pads may lack wires: the pad cells
     # draw them, so extraction leaves them out. That is one per signal port.
-    set allowed [expr {[llength [signal_ports]] / 2}]
+    # An output that the netlist leaves open, or whose net holds no other pin and
+    # no port (the spare cells' outputs), has no wire to extract either, and is
+    # counted apart.
+    set pad_nets [expr {[llength [signal_ports]] / 2}]
+    set open_drivers 0
     sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] ||
         ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
@@ -225,16 +229,28 @@ switch $check {
       if {$pin eq "" || [string match Found* $pin]} {
         continue
       }
-      if {![regexp {^u_pad_\w+/pad$} $pin] && ![llength [get_ports -quiet $pin]]} {
-        lappend strays $pin
+      if {[regexp {^u_pad_\w+/pad$} $pin] || [llength [get_ports -quiet $pin]]} {
+        continue
       }
+      set driver [get_pins -quiet $pin]
+      set net [get_nets -quiet -of_objects $driver]
+      # OpenSTA gives NULL for a pin that is on no net
+      if {[llength $driver] == 1 && ($net in {{} NULL} ||
+          ([llength [get_pins -quiet -of_objects $net]] == 1 &&
+           ![llength [get_ports -quiet -of_objects $net]]))} {
+        incr open_drivers
+        continue
+      }
+      lappend strays $pin
     }
+    set allowed [expr {$pad_nets + $open_drivers}]
+    puts "views_check: $open_drivers unannotated drivers with no load on their net"
     if {[llength $strays]} {
       fail "[llength $strays] unannotated drivers are not on pad nets, such as [lrange $strays 0 4]"
     }
     puts "views_check: $spef, $unannotated unannotated and $partial partially unannotated drivers, $allowed allowed"
     if {$unannotated > $allowed || $partial > 0} {
-      fail "$spef leaves $unannotated drivers unannotated and $partial partially, more than the $allowed pad nets"
+      fail "$spef leaves $unannotated drivers unannotated and $partial partially, more than the $pad_nets pad nets and $open_drivers open outputs"
     }
   }
 
