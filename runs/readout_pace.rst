@@ -141,3 +141,54 @@ with 1,245 spares (1.88 %); TM2.bR, four-state reset and BIST pass.
 check-scan and port-timing failed on the spare cells' open outputs; with the
 scripts of ``ea981cd`` both pass on the same database (SPI input hold 0.119
 ns at fast).
+
+Run 65
+------
+
+Run 65 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2
+SIGNOFF_ARGS=--record`` in a clean clone of ``db119fa``, whose build folder
+was a copy of run 64's flow stages. Between ``02e5b7a`` and ``db119fa`` only
+the scan and port-timing scripts of the own checks, the pending row's text
+and records changed, and make's content stamps found every stage from
+synthesis to the GDS up to date: it redrew the layout picture and went on
+to the sign-off run, the own checks and the views. The sign-off run took
+129 minutes (DRC 7,743 s) and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7743 s
+   PASS  lvs          27 of 27 items passed, 2924 s
+   PASS  slack        78 of 78 items passed, 559 s
+   OPEN  electrical   25 of 37 items passed, 486 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ctc (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+   check_pending: PASS 12 capacitance items, none over its limit but u_pad_tdo/pad
+
+Its figures: setup 0.096 ns at slow and hold 0.032 ns at fast in every mode,
+TDC hit 9 core cycles, readout 6 core cycles, lines 99.8 % and branches
+99.5 %, mutants 27 of 30 and 18 of 20 (survivors 3, 5, 27, 102 and 107, the
+kinds of run 64), gatesim 24 of 24, crossings 33 of 33, IR drop 0.15 % (1.81
+mV), full-load power 35.40 mW, 4.55 m of wire, no router or DRC marker. The
+bench's runs took 75 s. Every own check and ``make port-timing`` passed with
+run 64's figures (``check-scan``: eight chains of 1,352 to 1,469 flops, 0
+wrong bits; SPI input hold 0.119 ns at fast).
+
+``make signoff`` still ended in failure, in the read-back of the views:
+
+.. code-block:: text
+
+   views_check: FAIL 913 unannotated drivers are not on pad nets, such as spare_0_0_a22oi_1_0/Y spare_0_0_buf_4_0/X ...
+   views_check: FAIL build/ctc/views/ctc_chip_slow.spef leaves 971 drivers unannotated and 0 partially, more than the 58 pad nets
+
+The spare cells' outputs are open in the netlist, so extraction writes no
+wire for them; OpenSTA reports them as unannotated drivers and gives
+``NULL`` for their net. Commit ``0f6f1cb`` counts such outputs apart. On run
+65's views the SPEF check then passed at each corner (913 open outputs, 971
+unannotated drivers against 58 + 913 allowed), and it failed on a copy of the
+slow SPEF with one loaded net's section removed (``_37245_/Y``, 972
+unannotated). ``make views`` at ``0f6f1cb`` on run 65's build folder then
+wrote and read back every view.
+
+CI (``.ci/run`` on a clean clone of ``db119fa``) passed in 39 minutes beside
+the sign-off run.

@@ -11,7 +11,7 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of `main`, run 64 (2,701 um square; `make
+The picture shows the routed chip of `main`, run 64's layout that run 65 judged (2,701 um square; `make
 signoff` draws it from the final database): the derandomizer at the top, the
 two rows of ring banks with the cluster finder in the channel between them,
 the pairing memories at the bottom, the spare-cell groups boxed in red, and the
@@ -19,29 +19,29 @@ pad ring.
 
 ## Status
 
-**The chip of `main` is built as run 64**, from commit `02e5b7a`, by `make
-signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=--record` from an
-empty build folder in a clean clone of that commit (`runs/readout_pace.rst`).
-It is not a release. It holds release 1.2's channel mask in the RTL, the
-spare cells, the flow of release 1.3's trials (specification, Spare cells,
-and Estimates and repair before routing), and the readout that reads
-crossing `R + 1` in a frame that finds `R` empty, so that it keeps pace with
-`clk_core` up to 1 % below three times `clk_bunch` (interface, Readout). The
-chip is **not signed off**:
+**The chip of `main` is built as run 65**: `make signoff THREADS=8
+SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=--record` in a clean clone of commit
+`db119fa` (`runs/readout_pace.rst`). Its build folder started from the
+flow stages of run 64, which built commit `02e5b7a` from an empty build folder
+with the same command; the flow's inputs are the same in both commits, and
+make's content stamps found every flow stage up to date, so run 65 made the
+sign-off run, the own checks and the hand-off views on run 64's layout. The
+chip holds release
+1.2's channel mask in the RTL, the spare cells, the flow of release 1.3's
+trials (specification, Spare cells, and Estimates and repair before routing),
+and the readout that reads crossing `R + 1` in a frame that finds `R` empty,
+so that it keeps pace with `clk_core` up to 1 % below three times `clk_bunch`
+(interface, Readout). It is not a release, and it is **not signed off**:
 
-Its sign-off run had passed every check it had judged when this stop
-landed: lock, design, size, structure, placement, antenna, bench, grid,
-crossings (33 of 33), coverage, parasitics, corners, slack (78 of 78),
-macros, gatesim (24 of 24), routing, exceptions, constrained, clocks, power,
-sdc, ir, equiv, rtl, mutants and LVS (27 of 27), with electrical open on the
-12 capacitance items of `u_pad_tdo/pad` alone. DRC was still running, and
-goals, record and the verdict were not read; the hand-off views had not been
-written.
-
-Of the own checks, check-insertion, check-tm2, check-power, check-xprop,
-check-bist and check-utilization passed; check-scan and port-timing failed on
-the spare cells and pass with the scripts of `ea981cd` (see Known
-weaknesses).
+The sign-off run ended `SIGNOFF OPEN ctc (not signed off): 28 passed; open:
+electrical`, with the 12 capacitance items of `u_pad_tdo/pad` alone open
+(`check_pending.py` passed), DRC 3 of 3 items without a marker and LVS 27 of
+27. Every own check and `make port-timing` passed. `make signoff` still
+ended in failure, on the read-back of the hand-off views: the SPEF check
+took the 913 spare-cell outputs, which the netlist leaves open, for drivers
+without wires. Commit `0f6f1cb` counts open outputs apart, and `make views`
+at that commit passed on run 65's build; `make signoff` of that commit has
+not been run.
 
 Release 1.3, planned as the next base with closure before the post-route ECO
 and more clock margin, has not been made, and its targets are not judged
@@ -68,40 +68,40 @@ The row `floorplan:utilization` is the project's own: the floorplan check
 placed chip, 55.4 % in run 64 against 52 % within 3 points, as open with its cause, and
 fails on any other miss.
 
-The table gives run 64's figures, from its sign-off run and its own checks,
+The table gives run 65's figures, from its sign-off run and its own checks,
 beside release 1.2's from run 52.
 
-| Target | Limit | `main`, run 64 | Release 1.2, run 52 |
+| Target | Limit | `main`, run 65 (layout of run 64) | Release 1.2, run 52 |
 |---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 47,203 at synthesis (46,122 without buffers and ties); 66,137 placed without fill | 46,410 at synthesis of the patched RTL and a 607-cell patch; 64,338 placed without fill |
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 47,203 at synthesis (46,122 without buffers and ties; sign-off counts 47,261 and 46,123 logic cells); 66,137 placed without fill | 46,410 at synthesis of the patched RTL and a 607-cell patch; 64,338 placed without fill |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 | 2 |
-| TDC hit rate | at most 9 core cycles per hit | bench passed (17 of 17 items); figure not read at this stop | 9 |
-| Readout, flag check to derandomizer write | at most 10 core cycles | bench passed; figure not read at this stop | 6 |
+| TDC hit rate | at most 9 core cycles per hit | 9 | 9 |
+| Readout, flag check to derandomizer write | at most 10 core cycles | 6 | 6 |
 | Readout at `clk_core` 1 % below three times `clk_bunch` | no record lost | 3,000 of 3,000 records, 7 to 8 crossings after crossing + `LATENCY` (`readout_lag`) | not run; the same readout on `bfeea16` loses 1,793 of 3,000 |
 | Bench runs | all pass, RTL and netlists | every run on the RTL, `readout_lag` in the clock-ratio run; 24 of 24 gate-level runs | every run; 24 of 24 gate-level runs |
-| Coverage | 90 % of lines and branches | coverage passed (7 of 7 items); 99.8 % of lines and 99.5 % of branches on `d97b900` | 99.8 % of lines, 99.5 % of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Coverage | 90 % of lines and branches | 99.8 % of lines, 99.5 % of branches | 99.8 % of lines, 99.5 % of branches |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (90 % and 90 %) | 26 of 30, 18 of 20 |
 | Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), the outline frozen with the RTL | the same |
 | Utilization | 52 % within 3 points at placement (floorplan check) | 55.4 % placed, open under `floorplan:utilization`; 59.6 % final | 58.7 % final |
 | Spare cells | 1 % to 2 % of the placed cells | 1,245 in 83 groups, 1.88 % of the placed cells | none |
-| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight of 1,352 to 1,469 flops, shifted through with four capture patterns, 0 wrong bits (script of `ea981cd`, see below) | eight of 1,349 to 1,469 flops |
-| Setup at sign-off | no negative slack | met: slack 78 of 78 items passed; the figure was not read at this stop (flow: 0.096 ns at slow) | 0.143 ns at slow |
-| Hold at sign-off | no negative slack | met (slack 78 of 78); flow: 0.032 ns at fast | 0.050 ns at fast |
+| Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight of 1,352 to 1,469 flops, shifted through with four capture patterns, 0 wrong bits | eight of 1,349 to 1,469 flops |
+| Setup at sign-off | no negative slack | 0.096 ns at slow, every mode (78 of 78 items) | 0.143 ns at slow |
+| Hold at sign-off | no negative slack | 0.032 ns at fast, every mode | 0.050 ns at fast |
 | Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.313 ns and 0.466 ns at slow; 2.139/0.348 ns at typical, 1.457/0.274 ns at fast | 3.427 ns and 0.537 ns at slow |
 | Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.505 ns and 0.361 ns at slow; skew 0.174 ns at fast | 2.592 ns and 0.453 ns at slow |
 | Clock tree transition | 0.35 ns on every tree pin, every corner | 0.265 ns at worst, at slow | 0.255 ns at slow |
-| Routing | no overflow, no marker, no signal above Metal5 | routing passed (5 of 5 items); router 0 violations | 0, 0; no wire on TopMetal1 or TopMetal2 |
+| Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no wire on TopMetal1 or TopMetal2 | 0, 0; no wire on TopMetal1 or TopMetal2 |
 | Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables (open); no other pin over a limit (`check_pending.py`) | `tdo` alone |
 | Idle cell power | 15 % of full load, 2.71 mW | 13.9 % (2.504 of 18.062 mW), spares included | 14.3 % (2.532 of 17.707 mW) |
 | Quarter-load power, cells and macros | 45 % of full load | 42.4 % (estimate) | 41.9 % (estimate) |
 | Gated flops | at least 90 % | 98.3 % (10,937 of 11,122 flops; the 166 spare flops, clocks tied low, left out) | 98.3 % |
 | Macro enabled in an idle crossing | never | none in the idle window | none |
-| Static IR drop | 2 % at 1.25 times full load | ir passed (2 of 2 items) | 0.15 % (1.74 mV) |
-| DRC, LVS | no marker, clean | LVS 27 of 27 passed; DRC still running at this stop, not judged | no marker; LVS clean |
+| Static IR drop | 2 % at 1.25 times full load | 0.15 % (1.81 mV) | 0.15 % (1.74 mV) |
+| DRC, LVS | no marker, clean | no marker (3 of 3 items); LVS clean (27 of 27) | no marker; LVS clean |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | no violation |
 | Four-state reset | no control output unknown | none unknown after reset (213 samples) | none unknown |
 | Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; injected faults flagged on their own ports | all ten macro ports pass |
-| Port timing | hold at every input at fast | every input at fast: TDC 1.212 ns, SPI 0.119 ns (script of `ea981cd`, see below) | SPI input hold 0.04 ns |
+| Port timing | hold at every input at fast | every input at fast: TDC 1.212 ns, SPI 0.119 ns | SPI input hold 0.04 ns |
 
 Power rests on the kit's Liberty views of the SRAMs, so the macro figures are
 estimates. The level is flat, so sign-off's timing is its flat timing.
@@ -113,7 +113,7 @@ the pending-capacitance check on a good and two bad reports, runs the sign-off
 command's function checks (lock, design, bench, coverage, mutants), runs the
 flow through placement with its floorplan, spare-cell and constraint checks,
 and runs the early sign-off on the placed database. A clean clone of
-`02e5b7a` passed it in 40 minutes beside the flow of run 64.
+`db119fa` passed it in 39 minutes beside run 65's sign-off run.
 
 | Command | What it does |
 |---|---|
@@ -132,8 +132,9 @@ count (`runs/repeatable_build.rst`). On eight threads the stages of run 64
 took about 180 minutes: synthesis 58 s, placement 613 s, clock tree 919 s, global
 route 884 s, detailed route 3,076 s, the two ECO rounds 2,888 s and 1,343 s,
 GDS 348 s and fill. Detailed routing took three times run 62's 987 s
-for a reason not looked into. The whole sign-off run took more than 130 minutes
-more on eight jobs, with the own checks and `make port-timing` beside it.
+for a reason not looked into. In run 65 the whole sign-off run took 129
+minutes on eight jobs, DRC 7,743 s of it, with the own checks and `make
+port-timing` beside it, and the views followed.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
 which judges but builds nothing), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -159,12 +160,11 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- Run 64's `make signoff` (commit `02e5b7a`) ended in failure on two own
-  checks that could not read the spare cells: `check-scan` on the spare clock
-  gates' open outputs and `make port-timing` on the spare cells' open
-  outputs. Commit `ea981cd` leaves the spares out of both, and both pass on
-  run 64's final database; no clean `make signoff` of a commit with the fix
-  has been run.
+- Three project checks written before the spare cells came in failed on
+  their open outputs: `check-scan` and `make port-timing` in run 64 (fixed in
+  `ea981cd`) and the views' SPEF read-back in run 65 (fixed in `0f6f1cb`). No
+  `make signoff` of a commit with all three fixes has been run; each fixed
+  check passed on run 65's build.
 - The final chip holds 59.6 % utilization against the utilization check's
   bound of 60 %, and the placed chip 55.4 % against the floorplan's 52 %
   within 3 points (open). Placement keeps 0.058 mm2 of buffers from its
@@ -190,8 +190,9 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
   only the mask terms (`runs/eco1.rst`), so it is a second
   description of the RTL change. Sign-off's `equiv` against the resynthesized
   patched RTL is what ties the two together.
-- The bench's runs take 52 to 57 s together with the `readout_lag` run,
-  where sign-off asks for 40 s, which makes gatesim and mutants slow.
+- The bench's runs take 52 to 80 s together with the `readout_lag` run (75 s
+  in run 65's sign-off run and 80 s in CI beside it), where sign-off asks for
+  40 s, which makes gatesim and mutants slow.
 
 - Release 1.1 meets the idle ratio with little room: 14.3 % against 15 %
   (2.513 mW against 2.71 mW), and the quarter-load ratio rests on the SRAMs'
@@ -236,7 +237,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
   routed clocks 75 to 99 ps away from the clock-tree stage's figures (target
   50 ps). `runs/release_1_3.rst` gives the figures.
 - Three of 30 mutants survive in the general draw and two of 20 in control
-  (run 64): a clock gate's test enable that shows only in scan, a pointer
+  (run 65): a clock gate's test enable that shows only in scan, a pointer
   synchronizer's gate enable stuck open, and three registers whose lost reset
   no output shows (a pending-table flag, a TDC receiver's pad data register
   and a ring bank's `merge_dropped_q`). The specification's verification
