@@ -793,6 +793,16 @@ the SRAMs.
      - 0
      - 2.241
      - `readout_pace.rst`_
+   * - 65
+     - 47,203
+     - ``make signoff`` of ``db119fa`` on run 64's flow stages (content stamps unchanged); SIGNOFF OPEN on ``tdo`` alone, DRC and LVS clean, every own check passed; the views' SPEF read-back failed on the spares' open outputs, fixed in ``0f6f1cb``
+     - 0.096
+     - 0.0
+     - 0.032
+     - 0
+     - 0
+     - 2.241
+     - `readout_pace.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -928,7 +938,9 @@ Runs 53 to 60 are trials of release 1.3's flow, timed with the platform's standa
 Liberty that sign-off reads; from run 54 on, estimates at global route use the layer values
 fitted to the kit's extraction (`release_1_3.rst`_). Runs 61 and 62 follow them; run 62's
 machine was replaced during its sign-off run. Runs 63 and 64 are the release command on the
-readout that reads ``R + 1``; run 63 was stopped after the clock tree (`readout_pace.rst`_).
+readout that reads ``R + 1``; run 63 was stopped after the clock tree. Run 65 is the same
+command on a later commit whose flow inputs equal run 64's, so its flow stages were run 64's
+(`readout_pace.rst`_).
 
 .. _eco1.rst: eco1.rst
 .. _readout_pace.rst: readout_pace.rst
