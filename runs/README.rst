@@ -803,6 +803,16 @@ the SRAMs.
      - 0
      - 2.241
      - `readout_pace.rst`_
+   * - 66
+     - 47,203
+     - ``make gds`` of ``db119fa`` from an empty build folder: every stage's database, the final DEF and netlist byte for byte run 64's
+     - 0.096
+     - 0.0
+     - 0.032
+     - 0
+     - 0
+     - 2.241
+     - `readout_pace.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -939,8 +949,8 @@ Liberty that sign-off reads; from run 54 on, estimates at global route use the l
 fitted to the kit's extraction (`release_1_3.rst`_). Runs 61 and 62 follow them; run 62's
 machine was replaced during its sign-off run. Runs 63 and 64 are the release command on the
 readout that reads ``R + 1``; run 63 was stopped after the clock tree. Run 65 is the same
-command on a later commit whose flow inputs equal run 64's, so its flow stages were run 64's
-(`readout_pace.rst`_).
+command on a later commit whose flow inputs equal run 64's, so its flow stages were run 64's;
+run 66 built that commit's flow again from an empty build folder (`readout_pace.rst`_).
 
 .. _eco1.rst: eco1.rst
 .. _readout_pace.rst: readout_pace.rst

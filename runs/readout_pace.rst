@@ -192,3 +192,18 @@ wrote and read back every view.
 
 CI (``.ci/run`` on a clean clone of ``db119fa``) passed in 39 minutes beside
 the sign-off run.
+
+Run 66
+------
+
+Run 66 repeats the flow of ``db119fa`` from an empty build folder: ``make
+gds THREADS=8`` in a third clean clone, started beside run 65's sign-off run.
+Its stages took 82 s (synthesis), 588 s (placement), 892 s (clock tree), 739
+s (global route), 2,261 s (detailed route), 3,156 s and 1,719 s (the two ECO
+rounds), 405 s (GDS) and 569 s (fill). The synthesized netlist, the
+databases of placement, clock tree, global and detailed routing and both ECO
+rounds, the final database, DEF and netlist are byte for byte run 64's, and
+the final SPEF differs only in its date line. The GDS streams differ in their
+stamps; ``strmcmp`` found no difference between the unfilled layouts of runs
+64 and 66. Detailed routing took 2,261 s here and 3,076 s in run 64 for the
+same database, so its time follows the machine's load, not the design.

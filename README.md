@@ -25,8 +25,10 @@ SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=--record` in a clean clone of commit
 flow stages of run 64, which built commit `02e5b7a` from an empty build folder
 with the same command; the flow's inputs are the same in both commits, and
 make's content stamps found every flow stage up to date, so run 65 made the
-sign-off run, the own checks and the hand-off views on run 64's layout. The
-chip holds release
+sign-off run, the own checks and the hand-off views on run 64's layout. Run
+66 built the flow of `db119fa` again from an empty build folder: its final
+database, DEF, netlist and every stage's database are byte for byte run
+64's. The chip holds release
 1.2's channel mask in the RTL, the spare cells, the flow of release 1.3's
 trials (specification, Spare cells, and Estimates and repair before routing),
 and the readout that reads crossing `R + 1` in a frame that finds `R` empty,
@@ -128,11 +130,10 @@ and runs the early sign-off on the placed database. A clean clone of
 
 Each stage is redone only when the content of its inputs changes. The flow
 runs on 8 threads (`THREADS`), and a build repeats exactly at a fixed thread
-count (`runs/repeatable_build.rst`). On eight threads the stages of run 64
-took about 180 minutes: synthesis 58 s, placement 613 s, clock tree 919 s, global
-route 884 s, detailed route 3,076 s, the two ECO rounds 2,888 s and 1,343 s,
-GDS 348 s and fill. Detailed routing took three times run 62's 987 s
-for a reason not looked into. In run 65 the whole sign-off run took 129
+count (`runs/repeatable_build.rst`). On eight threads the stages of run 66
+took about 180 minutes: synthesis 82 s, placement 588 s, clock tree 892 s,
+global route 739 s, detailed route 2,261 s, the two ECO rounds 3,156 s and
+1,719 s, GDS 405 s and fill 569 s, beside a sign-off run. In run 65 the whole sign-off run took 129
 minutes on eight jobs, DRC 7,743 s of it, with the own checks and `make
 port-timing` beside it, and the views followed.
 
