@@ -204,6 +204,6 @@ rounds), 405 s (GDS) and 569 s (fill). The synthesized netlist, the
 databases of placement, clock tree, global and detailed routing and both ECO
 rounds, the final database, DEF and netlist are byte for byte run 64's, and
 the final SPEF differs only in its date line. The GDS streams differ in their
-stamps; ``strmcmp`` found no difference between the unfilled layouts of runs
-64 and 66. Detailed routing took 2,261 s here and 3,076 s in run 64 for the
+stamps; ``strmcmp`` found no difference between runs 64 and 66, in the
+unfilled and in the filled layout. Detailed routing took 2,261 s here and 3,076 s in run 64 for the
 same database, so its time follows the machine's load, not the design.

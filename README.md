@@ -28,7 +28,7 @@ make's content stamps found every flow stage up to date, so run 65 made the
 sign-off run, the own checks and the hand-off views on run 64's layout. Run
 66 built the flow of `db119fa` again from an empty build folder: its final
 database, DEF, netlist and every stage's database are byte for byte run
-64's. The chip holds release
+64's, and `strmcmp` finds its GDS equal to run 64's. The chip holds release
 1.2's channel mask in the RTL, the spare cells, the flow of release 1.3's
 trials (specification, Spare cells, and Estimates and repair before routing),
 and the readout that reads crossing `R + 1` in a frame that finds `R` empty,
