@@ -813,6 +813,16 @@ the SRAMs.
      - 0
      - 2.241
      - `readout_pace.rst`_
+   * - 67
+     - 47,203
+     - ``make signoff`` of ``d739798`` on run 65's flow stages: ``make: signoff passed``; SIGNOFF OPEN on ``tdo`` alone (29 passed, record 23 of 23), own checks and views pass
+     - 0.096
+     - 0.0
+     - 0.032
+     - 0
+     - 0
+     - 2.241
+     - `readout_pace.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,

@@ -207,3 +207,22 @@ the final SPEF differs only in its date line. The GDS streams differ in their
 stamps; ``strmcmp`` found no difference between runs 64 and 66, in the
 unfilled and in the filled layout. Detailed routing took 2,261 s here and 3,076 s in run 64 for the
 same database, so its time follows the machine's load, not the design.
+
+Run 67
+------
+
+Run 67 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 CHECK_JOBS=2
+SIGNOFF_ARGS=`` in a clean clone of ``d739798``, which holds the three fixed
+checks and run 65's record rows, on a copy of run 65's flow stages (content
+stamps unchanged). It ended ``make: signoff passed``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8907 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN ctc (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults
+   check_pending: PASS 12 capacitance items, none over its limit but u_pad_tdo/pad
+   views: PASS, 14 views in build/ctc/views, listed in build/ctc/views/MANIFEST
+
+Every own check and ``make port-timing`` passed. CI (``.ci/run`` on a clean
+clone of ``260566e``) passed in 38 minutes beside it.

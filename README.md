@@ -42,8 +42,12 @@ electrical`, with the 12 capacitance items of `u_pad_tdo/pad` alone open
 ended in failure, on the read-back of the hand-off views: the SPEF check
 took the 913 spare-cell outputs, which the netlist leaves open, for drivers
 without wires. Commit `0f6f1cb` counts open outputs apart, and `make views`
-at that commit passed on run 65's build; `make signoff` of that commit has
-not been run.
+at that commit passed on run 65's build. Run 67, `make signoff THREADS=8
+SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=` in a clean clone of `d739798`
+(all three fixes) on run 65's flow stages, ended `make: signoff passed`: its
+sign-off run `SIGNOFF OPEN ctc (not signed off): 29 passed; open:
+electrical` (`tdo` alone, record 23 of 23 against run 65's rows), every own
+check, port timing and the 14 views passed.
 
 Release 1.3, planned as the next base with closure before the post-route ECO
 and more clock margin, has not been made, and its targets are not judged
@@ -163,9 +167,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 - Three project checks written before the spare cells came in failed on
   their open outputs: `check-scan` and `make port-timing` in run 64 (fixed in
-  `ea981cd`) and the views' SPEF read-back in run 65 (fixed in `0f6f1cb`). No
-  `make signoff` of a commit with all three fixes has been run; each fixed
-  check passed on run 65's build.
+  `ea981cd`) and the views' SPEF read-back in run 65 (fixed in `0f6f1cb`).
+  Run 67's `make signoff` passed with all three fixes.
 - The final chip holds 59.6 % utilization against the utilization check's
   bound of 60 %, and the placed chip 55.4 % against the floorplan's 52 %
   within 3 points (open). Placement keeps 0.058 mm2 of buffers from its
