@@ -47,8 +47,9 @@ that covers it.
      - high
      - The 12-bit crossing counter reaches the core as a Gray code. Readout
        follows the count, passes two slots in a frame that finds the first
-       empty, and reads the second of them if it is flagged, so it keeps pace
-       with ``clk_core`` 1 % below three times ``clk_bunch``.
+       empty, and reads the second of them if it is flagged, so with
+       ``clk_core`` 1 % below three times ``clk_bunch`` it stays within six
+       crossings of ``T`` and catches up after a run of occupied crossings.
      - ``clock_ratio`` (core clock off three times the bunch clock, phase
        swept); ``readout_lag`` (pairs in every second crossing with
        ``clk_core`` 1 % slow, every record and ``TAG_MISMATCH`` checked)

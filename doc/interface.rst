@@ -324,9 +324,18 @@ A crossing is read from every bank that flags it, and those flags are cleared.
 A word whose tag is not bits 11:4 of the crossing read is dropped and counted
 in ``TAG_MISMATCH``.
 
-While it is behind, the readout passes at least four crossings in three
-frames for any pattern of occupied crossings, so ``R`` catches up with ``T`` at
-every specified clock ratio.
+In a run of occupied crossings the readout passes one crossing per frame, and
+it gains on ``T`` at empty ones, where a frame passes two crossings (one only
+when ``R`` is the last slot of a flag row and ``R + 1`` is flagged). With
+``clk_core`` 1 % below three times ``clk_bunch`` a frame spans 1.0101 crossings,
+so in such a run ``R`` falls one crossing further behind ``T`` about every 99
+frames. Each crossing of a run needs a pair of its own, the two end-A ports
+complete at most two hits in three crossings, and a pair's crossing lies at
+most 263 crossings before and 8 after the crossing in which its end-A hit
+completes (the 255 crossings that the eight-bit crossing reaches back, and at
+most 8 from offsets and window). A run of occupied crossings is therefore at
+most about 550 crossings long, and ``R`` stays within six crossings of ``T``
+and catches up after the run.
 
 The four words give the 64-strip occupancy of the crossing read. Runs of adjacent
 occupied strips across the whole panel are clusters, taken in order of their

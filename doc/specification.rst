@@ -267,9 +267,11 @@ of a read slot from the row that its flag check captured, so ``R + 1`` in the
 next row of 16 is left to the next frame and the pointer then moves by one.
 The cluster finder keeps the pointer and the slot after it in registers, so
 the read of ``R + 1`` selects its address and adds no carry chain to the macro
-address path. While behind, the readout passes at least four crossings in
-three frames, which is more than the 1.01 crossings that a frame spans with
-``clk_core`` 1 % below three times ``clk_bunch``. The ``readout_lag`` run
+address path. In a run of occupied crossings the readout passes one crossing
+per frame, and it gains on ``T`` at empty ones. With ``clk_core`` 1 % below
+three times ``clk_bunch`` a frame spans 1.01 crossings, so ``R`` falls up to six
+crossings behind ``T`` in the longest run of occupied crossings that the ports
+allow, about 550 crossings, and catches up after it. The ``readout_lag`` run
 (pairs in every second crossing at that ratio, ``LATENCY`` 500) checks every
 record, ``TAG_MISMATCH`` and ``LATE``. The four words of a crossing give its
 64-strip occupancy. The cluster finder finds

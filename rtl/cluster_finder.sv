@@ -225,11 +225,11 @@ module cluster_finder #(
   // The flag check reads the flags of slots R and R + 1. Slot R is read when a
   // bank flags it. When no bank flags R but one flags R + 1, and R + 1 is due,
   // R + 1 is read in the same frame and the pointer moves by two, as it does
-  // across two empty slots. A frame then moves the pointer by at least 1.5 slots
-  // at the pairing units' highest occupancy (two crossings in three), so it
-  // catches up on T with clk_core down to 1 % below three times clk_bunch. Only
-  // when R is the last slot of a flag row does R + 1 wait for the next frame,
-  // since a bank clears a read slot's flag from the row of its flag check.
+  // across two empty slots. Only when R is the last slot of a flag row does
+  // R + 1 wait for the next frame, since a bank clears a read slot's flag from
+  // the row of its flag check. In a run of flagged slots the pointer moves by
+  // one per frame; the interface, Readout, gives the pace that follows while R
+  // is behind T.
   assign running = run_core & ~clear_core;
   assign read_distance = readout_slot - pointer;
   assign due = ~read_distance[11];

@@ -15,8 +15,8 @@ and moves the pointer by two, as it did across two empty slots. A bank clears
 a read slot's flag from the flag row that its flag check captured, so an
 ``R + 1`` in the next row of 16 waits for the next frame. The pointer and the
 slot after it are both registers, so the second read selects its address and
-adds no adder to the macro address path. While behind, the readout now passes
-at least four crossings in three frames for any pattern of occupied crossings.
+adds no adder to the macro address path. The interface, Readout, gives the
+pace that follows while ``R`` is behind ``T``.
 
 Bench
 -----

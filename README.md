@@ -32,8 +32,12 @@ database, DEF, netlist and every stage's database are byte for byte run
 1.2's channel mask in the RTL, the spare cells, the flow of release 1.3's
 trials (specification, Spare cells, and Estimates and repair before routing),
 and the readout that reads crossing `R + 1` in a frame that finds `R` empty,
-so that it keeps pace with `clk_core` up to 1 % below three times `clk_bunch`
-(interface, Readout). It is not a release, and it is **not signed off**:
+so that with `clk_core` up to 1 % below three times `clk_bunch` it stays
+within six crossings of `T` (interface, Readout). Commits after `45c7789`
+change documents and one comment in the cluster finder's RTL: `make synth` of
+the changed RTL writes run 66's synthesized netlist byte for byte, so make's
+content stamps find every later stage unchanged. It is not a release, and it
+is **not signed off**:
 
 The sign-off run ended `SIGNOFF OPEN ctc (not signed off): 28 passed; open:
 electrical`, with the 12 capacitance items of `u_pad_tdo/pad` alone open
@@ -257,9 +261,13 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
   band.
 - When the readout pointer stands on the last slot of a flag row of 16, a
   flagged next slot waits for the next frame, since a bank clears the flag of
-  a read slot from the row that its flag check captured. The readout still
-  passes at least four crossings in three frames while behind (interface,
-  Readout).
+  a read slot from the row that its flag check captured.
+- In a run of occupied crossings the readout passes one crossing per frame, so
+  with `clk_core` 1 % below three times `clk_bunch` `R` falls up to six
+  crossings behind `T` in the longest run that the ports allow (about 550
+  crossings) and catches up after it (interface, Readout). The figure is
+  derived, not simulated: the `readout_lag` run fills every second crossing,
+  and no bench run holds a long run of occupied crossings.
 - With two clusters per crossing the record queue drains faster than it fills,
   and no pairing unit fills a merge queue, so the drop logic of both queues is
   not reached by any test. Coverage excludes them with that reason. The
