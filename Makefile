@@ -120,7 +120,7 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha
 	@grep '^cts:' $(LOGS)/cts_report.log
 
 $(STAMPS)/grt.sha: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/grt.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route))
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/grt.tcl flow/scripts/diodes.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route))
 
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha
 	$(call run_stage,grt,$(OPENROAD) flow/scripts/grt.tcl)
@@ -136,14 +136,14 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha
 # Two rounds of timing ECO, each in a session of its own: the first balances the routed
 # clock trees again and repairs, the second repairs what the first one's routes left
 $(STAMPS)/eco1.sha: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/eco.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route detail_route eco))
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/eco.tcl flow/scripts/diodes.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route detail_route eco))
 
 $(BUILD_DIR)/eco1.odb: $(STAMPS)/eco1.sha
 	$(call run_stage,eco1,ECO_ROUND=1 $(OPENROAD) flow/scripts/eco.tcl)
 	@grep '^eco:' $(LOGS)/eco1.log
 
 $(STAMPS)/eco.sha: $(BUILD_DIR)/eco1.odb FORCE
-	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/eco.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route detail_route eco))
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/eco.tcl flow/scripts/diodes.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route detail_route eco))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,ECO_ROUND=2 $(OPENROAD) flow/scripts/eco.tcl)
@@ -184,6 +184,20 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 	  -r scripts/layout_picture.py > $(LOGS)/final_picture.log 2>&1 || { cat $(LOGS)/final_picture.log; exit 1; }
 	@tail -n 1 $(LOGS)/final_picture.log
 
+# The pad ring's corner and filler cells, which no corner view of the pads holds, in a Liberty
+# of their own, written from the kit's dummy pad library without its untimed pad cells, so
+# that each cell of the layout has one definition at each corner
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+IO_RING_LIB := $(BUILD_DIR)/lib/sg13g2_io_ring_cells.lib
+export CHECK_IO_RING_LIB := $(IO_RING_LIB)
+
+.PHONY: io-ring-lib
+io-ring-lib: $(IO_RING_LIB)
+$(IO_RING_LIB): scripts/io_ring_lib.py
+	@mkdir -p $(dir $@)
+	python3 scripts/io_ring_lib.py $(IO_LIB_DIR)/sg13g2_io_dummy.lib $@ $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	  $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
 # Sign-off: the flow from the checkout to GDS, the whole sign-off run on it, the own
 # checks and the hand-off views. Every part runs before the target fails, so that one report
 # shows every miss. The own checks and the port timing report run beside the sign-off run,
@@ -207,15 +221,15 @@ signoff: gds $(BUILD_DIR)/final.png
 	if [ $$status -ne 0 ]; then echo "make: signoff found misses, see $(SIGNOFF_OUT)/report.json and $(CHECKS_DIR)"; exit 1; fi; \
 	echo "make: signoff passed"
 
-signoff-run:
+signoff-run: $(IO_RING_LIB)
 	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# Continuous integration: the model and cases, the function checks, the flow
+# Continuous integration: the model and cases, the antenna check's test, the function checks, the flow
 # through placement with its floorplan checks, and the early sign-off run
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-ci: ci-model ci-function ci-place ci-early
+ci: ci-model test-check-antenna ci-function ci-place ci-early
 
 ci-model:
 	python3 model/test_model.py
@@ -226,10 +240,10 @@ ci-model:
 	    echo "make: check_pending passed the bad report $$report"; exit 1; fi; \
 	done
 
-ci-function:
+ci-function: $(IO_RING_LIB)
 	$(SIGNOFF) run signoff/ctc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
-ci-early: ci-place
+ci-early: ci-place $(IO_RING_LIB)
 	$(SIGNOFF) run signoff/ctc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
 ci-place: place check-floorplan

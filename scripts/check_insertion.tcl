@@ -58,11 +58,14 @@ if {![file exists $database]} {
 puts "check_insertion: corner $corner, reading $database"
 read_db $database
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
-# The dummy library holds only the pad corner cell. The real pad library is
-# read again after it, so that every pad takes the corner's own view.
+# The pad view of the corner, and the pad ring's corner and filler cells, which no corner
+# view holds (written by scripts/io_ring_lib.py), so that each cell has one definition
 read_liberty $ref/sg13g2_io/lib/sg13g2_io_$pads.lib
-read_liberty $ref/sg13g2_io/lib/sg13g2_io_dummy.lib
-read_liberty $ref/sg13g2_io/lib/sg13g2_io_$pads.lib
+if {![info exists ::env(CHECK_IO_RING_LIB)] || ![file exists $::env(CHECK_IO_RING_LIB)]} {
+  puts "check_insertion: FAIL the pad ring's Liberty (CHECK_IO_RING_LIB) does not exist"
+  exit 1
+}
+read_liberty $::env(CHECK_IO_RING_LIB)
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty $ref/sg13g2_sram/lib/${macro}_$macros.lib
 }

@@ -12,8 +12,12 @@ puts "check_power: reading $database"
 read_db $database
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-read_liberty $ref/sg13g2_io/lib/sg13g2_io_dummy.lib
-read_liberty $ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+# The pad ring's corner and filler cells, which no corner view holds (scripts/io_ring_lib.py)
+if {![info exists ::env(CHECK_IO_RING_LIB)] || ![file exists $::env(CHECK_IO_RING_LIB)]} {
+  puts "check_power: FAIL the pad ring's Liberty (CHECK_IO_RING_LIB) does not exist"
+  exit 1
+}
+read_liberty $::env(CHECK_IO_RING_LIB)
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty $ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
 }

@@ -15,10 +15,12 @@ SCAN_PATTERNS ?= 4
 BIST_NETLIST ?= $(BUILD_DIR)/final.v
 UTILIZATION_DB ?= $(BUILD_DIR)/final.odb
 PORT_TIMING_DB ?= $(BUILD_DIR)/final.odb
+ANTENNA_GDS ?= $(BUILD_DIR)/final.gds
+ANTENNA_THREADS ?= 4
 
-.PHONY: checks check-insertion port-timing check-tm2 check-power check-xprop check-scan check-bist check-utilization test-records
+.PHONY: checks check-insertion port-timing check-tm2 check-antenna test-check-antenna check-power check-xprop check-scan check-bist check-utilization test-records
 
-checks: check-insertion check-tm2 check-power check-xprop check-scan check-bist check-utilization
+checks: check-insertion check-tm2 check-antenna check-power check-xprop check-scan check-bist check-utilization
 
 # Stop with a clear line when a check's input is missing.
 # Arguments: check name, input file.
@@ -49,7 +51,7 @@ define icarus_run
 endef
 
 # Clock insertion delay, skew and clock slew, one session per corner
-check-insertion:
+check-insertion: $(IO_RING_LIB)
 	$(call need_input,check-insertion,$(INSERTION_DB))
 	@status=0; \
 	for corner in slow typ fast; do \
@@ -85,8 +87,28 @@ check-tm2:
 	@$(PYTHON) scripts/check_tm2.py $(TM2_GDS) --report $(CHECKS_DIR)/check-tm2/violations.txt || { echo "check-tm2: FAIL"; exit 1; }
 	@echo "check-tm2: PASS"
 
+# Antenna ratios of the GDS, with the macros' metal and gates, by a strict copy of the kit's
+# antenna deck: a diode or driver protects only the metal through which it is joined
+check-antenna:
+	$(call need_input,check-antenna,$(ANTENNA_GDS))
+	@python3 scripts/check_antenna.py $(ANTENNA_GDS) --top ctc_chip --out $(CHECKS_DIR)/check-antenna \
+	  --threads $(ANTENNA_THREADS) || { echo "check-antenna: FAIL"; exit 1; }
+	@echo "check-antenna: PASS"
+
+# The antenna check on two small layouts: it must fail on a gate with a large plate and no
+# diode, and pass the same gate with a diode joined on Metal1
+test-check-antenna:
+	@mkdir -p $(CHECKS_DIR)/test-antenna
+	@$(PYTHON) tests/antenna/make_gds.py $(CHECKS_DIR)/test-antenna
+	@if python3 scripts/check_antenna.py $(CHECKS_DIR)/test-antenna/bad.gds --top antenna_test \
+	  --out $(CHECKS_DIR)/test-antenna/bad --threads 2; then \
+	  echo "test-check-antenna: FAIL the check passed bad.gds"; exit 1; fi
+	@python3 scripts/check_antenna.py $(CHECKS_DIR)/test-antenna/good.gds --top antenna_test \
+	  --out $(CHECKS_DIR)/test-antenna/good --threads 2 || { echo "test-check-antenna: FAIL the check failed good.gds"; exit 1; }
+	@echo "test-check-antenna: PASS"
+
 # Power of the idle, quarter-load and full-load runs, gating and idle macro enables
-check-power:
+check-power: $(IO_RING_LIB)
 	$(call need_input,check-power,$(POWER_DB))
 	@$(PYTHON) scripts/check_power.py $(POWER_DB) --out $(CHECKS_DIR)/check-power --jobs $(CHECK_THREADS) \
 	  || { echo "check-power: FAIL"; exit 1; }

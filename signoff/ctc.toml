@@ -29,27 +29,24 @@ sdc = ["constraints/ctc_shift.sdc"]
 name = "capture"
 sdc = ["constraints/ctc_capture.sdc"]
 
-# Pad views at each corner. The timer takes a cell's pins from the first view
-# that holds it and its delays from the last, and the simulation takes the last,
-# so the corner's own view comes first and last. The dummy view between them
-# adds the corner cell, which no other view holds.
+# Pad views at each corner: the corner's own pad view, and the pad ring's corner and filler
+# cells, which no corner view holds. make writes the second from the kit's dummy pad library
+# without its untimed copies of the pads (scripts/io_ring_lib.py), so that each cell of the
+# layout has one definition.
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+             "$build/lib/sg13g2_io_ring_cells.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+             "$build/lib/sg13g2_io_ring_cells.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib",
-             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+             "$build/lib/sg13g2_io_ring_cells.lib"]
 
 # SRAM macros
 [[macro]]

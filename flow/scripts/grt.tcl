@@ -4,6 +4,7 @@ source flow/scripts/settings.tcl
 source flow/scripts/timing.tcl
 source flow/scripts/netlist.tcl
 source flow/scripts/clocks.tcl
+source flow/scripts/diodes.tcl
 set build $design(build)
 set_thread_count $design(threads)
 
@@ -31,6 +32,8 @@ foreach cell $synth(dont_use) {
 # drivers saw 0.24 pF. The buffers are legalized before the mirroring.
 puts "grt: [buffer_macro_crossings $global_route(crossing_buffer) $global_route(crossing_margin_um) \
   $global_route(crossing_max_pins)] nets across macros buffered at their drivers"
+puts "grt: [protect_macro_pins $global_route(diode) grt_macro_diode $global_route(macro_diode_offset_um) \
+  $global_route(macro_diode_reach_um)] diodes at macro inputs and at the gates that macro outputs drive"
 detailed_placement
 check_placement -verbose
 global_connect
@@ -91,6 +94,23 @@ for {set round 1} {$round <= $global_route(repair_rounds)} {incr round} {
   puts "grt: round $round, repair has added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 }
 file delete {*}[glob -nocomplain $build/grt_routes_*.spef]
+
+# The repairs may have put a buffer between a macro pin and its diode: such pins get a diode
+# of their new net, and the changed nets are routed again
+global_route -start_incremental
+set added [protect_macro_pins $global_route(diode) grt_repair_diode $global_route(macro_diode_offset_um) \
+  $global_route(macro_diode_reach_um)]
+puts "grt: $added diodes at macro pins whose nets the repairs changed"
+detailed_placement
+check_placement -verbose
+if {[catch {global_route -end_incremental -congestion_report_file $reports/grt_incremental.rpt} message]} {
+  if {![string match *GRT-0183* $message]} {
+    error $message
+  }
+  puts "grt: incremental global route stopped: $message"
+  puts "handled: GRT-0183"
+  global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt
+}
 
 # Repair antennas with diodes, which reroutes the nets that it changes
 set cells_before [llength [$block getInsts]]

@@ -327,6 +327,12 @@ set global_route(diode) sg13g2_antennanp
 set global_route(antenna_iterations) 5
 set global_route(antenna_margin_pct) 10
 
+# Diodes at the SRAM macros (flow/scripts/diodes.tcl): a macro input's diode stands this far
+# out from the macro edge, which clears the 8 um halo by one row, and a pin with a diode of
+# its net within the reach gets no second one
+set global_route(macro_diode_offset_um) 10.0
+set global_route(macro_diode_reach_um) 10.0
+
 # A net with pins on both sides of a macro, within its width and this margin, gets a strong
 # buffer beside its driver before global routing, unless its driver is strong already
 set global_route(crossing_buffer) sg13g2_buf_8
