@@ -4,7 +4,8 @@ Design checks
 The sign-off command checks timing, layout, DRC, LVS and the testbench on the
 netlists. The chip has further targets that it does not measure, and the
 scripts described here measure them: clock insertion delay and skew, the
-TopMetal2 spacing rule TM2.bR, utilization, idle and quarter-load power, clock
+TopMetal2 spacing rule TM2.bR, antenna ratios with the macros' metal and gates
+and with a diode counted only from the metal that joins it, utilization, idle and quarter-load power, clock
 gating and idle macro enables, and three simulations of the final netlist
 (reset from an unknown state, scan shift and memory BIST). Each check prints
 its progress, ends with a ``PASS`` or ``FAIL`` line and exits with a non-zero
@@ -14,7 +15,7 @@ whose tool cannot run, fails.
 Running the checks
 ------------------
 
-``make checks`` runs all seven, and ``make -k checks`` goes on past a failed
+``make checks`` runs all eight, and ``make -k checks`` goes on past a failed
 one. Each check is also a target of its own and reads the final layout of
 ``BUILD_DIR`` by default. You can point a check at another file with its
 variable, and move its output with ``CHECKS_DIR`` (default ``build/checks``).
@@ -42,6 +43,10 @@ routed chip in ``build/pnr`` without touching its folder::
      - ``TM2_GDS``
      - ``build/ctc/final.gds``
      - KLayout Python module
+   * - ``check-antenna``
+     - ``ANTENNA_GDS``
+     - ``build/ctc/final.gds``
+     - KLayout, the kit's antenna deck
    * - ``check-utilization``
      - ``UTILIZATION_DB``
      - ``build/ctc/final.odb``
@@ -63,7 +68,7 @@ routed chip in ``build/pnr`` without touching its folder::
      - ``build/ctc/final.v``
      - Icarus Verilog
 
-``make signoff`` runs the seven checks and ``make port-timing`` beside the whole sign-off
+``make signoff`` runs the eight checks and ``make port-timing`` beside the whole sign-off
 run, ``CHECK_JOBS`` targets at a time (default 4), and prints their log
 (``CHECKS_DIR/checks.log``) when they end.
 
@@ -106,6 +111,14 @@ Limits
        run side by side for more than 50 um (TM2.bR)
      - at least 5 um
      - Lazurite-CTC specification, Power
+   * - Cumulative metal and via area over connected gate area of each gate,
+       from Metal1 up to each layer, where a layer counts unless a diode or
+       driver is joined through it and the layers below, and no gate passes
+       for a diode alone
+     - the kit's antenna limits without a diode: 200 for metal (Ant.b), 20
+       for vias (Ant.d)
+     - SG13G2 layout rules, 7.1 Antenna rules, as the kit's antenna deck
+       states them
    * - Utilization of standard cells without fill, and macros, over the core
      - 49 % to 60 %, all seven macros, every cell placed
      - Lazurite-CTC specification, Floorplan (see below)
@@ -138,9 +151,8 @@ Clock insertion
 ---------------
 
 ``scripts/check_insertion.tcl`` reads the database with the corner's Liberty:
-the standard cells, the pad library (read before and after
-``sg13g2_io_dummy.lib``, which alone holds the corner cell) and the SRAM
-libraries, whose fast corner is ``fast_1p32V_m55C``. It reads
+the standard cells, the corner's pad library, the pad ring's corner and filler
+cells (``CHECK_IO_RING_LIB``, see below) and the SRAM libraries, whose fast corner is ``fast_1p32V_m55C``. It reads
 ``constraints/ctc_func.sdc`` with the clocks propagated.
 
 The script walks each clock from the core side of its pad through buffers,
@@ -226,6 +238,43 @@ its box in um and written to ``CHECKS_DIR/check-tm2/violations.txt``.
 ``scripts/tm2_example.py`` draws two TopMetal2 lines, 6 um wide and 60 um
 long, at a given space, alone or added to a copy of a layout (``--onto``,
 ``--at``). You can use it to see the check fail.
+
+Antenna ratios
+--------------
+
+``scripts/check_antenna.py`` writes a copy of the kit's antenna deck under
+``CHECKS_DIR/check-antenna`` and runs it with KLayout on the GDS, macros
+included, on ``ANTENNA_THREADS`` threads (default 4). The kit's deck counts a
+net's diode, or a driver's diffusion, for all of its metal once any layer joins
+it. The copy makes three changes, each of which must match the kit's deck
+exactly once, or the check fails: a layer's area counts only where no diffusion
+larger than 0.16 um2 is joined through that layer and those below it, and no
+gate passes for a diode alone. So a macro output, which joins its driver on its
+Metal2 pin, protects nothing on the Metal1 of the gates that it drives, and a
+diode that only a higher metal joins protects nothing below that metal. The
+script lists each marked gate once, at the lowest rule that it misses, with its
+highest ratio, and fails on any marker, on a report without the seven
+cumulative metal rules, and on a run that fails or takes more than two hours.
+OpenROAD's ``check_antennas`` judges a macro pin by its LEF figures alone,
+without the macro's own wire and gates.
+
+``make test-check-antenna``, part of ``make ci``, writes two small layouts with
+``tests/antenna/make_gds.py``: an ``sg13g2_inv_1`` whose input carries a
+10 um by 10 um Metal1 plate, and the same with an ``sg13g2_antennanp`` on the
+plate. The check must fail the first and pass the second.
+
+Pad ring Liberty
+----------------
+
+The kit's dummy pad library holds the pad ring's corner and filler cells, which
+no corner view holds, and an untimed copy of every pad cell. Read beside a
+corner's pad view, it defines each pad twice. ``scripts/io_ring_lib.py``
+writes ``build/ctc/lib/sg13g2_io_ring_cells.lib`` (``make io-ring-lib``), a copy
+of the dummy library with only the cells that none of the three corner views
+defines: ``sg13g2_Corner`` and the six ``sg13g2_Filler`` cells. It fails when
+the corner views hold different cells, when no cell is left, or when its output
+does not read back. The sign-off configuration's corners, the clock-insertion
+check and the power check read it after the corner's pad view.
 
 Utilization
 -----------
@@ -780,6 +829,18 @@ chip's files under ``build/checks-bad/``.
      - ``tests/pending/no_electrical.json``, a report without the
        ``electrical`` check
      - ``FAIL tests/pending/no_electrical.json holds no electrical check``
+   * - ``check-antenna``
+     - ``bad.gds`` of ``make test-check-antenna``: an ``sg13g2_inv_1`` with
+       a 10 um by 10 um Metal1 plate on its input and no diode
+     - ``Ant.b_Metal1: 2 markers`` and the same on each layer above,
+       ``first missed Ant.b_Metal1, ratio 417`` on both gate stripes,
+       ``FAIL 14 antenna markers on 2 gates``; ``good.gds``, with a diode on
+       the plate, passes with 0 markers
+   * - ``io_ring_lib.py``
+     - the dummy library given as its own corner view, and as a fourth corner
+       view beside the slow one
+     - ``FAIL every cell of ... sg13g2_io_dummy.lib is in the corner views``,
+       ``FAIL the corner views hold different cells``
    * - ``check-utilization``
      - the first 20 MB of ``final.odb``
      - ``FAIL cannot read ... ORD-0054``

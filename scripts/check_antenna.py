@@ -89,13 +89,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200)
     arguments = parser.parse_args()
 
-    gds = pathlib.Path(arguments.gds)
+    gds = pathlib.Path(arguments.gds).resolve()
     if not gds.is_file():
         return fail(f"{gds} does not exist")
     if "PDK_ROOT" not in os.environ:
         return fail("PDK_ROOT is not set")
     deck_dir = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
-    out = pathlib.Path(arguments.out)
+    # KLayout takes the report's path from the deck's folder, so every path is made absolute
+    out = pathlib.Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     deck = out / "strict_antenna.drc"
     report = out / "antenna.lyrdb"
@@ -120,6 +121,12 @@ def main():
     (out / "klayout.log").write_text(result.stdout)
     if result.returncode != 0:
         return fail(f"klayout ended with status {result.returncode}, see {out / 'klayout.log'}")
+    # KLayout ends with status 0 after an error in the deck, and may still write a report
+    errors = [line for line in result.stdout.splitlines() if line.startswith("ERROR")]
+    if errors:
+        return fail(f"the deck stopped: {errors[0][:200]}")
+    if "Executing rule Ant.i" not in result.stdout:
+        return fail(f"the deck did not reach its last rule, see {out / 'klayout.log'}")
     if not report.is_file():
         return fail(f"the deck wrote no report {report}")
     try:
