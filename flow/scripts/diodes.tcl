@@ -6,8 +6,11 @@
 # its part, joins its driver only through the macro's pin on Metal2, so each gate that it
 # drives stands without a driver on the lower metal of its own route. Each macro input
 # therefore gets a diode beside its pin, in front of the macro's halo, and each gate input
-# that a macro output drives gets one beside its cell. A pin that has a diode of its net
-# within the reach keeps it, so that the stages after a repair add only what is missing.
+# that a macro output drives gets one beside its cell. An input driven by a tie cell gets its
+# tie cell moved there instead: the tie's output diffusion (0.39 um2, above the 0.16 um2 that
+# the kit's antenna deck takes as a diode) protects the pin as a diode does, and costs no area.
+# A pin that has a diode or tie of its net within the reach keeps it, so that the stages after
+# a repair add only what is missing.
 
 # Where a macro pin's diode goes: the pin's centre, moved out of the macro by the offset,
 # which clears its halo, across the macro edge nearest to the pin
@@ -32,16 +35,30 @@ proc macro_pin_diode_location {iterm offset_um} {
   return [list $x $y]
 }
 
-# The pins of a net's diodes, with their cells' places
+# The places of a net's diodes and tie cells
 proc net_diodes {net diode} {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $diode} {
+    if {[[$inst getMaster] getName] eq $diode || [is_tie $inst]} {
       lappend found [$inst getLocation]
     }
   }
   return $found
+}
+
+# A tie cell: its output is a diffusion, and it drives nothing else
+proc is_tie {inst} {
+  return [string match sg13g2_tie* [[$inst getMaster] getName]]
+}
+
+# The tie cell that drives a net with this one load, or NULL
+proc single_load_tie {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_tie [$driver getInst]] || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  return [$driver getInst]
 }
 
 # True when one of the places lies within the reach of the point
@@ -56,8 +73,9 @@ proc within_reach {places x y reach} {
 }
 
 # Put a diode on each macro input and on each gate input that a macro output drives, where
-# none of the net lies within the reach. The diodes are placed unlegalized; the caller
-# legalizes them. Returns the number added.
+# no diode or tie of the net lies within the reach; a macro input that a tie cell drives
+# alone gets the tie moved beside it instead. The cells are placed unlegalized; the caller
+# legalizes them. Returns the number of diodes added and of ties moved.
 proc protect_macro_pins {diode prefix offset_um reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -91,8 +109,15 @@ proc protect_macro_pins {diode prefix offset_um reach_um} {
     }
   }
   set added 0
+  set moved 0
   foreach {net x y} $targets {
     if {[within_reach [net_diodes $net $diode] $x $y $reach]} {
+      continue
+    }
+    set tie [single_load_tie $net]
+    if {$tie ne "NULL" && [[$tie getMaster] isCore] && [$tie getPlacementStatus] eq "PLACED"} {
+      $tie setLocation $x $y
+      incr moved
       continue
     }
     set name ${prefix}_$added
@@ -105,5 +130,5 @@ proc protect_macro_pins {diode prefix offset_um reach_um} {
     [$inst findITerm A] connect $net
     incr added
   }
-  return $added
+  return [list $added $moved]
 }
