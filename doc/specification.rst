@@ -1335,6 +1335,41 @@ with margin. Until the routed clocks meet their target, the flow keeps its two
 post-route ECO rounds: the first balances the routed trees again, and the
 second times the first round's changes on their extracted wires.
 
+Antennas
+--------
+
+The kit's antenna rules limit, for each gate, the metal area joined to it over
+its gate area, summed from Metal1 up to each layer, to 200 without a diode. On
+the wafer a diode or a driver's diffusion protects a gate only from the layer
+on which the metal reaches it. Two kinds of net are at risk beyond what
+OpenROAD's ``check_antennas`` sees, since it judges a macro pin by its LEF
+figures alone:
+
+- A macro input: the SRAM's own wire to its gates takes up to 41 % of the limit
+  before any route, and a route that reaches the pin over a higher metal than
+  its driver's joins no driver to the pin's lower metal. Measured so, the
+  layout of commit ``2f60b01`` breaks the rule at one such pin, ``A_ADDR[6]``
+  of ring bank 3, with 229 on Metal3; ``make check-antenna`` was not run on
+  that layout.
+- A gate that a macro output drives: the output joins its driver inside the
+  SRAM only through the macro's pin on Metal2, so the Metal1 of each gate's
+  route has no diffusion.
+
+The global-route stage therefore protects every macro pin before routing
+(``flow/scripts/diodes.tcl``). Each macro input gets an ``sg13g2_antennanp``
+10 um in front of the macro edge, beside its pin, where the halo ends. An input
+that a tie cell drives alone, 1,038 of the 2,064 macro inputs, gets its tie
+moved there instead, since the tie's output diffusion (0.39 um2, above the
+0.16 um2 that the kit's deck takes as a diode) protects the pin as a diode
+does. Each gate input that a macro output drives gets a diode beside its cell.
+A pin with a diode or tie of its net within 20 um keeps it. The global-route
+stage, after its repairs, and each post-route ECO round, after its own, add
+what their buffers have taken away from a pin, so that a repaired net is
+protected again. ``repair_antennas`` then works on the remaining nets as
+before. ``make check-antenna`` measures the result on the GDS with the macros'
+metal and gates, counting a diffusion only from the metal that joins it
+(:doc:`checks`, Antenna ratios).
+
 Spare cells
 -----------
 

@@ -9,8 +9,11 @@
 # that a macro output drives gets one beside its cell. An input driven by a tie cell gets its
 # tie cell moved there instead: the tie's output diffusion (0.39 um2, above the 0.16 um2 that
 # the kit's antenna deck takes as a diode) protects the pin as a diode does, and costs no area.
-# A pin that has a diode or tie of its net within the reach keeps it, so that the stages after
-# a repair add only what is missing.
+# The stages after a repair count each net's diodes against its protected pins and add only
+# what is missing, since a buffer put between a pin and its diode leaves the pin's new net
+# without one. The legalizer puts most of these cells 40 to 60 um from their pins, as the rows
+# in front of a macro's pin edge are full; each is joined to its pin on Metal2 where the route
+# allows.
 
 # Where a macro pin's diode goes: the pin's centre, moved out of the macro by the offset,
 # which clears its halo, across the macro edge nearest to the pin
@@ -35,19 +38,19 @@ proc macro_pin_diode_location {iterm offset_um} {
   return [list $x $y]
 }
 
-# The places of a net's diodes and tie cells
+# The places of a net's diodes
 proc net_diodes {net diode} {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $diode || [is_tie $inst]} {
+    if {[[$inst getMaster] getName] eq $diode} {
       lappend found [$inst getLocation]
     }
   }
   return $found
 }
 
-# A tie cell: its output is a diffusion, and it drives nothing else
+# A tie cell: its output is a diffusion
 proc is_tie {inst} {
   return [string match sg13g2_tie* [[$inst getMaster] getName]]
 }
@@ -61,30 +64,28 @@ proc single_load_tie {net} {
   return [$driver getInst]
 }
 
-# True when one of the places lies within the reach of the point
-proc within_reach {places x y reach} {
+# Distance from a point to the nearest of the places
+proc nearest_distance {places x y} {
+  set best 1e18
   foreach place $places {
     lassign $place px py
-    if {abs($px - $x) + abs($py - $y) <= $reach} {
-      return 1
-    }
+    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
   }
-  return 0
+  return $best
 }
 
-# Put a diode on each macro input and on each gate input that a macro output drives, where
-# no diode or tie of the net lies within the reach; a macro input that a tie cell drives
-# alone gets the tie moved beside it instead. The cells are placed unlegalized; the caller
-# legalizes them. Returns the number of diodes added and of ties moved.
-proc protect_macro_pins {diode prefix offset_um reach_um} {
+# Protect each macro input and each gate input that a macro output drives. A macro input that
+# a tie cell drives alone is protected by its tie, which is moved beside the pin when
+# move_ties is set. Every other net gets diodes until it has one for each protected pin, at
+# the pins farthest from its diodes. The cells are placed unlegalized; the caller legalizes
+# them. Returns the number of diodes added and of ties moved.
+proc protect_macro_pins {diode prefix offset_um move_ties} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $diode]
   if {$master eq "NULL"} {
     error "no diode cell $diode"
   }
-  set reach [expr {round($reach_um * $dbu)}]
-  set targets {}
+  set nets {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -95,7 +96,7 @@ proc protect_macro_pins {diode prefix offset_um reach_um} {
         continue
       }
       if {[$iterm isInputSignal]} {
-        lappend targets $net {*}[macro_pin_diode_location $iterm $offset_um]
+        dict lappend nets $net [macro_pin_diode_location $iterm $offset_um]
       } elseif {[$iterm isOutputSignal]} {
         foreach sink [$net getITerms] {
           set sink_inst [$sink getInst]
@@ -103,32 +104,43 @@ proc protect_macro_pins {diode prefix offset_um reach_um} {
           if {![$sink isInputSignal] || [$sink_master isBlock] || [$sink_master getName] eq $diode} {
             continue
           }
-          lappend targets $net {*}[$sink_inst getLocation]
+          dict lappend nets $net [$sink_inst getLocation]
         }
       }
     }
   }
   set added 0
   set moved 0
-  foreach {net x y} $targets {
-    if {[within_reach [net_diodes $net $diode] $x $y $reach]} {
-      continue
-    }
+  dict for {net spots} $nets {
     set tie [single_load_tie $net]
-    if {$tie ne "NULL" && [[$tie getMaster] isCore] && [$tie getPlacementStatus] eq "PLACED"} {
-      $tie setLocation $x $y
-      incr moved
+    if {$tie ne "NULL"} {
+      if {$move_ties && [$tie getPlacementStatus] eq "PLACED"} {
+        $tie setLocation {*}[lindex $spots 0]
+        incr moved
+      }
       continue
     }
-    set name ${prefix}_$added
-    while {[$block findInst $name] ne "NULL"} {
-      set name ${prefix}_${added}_[incr suffix]
+    set places [net_diodes $net $diode]
+    set missing [expr {[llength $spots] - [llength $places]}]
+    if {$missing <= 0} {
+      continue
     }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr added
+    set ranked {}
+    foreach spot $spots {
+      lappend ranked [list [nearest_distance $places {*}$spot] {*}$spot]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$missing - 1}]] {
+      lassign $entry distance x y
+      set name ${prefix}_$added
+      while {[$block findInst $name] ne "NULL"} {
+        set name ${prefix}_${added}_[incr suffix]
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr added
+    }
   }
   return [list $added $moved]
 }

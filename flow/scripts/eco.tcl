@@ -760,8 +760,7 @@ check_single_drivers $block
 
 # A buffer that the repairs put at a macro pin, or between a macro output and its gates,
 # leaves the pin's diode on the old net: the pins of the changed nets get diodes of their own
-lassign [protect_macro_pins $global_route(diode) eco${round}_macro_diode $global_route(macro_diode_offset_um) \
-  $global_route(macro_diode_reach_um)] added moved
+lassign [protect_macro_pins $global_route(diode) eco${round}_macro_diode $global_route(macro_diode_offset_um) 0] added moved
 puts "eco: $added diodes and $moved tie cells at macro pins whose nets the repairs changed"
 
 # Legalize the new and resized cells only, then strip the wires of every net whose pins

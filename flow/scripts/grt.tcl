@@ -32,8 +32,7 @@ foreach cell $synth(dont_use) {
 # drivers saw 0.24 pF. The buffers are legalized before the mirroring.
 puts "grt: [buffer_macro_crossings $global_route(crossing_buffer) $global_route(crossing_margin_um) \
   $global_route(crossing_max_pins)] nets across macros buffered at their drivers"
-lassign [protect_macro_pins $global_route(diode) grt_macro_diode $global_route(macro_diode_offset_um) \
-  $global_route(macro_diode_reach_um)] added moved
+lassign [protect_macro_pins $global_route(diode) grt_macro_diode $global_route(macro_diode_offset_um) 1] added moved
 puts "grt: $added diodes at macro inputs and at the gates that macro outputs drive, $moved tie cells moved beside macro inputs"
 detailed_placement
 check_placement -verbose
@@ -99,8 +98,7 @@ file delete {*}[glob -nocomplain $build/grt_routes_*.spef]
 # The repairs may have put a buffer between a macro pin and its diode: such pins get a diode
 # of their new net, and the changed nets are routed again
 global_route -start_incremental
-lassign [protect_macro_pins $global_route(diode) grt_repair_diode $global_route(macro_diode_offset_um) \
-  $global_route(macro_diode_reach_um)] added moved
+lassign [protect_macro_pins $global_route(diode) grt_repair_diode $global_route(macro_diode_offset_um) 0] added moved
 puts "grt: $added diodes and $moved tie cells at macro pins whose nets the repairs changed"
 detailed_placement
 check_placement -verbose

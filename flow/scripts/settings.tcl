@@ -327,12 +327,10 @@ set global_route(diode) sg13g2_antennanp
 set global_route(antenna_iterations) 5
 set global_route(antenna_margin_pct) 10
 
-# Diodes at the SRAM macros (flow/scripts/diodes.tcl): a macro input's diode or tie cell
-# stands this far out from the macro edge, which clears the 8 um halo by half a row, and a pin
-# with a diode or tie of its net within the reach gets no second one. The reach allows for
-# legalization, which spreads the 150 to 400 cells of a macro's pin edge over a few rows.
+# Diodes at the SRAM macros (flow/scripts/diodes.tcl): a macro input's diode or tie cell is
+# put this far out from the macro edge, which clears the 8 um halo by half a row, before the
+# legalizer finds it a site
 set global_route(macro_diode_offset_um) 10.0
-set global_route(macro_diode_reach_um) 20.0
 
 # A net with pins on both sides of a macro, within its width and this margin, gets a strong
 # buffer beside its driver before global routing, unless its driver is strong already
@@ -350,9 +348,10 @@ set global_route(setup_margin_ns) 0.05
 set global_route(repair_passes) 10
 
 # The repairs stop short of the utilization check's bound of 60 %, for the ECO's cells. The
-# diodes at the macros take 0.23 points before the repairs start (on the tree of run 68), so
-# the cap stands that much above the 59.5 % that gave the repairs of run 64 their 0.2 points
-set global_route(max_utilization_pct) 59.75
+# diodes at the macros take 0.32 points before the repairs start (2,202 diodes on the tree of
+# run 68), so the cap stands that much above the 59.5 % that gave the repairs of run 64 their
+# 0.2 points
+set global_route(max_utilization_pct) 59.85
 
 # Detailed route
 set detail_route(end_iteration) 64
