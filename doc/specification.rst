@@ -1318,7 +1318,8 @@ straight across the macro. The flow now closes these before routing:
   (with a 0.05 ns margin, keeping the hold cells) and hold (0.05 ns) with every
   net that it changes timed by its placement estimate, legalizes, and routes
   the changed nets again, so that the next round starts from their routes. The
-  repairs stop at 59.5 % utilization.
+  repairs stop at 59.85 % utilization, which leaves them the room that 59.5 %
+  left before the diodes at the macro pins (Antennas).
 - Clock wires are estimated with 0.436 ohm/um and 0.148 fF/um, fitted to the
   extracted clock trees of runs 52 and 58. The signal nets' Metal4 value had
   the trees about 0.1 ns slower than routed.
@@ -1357,18 +1358,21 @@ figures alone:
 
 The global-route stage therefore protects every macro pin before routing
 (``flow/scripts/diodes.tcl``). Each macro input gets an ``sg13g2_antennanp``
-10 um in front of the macro edge, beside its pin, where the halo ends. An input
-that a tie cell drives alone, 1,038 of the 2,064 macro inputs, gets its tie
-moved there instead, since the tie's output diffusion (0.39 um2, above the
+placed 10 um in front of the macro edge at its pin, where the halo ends. An
+input that a tie cell drives alone, 1,038 of the 2,064 macro inputs, gets its
+tie moved there instead, since the tie's output diffusion (0.39 um2, above the
 0.16 um2 that the kit's deck takes as a diode) protects the pin as a diode
 does. Each gate input that a macro output drives gets a diode beside its cell.
-A pin with a diode or tie of its net within 20 um keeps it. The global-route
-stage, after its repairs, and each post-route ECO round, after its own, add
-what their buffers have taken away from a pin, so that a repaired net is
-protected again. ``repair_antennas`` then works on the remaining nets as
-before. ``make check-antenna`` measures the result on the GDS with the macros'
-metal and gates, counting a diffusion only from the metal that joins it
-(:doc:`checks`, Antenna ratios).
+The rows in front of a macro's pin edge are full, so the legalizer puts most of
+these cells 40 to 60 um from their pins, in line with them, where a Metal2
+route joins them. After its repairs, the global-route stage, and each
+post-route ECO round after its own, count each net's diodes against its
+protected pins and add what a buffer put between a pin and its diode has taken
+away. ``repair_antennas`` then works on the remaining nets as before. The
+diodes take about 0.3 points of utilization, and the repairs on the global
+routes stop at 59.85 % instead of 59.5 %. ``make check-antenna`` measures the
+result on the GDS with the macros' metal and gates, counting a diffusion only
+from the metal that joins it (:doc:`checks`, Antenna ratios).
 
 Spare cells
 -----------
