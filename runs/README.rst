@@ -824,6 +824,37 @@ the SRAMs.
      - 2.241
      - `readout_pace.rst`_
 
+   * - 68
+     - 47,203
+     - ``make signoff`` of ``bca6e7a`` from an empty build folder: clock-tree stage -0.170 ns, 58.9 %; global route stopped in its first hold repair on the 59.5 % cap after 2,859 diodes at the macro pins
+     - -0.170
+     - -0.2
+     - 0.048
+     -
+     -
+     -
+     - `antenna.rst`_
+   * - 69
+     - 47,203
+     - global route of ``0df4a79`` on run 68's tree: ties moved beside macro inputs; the second pass added 1,060 diodes again, since the legalizer had put the first 15 to 93 um from their pins; stopped at detailed routing
+     - -0.326
+     - -4.3
+     - 0.027
+     -
+     -
+     -
+     - `antenna.rst`_
+   * - 70
+     - 47,203
+     - ``make signoff`` of ``b6312f8`` on run 68's tree: 2,695 diodes; strict antenna check 0 markers; SIGNOFF FAIL on electrical (``tdo`` pending, and slew on 15 BIST data pins of ring bank 1, 0.664 ns against 0.595 ns); utilization 60.03 % against 60 %
+     - 0.061
+     - 0.0
+     - 0.051
+     - 0
+     - 0
+     - 2.256
+     - `antenna.rst`_
+
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
 so the netlist shrank from 50,518 to about 45,000 cells. Run 8 repeated run 7's netlist after
@@ -871,6 +902,7 @@ with the technology LEF's via resistance and sign-off's capacitance scaling per 
 .. _electrical.rst: electrical.rst
 .. _macro_timing.rst: macro_timing.rst
 .. _power_reports.rst: power_reports.rst
+.. _antenna.rst: antenna.rst
 
 Run 15 placed the RTL after the TAP's instruction and ``MBIST_CTRL`` were moved to the
 falling edge of TCK and the collar compare was cut to groups of four bits. Its worst

@@ -66,3 +66,46 @@ and moved 1,038 ties before routing; after its six repair rounds it added 182
 diodes where a repair buffer had split a protected net, and
 ``repair_antennas`` added 84. Setup on the global routes was -0.290 ns at
 slow (run 64: -0.297 ns), hold 0.051 ns at fast, ``clk_core`` skew 0.661 ns.
+
+Detailed routing (1,093 s) ended with no router marker and no net that
+``check_antennas`` flags, after one antenna round. The first ECO round (972 s)
+buffered 96 macro inputs driven from the far side of their macro and added 162
+diodes where its buffers had split a protected net, and ended at 0.051 ns of
+setup at slow and 0.047 ns of hold at fast. The second round (709 s) added 54
+diodes and ended at 0.061 ns and 0.051 ns. The final chip holds 2,695 antenna
+diodes (the flow's final report). On eight threads global route took 522 s,
+the GDS 181 s and the metal fill 239 s.
+
+Sign-off and own checks of run 70
+---------------------------------
+
+The sign-off run, with ``--record``, ended ``SIGNOFF FAIL ctc (not signed
+off): 27 passed; failed: electrical``. DRC passed its 3 items (4,385 s), LVS
+its 27, ``antenna`` and ``corners`` (24 of 24, with the pad ring's Liberty)
+passed, setup 0.061 ns at slow and hold 0.051 ns at fast in every mode, IR
+drop 0.14 % (1.72 mV), power 35.34 mW. The electrical check failed 16 of its
+37 items:
+
+- the 12 capacitance items of ``u_pad_tdo/pad`` (10.25 pF against the 10 pF
+  tables), which the pending list covers (``check_pending.py`` passed);
+- the four slew items at slow, one in each mode, on 15 pins, all
+  data inputs of ring bank 1's BIST port: ``A_BIST_DIN[17]`` and
+  ``A_BIST_DIN[19]`` at 0.664 ns against 0.595 ns at worst. Net ``net30634``
+  is driven by ``fanout30635``, an ``sg13g2_buf_1`` 72 um below the pins and
+  97 to 120 um to their side, and carries five macro pins and their five diodes; the diodes stand
+  40 to 60 um from the pins, so the net's wire grew with them. The flow's
+  repairs did not size the buffer up: its final report still counts 34 slew
+  violations by the flow's own limits. This miss is not pending; it needs a
+  new build with the driver of such nets repaired after the diodes are in.
+
+The own checks: ``check-antenna`` passed, 0 markers on the GDS in 1,331 s on
+four threads; ``check-utilization`` failed at 60.0 % (60.03 %: 1,312,009 um2
+of standard cells and 943,593 um2 of macros over 3,757,588 um2 of core) against
+its bound of 60 %, with 1,245 spare cells, 1.81 %. ``check-insertion`` passed:
+``clk_core`` 3.361 ns and 0.543 ns skew at slow, ``clk_bunch`` 2.518 ns and
+0.393 ns, worst tree slew 0.279 ns. ``check-power`` passed (idle 13.8 % of
+full load, quarter load 42.3 %, an estimate, 98.3 % of flops gated, no macro
+enabled in the idle window), and so did ``check-tm2``, ``check-xprop``,
+``check-scan``, ``check-bist``, ``make port-timing`` (hold at fast: TDC
+1.220 ns, SPI 0.112 ns) and the 14 hand-off views. ``make signoff`` therefore
+ended in failure.
