@@ -3,7 +3,7 @@ Antenna protection at the macros and the pad ring's Liberty
 
 Runs 68 to 70 build the chip with diodes at the SRAM macros' pins (specification,
 Antennas) and judge it with the pad ring's Liberty that defines each cell once
-(:doc:`../doc/checks`, Pad ring Liberty). All three ran in a clean clone under
+(design checks, Pad ring Liberty). All three ran in a clean clone under
 ``/var/cache`` on eight threads, with ``make signoff THREADS=8 SIGNOFF_JOBS=8
 CHECK_JOBS=2 SIGNOFF_ARGS=--record``.
 
