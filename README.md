@@ -119,7 +119,8 @@ antenna check on a generated gate with and without a diode, runs the sign-off
 command's function checks (lock, design, bench, coverage, mutants), runs the
 flow through placement with its floorplan, spare-cell and constraint checks,
 and runs the early sign-off on the placed database. A clean clone of
-`e471d07` passed it in 18.5 minutes beside run 70's flow.
+`112efe5` passed it in 23 minutes beside run 70's sign-off run; later
+commits change documents and records only.
 
 | Command | What it does |
 |---|---|
