@@ -366,8 +366,9 @@ puts "eco: [limit_clock_fanout $cts(cluster_size) $cts(tree_buffer)] clock fanou
 
 # A macro input whose driver sits on the far side of the macro is routed round the macro,
 # while every estimate runs straight across it. Such a net gets a strong buffer beside its
-# driver for the detour and a buffer beside the pin, so that the pin's slew stays within the
-# macro's limit however the route goes.
+# driver for the detour, unless its driver is a strong buffer already (such as the one that
+# global route put beside the driver of a net across a macro), and a buffer beside the pin, so
+# that the pin's slew stays within the macro's limit however the route goes.
 proc buffer_far_macro_inputs {} {
   global eco
   set block [ord::get_db_block]
@@ -402,7 +403,7 @@ proc buffer_far_macro_inputs {} {
       }
       set name [$inst getName]/[[$iterm getMTerm] getName]
       incr count
-      if {![string match far_driver_* [[$driver getInst] getName]]} {
+      if {![regexp {_(8|16)$} [[[$driver getInst] getMaster] getName]]} {
         insert_buffer -net [$net getName] -buffer_cell $eco(far_driver_buffer) \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name far_driver_$count
@@ -758,25 +759,45 @@ proc check_single_drivers {block} {
 }
 check_single_drivers $block
 
-# A buffer that the repairs put at a macro pin, or between a macro output and its gates,
-# leaves the pin's diode on the old net: the pins of the changed nets get diodes of their own
-lassign [protect_macro_pins $global_route(diode) eco${round}_macro_diode $global_route(macro_diode_offset_um) 0] added moved
-puts "eco: $added diodes and $moved tie cells at macro pins whose nets the repairs changed"
-
-# Legalize the new and resized cells only, then strip the wires of every net whose pins
-# changed or moved, and route them again
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cells($name)] && [lindex $cells($name) 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
+# Legalize the new, moved and resized cells only
+proc legalize_changed_cells {} {
+  global cells
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists cells($name)] && $cells($name) eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
+
+# A buffer that the repairs put at a macro pin, or between a macro output and its gates,
+# leaves the pin's diode on the old net: the pins of the changed nets get diodes of their own,
+# and the old nets lose those they no longer need. The drivers are then repaired for the
+# loads that the diodes put on their nets, in every mode as above, with the changed nets
+# timed by estimate and the others on their extracted wires.
+lassign [protect_macro_pins $global_route(diode) eco${round}_macro_diode $global_route(macro_diode_offset_um) 0] \
+  added moved removed changed
+puts "eco: $added diodes added and $removed removed at macro pins whose nets the repairs changed"
+lassign [repair_protected_nets $global_route(diode) eco${round}_macro_diode $global_route(macro_diode_offset_um) {
+    legalize_changed_cells
+  } {
+    time_nets_again
+  } {
+    unset_case_analysis [get_ports [list $scan(enable) $scan(mode)]]
+    set_max_transition $place(max_slew_ns) [current_design]
+    repair_design -slew_margin $eco(slew_margin_pct) -cap_margin $eco(cap_margin_pct)
+    read_eco_constraints
+  } $global_route(protect_rounds)] rounds added removed
+puts "eco: repair after the diodes: $rounds rounds, $added diodes added and $removed removed"
+check_single_drivers $block
+
+# Strip the wires of every net whose pins changed or whose cells moved, and route them again
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {

@@ -96,20 +96,40 @@ for {set round 1} {$round <= $global_route(repair_rounds)} {incr round} {
 file delete {*}[glob -nocomplain $build/grt_routes_*.spef]
 
 # The repairs may have put a buffer between a macro pin and its diode: such pins get a diode
-# of their new net, and the changed nets are routed again
-global_route -start_incremental
-lassign [protect_macro_pins $global_route(diode) grt_repair_diode $global_route(macro_diode_offset_um) 0] added moved
-puts "grt: $added diodes and $moved tie cells at macro pins whose nets the repairs changed"
-detailed_placement
-check_placement -verbose
-if {[catch {global_route -end_incremental -congestion_report_file $reports/grt_incremental.rpt} message]} {
-  if {![string match *GRT-0183* $message]} {
-    error $message
+# of their new net, and the old net loses the one that it no longer needs. The drivers are
+# then repaired for the loads that the diodes put on their nets, on the global routes, and
+# the changed nets are routed again after each round.
+proc end_incremental_route {} {
+  global reports
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/grt_incremental.rpt} message]} {
+    if {![string match *GRT-0183* $message]} {
+      error $message
+    }
+    puts "grt: incremental global route stopped: $message"
+    puts "handled: GRT-0183"
+    global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt
   }
-  puts "grt: incremental global route stopped: $message"
-  puts "handled: GRT-0183"
-  global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt
 }
+global_route -start_incremental
+lassign [protect_macro_pins $global_route(diode) grt_repair_diode $global_route(macro_diode_offset_um) 0] \
+  added moved removed changed
+puts "grt: $added diodes added and $removed removed at macro pins whose nets the repairs changed"
+lassign [repair_protected_nets $global_route(diode) grt_repair_diode $global_route(macro_diode_offset_um) {
+    detailed_placement
+    check_placement -verbose
+    end_incremental_route
+  } {
+    estimate_parasitics -global_routing -spef_file $build/grt_routes.spef
+    estimate_parasitics -placement
+    read_routes $build/grt_routes.spef
+    file delete {*}[glob -nocomplain $build/grt_routes_*.spef]
+  } {
+    global_route -start_incremental
+    set_max_transition $place(max_slew_ns) [current_design]
+    repair_design -slew_margin $place(slew_margin_pct) -cap_margin $place(cap_margin_pct)
+  } $global_route(protect_rounds)] rounds added removed
+puts "grt: repair after the diodes: $rounds rounds, $added diodes added and $removed removed"
+report_stage_slack "grt: after the repair of protected nets"
 
 # Repair antennas with diodes, which reroutes the nets that it changes
 set cells_before [llength [$block getInsts]]

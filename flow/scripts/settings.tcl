@@ -331,6 +331,13 @@ set global_route(antenna_margin_pct) 10
 # put this far out from the macro edge, which clears the 8 um halo by half a row, before the
 # legalizer finds it a site
 set global_route(macro_diode_offset_um) 10.0
+# Rounds of repair after the diodes, each protecting the nets that the one before split: a net
+# splits while its pins and diodes pass the kit's fanout limit of 8, so a few rounds suffice
+set global_route(protect_rounds) 4
+# A macro input net whose loads and diodes would pass the kit's fanout limit of 8 is split
+# into groups of 4 pins, each behind a buffer that the repairs size for its wire
+set global_route(protect_fanout) 8
+set global_route(protect_split_buffer) sg13g2_buf_2
 
 # A net with pins on both sides of a macro, within its width and this margin, gets a strong
 # buffer beside its driver before global routing, unless its driver is strong already
