@@ -26,7 +26,7 @@ LOGS := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 SETTINGS := flow/scripts/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco1 eco final gds picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco1 eco pin_eco final gds picture ci ci-model ci-function ci-place ci-early check-floorplan FORCE
 all: place
 
 # Flow stages
@@ -40,6 +40,7 @@ grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 eco1: $(BUILD_DIR)/eco1.odb
 eco: $(BUILD_DIR)/eco.odb
+pin_eco: $(BUILD_DIR)/pin_eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/place.png
@@ -149,7 +150,16 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,ECO_ROUND=2 $(OPENROAD) flow/scripts/eco.tcl)
 	@grep '^eco:' $(LOGS)/eco.log
 
-$(STAMPS)/final.sha: $(BUILD_DIR)/eco.odb FORCE
+# Antenna ECO on the routed chip: a buffer beside each macro input that the strict antenna
+# check lists in pin_eco(pins)
+$(STAMPS)/pin_eco.sha: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/pin_eco.tcl flow/scripts/diodes.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,synth place cts route global_route detail_route eco pin_eco))
+
+$(BUILD_DIR)/pin_eco.odb: $(STAMPS)/pin_eco.sha
+	$(call run_stage,pin_eco,$(OPENROAD) flow/scripts/pin_eco.tcl)
+	@grep '^pin_eco:' $(LOGS)/pin_eco.log
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/pin_eco.odb FORCE
 	$(call stamp,$@,$< $(SDC_FILE) $(wildcard constraints/*) flow/scripts/finish.tcl $(LAYOUT_SCRIPTS),$(TOOLS) $(call settings,finish))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.sha

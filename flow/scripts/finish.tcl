@@ -5,7 +5,7 @@ source flow/scripts/netlist.tcl
 set build $design(build)
 set_thread_count $design(threads)
 
-read_db $build/eco.odb
+read_db $build/pin_eco.odb
 set block [ord::get_db_block]
 
 # Fill the gaps in the rows. Decap cells are left out, since they break Metal1 spacing.

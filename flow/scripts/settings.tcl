@@ -354,10 +354,9 @@ set global_route(repair_rounds) 6
 set global_route(setup_margin_ns) 0.05
 set global_route(repair_passes) 10
 
-# The repairs stop short of the utilization check's bound of 60 %, for the ECO's cells. The
-# diodes at the macros take 0.32 points before the repairs start (2,202 diodes on the tree of
-# run 68), so the cap stands that much above the 59.5 % that gave the repairs of run 64 their
-# 0.2 points
+# The repairs stop short of the utilization check's bound of 60 %, with room for the
+# post-route ECO's cells. The cap counts the diodes at the macros, which take about 0.3
+# points before the repairs start.
 set global_route(max_utilization_pct) 59.85
 
 # Detailed route
@@ -457,6 +456,15 @@ set eco(far_driver_buffer) sg13g2_buf_8
 
 # Hold delay cells from the shortest to the longest, for shortening on setup paths
 set eco(hold_cells) {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Antenna ECO on the routed chip (flow/scripts/pin_eco.tcl): macro inputs that get a buffer
+# beside the pin. The strict antenna check (make check-antenna) found on run 71's GDS two gates
+# inside ring bank 0's macro on A_ADDR[2] at 204 on Metal4 against 200: the pin's route
+# climbs to Metal4 at the pin and runs 194 um towards its driver, 296 um away, and joins its
+# diode only on Metal5.
+set pin_eco(pins) {
+  u_core.u_ring0.u_ram.u_macro/A_ADDR[2]
+}
 
 # Fill and final views
 set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
