@@ -611,5 +611,6 @@ that covers it.
    * - B13
      - Utilization is projected near 59.0 % against the bound of 60 %.
      - low
-     - The repairs on the global routes stop at 59.5 % (built).
+     - The repairs on the global routes stop at 59.85 %, with the antenna
+       diodes at the macro pins counted (built).
      - ``make check-utilization``

@@ -1276,8 +1276,10 @@ pin swap in run 35's second round timed a route of 0.23 pF round ring bank 2's
 macro as a 333 um wire across it, and the path that the repair closed by
 estimate missed setup by 0.768 ns after the reroute. Macro inputs whose driver sits on the far side of the macro, where the
 route goes round the macro's end while every estimate runs straight across it,
-get an ``sg13g2_buf_8`` beside the driver and an ``sg13g2_buf_4`` beside the
-pin.
+get an ``sg13g2_buf_8`` beside the driver, unless the driver is an
+``sg13g2_buf_8`` or ``sg13g2_buf_16`` already (such as the buffer that global
+route puts beside the driver of a net across a macro), and an ``sg13g2_buf_4``
+beside the pin.
 
 A gate's enable must settle before the gate's clock edge, which comes one gate
 level and one branch tree earlier than the edge at the registers that launch
@@ -1318,8 +1320,8 @@ straight across the macro. The flow now closes these before routing:
   (with a 0.05 ns margin, keeping the hold cells) and hold (0.05 ns) with every
   net that it changes timed by its placement estimate, legalizes, and routes
   the changed nets again, so that the next round starts from their routes. The
-  repairs stop at 59.85 % utilization, which leaves them the room that 59.5 %
-  left before the diodes at the macro pins (Antennas).
+  repairs stop at 59.85 % utilization, with the diodes at the macro pins
+  (Antennas) counted, which leaves room for the post-route ECO's cells.
 - Clock wires are estimated with 0.436 ohm/um and 0.148 fF/um, fitted to the
   extracted clock trees of runs 52 and 58. The signal nets' Metal4 value had
   the trees about 0.1 ns slower than routed.
@@ -1348,10 +1350,7 @@ figures alone:
 
 - A macro input: the SRAM's own wire to its gates takes up to 41 % of the limit
   before any route, and a route that reaches the pin over a higher metal than
-  its driver's joins no driver to the pin's lower metal. Measured so, the
-  layout of commit ``2f60b01`` breaks the rule at one such pin, ``A_ADDR[6]``
-  of ring bank 3, with 229 on Metal3; ``make check-antenna`` was not run on
-  that layout.
+  its driver's joins no driver to the pin's lower metal.
 - A gate that a macro output drives: the output joins its driver inside the
   SRAM only through the macro's pin on Metal2, so the Metal1 of each gate's
   route has no diffusion.
@@ -1365,14 +1364,38 @@ tie moved there instead, since the tie's output diffusion (0.39 um2, above the
 does. Each gate input that a macro output drives gets a diode beside its cell.
 The rows in front of a macro's pin edge are full, so the legalizer puts most of
 these cells 40 to 60 um from their pins, in line with them, where a Metal2
-route joins them. After its repairs, the global-route stage, and each
-post-route ECO round after its own, count each net's diodes against its
-protected pins and add what a buffer put between a pin and its diode has taken
-away. ``repair_antennas`` then works on the remaining nets as before. The
-diodes take about 0.3 points of utilization, and the repairs on the global
-routes stop at 59.85 % instead of 59.5 %. ``make check-antenna`` measures the
-result on the GDS with the macros' metal and gates, counting a diffusion only
-from the metal that joins it (:doc:`checks`, Antenna ratios).
+route joins them.
+
+The diodes load the nets that they protect, and the Liberty fanout limit of 8
+counts each diode as a load. A macro input net whose loads together with the
+diodes that it lacks would pass the limit is split before its diodes go in:
+its protected pins go in groups of four along the macro edge, each behind an
+``sg13g2_buf_2`` at the group's centre, and each group's net gets its four
+diodes. The repair's own fanout split, which groups loads by place, would
+otherwise part the pins from their diodes 40 to 60 um away.
+
+After its repairs, the global-route stage, and each post-route ECO round after
+its own, count each net's diodes against its protected pins: a net that a
+buffer parted from its diode gets one, and a net with more diodes of the flow
+than protected pins loses those over the count. Slew, capacitance and fanout
+are then repaired again with the diodes in place and legalized, and the nets
+that this repair splits are protected in turn, until a round adds and removes
+no diode. ``repair_antennas`` then works on the remaining nets as before.
+The repairs on the global routes stop at 59.85 % utilization, and the final
+chip stays within the utilization check's bound of 60 %. ``make
+check-antenna`` measures the result on the GDS with the macros' metal and
+gates, counting a diffusion only from the metal that joins it
+(:doc:`checks`, Antenna ratios).
+
+A route can still reach a macro pin over a higher metal than its diode's. The
+antenna ECO stage (``flow/scripts/pin_eco.tcl``), between the second
+post-route ECO round and the final stage, puts an ``sg13g2_buf_4`` beside
+each macro input listed in the flow settings (``pin_eco(pins)``) and moves
+the pin's diode to the buffer's net, so that the pin's net is short and its
+old route ends at a gate that ``check_antennas`` sees. The list holds the
+pins that ``make check-antenna`` finds on the routed chip, each with its
+figure: ``A_ADDR[2]`` of ring bank 0, whose route ran 194 um on Metal4 from
+the pin and joined its diode only on Metal5 (204 on Metal4 against 200).
 
 Spare cells
 -----------

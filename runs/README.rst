@@ -854,6 +854,26 @@ the SRAMs.
      - 0
      - 2.256
      - `antenna.rst`_
+   * - 71
+     - 47,203
+     - ``make signoff`` of ``3639234`` on run 70's tree: split buffers before the diodes, surplus diodes removed, repair after each protection; 2,311 diodes; SIGNOFF OPEN on ``tdo`` alone; utilization 59.9 %; strict antenna check 8 markers on 2 gates of ring bank 0's ``A_ADDR[2]`` (204 on Metal4)
+     - 0.034
+     - 0.0
+     - 0.020
+     - 0
+     - 0
+     - 2.251
+     - `diode_loads.rst`_
+   * - 72
+     - 47,203
+     - ``make signoff`` of ``b512529`` on run 71's stages: antenna ECO, a buffer beside ring bank 0's ``A_ADDR[2]``
+     - 0.034
+     - 0.0
+     - 0.020
+     - 0
+     - 0
+     - 2.251
+     - `diode_loads.rst`_
 
 Runs 3 to 5 reused the power grid database of run 2. Between runs the RTL was still being
 completed, and runs 7 to 9 are at ``CLUSTERS_PER_CROSSING`` = 2 where the others are at 4,
@@ -903,6 +923,7 @@ with the technology LEF's via resistance and sign-off's capacitance scaling per 
 .. _macro_timing.rst: macro_timing.rst
 .. _power_reports.rst: power_reports.rst
 .. _antenna.rst: antenna.rst
+.. _diode_loads.rst: diode_loads.rst
 
 Run 15 placed the RTL after the TAP's instruction and ``MBIST_CTRL`` were moved to the
 falling edge of TCK and the collar compare was cut to groups of four bits. Its worst

@@ -7,19 +7,19 @@ ctc,bench_quarter_load_from_ns,38598
 ctc,bench_quarter_load_to_ns,73342
 ctc,bench_readout_cycles,6
 ctc,bench_tdc_hit_cycles,9
-ctc,cell_area_um2,1.31201e+06
+ctc,cell_area_um2,1.30725e+06
 ctc,core_area_um2,3.75759e+06
 ctc,die_area_um2,7.2954e+06
 ctc,excepted_endpoints,55566
 ctc,exceptions,25
-ctc,hold_slack_ns,0.05142
+ctc,hold_slack_ns,0.019624
 ctc,max_delays_ns,8.3167
 ctc,period_ns,8.3167
-ctc,power_mw,35.3428
-ctc,setup_slack_ns,0.061191
+ctc,power_mw,35.3599
+ctc,setup_slack_ns,0.034215
 ctc,synth_cells,47261
 ctc,timed_endpoints,140394
-ctc,wire_length_um,4.59167e+06
+ctc,wire_length_um,4.5739e+06
 ctc_eco1,bench_full_load_from_ns,38598
 ctc_eco1,bench_full_load_to_ns,73491
 ctc_eco1,bench_idle_from_ns,34207

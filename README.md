@@ -11,7 +11,7 @@ level: 74 pads around a core of standard cells and seven SRAM macros, with a
 
 ![Routed chip](doc/layout.png)
 
-The picture shows the routed chip of `main`, run 70's layout (2,701 um square; `make
+The picture shows the routed chip of `main`, run 72's layout (2,701 um square; `make
 signoff` draws it from the final database): the derandomizer at the top, the
 two rows of ring banks with the cluster finder in the channel between them,
 the pairing memories at the bottom, the spare-cell groups boxed in red, and the
@@ -19,33 +19,31 @@ pad ring.
 
 ## Status
 
-**The chip of `main` is built as run 70**: `make signoff THREADS=8
+**The chip of `main` is built as run 72**: `make signoff THREADS=8
 SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=--record` in a clean clone of commit
-`b6312f8` (`runs/antenna.rst`), whose synthesis, floorplan, placement and
-clock tree are run 68's from an empty build folder at `bca6e7a` (the same
-inputs, found unchanged by make's content stamps). Later commits change
-documents and records only. It is run 64's RTL and flow with an antenna diode at each
-SRAM macro input and beside each gate that a macro output drives, or the
-input's own tie cell moved beside the pin (specification, Antennas), and with
-sign-off, the clock-insertion check and the power check reading the pad ring's
-corner and filler cells from a Liberty of their own, so that no cell is
-defined twice at a corner (design checks, Pad ring Liberty). It is not a
-release, and it is **not signed off**:
+`b512529` (`runs/diode_loads.rst`). Its stages up to the second post-route
+ECO round are run 71's (`3639234`), found unchanged by make's content stamps,
+and run 71's synthesis, floorplan, placement and clock tree are run 68's from
+an empty build folder (`runs/antenna.rst`). Later commits change documents and
+records only. It is run 64's RTL and flow with an antenna diode at each SRAM
+macro input and beside each gate that a macro output drives, or the input's
+own tie cell moved beside the pin; macro input nets whose pins and diodes
+would pass the fanout limit split into groups of four behind a buffer; a
+repair of slew, capacitance and fanout after each protection; and an antenna
+ECO stage that puts a buffer beside ring bank 0's `A_ADDR[2]` (specification,
+Antennas). Sign-off, the clock-insertion check and the power check read the
+pad ring's corner and filler cells from a Liberty of their own, so that no
+cell is defined twice at a corner (design checks, Pad ring Liberty). It is not
+a release, and it is **not signed off**:
 
-The sign-off run ended `SIGNOFF FAIL ctc (not signed off): 27 passed;
-failed: electrical`. Of the 37 electrical items, the 12 capacitance items of
-`u_pad_tdo/pad` are pending as before (`check_pending.py` passed), and the
-four slew items at slow fail on 15 BIST data inputs of ring bank 1
-(`A_BIST_DIN[17]` at 0.664 ns against 0.595 ns): their size-1 fanout buffer
-now also drives the pins' diodes, 40 to 60 um from the pins, and no repair
-sized it up. DRC (3 of 3), LVS (27 of 27), antenna, corners, slack and every
-other check passed. Of the own checks, `check-antenna`, the strict antenna
-check on the GDS with the macros' metal and gates, found no marker, and
-`check-utilization` failed at 60.03 % against its bound of 60 %: the 2,695
-diodes take about 0.3 points. Every other own check, `make port-timing` and
-the 14 views passed; `make signoff` ended in failure on these two misses. A
-new build that repairs the drivers of the protected nets after the diodes are
-in, and makes room for them, has not been run.
+The sign-off run ended `SIGNOFF OPEN ctc (not signed off): 27 passed; open:
+electrical`. Of the 37 electrical items, the 12 capacitance items of
+`u_pad_tdo/pad` are open and pending as before (`check_pending.py` passed),
+and the other 25, every slew item among them, passed. DRC (3 of 3), LVS (27 of
+27), antenna, corners (24 of 24), slack (78 of 78) and every other check
+passed. Every own check passed, among them `check-antenna`, the strict antenna
+check on the GDS with the macros' metal and gates (no marker), and
+`check-utilization` (59.9 %); `make port-timing` passed.
 
 Release 1.3, planned as the next base with closure before the post-route ECO
 and more clock margin, has not been made, and its targets are not judged
@@ -72,12 +70,12 @@ The row `floorplan:utilization` is the project's own: the floorplan check
 placed chip, 55.4 % in runs 64 and 68 against 52 % within 3 points, as open with its cause, and
 fails on any other miss.
 
-The table gives run 70's figures, from its sign-off run and its own checks,
+The table gives run 72's figures, from its sign-off run and its own checks,
 beside release 1.2's from run 52.
 
-| Target | Limit | `main`, run 70 | Release 1.2, run 52 |
+| Target | Limit | `main`, run 72 | Release 1.2, run 52 |
 |---|---|---|---|
-| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 47,203 at synthesis (46,122 without buffers and ties; sign-off counts 47,261 and 46,123 logic cells); 68,803 placed without fill, 2,695 of them antenna diodes | 46,410 at synthesis of the patched RTL and a 607-cell patch; 64,338 placed without fill |
+| Standard cells | planned 31,000; corrected estimate 45,300 (ceiling 62,000) | 47,203 at synthesis (46,122 without buffers and ties; sign-off counts 47,261 and 46,123 logic cells); 68,263 placed without fill, 2,311 of them antenna diodes | 46,410 at synthesis of the patched RTL and a 607-cell patch; 64,338 placed without fill |
 | Clusters per crossing | 2 to 6, nearest 31,000 cells | 2 | 2 |
 | TDC hit rate | at most 9 core cycles per hit | 9 | 9 |
 | Readout, flag check to derandomizer write | at most 10 core cycles | 6 | 6 |
@@ -86,27 +84,27 @@ beside release 1.2's from run 52.
 | Coverage | 90 % of lines and branches | 99.8 % of lines, 99.5 % of branches | 99.8 % of lines, 99.5 % of branches |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (90 % and 90 %) | 26 of 30, 18 of 20 |
 | Die | 7,296,000 um2 at most, square | 2,701 um square (7,295,401 um2), the outline frozen with the RTL | the same |
-| Utilization | 52 % within 3 points at placement (floorplan check) | 55.4 % placed, open under `floorplan:utilization`; **60.03 % final, over the utilization check's 60 % (miss)** | 58.7 % final |
-| Spare cells | 1 % to 2 % of the placed cells | 1,245 in 83 groups, 1.81 % of the placed cells | none |
+| Utilization | 52 % within 3 points at placement (floorplan check) | 55.4 % placed, open under `floorplan:utilization`; 59.9 % final (utilization check, bound 60 %) | 58.7 % final |
+| Spare cells | 1 % to 2 % of the placed cells | 1,245 in 83 groups, 1.82 % of the placed cells | none |
 | Scan chains | eight, six on `clk_core`, two on `clk_bunch` | eight of 1,352 to 1,469 flops, shifted through with four capture patterns, 0 wrong bits | eight of 1,349 to 1,469 flops |
-| Setup at sign-off | no negative slack | 0.061 ns at slow, every mode (78 of 78 items) | 0.143 ns at slow |
-| Hold at sign-off | no negative slack | 0.051 ns at fast, every mode | 0.050 ns at fast |
-| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.361 ns and 0.543 ns at slow; 2.117/0.342 ns at typical, 1.433/0.258 ns at fast | 3.427 ns and 0.537 ns at slow |
-| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.518 ns and 0.393 ns at slow; skew 0.185 ns at fast | 2.592 ns and 0.453 ns at slow |
-| Clock tree transition | 0.35 ns on every tree pin, every corner | 0.279 ns at worst, at slow | 0.255 ns at slow |
+| Setup at sign-off | no negative slack | 0.034 ns at slow, every mode (78 of 78 items) | 0.143 ns at slow |
+| Hold at sign-off | no negative slack | 0.020 ns at fast, every mode | 0.050 ns at fast |
+| Clock insertion, skew (`clk_core`) | 3.5 ns, 0.6 ns at every corner | 3.208 ns and 0.463 ns at slow; 2.061/0.324 ns at typical, 1.397/0.240 ns at fast | 3.427 ns and 0.537 ns at slow |
+| Clock insertion, skew (`clk_bunch`) | 3.5 ns, 0.6 ns at every corner | 2.515 ns and 0.409 ns at slow; skew 0.192 ns at fast | 2.592 ns and 0.453 ns at slow |
+| Clock tree transition | 0.35 ns on every tree pin, every corner | 0.274 ns at worst, at slow | 0.255 ns at slow |
 | Routing | no overflow, no marker, no signal above Metal5 | 0, 0; no wire on TopMetal1 or TopMetal2 | 0, 0; no wire on TopMetal1 or TopMetal2 |
-| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables (pending); **slew 0.664 ns against 0.595 ns on 15 BIST data inputs of ring bank 1 at slow (miss)** | `tdo` alone |
-| Idle cell power | 15 % of full load, 2.71 mW | 13.8 % (2.486 of 18.001 mW), spares included | 14.3 % (2.532 of 17.707 mW) |
-| Quarter-load power, cells and macros | 45 % of full load | 42.3 % (estimate) | 41.9 % (estimate) |
+| Electrical | Liberty and SDC limits | `tdo` 10.25 pF against 10 pF tables (pending); every slew item passes | `tdo` alone |
+| Idle cell power | 15 % of full load, 2.71 mW | 13.8 % (2.485 of 18.018 mW), spares included | 14.3 % (2.532 of 17.707 mW) |
+| Quarter-load power, cells and macros | 45 % of full load | 42.2 % (estimate) | 41.9 % (estimate) |
 | Gated flops | at least 90 % | 98.3 % (10,937 of 11,122 flops; the 166 spare flops, clocks tied low, left out) | 98.3 % |
 | Macro enabled in an idle crossing | never | none in the idle window | none |
-| Static IR drop | 2 % at 1.25 times full load | 0.14 % (1.72 mV) | 0.15 % (1.74 mV) |
+| Static IR drop | 2 % at 1.25 times full load | 0.15 % (1.75 mV) | 0.15 % (1.74 mV) |
 | DRC, LVS | no marker, clean | no marker (3 of 3 items); LVS clean (27 of 27) | no marker; LVS clean |
-| Antenna, with the macros' metal and gates and a diode counted from the metal that joins it | kit's limits (200 for metal, 20 for vias) | no marker (`check-antenna`, 1,331 s) | not measured |
+| Antenna, with the macros' metal and gates and a diode counted from the metal that joins it | kit's limits (200 for metal, 20 for vias) | no marker (`check-antenna`, 1,321 s) | not measured |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no violation | no violation |
 | Four-state reset | no control output unknown | none unknown after reset (213 samples) | none unknown |
 | Memory BIST on the netlist | all seven macros, both ports | all ten macro ports pass; injected faults flagged on their own ports | all ten macro ports pass |
-| Port timing | hold at every input at fast | every input at fast: TDC 1.220 ns, SPI 0.112 ns | SPI input hold 0.04 ns |
+| Port timing | hold at every input at fast | every input at fast: TDC 1.229 ns, SPI 0.112 ns | SPI input hold 0.04 ns |
 
 Power rests on the kit's Liberty views of the SRAMs, so the macro figures are
 estimates. The level is flat, so sign-off's timing is its flat timing.
@@ -119,14 +117,13 @@ antenna check on a generated gate with and without a diode, runs the sign-off
 command's function checks (lock, design, bench, coverage, mutants), runs the
 flow through placement with its floorplan, spare-cell and constraint checks,
 and runs the early sign-off on the placed database. A clean clone of
-`112efe5` passed it in 23 minutes beside run 70's sign-off run; later
-commits change documents and records only.
+`3639234` passed it in 24 minutes beside run 71's flow; CI_LATER_PLACEHOLDER
 
 | Command | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | the flow stages through placement, each with a database in `build/ctc/` |
-| `make cts`, `grt`, `route`, `eco1`, `eco`, `final`, `gds` | clock tree, global and detailed routing, the two rounds of the timing ECO on the routed chip, fill, final database and GDS |
+| `make cts`, `grt`, `route`, `eco1`, `eco`, `pin_eco`, `final`, `gds` | clock tree, global and detailed routing, the two rounds of the timing ECO on the routed chip, the antenna ECO at the listed macro pins, fill, final database and GDS |
 | `make signoff` | everything from an empty build folder to GDS, the whole sign-off run, the own checks and the hand-off views |
 | `make views`, `make pads`, `make spare-map` | the hand-off views of the final database with their read-back, the generated pad list `doc/pads.rst` and spare-cell map `doc/spares.rst` |
 | `make test-records` | scan shift and capture, memory BIST and four-state reset on the final netlist, each timed |
@@ -137,12 +134,13 @@ commits change documents and records only.
 Each stage is redone only when the content of its inputs changes. The flow
 runs on 8 threads (`THREADS`), and a build repeats exactly at a fixed thread
 count (`runs/repeatable_build.rst`). On eight threads, on the machine of runs
-68 and 70, the stages took about 75 minutes: synthesis 38 s, placement 295 s,
-clock tree 453 s, global route 522 s, detailed route 1,093 s, the two ECO
-rounds 972 s and 709 s, GDS 181 s and fill 239 s, with `make ci` beside them.
-The whole sign-off run of run 70 took 73 minutes on eight jobs, DRC 4,385 s of
-it, with the own checks (the strict antenna check 1,331 s) and `make
-port-timing` beside it, and the views followed. Run 66 took about 180 minutes
+68 to 72, the stages took about 85 minutes: synthesis 38 s, placement 295 s,
+clock tree 453 s (run 68), global route 495 s, detailed route 1,068 s, the two
+ECO rounds 1,099 s and 1,187 s (run 71), the antenna ECO 384 s, GDS 175 s and
+fill 243 s (run 72). The whole sign-off run of run 72 took about 68 minutes on
+eight jobs, DRC 4,047 s of it, with the own checks (the strict antenna check
+1,321 s on four threads) and `make port-timing` beside it, and the views
+followed. Run 66 took about 180 minutes
 for the same stages on an earlier machine.
 
 The project needs these tools: the `signoff` command (the project's sign-off,
@@ -169,28 +167,23 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 PDK in
 
 ## Known weaknesses
 
-- Sign-off fails on slew at slow on 15 BIST data inputs of ring bank 1
-  (`electrical`, `A_BIST_DIN[17]` at 0.664 ns against 0.595 ns, run 70). Their
-  net's size-1 fanout buffer drives five macro pins and, since `b6312f8`, five
-  diodes 40 to 60 um from the pins, and the repairs of global route and of the
-  ECO rounds left it at size 1. Not pending, not fixed.
-- The final chip holds 60.03 % utilization against the utilization check's
-  bound of 60 % (`check-utilization` fails, run 70), and the placed chip
-  55.4 % against the floorplan's 52 % within 3 points (open). The 2,695 antenna
-  diodes take about 0.3 points; placement keeps 0.058 mm2 of buffers from its
+- The placed chip holds 55.4 % utilization against the floorplan's 52 %
+  within 3 points (open), and the final chip 59.9 % against the utilization
+  check's bound of 60 %, 0.1 points short of it. The 2,311 antenna diodes take
+  about 0.3 points; placement keeps 0.058 mm2 of buffers from its
   timing-driven repair, and the outline was sized before the mask and the
   spares came in.
+- Timing closes with little room: setup 0.034 ns at slow and hold 0.020 ns at
+  fast at sign-off (run 72).
 - The diodes at the macro pins stand 40 to 60 um from their pins, since the
   rows in front of a macro's pin edge are full, and 1,038 macro inputs rely on
-  their own tie cell, moved beside the pin, instead of a diode. The strict
-  antenna check found no marker on run 70's GDS, so the named item `antenna`
-  (`A_ADDR[6]` of ring bank 3, 229 against 200 on Metal3 on the layout of
-  `2f60b01`) is closed there; a route that joins a diode only over a higher
-  metal would show in that check, not in sign-off's.
-- The corners' pad Liberty (`ctc:corners:shadowed/*`: seven pad cells defined
-  twice at each corner) is closed: sign-off reads each corner's pad view and a
-  generated Liberty of the pad ring's corner and filler cells alone, and its
-  `corners` check passed 24 of 24 items in run 70.
+  their own tie cell, moved beside the pin, instead of a diode. A route that
+  reaches a pin over a higher metal than its diode's shows only in the strict
+  antenna check (`make check-antenna`, 22 minutes on the final GDS), not in
+  sign-off's or the router's checks. The antenna ECO's list (`pin_eco(pins)`)
+  holds the one pin that the check found on run 71's GDS, `A_ADDR[2]` of ring
+  bank 0; a new route can move such a fault to another net, which the check
+  must then find and the list take up.
 - Three project checks written before the spare cells came in failed on
   their open outputs: `check-scan` and `make port-timing` in run 64 (fixed in
   `ea981cd`) and the views' SPEF read-back in run 65 (fixed in `0f6f1cb`).
