@@ -25,8 +25,9 @@ SIGNOFF_JOBS=8 CHECK_JOBS=2 SIGNOFF_ARGS=--record` in a clean clone of commit
 ECO round are run 71's (`3639234`), found unchanged by make's content stamps,
 and run 71's synthesis, floorplan, placement and clock tree are run 68's from
 an empty build folder (`runs/antenna.rst`). Later commits change documents and
-records only. It is run 64's RTL and flow with an antenna diode at each SRAM
-macro input and beside each gate that a macro output drives, or the input's
+records only. `make signoff` ended `make: signoff passed`, with the 14
+views. It is run 64's RTL and flow with an antenna diode at each SRAM macro
+input and beside each gate that a macro output drives, or the input's
 own tie cell moved beside the pin; macro input nets whose pins and diodes
 would pass the fanout limit split into groups of four behind a buffer; a
 repair of slew, capacitance and fanout after each protection; and an antenna
@@ -117,7 +118,7 @@ antenna check on a generated gate with and without a diode, runs the sign-off
 command's function checks (lock, design, bench, coverage, mutants), runs the
 flow through placement with its floorplan, spare-cell and constraint checks,
 and runs the early sign-off on the placed database. A clean clone of
-`3639234` passed it in 24 minutes beside run 71's flow; CI_LATER_PLACEHOLDER
+`55a5daa` passed it in 23 minutes; later commits change documents only.
 
 | Command | What it does |
 |---|---|
